@@ -1,0 +1,47 @@
+# l2corr build and checks
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/l2corr.toml
+
+.PHONY: help cases model-test bench mutants coverage lint ci signoff clean
+
+help:
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make model-test  run the reference model's self tests"
+	@echo "make lint        lint the RTL with Verilator"
+	@echo "make bench       signoff: lock, design and bench"
+	@echo "make mutants     signoff: mutants"
+	@echo "make place       flow through detailed placement"
+	@echo "make early       signoff --early on the placed database"
+	@echo "make check-floorplan  hold the placed design to the floorplan and scan targets"
+	@echo "make ci          what continuous integration runs"
+
+# Reference model and cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# RTL lint
+lint:
+	$(PYTHON) scripts/lint_rtl.py
+
+# Sign-off groups
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+include flow/flow.mk
+
+ci: model-test bench place early check-floorplan
+	@echo "CI checks finished"
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,90 @@
+# l2corr scan shift mode
+
+# Shift clocks, every clock port driven by the tester at 25 MHz
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name smp_clk -period 40.0 [get_ports smp_clk]
+create_clock -name ref_clk -period 40.0 [get_ports ref_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 1.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Hold the test controls in shift, so that the root gates are open, every
+# domain reset follows por_n and the scan flops take scan_in.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Apply on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive and load the ports
+set clock_ports [get_ports {core_clk smp_clk ref_clk ring_clk}]
+set data_inputs [get_ports {smp_data[*] smp_valid ring_in_data[*] ring_in_frame pm_stop_req[*] pm_soft_rst[*] por_n test_mode scan_en scan_in[*]}]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_load 0.020 [get_ports {ring_out_data[*] ring_out_frame pm_stop_ack[*] scan_out[*]}]
+set_load 0.050 [get_ports irq]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# Interrupt to the CPU
+set core_outside [at_mean_arrival core_clk]
+set_output_delay {*}$core_outside -max 4.8 [get_ports irq]
+set_output_delay {*}$core_outside -min 0.0 [get_ports irq]
+
+# Samples, which count from the smp_clk pin
+set sample_ports [get_ports {smp_data[*] smp_valid}]
+set_input_delay -clock smp_clk -max 9.0 $sample_ports
+set_input_delay -clock smp_clk -min 1.5 $sample_ports
+
+# Register ring
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 18.0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_output_delay {*}$ring_outside -max 18.0 [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_data[*] ring_out_frame}]
+
+# Power-manager handshake
+set ref_outside [at_mean_arrival ref_clk]
+set pm_inputs [get_ports {pm_stop_req[*] pm_soft_rst[*]}]
+set_input_delay {*}$ref_outside -max 19.0 $pm_inputs
+set_input_delay {*}$ref_outside -min 0.0 $pm_inputs
+set_output_delay {*}$ref_outside -max 19.0 [get_ports {pm_stop_ack[*]}]
+set_output_delay {*}$ref_outside -min 0.0 [get_ports {pm_stop_ack[*]}]
+
+# Scan data, each port timed against the clock of its chain (chains 0 to 12
+# on core_clk, then smp_clk, ring_clk and ref_clk)
+proc chain_ports {name chains} {
+  set ports {}
+  foreach chain $chains {
+    lappend ports {*}[get_ports "$name\[$chain\]"]
+  }
+  return $ports
+}
+foreach {clock chains} {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12} smp_clk 13 ring_clk 14 ref_clk 15} {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max 16.0 [chain_ports scan_in $chains]
+  set_input_delay {*}$outside -min 0.0 [chain_ports scan_in $chains]
+  set_output_delay {*}$outside -max 16.0 [chain_ports scan_out $chains]
+  set_output_delay {*}$outside -min 0.0 [chain_ports scan_out $chains]
+}
+
+# The domains stay asynchronous in shift because the tester may skew their
+# clocks, so every functional crossing keeps a one-period bound without hold.
+foreach {launch capture} {smp_clk core_clk ref_clk core_clk ring_clk core_clk
+                          core_clk smp_clk ref_clk smp_clk
+                          core_clk ref_clk smp_clk ref_clk ring_clk ref_clk
+                          core_clk ring_clk ref_clk ring_clk} {
+  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# The power-on reset drives every domain reset directly in test mode. It is
+# given to ref_clk only so that every input has a clock, and the bound below
+# replaces that budget on all its paths.
+set_input_delay -clock ref_clk 0.0 [get_ports por_n]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports por_n]
+set_false_path -hold -from [get_ports por_n]

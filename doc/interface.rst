@@ -1,0 +1,683 @@
+L2 correlator interface
+=======================
+
+``l2corr`` is seen from outside through four clock inputs, a sample input
+from the RF front end, a byte-wide register ring to the CPU, a power-manager
+handshake on the TCXO clock, one interrupt and the scan ports. The CPU sees
+registers, the channel contexts and the stored L2 products through the ring.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Notes
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 115 MHz, north edge
+   * - ``irq``
+     - out
+     - 1
+     - core_clk
+     - Registered. Low after reset.
+   * - ``smp_clk``
+     - in
+     - 1
+     -
+     - 40 MHz, forwarded by the front end with the samples
+   * - ``smp_data``
+     - in
+     - 4
+     - smp_clk
+     - {L2 sign, L2 magnitude, L1 sign, L1 magnitude}
+   * - ``smp_valid``
+     - in
+     - 1
+     - smp_clk
+     - High when ``smp_data`` holds a sample
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - 25 MHz
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - ring_clk
+     - Ring bytes from the previous slice
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - ring_clk
+     - Registered. The input delayed by two ring_clk cycles, with this
+       slice's status and read-data bytes filled in. Low after reset.
+   * - ``ref_clk``
+     - in
+     - 1
+     -
+     - 26 MHz TCXO, never stops
+   * - ``pm_stop_req``
+     - in
+     - 3
+     - ref_clk
+     - Stop request, [0] core, [1] smp, [2] ring
+   * - ``pm_stop_ack``
+     - out
+     - 3
+     - ref_clk
+     - Registered. High while the domain is stopped.
+   * - ``pm_soft_rst``
+     - in
+     - 3
+     - ref_clk
+     - Soft reset level, active high, same indexing
+   * - ``por_n``
+     - in
+     - 1
+     - async
+     - Power-on reset, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static
+     - 0 in the functional mode, 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - shift
+     - One pair per scan chain. ``scan_out`` is 0 in the RTL.
+
+Samples
+-------
+
+The front end launches ``smp_data`` and ``smp_valid`` on the rising edge of
+``smp_clk``, and the block captures them on the next rising edge. The sample
+index counts each ``smp_clk`` edge, whether the sample side runs, is
+stopped or is in reset. After ``por_n`` rises, number the ``smp_clk`` rising
+edges 0, 1, 2 and so on. Edges 0 and 1 release the reset synchronizers, and
+the value captured at edge k + 2 is sample k.
+
+Sixteen consecutive samples form one word slot per band (sample i is in slot
+i >> 4 at lane i & 15). Each band's 32-bit ring word holds the sign bits in
+[31:16] and the magnitude bits in [15:0], first sample in the most
+significant bit. Sign and magnitude bits are kept in separate fields, as the
+dual-frequency front end of Ledvina et al., *Real-Time Software Receiver
+Tracking of GPS L2 Civilian Signals using a Hardware Simulator*, section IV,
+keeps them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Sample at lane l
+     - Sign bit
+     - Magnitude bit
+   * - L1 (``smp_data[1]``, ``smp_data[0]``)
+     - L1 word bit 31 - l
+     - L1 word bit 15 - l
+   * - L2 (``smp_data[3]``, ``smp_data[2]``)
+     - L2 word bit 31 - l
+     - L2 word bit 15 - l
+
+A slot is written when all 16 of its samples were captured with ``smp_valid``
+high while the sample side was running and out of reset. Any other slot is a
+gap. It is not written, and it is reported in a gap record (``GAP_LAST``) and
+in the flags of each channel whose block overlaps it. ``WR_COUNT`` advances
+through gaps, and written slots and gaps together account for each slot once.
+
+Power-manager handshake
+-----------------------
+
+The handshake is four-phase per domain. You raise ``pm_stop_req[d]`` and hold
+it until ``pm_stop_ack[d]`` rises, and you lower it and keep it low until the
+ack falls. The ack rises when the domain has drained and its root gate is
+closed, and it falls after the gate has opened and two gated edges have
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Domain
+     - Ack rises within
+     - Notes
+   * - 0, core
+     - 3 us
+     - Covers the current block of each engine, its writeback and a ring
+       packet in progress on the ring side.
+   * - 1, smp
+     - 1 us
+     - Stops at a word boundary, or at once while ``smp_valid`` is low.
+   * - 2, ring
+     - 1.5 us
+     - Stops at the end of the packet in progress. The bound holds for
+       packets of at most 14 bytes.
+
+The ack falls within 0.5 us of the request falling, in all domains. A request
+lowered before its ack rose is not lost. The domain completes the stop,
+raises the ack and then restarts. A request that is high when ``por_n`` rises
+stops the domain as soon as its synchronizers release it.
+
+``pm_soft_rst[d]`` is a level. Hold it high for at least four ``ref_clk``
+cycles. The domain reset asserts while it is high and releases about five
+cycles of the domain's clock after it falls. A domain that is stopped stays in
+reset until it restarts. What each soft reset clears is listed below under
+Resets.
+
+Register ring
+-------------
+
+Packets
+~~~~~~~
+
+A packet is a run of exactly 14 bytes with ``ring_in_frame`` high, and
+packets are separated by at least one byte with the frame low. Bytes with the
+frame low are idle and are forwarded as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Byte
+     - Field
+   * - 0
+     - Destination id. This slice is ``0x2C``.
+   * - 1
+     - Command, [7:4] 0 and [3:0] op: 1 write, 2 read request, 3 fetch
+   * - 2 to 4
+     - Word address [23:0], most significant byte first
+   * - 5 to 12
+     - Data [63:0], most significant byte first. Write data, or the read
+       data that the slice fills in on a fetch.
+   * - 13
+     - Status. The CPU sends 0x00 and the slice replaces it.
+
+The slice forwards each byte two ``ring_clk`` cycles later on its free-running
+clock. ``ring_out`` at cycle n + 2 equals ``ring_in`` at cycle n for data and
+frame. It changes only byte 13 of this slice's well-formed packets and, for a
+fetch answered with DONE, bytes 5 to 12. Packets for other ids pass unchanged.
+
+A packet addressed to ``0x2C`` whose frame is not exactly 14 bytes long is
+malformed. It is forwarded unchanged, takes no action, counts in
+``RING_ERRORS`` and sets ``IRQ_STATUS`` bit 19.
+
+A write or read request is taken when byte 13 has arrived and the frame has
+fallen. The request crosses into the core and is executed exactly once. A read
+result is collected with a fetch packet. A fetch is answered from the result
+that the core holds, and it can be repeated until the next request is taken.
+
+Statuses
+~~~~~~~~
+
+The slice chooses the status by the first rule that applies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Code
+     - Name
+     - Rule
+   * - 0x07
+     - ERROR
+     - The op is not 1, 2 or 3.
+   * - 0x04
+     - PENDING
+     - Fetch while the last read request is not yet served.
+   * - 0x02
+     - DONE
+     - Fetch after the last read request was served. Bytes 5 to 12 carry
+       the data.
+   * - 0x07
+     - ERROR
+     - Fetch when the last request taken was a write, when no read was taken
+       since the ring domain's last reset, or when the core refused the read.
+   * - 0x07
+     - ERROR
+     - Write or read to an address outside the map, or write to a read-only
+       address. Nothing is taken.
+   * - 0x06
+     - RESET
+     - Write or read while the core is in reset. Nothing is taken.
+   * - 0x05
+     - STOPPED
+     - Write or read while the core is draining or stopped, or before the
+       slice has seen the core ready after a reset or restart. Nothing is
+       taken.
+   * - 0x03
+     - BUSY
+     - Write or read while an earlier request is not yet served. Nothing is
+       taken.
+   * - 0x01
+     - ACCEPTED
+     - Write or read taken.
+
+A write can still be refused by the core after ACCEPTED, when it targets a
+context word that the register bridge does not own at that moment or context
+word 15. It is then discarded, and you see that only by reading the word
+back.
+
+Address map
+~~~~~~~~~~~
+
+Addresses are 24-bit word addresses of 64-bit words. A channel number c is
+below 16 (below 12 when the engines advance three samples per cycle), and an
+address with a larger c is outside the map. Unused bits read as 0 and are
+ignored on a write. All registers are 0 after ``por_n`` except
+``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 10 58
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000000
+     - ``ID``
+     - R
+     - 0x4C32_434F_5252_0001 ("L2CORR", version 1)
+   * - 0x000001
+     - ``CHAN_ENABLE``
+     - RW
+     - [15:0] one bit per channel. See Enabling a channel.
+   * - 0x000002
+     - ``IRQ_STATUS``
+     - R, W1C
+     - [15:0] dump of channel c, [16] epoch, [17] gap, [18] overrun,
+       [19] ring error
+   * - 0x000003
+     - ``IRQ_MASK``
+     - RW
+     - [19:0] 1 enables the bit of ``IRQ_STATUS``
+   * - 0x000004
+     - ``L1_IF_RATE``
+     - RW
+     - [27:0] L1 carrier NCO rate at zero Doppler
+   * - 0x000005
+     - ``L2_IF_RATE``
+     - RW
+     - [27:0] L2 carrier NCO rate at zero Doppler
+   * - 0x000006
+     - ``EPOCH_PERIOD``
+     - RW
+     - [31:0] ref_clk cycles between epochs. 0 stops epochs, and values
+       below 26,000 act as 26,000 (1 ms).
+   * - 0x000007
+     - ``EPOCH_INDEX``
+     - R
+     - [47:0] sample index of the last epoch, [55:48] its sequence count
+   * - 0x000008
+     - ``WR_COUNT``
+     - R
+     - [31:0] next word slot to complete, as the core sees it
+   * - 0x000009
+     - ``LOAD_BUSY``
+     - R
+     - [47:0] engine-cycles in which an engine advanced or swapped, both
+       engines summed
+   * - 0x00000A
+     - ``LOAD_TOTAL``
+     - R, W
+     - [47:0] core cycles. A write of any value clears ``LOAD_BUSY``,
+       ``LOAD_TOTAL`` and ``SWAP_MAX``.
+   * - 0x00000B
+     - ``SWAP_MAX``
+     - R
+     - [7:0] longest run of swap cycles of either engine, saturating
+   * - 0x00000C
+     - ``GAP_LAST``
+     - R
+     - [47:16] first slot of the last gap record, [15:0] its length in
+       slots
+   * - 0x00000D
+     - ``RING_ERRORS``
+     - R
+     - [15:0] malformed packets, saturating
+   * - 0x000010 + c
+     - ``CHAN_STATUS``
+     - R, W
+     - Channel c status, below. A write of any value clears the gap and
+       overrun flags.
+   * - 0x000020 + c
+     - ``CHAN_LOST``
+     - R
+     - [47:32] length of the last gap crossed, in slots, [31:0] lost
+       length at overrun, in words
+   * - 0x001000 + 16 c + w
+     - ``CTX``
+     - RW
+     - Context word w of channel c, below
+   * - 0x002000 + 512 m + a
+     - ``PROD``
+     - R
+     - Word a of product SRAM m, below
+
+The engine load is ``LOAD_BUSY`` / (2 ``LOAD_TOTAL``). Both counters run only
+while the core clock runs.
+
+.. list-table:: ``CHAN_STATUS``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Content
+   * - [61]
+     - Held after an overrun, until the channel is realigned
+   * - [60]
+     - Enabled
+   * - [59]
+     - Replay busy on this channel
+   * - [58]
+     - Busy (a block offered, running or being written back, or replay
+       busy)
+   * - [57]
+     - Overrun flag
+   * - [56]
+     - Gap flag
+   * - [55:52]
+     - Last applied ``CMD_CPU`` sequence count
+   * - [51:48]
+     - Last applied ``CMD_REPLAY`` sequence count
+   * - [47:0]
+     - Position, the first sample of the channel's next block
+
+Context words
+~~~~~~~~~~~~~
+
+A channel has 16 context words, and each word has one writer. While a channel
+is disabled and not busy, the register bridge owns all of its words, and
+words 0 and 13 are writable at any time. Signed fields are two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 16 64
+
+   * - w
+     - Name
+     - Writer
+     - Content
+   * - 0
+     - ``CMD_CPU``
+     - register bridge
+     - [63:60] sequence count, [55:28] ``code_rate``, [27:0] ``l1_rate``
+   * - 1
+     - ``CMD_REPLAY``
+     - replay
+     - [63:60] sequence count, [59:32] ``l2_rate``, [31:16] ``l2_offset``
+       (signed samples), [15:0] ``l2_phase_step``
+   * - 2 to 7
+     - ``STATE0`` to ``STATE5``
+     - engine
+     - Engine state, 384 bits
+   * - 8
+     - ``DUMP0``
+     - engine
+     - C/A prompt I [63:48], prompt Q [47:32], early I [31:16], early Q
+       [15:0]
+   * - 9
+     - ``DUMP1``
+     - engine
+     - C/A late I [63:48], late Q [47:32], L2 early-minus-late product sum
+       [31:16], dump count [7:0]
+   * - 10
+     - ``SNAP0``
+     - engine
+     - ``l1_phase`` [63:36], ``l2_phase`` [35:8], epoch sequence count [7:0]
+   * - 11
+     - ``SNAP1``
+     - engine
+     - ``code_frac`` [63:36], ``p_in_w`` [35:31], G1 [30:21], X1A cycle
+       count [20:9]
+   * - 12
+     - ``REPLAY0``
+     - replay
+     - ``f_ion`` [63:36] (signed), ``omega`` [19:4] (signed), passes of the
+       last replay [3:0]
+   * - 13
+     - ``CFG_CPU``
+     - register bridge
+     - [63] ``replay_enable``, [55:40] ``l2_offset_cpu`` (signed samples,
+       at most 32 in size), [39:36] ``k_phase`` shift, [35:32] ``k_freq``
+       shift
+   * - 14
+     - ``POS``
+     - register bridge
+     - [47:0] L1 start position, loaded when the channel is enabled
+   * - 15
+     - spare
+     - none
+     - Reads 0. Writes are discarded.
+
+The state words hold the three 28-bit NCO phases, the applied sequence
+counts, the G1, G2, X1A, X1B, X2A and X2B registers with their cycle counts
+and hold flags, ``p_in_w``, the previous P and C/A chips, the six C/A
+accumulators, ``el_acc``, ``prod_I``, ``prod_Q``, ``prod_count``, the four
+W-window sums and the dump count. Their bit positions are fixed by the engine,
+and the reference model follows them. You write them while the channel is
+disabled to start it, and you read them back for comparison.
+
+Products
+~~~~~~~~
+
+Channel c uses product SRAM m = c >> 2. Product k after the channel was
+enabled goes to slot s = k mod 256, in word a = (c & 3) x 128 + (s >> 1).
+Even slots are in bits [31:0] and odd slots in [63:32]. Each product is
+{I [31:16], Q [15:0]}, signed.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
+``IRQ_MASK``, registered on core_clk. The status bits are set by these
+events:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bit
+     - Set when
+   * - [c]
+     - A dump of channel c has been written back, so ``DUMP0`` and ``DUMP1``
+       already hold it.
+   * - [16]
+     - A new epoch index reaches the core (``EPOCH_INDEX`` updated).
+   * - [17]
+     - A channel's gap flag is set.
+   * - [18]
+     - A channel enters overrun.
+   * - [19]
+     - A malformed packet is counted.
+
+Epochs
+~~~~~~
+
+The time base raises an epoch every ``EPOCH_PERIOD`` ref_clk cycles, and the
+sample side captures the sample index at that moment. Each enabled channel
+that is not held latches a snapshot at the sample whose index equals
+``EPOCH_INDEX``, with the state before that sample, into ``SNAP0`` and
+``SNAP1``. All channels are therefore snapshotted at one common sample index.
+A tracking channel reaches that index within 210 us of ``IRQ_STATUS`` bit 16.
+A channel that is disabled or held keeps its previous snapshot, which you
+recognize by the sequence count in ``SNAP0`` [7:0].
+
+Enabling a channel
+------------------
+
+To start a channel you write its 15 context words while it is disabled and
+not busy, then set its bit in ``CHAN_ENABLE``. For each bit that the write
+sets, lowest channel first, the register bridge waits until the channel is not
+busy, loads its position from ``POS``, clears its gap, overrun and hold
+status, restarts its product slot, product count and 5 ms replay interval,
+and then enables it. The write is served when the last of these channels is
+enabled, and until then further requests get BUSY.
+
+Bits that the write clears disable their channels at once. A block already
+offered to the channel still runs and is written back, and a replay on the
+channel is cancelled without a post. The channel's words are yours again when
+``CHAN_STATUS`` bits 58, 59 and 60 are all 0.
+
+To realign a channel after an overrun, or to move it, you disable it, write
+``POS`` (and any state words), and enable it again. The positions that a
+channel can be given are derived in *L2 correlator specification*, section
+Sample ring window.
+
+Commands take effect at the channel's next block boundary. ``CHAN_STATUS``
+[55:52] shows when your ``CMD_CPU`` sequence count has been applied, and
+[51:48] shows the same for replay's corrections.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Requests
+     - Outcome
+   * - Both engines on the context SRAM in one cycle
+     - They alternate, engine 0 first after reset. Because they do not
+       access the same channel, the order is free.
+   * - An engine and the register bridge or replay on the context SRAM
+     - The engines go first, then the register bridge, then replay. Each
+       read returns in request order two cycles after its grant.
+   * - CPU write of ``CMD_CPU`` while the channel runs
+     - The command applies at the first block whose swap-in read follows the
+       write. Which block that is depends on timing, so the order is free,
+       and ``CHAN_STATUS`` [55:52] shows the result.
+   * - CPU write of ``CFG_CPU`` during a replay of the channel
+     - The replay uses the value that it read at its start. The order is
+       free.
+   * - Replay post and the engine's swap-in read of ``CMD_REPLAY``
+     - The correction applies at the first swap-in whose read follows the
+       post, exactly once. The order is free.
+   * - CPU write of words 1 to 12 or 14 while the channel is enabled or busy
+     - Discarded by the core. The word keeps its single writer.
+   * - CPU read of engine words while the channel runs
+     - Returns the word as last written back. ``DUMP0`` and ``DUMP1`` are
+       separate reads, so read ``DUMP1``, ``DUMP0`` and ``DUMP1`` again and
+       keep the pair when the dump count did not change. The state words
+       are consistent only while the channel is disabled and not busy.
+   * - Both engines write to one product SRAM in one cycle
+     - Engine 0 writes first and engine 1 writes from its buffer in the next
+       cycle. They do not write the same channel.
+   * - CPU product read and an engine write to the same word
+     - The write goes first in a cycle. Each 32-bit half is written whole,
+       so the read returns the old or the new product of each half. The
+       order is free.
+   * - CPU product read during a replay burst
+     - The CPU read goes first, and replay waits.
+   * - Replay read and an engine write to the same slot
+     - Cannot happen. The 125 slots of a replay are 131 products behind the
+       write slot when the replay starts.
+   * - Ring port A write and port B read of one sample word
+     - Cannot happen. A block reads only written slots, at least two slots
+       from the slot being packed.
+   * - Write 1 to clear and a new event on one ``IRQ_STATUS`` bit
+     - The bit stays set.
+   * - Write to ``LOAD_TOTAL`` and counting in the same cycle
+     - The clear wins, and counting restarts in the next cycle.
+   * - Ring request while the core starts to drain
+     - A request that the slice took before it saw the core-ready level
+       fall is executed before the core stops. Later requests get STOPPED.
+   * - Ring request outstanding at a core soft reset
+     - Executed exactly once after the reset ends, unless it had already
+       been executed. Its result is held through the reset.
+   * - Ring request outstanding at a ring soft reset
+     - Executed exactly once by the core. Its result is discarded and a
+       fetch gets ERROR, and new requests get BUSY until it is served.
+   * - Ring stop with a request outstanding
+     - The core executes it. After the restart a fetch gets DONE for a read.
+   * - Epoch during a stop or reset of the sample side
+     - Captured at its true sample index, because the index runs on the
+       free-running smp_clk.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``por_n``
+     - Everything. SRAM contents are unknown.
+     -
+   * - core soft reset
+     - ``CHAN_ENABLE`` (all channels disabled), ``IRQ_STATUS``,
+       ``IRQ_MASK``, ``L1_IF_RATE``, ``L2_IF_RATE``, the load counters,
+       ``GAP_LAST``, ``RING_ERRORS``, channel flags and lost lengths, the
+       replay queue and the product counts. ``irq`` falls.
+     - Context and product SRAMs, channel positions, ``EPOCH_PERIOD``,
+       ``EPOCH_INDEX``, ``WR_COUNT`` and the result of the last ring
+       request
+   * - smp soft reset
+     - The input registers and the packer. The slots not written form a
+       gap, and no block starts until the reset ends.
+     - Sample index, ``WR_COUNT``, epoch capture, ring contents
+   * - ring soft reset
+     - The packet decoder and the last read result
+     - Byte forwarding, an outstanding request, and all core registers
+
+After a core soft reset during a stop, each context holds the state at its
+channel's kept position, and you resume the channel by writing that position
+(``CHAN_STATUS`` [47:0]) to ``POS`` and enabling it. After a core soft reset
+while the core ran, you reinitialize the channels before enabling them.
+
+Stops and resets as seen on the ring
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Condition
+     - Write or read request
+     - Fetch
+   * - Core running and ready
+     - ACCEPTED, or BUSY
+     - PENDING, DONE or ERROR
+   * - Core draining or stopped
+     - STOPPED
+     - As when running
+   * - Core in reset
+     - RESET
+     - As when running
+   * - Ring side draining, stopped or in reset when the packet starts
+     - Forwarded unchanged, status byte left as sent
+     - Forwarded unchanged
+   * - After a ring soft reset
+     - As when running
+     - ERROR until a new read is served
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer is never accepted while the logic behind it is in reset, and no
+transfer is executed twice or partly.
+
+* Core. Core-ready rises one core_clk cycle after the core reset ends, and
+  the slice sees it within three ``ring_clk`` cycles. A request decided
+  before then gets RESET or STOPPED and has no effect. A request whose byte
+  13 arrives more than 300 ns after ``pm_soft_rst[0]`` falls is accepted
+  when no other request is outstanding.
+* Sample side. Capture resumes within one ``ref_clk`` cycle and five
+  ``smp_clk`` cycles after ``pm_soft_rst[1]`` falls. The first slot written
+  is the first whole slot captured after that. The slot in which capture
+  resumed belongs to the gap unless capture resumed at its first sample.
+* Ring side. A packet whose byte 0 arrives before the ring reset ends is
+  forwarded unchanged. The reset ends within one ``ref_clk`` cycle and five
+  ``ring_clk`` cycles after ``pm_soft_rst[2]`` falls, and a packet that
+  starts after that is answered normally.

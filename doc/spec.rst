@@ -1,0 +1,893 @@
+L2 correlator specification
+===========================
+
+``l2corr`` is the L2 semi-codeless correlator of a dual-frequency GNSS
+receiver. It captures 2-bit L1 and L2 samples at 40 MS/s, keeps 204.8 us of
+each band in a sample ring, and runs two correlator engines that track 16
+dual-frequency channels in blocks of 64 core cycles. In each W-code window of
+about 2 us the L1 P(Y) prompt sum gives a soft estimate of the unknown
+encryption bit, and the held L2 window sums are released multiplied by it. A
+replay unit closes the L2 carrier loop of each channel every 5 ms from stored
+L2 prompt products. The CPU reads 1 ms C/A dumps and epoch snapshots over the
+register ring and closes the L1 loops itself.
+
+The block is implemented flat in IHP SG13G2 as one sign-off level with seven
+kit SRAMs, about 31,000 placed cells and a 115 MHz core clock. Its outline is
+an L that wraps around the RF front end's ADC and synthesizer, which sit in
+the southeast notch.
+
+The sample format and word packing follow Ledvina et al., *Real-Time Software
+Receiver Tracking of GPS L2 Civilian Signals using a Hardware Simulator*,
+sections IV and V. The sample rate is deliberately not a small ratio of the
+10.23 Mchip/s P-code rate, which avoids the code-tracking error peaks shown in
+Tran et al., *The effect of sampling frequency and front-end bandwidth on the
+DLL code tracking performance*, section 4.2.
+
+Ports, registers, memory maps and the outcome of each access that can meet
+another one are given in *L2 correlator interface*. The supply connection,
+the sequence for the top and the hand-off views are given in *L2 correlator
+integration notes*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``smp_capture``
+     - smp_clk
+     - Registers ``smp_data`` and ``smp_valid``, packs 16 samples per band
+       into a 32-bit word, writes ring port A, counts the 48-bit sample index,
+       captures the index at each epoch, publishes the write pointer in Gray
+       code and reports gaps.
+   * - ``ring_reader``
+     - core_clk
+     - Reads ring port B of both bands for both engines into two prefetch
+       buffers per engine and band, at each channel's L1 position and its L2
+       position (L1 position plus the L2 offset).
+   * - ``scheduler``
+     - core_clk
+     - Holds each channel's position, checks each block against the sample
+       ring window and the gap records, and hands blocks to the engines in
+       round robin.
+   * - ``engine`` (two)
+     - core_clk
+     - Carrier NCOs and wipe-off per band, code NCO, C/A and P generators,
+       early, prompt and late taps, W-window sums and products, 1 ms C/A
+       dumps, 40 us L2 prompt products and epoch snapshots.
+   * - ``ctx_store``
+     - core_clk
+     - The context SRAM and its arbiter for the two engines, the register
+       bridge and replay.
+   * - ``product_buffer``
+     - core_clk
+     - The four product SRAMs, a one-entry write buffer per engine, the read
+       ports of replay and the register bridge, and the 5 ms replay kick of
+       each channel.
+   * - ``replay``
+     - core_clk
+     - Rereads 125 products of a channel, rotates them by the carrier
+       estimate, discriminates, filters and repeats up to four passes, then
+       posts the L2 NCO correction.
+   * - ``reg_bridge``
+     - core_clk
+     - Executes ring requests on registers, context words and products,
+       keeps the status counters and drives ``irq``.
+   * - ``ring_slice``
+     - ring_clk
+     - Forwards ring bytes with a fixed latency, matches this slice's
+       packets and passes requests to ``reg_bridge`` as a toggle with held
+       data.
+   * - ``timebase``
+     - ref_clk
+     - TCXO counter, epoch generator and the power-manager interface.
+   * - ``clock_reset_ctrl``
+     - all
+     - Root clock gates, stop controllers, reset synchronizers and the three
+       core reset stages.
+
+Samples flow from ``smp_capture`` through the rings to ``ring_reader`` and the
+engines. The engines exchange channel contexts with ``ctx_store`` and write
+products to ``product_buffer``. Replay reads products and context words and
+writes its two context words, which the engines pick up at the next block
+of the channel. The CPU reaches the core units through ``ring_slice`` and
+``reg_bridge``.
+
+Engine
+------
+
+Each engine advances ``SAMPLES_PER_CYCLE`` samples (S below) of both bands per
+cycle for one channel. S is 4, and the design accepts 3 to 6. At S = 3 the
+block carries 12 channels, otherwise 16.
+
+Blocks
+~~~~~~
+
+A full block is 60 advancing cycles, that is 60 S samples (240 at S = 4, or 15
+sample words of 16 samples). It starts at the channel's position and spans 15
+ring words when the position is word aligned, else 16. A block latches at most
+one result (one dump or one snapshot) and ends just before the sample at which
+a second result would be latched. When a dump and a snapshot fall on the same
+sample, the snapshot goes first. One block ends before that sample, the next
+block latches the snapshot with the state before that sample and ends without
+advancing, and the block after that starts at the sample and latches the dump.
+The snapshot holds only NCO and generator state, which the dump does not
+change, and the results equal those of processing the sample once.
+
+At every block boundary the engine writes back the channel's state and the
+block's result and rereads the two command words, even when the next block is
+for the same channel on the same engine. A swap therefore always reads eight
+words (``CMD_CPU``, ``CMD_REPLAY``, ``STATE0`` to ``STATE5``) and writes at
+most eight (``STATE0`` to ``STATE5`` and one result pair). The next channel's
+words are read into a shadow bank while the current block runs, and the bank
+select travels down the pipeline with the data. Each stage switches when the
+new channel's first group reaches it. A swap therefore idles the NCO stage
+for at most 4 cycles.
+
+Pipeline
+~~~~~~~~
+
+The only one-cycle loops are the NCO phase adders (L1 carrier, L2 carrier and
+code), the P and C/A generator advance and the accumulator adders. Each is a
+single adder in one stage, and everything that feeds it is registered. The
+remaining stages are feed-forward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Stage
+     - Work
+   * - NCO
+     - Advances the two carrier phases and the code phase by S times their
+       rate. Counts chip overflows.
+   * - Lane phases
+     - Forms each lane's carrier phase and code phase from the NCO values.
+   * - Sample extract
+     - Takes S samples of each band from the prefetch buffer.
+   * - Wipe-off
+     - Looks up the carrier tables and forms I and Q per lane and band.
+   * - Code taps
+     - Selects the prompt, early and late P chips and C/A chips per lane.
+   * - Lane sums
+     - Adds the lane products per accumulator, split at a W-window edge or
+       a dump, product or snapshot boundary inside the cycle.
+   * - Accumulate
+     - Adds one lane sum per accumulator and closes W windows.
+
+Throughput
+~~~~~~~~~~
+
+Each channel needs 40 MS/s / 240 = 166,667 blocks per second. Sixteen
+channels on two engines give 1.333 million blocks per second per engine, and
+at 64 cycles a block that is 85.3 million of 115 million cycles, a load of
+74.2%. Without swap cycles it would be 69.6%. At S = 3 (12 channels) the
+load is also 74.2%. At S = 5 it is 59.4% and at S = 6 it is 49.5%.
+
+Blocks that end early at a result add at most two extra blocks per channel and
+millisecond, which costs about 15 cycles of 10,667 and leaves the load below
+74.4%. The workload run measures the load and the longest swap stall over the
+ring, and the limits are 76% and 4 cycles.
+
+Each engine uses the context port for 16 accesses per 64 cycles, and the two
+engines together take half of the context SRAM's cycles. They also take half
+of each ring's port B, at 16 words per band and block.
+
+Numerics
+~~~~~~~~
+
+The engine is defined by sequential processing of one sample at a time. The
+RTL processes S samples per cycle and must give identical results, and the
+reference model implements this definition. For sample j of a block, the L1
+value is ring L1 at the channel position plus j and the L2 value is ring L2 at
+the position plus the L2 offset plus j. A sample value is +1 or -1 for
+magnitude 0 and +3 or -3 for magnitude 1, negative when the sign bit is set.
+
+#. Carrier phases are 28 bits. The sample uses the current phase, and the
+   phase then advances by its rate with wrap.
+#. Wipe-off uses p = phase[27:25] with COS = (2, 1, -1, -2, -2, -1, 1, 2) and
+   SIN = (1, 2, 2, 1, -1, -2, -2, -1). I = v COS[p] and Q = -v SIN[p], for
+   each band.
+#. ``code_frac`` (28 bits) is the fraction of the current P chip. The prompt
+   chip is the chip that contains the code phase. The early chip is the chip
+   half a chip later and the late chip is the chip half a chip earlier, which
+   uses the previous chip's value. After the sample, ``code_rate`` is added to
+   ``code_frac``, and an overflow advances the P generator and ``p_in_w`` by
+   one chip. ``code_rate`` is below 2^28, which allows at most one overflow
+   per sample.
+#. The P code follows IS-GPS-200 section 3.3.2.3, including the X1B hold and
+   the X2 extension, from the generator state that the CPU loads. The replica
+   is +1 for chip 0 and -1 for chip 1.
+#. The C/A chip is G1[10] xor G2[10]. C/A chip boundaries fall at ``p_in_w``
+   0 and 10. A C/A epoch is a chip boundary at which G1 returns to all ones.
+   The early and late C/A chips are those that contain the prompt P chip
+   plus 5 and minus 5.
+#. A W window is 20 P chips with its boundary at ``p_in_w`` = 0. The window
+   sums are 9-bit signed and saturate: E1 = sum of I1 times the prompt P
+   replica, SPI and SPQ the same for I2 and Q2, and SEL = sum of I2 times
+   (early minus late P replica) / 2.
+#. When a sample's prompt chip lies in a new window, the previous window is
+   closed first: ``prod_I``, ``prod_Q`` and ``el_acc`` (16-bit, saturating)
+   each add (E1 times SPI, SPQ or SEL) shifted right arithmetically by 2, and
+   the window sums clear.
+#. ``prod_count`` counts samples from 0 to 1599. At the sample that wraps it
+   to 0, after step 7, the product {``prod_I``, ``prod_Q``} is sent to the
+   product buffer and both clear. A product therefore covers 40 us.
+#. At a C/A epoch the dump {PI, PQ, EI, EQ, LI, LQ, ``el_acc``, dump count
+   plus 1} is latched, and the C/A accumulators and ``el_acc`` clear.
+#. The C/A accumulators (16-bit, saturating) add I1 and Q1 times the prompt,
+   early and late C/A replicas. The window sums add as in step 6.
+#. When the sample index equals the current epoch index, the snapshot is
+   latched with the state before this sample.
+
+Within one sample the order is window close (7), product (8), dump (9),
+snapshot (11), accumulate (10), and then the NCO advance.
+
+At swap-in the engine takes ``code_rate`` and ``l1_rate`` from ``CMD_CPU``
+and records its sequence count when the count differs from the one it
+applied last. When the ``CMD_REPLAY`` count differs, it adds
+``l2_phase_step`` shifted left by 12 to ``l2_phase`` once and records the
+count. The rates and the L2 offset of a block are always those read at its
+swap-in.
+
+Replay
+~~~~~~
+
+Replay serves kicked channels lowest number first. A kick for a channel that
+is disabled or has ``replay_enable`` clear is dropped. For the others replay
+reads ``CMD_CPU``, ``CFG_CPU`` and ``REPLAY0``, then reads the 125 products
+once per pass. A disable cancels the replay of that channel without a post.
+
+The tables are SIN[i] = round(127 sin(2 pi i / 64)) and COS[i] =
+SIN[(i + 16) mod 64]. Phases are 16 bits (one unit is 2^-16 cycle). Each pass
+runs as follows, starting from phi = 0 and omega from ``REPLAY0``:
+
+#. For product k (0 is the oldest), theta = phi + k omega with wrap and
+   idx = theta[15:10]. I' = (I COS[idx] + Q SIN[idx]) >>> 7 and
+   Q' = (Q COS[idx] - I SIN[idx]) >>> 7.
+#. A sums products 0 to 61, B sums 63 to 124 and T sums all 125 (24-bit
+   signed, I and Q each).
+#. e_phi = atan2c(T_Q, T_I). dot = (A_I>>>8)(B_I>>>8) + (A_Q>>>8)(B_Q>>>8),
+   cross = (A_I>>>8)(B_Q>>>8) - (A_Q>>>8)(B_I>>>8), and e_w = atan2c(cross,
+   dot).
+#. omega += ((e_w times 1040) >>> 16) >>> k_freq and phi += e_phi >>>
+   k_phase.
+#. The passes stop after this one when the magnitudes of e_phi and e_w are
+   both below 256, and after four passes in any case.
+
+atan2c(y, x) negates both inputs when x is negative, shifts both right by the
+smallest amount that brings them into 16-bit signed range, and runs 12 CORDIC
+vectoring iterations on 20-bit values with ATAN[i] = round(atan(2^-i) / (2 pi)
+65536). It returns 0 for (0, 0).
+
+At the end, phi_end = phi + 125 omega (16-bit wrap), d_rate = (omega times
+10486) >>> 12 and ``f_ion`` += d_rate (28-bit wrap). The new ``l2_rate`` is
+``l2_if`` plus (((``l1_rate`` - ``l1_if``) times 51067) >>> 16) plus
+``f_ion``, with 28-bit wrap. 51067 / 65536 is 60/77 rounded. ``l2_phase_step``
+is -phi_end, and ``l2_offset`` is copied from ``l2_offset_cpu``. Replay writes
+``REPLAY0`` first and then ``CMD_REPLAY`` with the next sequence count.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 48
+
+   * - Clock
+     - Period
+     - Source and edge
+     - Contents
+   * - core_clk
+     - 8.695 ns
+     - chip PLL, north
+     - engines, ring reader, scheduler, context store, product buffer,
+       replay, register bridge, interrupt
+   * - smp_clk
+     - 25.0 ns
+     - front end, notch north edge
+     - sample capture, ring port A, sample index
+   * - ref_clk
+     - 38.461 ns
+     - TCXO, west, never stops
+     - time base, epoch generator, power-manager interface
+   * - ring_clk
+     - 40.0 ns
+     - register ring, west
+     - ring slice
+
+All four clocks are mutually asynchronous. In the ``func`` mode each clock
+runs at its rate with ``test_mode`` and ``scan_en`` held at 0. In the
+``shift`` mode all four clock pins run at 25 MHz with both held at 1. Scan
+chains do not cross a domain and need no lockup latch, and no chain
+ends on the first stage of a synchronizer.
+
+Each domain has a root clock gate (``sg13g2_slgcp_1`` behind the
+``clock_gate`` wrapper) next to its clock pin. The gate's enable register, the
+stop controller and the synchronizers of the stop request and soft reset run
+on the free-running clock ahead of the gate. ``test_mode`` forces the root
+gates open. Everything else in a domain runs on the gated clock, except the
+sample index, the write pointer, the epoch capture, the ring byte forwarding
+and the held ring request, which run on the free-running clock so that a stop
+never hides time or breaks the ring.
+
+Crossings
+~~~~~~~~~
+
+A crossing is one of three kinds: a two-flop synchronizer for a level, a
+toggle with held data for an event and its word, or a Gray pointer. The
+sample write pointer crosses as a 32-bit Gray count, gap records cross through
+a four-entry asynchronous FIFO, and the epoch index, ring requests and
+responses cross as a toggle with held data. The pointers and toggles of all
+crossings are reset by ``por_n`` alone. A soft reset of either side therefore
+never creates, repeats or loses a transfer.
+
+Resets
+------
+
+Each domain has two resets. The power-on reset of a domain is ``por_n``
+released through a two-flop synchronizer on the domain's free-running clock.
+It clears the stop controller, the gate enable register, the synchronizers of
+the power-manager requests and all state that must survive a soft reset or
+run while the domain is stopped. The domain reset is asserted asynchronously
+by ``por_n`` low or by the domain's synchronized soft reset, and it is
+released by a two-flop synchronizer on the gated clock. In ``test_mode`` both
+follow ``por_n`` directly, so scan shift cannot clear a flop.
+
+The core reset must reach both arms of the L and deassert within one cycle at
+125 C. Its synchronizer therefore sits at the inner corner and drives three
+registered reset stages (``u_core_rst_north``, ``u_core_rst_west`` and
+``u_core_rst_smp``), one per floorplan region. Each stage is cleared
+asynchronously by the same raw reset, and all regions leave reset on the same
+cycle.
+
+A soft reset of one domain does the following, and nothing else:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Domain
+     - Cleared
+     - Kept
+   * - core
+     - All core units and registers not kept. All channels become
+       disabled. The registers are listed in *L2 correlator interface*,
+       section Resets.
+     - Context and product SRAM contents, each channel's position, the
+       latest epoch, ``EPOCH_PERIOD``, the served toggle and held result in
+       ``reg_bridge``, and the stop controller.
+   * - smp
+     - Input registers and the word packer. The scheduler starts no block
+       while the sample side is in reset.
+     - Sample index, write pointer, epoch capture and the gap pointers. The
+       slots not written during the reset form a gap.
+   * - ring
+     - The packet decoder and its response state.
+     - Byte forwarding, the request toggle and held request fields, and the
+       stop controller.
+
+The core keeps each channel's position through a core soft reset because the
+context SRAM still holds the state written back at that position. After a
+core soft reset during a stop, each context is complete and you resume a
+channel by writing its kept position to ``POS`` and enabling it. After a core
+soft reset while the core runs, a writeback that was in progress can be torn,
+so you reinitialize the channels before enabling them.
+
+Because the stop controllers are reset by ``por_n`` alone, a soft reset of a
+stopped domain never restarts its clock. A domain that is stopped when its
+soft reset ends stays in reset until its clock restarts and two gated edges
+have passed.
+
+Stop and restart
+----------------
+
+The power manager stops domain d (0 core, 1 smp, 2 ring) by raising
+``pm_stop_req[d]`` on ref_clk. The time base registers it at the pin and the
+domain synchronizes it into its free-running clock. The domain then drains,
+lowers its gate enable and reports stopped, and the flag returns through a
+synchronizer to ``pm_stop_ack[d]``. Restart is the reverse. When
+``pm_stop_req[d]`` falls, the gate opens, two gated edges pass, and then the
+stopped flag clears and the ack falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Domain
+     - Drain
+   * - core
+     - Lowers core-ready, and the slice refuses new requests. Finishes the
+       accepted ring request, the current block of each engine with its
+       writeback, pending context and product writes and any replay write.
+       Then waits until the ring side confirms that it has seen core-ready
+       low and has no request outstanding.
+   * - smp
+     - Stops at the next word boundary, or at once while ``smp_valid`` is
+       low. A partial word is discarded and counted as a gap.
+   * - ring
+     - Stops at the end of the packet in progress. Forwarding continues on
+       the free-running ring_clk.
+
+A domain that is in reset drains at once. A stop of the core adds to each
+channel's lag, and the sample ring window below sets the longest stop that
+loses no sample.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_ring_l1``, ``u_ring_l2``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - Sample ring per band, 512 words of 16 samples. Port A writes on
+       smp_clk and port B reads on core_clk.
+   * - ``u_ctx``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - Channel contexts, 16 words per channel.
+   * - ``u_prod0`` to ``u_prod3``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - L2 prompt products, four channels per SRAM, 256 per channel, two per
+       word.
+
+Each macro sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1 and
+the BIST inputs off and registers the read data in the first flop after the
+macro. A read returns its data two cycles after the request. The macro
+instance inside each wrapper is ``u_mem``.
+
+Each context word has one writer. The bit fields are given in *L2 correlator
+interface*, section Context words.
+
+.. list-table:: Context words of channel c (address 16 c + w)
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - w
+     - Words
+     - Writer
+   * - 0
+     - ``CMD_CPU``
+     - register bridge, at any time
+   * - 1
+     - ``CMD_REPLAY``
+     - replay
+   * - 2 to 7
+     - ``STATE0`` to ``STATE5``
+     - engine, at each writeback
+   * - 8, 9
+     - ``DUMP0``, ``DUMP1``
+     - engine, at the writeback of a block with a dump
+   * - 10, 11
+     - ``SNAP0``, ``SNAP1``
+     - engine, at the writeback of a block with a snapshot
+   * - 12
+     - ``REPLAY0``
+     - replay
+   * - 13
+     - ``CFG_CPU``
+     - register bridge, at any time
+   * - 14
+     - ``POS``
+     - register bridge
+   * - 15
+     - spare
+     - none
+
+The register bridge and replay each own one command word with a sequence
+count. The engine records the counts it applied in its state and does not
+write a command word. While a channel is disabled and not busy, the register
+bridge owns all 16 of its words. A channel is busy from the moment a block is
+offered to it until its writeback is accepted, and while replay works on it.
+You set the enable last, after the words are written.
+
+When a channel is enabled, the scheduler loads its position from ``POS``, its
+gap and overrun status clears, and its product write index, product count and
+5 ms replay interval restart, so that products from before the enable are not
+replayed. When a channel is disabled, the block in progress is finished and
+written back and a replay on the channel is cancelled without a post.
+
+Sample ring window
+------------------
+
+Sample i sits in word slot i >> 4 at lane i & 15. The write pointer
+``wr_count`` is the number of the next slot to complete, and it advances once
+per 16 smp_clk cycles (400 ns, 46 core cycles) through gaps too. A slot is
+written to ring address slot mod 512 only when all 16 samples were captured
+with ``smp_valid`` high while the sample side ran out of reset. Otherwise the
+slot is a gap, is not written, and the ring keeps the word of 512 slots
+earlier there.
+
+The scheduler works on unwrapped 32-bit word counts, in which a lag of more
+than one lap stays visible. For a block at L1 position P the first word is P
+>> 4 and the last is (P + 60 S - 1) >> 4. The L2 words are those of the L1
+span widened by two words on each side, which covers any L2 offset up to 32
+samples (0.8 us, about 240 m of ionospheric delay) without knowing it. The lag
+is ``wr_count`` minus the first word.
+
+A block may be offered when both rules hold on the widened span:
+
+* Its newest word is written, that is last word + 2 < ``wr_count``.
+* Its oldest word is at least 6 words clear of the writer, that is L1 lag +
+  2 <= 506.
+
+The 6 words are a guard of 2 words and a dispatch allowance of 4 words. The
+guard covers the word being packed and the synchronization of the pointer
+into core_clk. The allowance covers the wait from the check to the read of the
+oldest word, which is at most about 130 cycles (the 16-cycle evaluation sweep,
+an offer held until the engine accepts it, the shadow fill and the prefetch
+queue), while 4 words are 184 cycles.
+
+A channel whose lag exceeds the limit at an evaluation is in overrun. It is
+held, its overrun flag is set, its lost length (L1 lag minus 504, in words)
+is reported, and it runs again only after you realign it by disabling it,
+writing ``POS`` and enabling it.
+
+.. list-table:: Window derivation at S = 4
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Words
+     - Time
+   * - Ring
+     - 512
+     - 204.8 us
+   * - Largest L1 lag at an evaluation (512 - 2 - 4 - 2)
+     - 504
+     - 201.6 us
+   * - Block span, unaligned
+     - 16
+     - 6.4 us
+   * - Smallest L1 lag at dispatch (16 + 2)
+     - 18
+     - 7.2 us
+   * - Longest wait for a dispatch, 17 blocks on two engines (576 cycles)
+     - 13
+     - 5.0 us
+   * - Lag of a tracking channel (18 + 13)
+     - 18 to 31
+     - 7.2 to 12.4 us
+   * - Largest lag at enable under full load (504 - 13)
+     - 491
+     - 196.4 us
+   * - Longest core stop (504 - 31 - 13 - 1 for the restart)
+     - 459
+     - 183 us
+
+A channel that is behind catches up, because it advances 15 words per block
+and is served at least once per 13 words of time. A channel therefore tracks
+between 18 and 31 words behind the writer. You can place it anywhere from
+ahead of the writer, where it waits for its samples, to 491 words behind
+``WR_COUNT`` at the moment the enable is executed.
+
+During a core stop each channel's lag grows by one word per 400 ns. The
+longest stop that loses no sample, counted from ``pm_stop_req[0]`` rising to
+its fall, is 183 us (21,000 core cycles). After a longer stop the channels
+whose lag exceeds the limit are held in overrun with their lost length.
+
+Gaps
+~~~~
+
+Each stretch of slots that were not written leaves a gap record {start word
+count, length in words}, pushed toward the core when the stretch ends or
+reaches 65,535 words. The core keeps the last four records. A block whose
+widened span overlaps a record sets the channel's gap flag and last gap
+length, and the block still runs. A channel that crosses a gap older than the
+last four records is not flagged.
+
+The epoch capture also runs on the free-running smp_clk. An epoch that
+falls inside a stop or a sample-side reset is captured at its true index. The
+shortest epoch period, 1 ms, exceeds the 204.8 us ring, and each tracking
+channel reaches one epoch's index before the next epoch replaces it.
+
+Product buffer
+--------------
+
+Channel c uses SRAM c >> 2. Its product k goes to slot k mod 256 counted from
+the enable, in word (c & 3) times 128 plus slot >> 1, in the low half for an
+even slot and the high half for an odd one. Each engine has a one-entry
+buffer. In each cycle an SRAM serves one access in this order: the buffered
+write of engine 0, the buffered write of engine 1, a register bridge read,
+a replay read. Replay requests again until it is served, and its bursts yield
+to the others. An engine whose buffer is full is held by ``prod_ready``.
+
+After 125 new products of a channel are written, the product buffer kicks
+replay with the channel and its oldest slot (write index minus 125). The
+125 slots of a kick are not written during the replay, because the engine
+needs 131 more products (5.24 ms) to reach them and a replay of 16 channels
+at four passes ends well within that.
+
+Register ring
+-------------
+
+The CPU reaches the block through a byte-wide register ring on ring_clk. A
+packet is 14 bytes with ``ring_in_frame`` high. The slice forwards each byte
+from ``ring_in`` to ``ring_out`` two ring_clk cycles later, changes only the
+status and read-data bytes of this slice's packets, and answers each request
+once. A write or read request crosses to the core as a toggle with held data
+and is executed once. The slice answers a later fetch with the result. While
+the core is draining, stopped or in reset, the slice refuses requests with a
+status that says so, and the core stops only when no accepted request is left.
+The packet format, statuses and address map are given in *L2 correlator
+interface*.
+
+Floorplan
+---------
+
+The die is an L in a 1.4:1 bounding box. The front end's ADC and synthesizer
+fill the southeast notch, which takes 30% of the box, and a 10 um halo around
+the notch stays empty. The notch carries no cell, wire, pin or grid, and the
+abstract LEF shows the L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - North edge
+     - ``u_ctx`` at the west end (x from about 40 to 824 um), then
+       ``u_ring_l1`` and ``u_ring_l2`` (x from about 1060 to 2430 um, with
+       ``u_ring_l1`` across the inner corner), all with pins facing south.
+       core_clk and ``irq`` sit in the gap at about x = 920 um with the
+       core_clk root gate below the pin.
+   * - North arm
+     - The ring reader under the rings, the two engines side by side across
+       the inner corner, the context arbiter under ``u_ctx``, the core reset
+       synchronizer at the inner corner, and sample capture with the smp_clk
+       root gate and stop control along the notch north edge.
+   * - West arm
+     - ``u_prod0`` to ``u_prod3`` along the west edge in two pairs whose pins
+       face a common channel, with the product buffer and replay east of them.
+   * - West edge, north arm
+     - Ring slice, time base, power-manager interface, the ring_clk and
+       ref_clk root gates and stop control, and the test ports.
+
+Read data that crosses from an SRAM to the far engine is registered at the
+macro and again at the engine, which gives the wire a full cycle.
+
+Budgets
+-------
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is sized for 53% utilization, counting standard cells after scan
+insertion and the seven SRAMs over the L-shaped core. The SRAMs take
+2 x 685.49 x 219.77 + 4 x 784.48 x 191.34 + 784.48 x 118.78 um2 = 0.995 mm2.
+With about 0.6 mm2 of cells the core must hold 1.595 / 0.53 = 3.009 mm2.
+
+For a box of width 1.4 H and height H with a notch of 0.5 W by 0.6 H, the L
+is 0.7 x 1.4 H^2 = 0.98 H^2. Neglecting the margins, H = sqrt(3.009 / 0.98)
+mm = 1.752 mm, which gives the first estimate of a 2460 x 1760 um box with a
+1230 x 1056 um notch (30.0% of the box). The 10 um halo along the notch's two
+inner edges takes 0.023 mm2, which leaves 3.008 mm2.
+
+This first estimate is corrected after the first synthesis. The flow also
+keeps a 10 um margin inside the die edge, which together with the halo takes
+about 48 H um2 (H in um). The core area is then 0.98 H^2 - 48 H. The height is
+then solved from that expression with the measured cell area. With 0.6 mm2 of
+cells it gives a box of about 2490 x 1780 um, and the estimate box gives 54%.
+
+SRAM read and hold
+~~~~~~~~~~~~~~~~~~
+
+The figures are from the kit's SRAM Liberty files. The clock-to-output times
+are at the smallest slew and load of the slow tables (1.08 V, 125 C). The
+capture flop's setup is 0.34 ns at slow, and the 5% derate applies to the
+clock-to-output.
+
+.. list-table:: Read path at 8.695 ns
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Macro
+     - Clock to output
+     - Slack, aligned clocks
+     - Slack, SRAM 0.3 ns early
+     - Largest table value
+   * - 2P 512x32
+     - 6.56 ns
+     - 1.21 ns
+     - 1.51 ns
+     - 6.86 ns
+   * - 1P 512x64
+     - 6.42 ns
+     - 1.35 ns
+     - 1.65 ns
+     - 6.73 ns
+   * - 1P 256x64
+     - 5.15 ns
+     - 2.69 ns
+     - 2.99 ns
+     - 5.46 ns
+
+Slack is 8.695 less the 0.26 ns uncertainty, the derated clock-to-output and
+the setup. What remains must carry the wire from ``DOUT`` to its capture flop,
+so no logic stands there and the flop is placed at the pin. The setup
+requirement of each SRAM input is negative or below 1 ns, and the input side
+is not critical for setup.
+
+The input hold requirement is the binding one. It is up to 1.38 ns on the
+address and 1.22 ns on data and mask at slow, and 0.64 ns and 0.48 ns at fast
+(1.32 V, -55 C in the SRAM Liberty). Each SRAM clock pin is therefore clocked
+up to 0.3 ns before its neighbouring flops, and delay cells make up the rest.
+With a flop clock-to-output of 0.27 ns at slow (0.12 ns at fast), derated by
+5% early, and 50 ps of hold uncertainty, an address input needs 0.87 ns of
+added delay at slow (0.28 ns at fast) and a data or mask input 0.71 ns (0.12
+ns at fast). One ``sg13g2_dlygate4sd3_1`` gives 0.54 ns to 1.0 ns at slow.
+Address bits therefore take two cells, and data and control bits one. With
+about 500 driven SRAM inputs (ring and context masks tied, product masks
+driven by two registers per SRAM), this adds 500 to 1,000 delay cells.
+
+Core reset deassertion
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hop from the core reset synchronizer at the inner corner to each of the
+three stages has 5 ns, several times the 1 ns that 2 mm of buffered wire
+takes. Each stage then has one cycle to all flops in its region: 8.695 ns less
+0.26 ns of uncertainty, 0.35 ns of clock-to-output and 0.4 ns of recovery
+leaves 7.7 ns for the buffer tree. Recovery and removal are checked on each
+asynchronous reset at both corners.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays are the sign-off limits. Ports are timed against the mean
+clock arrival at their registers, except the sample inputs, which are timed
+against the smp_clk pin because the front end forwards that clock with the
+data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 20 12 34
+
+   * - Ports
+     - Clock
+     - External delay (max, min)
+     - Setup uncertainty
+     - Inside the block
+   * - ``smp_data``, ``smp_valid``
+     - smp_clk, 25 ns
+     - 9.0, 1.5 ns at the pin
+     - 0.75 ns
+     - 15.25 ns plus the capture clock latency for setup. For hold, the
+       path from the pin to the capture flop must be longer than that
+       latency minus 1.45 ns plus the flop's hold time. Keep the latency
+       below about 1.4 ns, or add delay on the inputs.
+   * - ``ring_in_*``
+     - ring_clk, 40 ns
+     - 18.0, 0 ns
+     - 1.2 ns
+     - 20.8 ns to the first register
+   * - ``ring_out_*`` (20 fF)
+     - ring_clk, 40 ns
+     - 18.0, 0 ns
+     - 1.2 ns
+     - 20.8 ns from the last register
+   * - ``pm_stop_req``, ``pm_soft_rst``
+     - ref_clk, 38.461 ns
+     - 19.0, 0 ns
+     - 1.154 ns
+     - 18.3 ns to the pin registers
+   * - ``pm_stop_ack`` (20 fF)
+     - ref_clk, 38.461 ns
+     - 19.0, 0 ns
+     - 1.154 ns
+     - 18.3 ns from the registers
+   * - ``irq`` (50 fF)
+     - core_clk, 8.695 ns
+     - 4.8, 0 ns
+     - 0.26 ns
+     - 3.64 ns for clock-to-output, the output buffer and the wire
+   * - ``scan_in``, ``scan_out``
+     - shift, 40 ns
+     - 16.0, 0 ns
+     - 1.2 ns
+     - 22.8 ns
+
+``irq`` is the only tight port. Its register sits beside the pin in the
+core_clk gap, where about 0.8 ns of the 3.64 ns is used. Port registers must
+also sit near their domain's mean clock arrival, which the sign-off checks.
+``por_n`` is asynchronous and enters only reset synchronizers. ``test_mode``
+and ``scan_en`` are static in each mode.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock must reach its sinks within 2.7 ns, root gate included, at all
+corners. From the core_clk root gate the trunk runs about 2.0 mm to the east
+end of the north arm and about 2.3 mm to the product SRAM channel. With the
+platform's clock wire (2.49 ohm/um and 0.145 fF/um) repeated every 500 um by
+``sg13g2_buf_8``, a section takes about 0.23 ns at slow.
+
+.. list-table:: core_clk insertion estimate at slow
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Segment
+     - Delay
+   * - Pin to root gate
+     - 0.15 ns
+   * - Root gate
+     - 0.30 ns
+   * - Trunk, 2.3 mm in 500 um sections
+     - 1.06 ns
+   * - Distribution, five levels at fanout 8 for about 10,000 sinks
+     - 1.00 ns
+   * - Total against 2.7 ns
+     - 2.51 ns
+
+The margin is only 0.2 ns. The trunk therefore runs on Metal4 and Metal5, and
+the root gate sits right below the pin. The other clocks serve small regions
+next to their pins and are estimated at 1.0 to 1.5 ns.
+
+Skew is at most 0.6 ns on core_clk and 0.8 ns on the others, SRAM clock pins
+included. The tree balances the 0.3 mm to 2.3 mm branches with delay on the
+short ones. The SRAM clock pins sit at the early end of the window, up to
+0.3 ns ahead of the flops that drive and capture their pins, and the flops
+next to each SRAM keep the rest of the window. The project's clock
+measurement script reports insertion delay and skew at both corners on the
+routed design.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop is at most 3% per rail, 36 mV at the typical 1.2 V supply at
+which the sign-off evaluates power. This is the block's share, measured
+from the supply feed points, and the top's drop adds to it. The block is fed
+where the top's TopMetal2 straps cross the block's TopMetal1 straps, 100 um
+apart along each TopMetal1 strap. Those crossings are given to the sign-off as
+the supply sources.
+
+The grid has Metal1 rails on each row, Metal5 horizontal straps that also
+cross the SRAMs' Metal4 supply pins, and TopMetal1 vertical straps 5 um wide
+at a 75.6 um pitch per net. For a design current of 100 mA, taken until the
+sign-off power figure is available, the estimate is as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Path
+     - Drop
+   * - TopMetal2 to TopMetal1 via at a feed point (0.26 mA, two cuts)
+     - 0.3 mV
+   * - TopMetal1 strap, 50 um to the nearest feed point
+     - below 0.1 mV
+   * - Via stack from TopMetal1 to Metal1 (20 uA, about 84 ohm)
+     - 1.6 mV
+   * - Metal1 rail, 38 um to the nearest stack
+     - 0.1 mV
+
+The total is about 2 mV against 36 mV. A local current density ten times the
+average still passes. The estimate assumes a uniform current and is
+replaced by the sign-off figure.
+
+Cells
+~~~~~
+
+The placed design is planned at about 31,000 cells, of which 500 to 1,000 are
+SRAM hold delay cells. The sign-off ceiling is 62,000. ``SAMPLES_PER_CYCLE``
+stays at 4 unless the first synthesis shows that another value within 3 to 6
+comes nearer to 31,000 placed cells.
+
+Verification
+------------
+
+The reference model, the test cases it generates and the self-checking
+testbench follow this specification. The testbench runs are ``workload``,
+``stop_restart``, ``reset_core``, ``reset_smp``, ``reset_ring``,
+``ring_access``, ``epoch_replay``, ``review``, ``gaps`` and ``delay_range``.
+The project's own scripts add the four-state Icarus run, the scan flush
+through each chain, the clock measurement and the floorplan check. The
+design review table names the run that covers each finding.

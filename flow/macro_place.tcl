@@ -1,0 +1,76 @@
+# SRAM placement from the data flow
+
+set block [ord::get_db_block]
+set site_width 0.48
+set row_height 3.78
+set core_points $::env(CORE_AREA)
+set core_left [lindex $core_points 0]
+set core_bottom [lindex $core_points 1]
+set core_right [lindex $core_points 6]
+set core_top [lindex $core_points 9]
+
+proc snap {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+# Return the instances of one SRAM master, sorted by name
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+proc height_of {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+}
+
+proc width_of {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+}
+
+proc put {inst x y orientation} {
+  global core_left core_bottom site_width row_height
+  set x [snap $x $core_left $site_width]
+  set y [snap $y $core_bottom $row_height]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  puts [format "macro_place: %-28s %-34s at (%8.2f, %8.2f) %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+}
+
+set rings [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+set contexts [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+set products [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+if {[llength $rings] != 2 || [llength $contexts] != 1 || [llength $products] != 4} {
+  utl::error FLW 902 "expected 2 ring, 1 context and 4 product SRAMs, found [llength $rings], [llength $contexts] and [llength $products]"
+}
+
+# Put the context SRAM at the west end of the north edge, pins facing south
+set context [lindex $contexts 0]
+put $context [expr {$core_left + 30.0}] [expr {$core_top - [height_of $context]}] R0
+
+# Put the sample rings at the east end, u_ring_l1 across the inner corner, pins facing south
+set ring_x [expr {$core_right - 10.0 - [llength $rings] * ([width_of [lindex $rings 0]] + 10.0) + 10.0}]
+foreach ring $rings {
+  put $ring $ring_x [expr {$core_top - [height_of $ring]}] R0
+  set ring_x [expr {$ring_x + [width_of $ring] + 10.0}]
+}
+
+# Stack the product SRAMs on the west edge in two pairs. The lower SRAM of each
+# pair is mirrored, so both face a shared channel that holds their capture flops.
+set channel 60.0
+set pair_gap 20.0
+set product_y $core_bottom
+foreach {lower upper} $products {
+  put $lower $core_left $product_y MX
+  set product_y [expr {$product_y + [height_of $lower] + $channel}]
+  put $upper $core_left $product_y R0
+  set product_y [expr {$product_y + [height_of $upper] + $pair_gap}]
+}

@@ -1,0 +1,298 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import math
+import pathlib
+import re
+import sys
+import time
+
+import numpy as np
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+
+from model import channel, codes, engine, replay, ring, signal  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+output_root = ROOT / "tests" / "cases"
+
+# Register addresses
+REG_CHAN_ENABLE = 0x000001
+REG_IRQ_MASK = 0x000003
+REG_L1_IF_RATE = 0x000004
+REG_L2_IF_RATE = 0x000005
+REG_EPOCH_PERIOD = 0x000006
+REG_CTX = 0x001000
+
+EPOCH_PERIOD_REF = 26000
+EPOCH_SPACING = 40000
+FIRST_EPOCH_SEQ = 1
+IRQ_EPOCH = 1 << 16
+IRQ_GAP = 1 << 17
+IRQ_OVERRUN = 1 << 18
+EPOCH_CLEARANCE = 600
+K_PHASE = 1
+K_FREQ = 1
+
+
+def samples_per_cycle():
+    text = (ROOT / "rtl" / "l2corr_pkg.sv").read_text()
+    match = re.search(r"SAMPLES_PER_CYCLE\s*=\s*(\d+)", text)
+    if match is None:
+        raise SystemExit("gen_cases: SAMPLES_PER_CYCLE not found in rtl/l2corr_pkg.sv")
+    return int(match.group(1))
+
+
+class Case:
+
+    def __init__(self, name, duration_ms, replay_enable, epochs_on,
+                 first_epoch=EPOCH_SPACING, seed=1):
+        self.name = name
+        self.sample_count = int(round(duration_ms * 1e-3 * signal.SAMPLE_RATE)) // 16 * 16
+        self.replay_enable = replay_enable
+        self.epochs_on = epochs_on
+        self.first_epoch = first_epoch
+        self.seed = seed
+
+    def epochs(self):
+        if not self.epochs_on:
+            return {}
+        indices = range(self.first_epoch, self.sample_count, EPOCH_SPACING)
+        return {index: (FIRST_EPOCH_SEQ + number) & 0xFF for number, index in enumerate(indices)}
+
+
+class ChannelPlan:
+
+    def __init__(self, number, prn, start, l2_offset, l2_delay=None):
+        self.number = number
+        self.prn = prn
+        self.start = start
+        self.l2_offset = l2_offset
+        self.l2_delay = l2_offset if l2_delay is None else l2_delay
+
+
+def make_satellite(plan, rng, epochs):
+    """Draw a satellite and move its code phase until no C/A epoch sits near a measurement epoch."""
+    doppler = float(rng.uniform(-3500.0, 3500.0))
+    cn0 = float(rng.uniform(44.0, 50.0))
+    first_chip = 3_000_000 + float(rng.uniform(0.0, codes.CA_LENGTH * codes.P_CHIPS_PER_CA))
+    satellite = signal.Satellite(
+        prn=plan.prn, cn0_dbhz=cn0, doppler_l1=doppler, first_chip=first_chip,
+        l2_delay_samples=plan.l2_delay + float(rng.uniform(-0.4, 0.4)),
+        ion_doppler=float(rng.uniform(4.0, 12.0)) * (1 if rng.integers(0, 2) else -1),
+        l1_carrier_phase=float(rng.uniform()), l2_carrier_phase=float(rng.uniform()),
+        seed=int(rng.integers(1, 1 << 30)))
+    period = codes.CA_LENGTH * codes.P_CHIPS_PER_CA
+    for _ in range(64):
+        first_ca = math.ceil(satellite.first_chip / period)
+        chips = np.arange(first_ca, first_ca + 8) * period
+        dump_samples = (chips - satellite.first_chip) / satellite.chips_per_sample
+        if all(abs(dump - epoch) > EPOCH_CLEARANCE for dump in dump_samples for epoch in epochs):
+            return satellite
+        satellite.first_chip += 4 * EPOCH_CLEARANCE * satellite.chips_per_sample
+    raise SystemExit(f"gen_cases: no code phase for PRN {plan.prn} clears the epochs")
+
+
+def setup_context(plan, satellite, replay_enable):
+    code_rate, l1_rate, _ = signal.rates(satellite)
+
+    # The CPU starts its ionospheric estimate at zero, so replay has a real error to find
+    l1_offset = engine.to_signed(l1_rate - signal.L1_IF_RATE, 28)
+    l2_rate = (signal.L2_IF_RATE + ((l1_offset * replay.L2_PER_L1) >> 16)) & engine.PHASE_MASK
+    state = signal.initial_state(satellite, plan.start, plan.l2_offset)
+    words = [0] * 16
+    words[0] = engine.cmd_cpu_word(1, code_rate, l1_rate)
+    words[1] = engine.cmd_replay_word(0, l2_rate, plan.l2_offset, 0)
+    words[2:8] = engine.pack_state(state)
+    words[12] = channel.replay0_word(0, 0, 0)
+    words[13] = channel.cfg_word(replay_enable, plan.l2_offset, K_PHASE, K_FREQ)
+    words[14] = plan.start
+    return words, state
+
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{value & ((1 << (4 * digits)) - 1):0{digits}X}\n")
+
+
+def build(case, plans, block_samples, replay_lag_blocks):
+    started = time.time()
+    print(f"{case.name}: {len(plans)} channels, {case.sample_count} samples")
+    rng = np.random.default_rng(case.seed)
+    epochs = case.epochs()
+    satellites = [make_satellite(plan, rng, epochs) for plan in plans]
+
+    # Generate and quantize the samples
+    samples_l1, samples_l2 = signal.generate(satellites, case.sample_count, case.seed + 1000)
+    written_words = case.sample_count // ring.WORD_SAMPLES
+    list_l1 = samples_l1.tolist()
+    list_l2 = samples_l2.tolist()
+    print(f"{case.name}: samples generated ({time.time() - started:.1f} s)")
+
+    # Run every channel to the end of the case
+    contexts = {}
+    results = {}
+    for plan, satellite in zip(plans, satellites):
+        words, state = setup_context(plan, satellite, case.replay_enable)
+        contexts[plan.number] = words
+        result = channel.run_channel(words, state, list_l1, list_l2, written_words,
+                                     block_samples, epochs, signal.L1_IF_RATE,
+                                     signal.L2_IF_RATE, replay_lag_blocks)
+        if result.worst_lag > ring.MAX_LAG_WORDS:
+            raise SystemExit(f"{case.name}: channel {plan.number} lags {result.worst_lag} words")
+        results[plan.number] = result
+        print(f"{case.name}: channel {plan.number} PRN {plan.prn}: {result.blocks} blocks, "
+              f"{len(result.dumps)} dumps, {len(result.products)} products, "
+              f"{len(result.snapshots)} snapshots, {len(result.replays)} replays, "
+              f"lag up to {result.worst_lag} words ({time.time() - started:.1f} s)")
+
+    write_case(case, plans, contexts, results, samples_l1, samples_l2, block_samples,
+               replay_lag_blocks)
+    print(f"{case.name}: written ({time.time() - started:.1f} s)")
+    return results
+
+
+def write_case(case, plans, contexts, results, samples_l1, samples_l2, block_samples,
+               replay_lag_blocks):
+    folder = output_root / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    enable_mask = sum(1 << plan.number for plan in plans)
+
+    # Samples, valid on every line
+    sign_l1, magnitude_l1 = signal.sample_bits(samples_l1)
+    sign_l2, magnitude_l2 = signal.sample_bits(samples_l2)
+    lines = 0x10 | sign_l2 << 3 | magnitude_l2 << 2 | sign_l1 << 1 | magnitude_l1
+    write_lines(folder / "samples.hex", lines.tolist(), 2)
+
+    # Setup writes, context words before the enable
+    irq_mask = enable_mask | IRQ_GAP | IRQ_OVERRUN | (IRQ_EPOCH if case.epochs_on else 0)
+    writes = [
+        (REG_L1_IF_RATE, signal.L1_IF_RATE),
+        (REG_L2_IF_RATE, signal.L2_IF_RATE),
+        (REG_EPOCH_PERIOD, EPOCH_PERIOD_REF if case.epochs_on else 0),
+        (REG_IRQ_MASK, irq_mask),
+    ]
+    for plan in plans:
+        for word in range(15):
+            writes.append((REG_CTX + plan.number * 16 + word, contexts[plan.number][word]))
+    writes.append((REG_CHAN_ENABLE, enable_mask))
+    with open(folder / "setup.hex", "w") as handle:
+        for address, data in writes:
+            handle.write(f"{address:06X}\n{data:016X}\n")
+        handle.write("FFFFFF\n0000000000000000\n")
+
+    # Expected results per channel
+    dumps, dump_counts, products, product_counts = [], [], [], []
+    context_image = [0] * 256
+    positions = [0] * 16
+    replay_lines = []
+    for number in range(16):
+        result = results.get(number)
+        if result is None:
+            dump_counts.append(0)
+            product_counts.append(0)
+            replay_lines.extend([0] * 127)
+            continue
+        for dump in result.dumps:
+            dumps.extend(dump)
+        dump_counts.append(len(result.dumps))
+        for product_i, product_q in channel.product_slots(result.products):
+            products.append((product_i & 0xFFFF) << 16 | (product_q & 0xFFFF))
+        product_counts.append(len(result.products))
+        context_image[number * 16:number * 16 + 16] = result.context
+        context_image[number * 16 + 15] = 0
+        positions[number] = result.position
+        if result.replays:
+            replay_input, replay0, command = result.replays[0]
+            for product_i, product_q in replay_input.products:
+                replay_lines.append((product_i & 0xFFFF) << 16 | (product_q & 0xFFFF))
+            replay_lines.extend([replay0, command])
+        else:
+            replay_lines.extend([0] * 127)
+
+    write_lines(folder / "expect_dumps.hex", dumps, 16)
+    write_lines(folder / "dump_counts.hex", dump_counts, 8)
+    write_lines(folder / "expect_products.hex", products, 8)
+    write_lines(folder / "product_counts.hex", product_counts, 8)
+    write_lines(folder / "expect_ctx.hex", context_image, 16)
+    write_lines(folder / "expect_pos.hex", positions, 12)
+    if case.replay_enable:
+        write_lines(folder / "replay_vectors.hex", replay_lines, 16)
+
+    epochs = case.epochs()
+    meta = [
+        case.sample_count,
+        1 if case.replay_enable else 0,
+        enable_mask,
+        EPOCH_PERIOD_REF if case.epochs_on else 0,
+        case.first_epoch if case.epochs_on else 0,
+        EPOCH_SPACING if case.epochs_on else 0,
+        len(epochs),
+        FIRST_EPOCH_SEQ if case.epochs_on else 0,
+        block_samples,
+        replay_lag_blocks,
+    ]
+    write_lines(folder / "meta.hex", meta, 8)
+    (folder / "README").write_text(
+        f"Generated by model/gen_cases.py ({case.name}); regenerate rather than edit.\n")
+
+
+# Case plans
+def workload_plans():
+    # Space the starts by more than one replay (about 24 us), so replays never queue
+    prns = (3, 7, 11, 14, 17, 19, 22, 25, 28, 31, 1, 5, 9, 12, 20, 24)
+    return [ChannelPlan(c, prns[c], 1024 + 1040 * c, 1 + c % 3) for c in range(16)]
+
+
+def short_plans():
+    return [ChannelPlan(c, prn, 1024 + 208 * c, 2) for c, prn in enumerate((4, 8, 15, 27))]
+
+
+def single_plans():
+    return [ChannelPlan(0, 6, 1100, 2)]
+
+
+def delay_range_plans(block_samples):
+    # Keep the far band a scheduling margin inside the window when the near band is ready
+    margin_words = 6
+    far = (ring.MAX_LAG_WORDS - margin_words) * ring.WORD_SAMPLES - block_samples - ring.WORD_SAMPLES
+    return [
+        ChannelPlan(0, 2, 1024 + far, -far),
+        ChannelPlan(1, 10, 1040 + far, -far),
+        ChannelPlan(2, 13, 1024, far),
+        ChannelPlan(3, 21, 1056, far),
+    ]
+
+
+def generate(name, replay_lag_blocks=1):
+    block_samples = 60 * samples_per_cycle()
+    if name == "short":
+        return build(Case("short", 1.2, False, True, seed=11), short_plans(), block_samples,
+                     replay_lag_blocks)
+    if name == "single":
+        return build(Case("single", 1.2, False, True, seed=12), single_plans(), block_samples,
+                     replay_lag_blocks)
+    if name == "delay_range":
+        return build(Case("delay_range", 1.0, False, False, seed=13),
+                     delay_range_plans(block_samples), block_samples, replay_lag_blocks)
+    if name == "workload":
+        return build(Case("workload", 5.6, True, True, seed=14), workload_plans(), block_samples,
+                     replay_lag_blocks)
+    raise SystemExit(f"gen_cases: unknown case {name}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the l2corr test cases")
+    parser.add_argument("cases", nargs="*", default=["short", "single", "delay_range", "workload"])
+    parser.add_argument("--replay-lag-blocks", type=int, default=1,
+                        help="blocks after the kicking block at which a replay post is applied")
+    arguments = parser.parse_args()
+    for name in arguments.cases:
+        generate(name, arguments.replay_lag_blocks)
+
+
+if __name__ == "__main__":
+    main()

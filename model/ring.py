@@ -1,0 +1,39 @@
+# Sample ring window
+
+RING_WORDS = 512
+GUARD_WORDS = 2
+WORD_SAMPLES = 16
+MAX_LAG_WORDS = RING_WORDS - GUARD_WORDS
+
+
+def word_of(sample_index):
+    return sample_index >> 4
+
+
+def block_span(position, l2_offset, block_samples):
+    """First and last word of a block on each band, as ((l1_first, l1_last), (l2_first, l2_last))."""
+    last = block_samples - 1
+    l2_position = position + l2_offset
+    return ((word_of(position), word_of(position + last)),
+            (word_of(l2_position), word_of(l2_position + last)))
+
+
+def span_written(span, written_words):
+    """A block may run when its newest word on both bands lies below the write count."""
+    return all(first >= 0 and last < written_words for first, last in span)
+
+
+def dispatch_lag(span):
+    """Lag of the oldest word when the block becomes ready, in words.
+
+    The block is ready once the newest of its words is written, so this is the
+    smallest lag the scheduler can see for it. It must stay within the window.
+    """
+    ready_count = max(last for _, last in span) + 1
+    return max(ready_count - first for first, _ in span)
+
+
+def usable_range(block_samples):
+    """Smallest and largest lag in words at which a block can start on one band."""
+    smallest = (block_samples + WORD_SAMPLES - 1) // WORD_SAMPLES
+    return smallest, MAX_LAG_WORDS

@@ -1,0 +1,1713 @@
+// Correlator engine
+
+module engine
+  import l2corr_pkg::*;
+#(
+  parameter int ENGINE_ID = 0
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // Block offer
+  input  logic                         blk_valid,
+  input  logic [3:0]                   blk_chan,
+  input  logic [47:0]                  blk_pos,
+  output logic                         blk_accept,
+  input  logic [47:0]                  epoch_index,
+  input  logic [7:0]                   epoch_seq,
+
+  // Writeback report
+  output logic                         wb_done,
+  output logic [3:0]                   wb_chan,
+  output logic [47:0]                  wb_pos,
+  output logic [15:0]                  wb_l2_offset,
+  output logic                         wb_dump,
+  output logic                         wb_snap,
+  output logic [7:0]                   wb_seqs,
+
+  // Prefetch request
+  output logic                         pf_start,
+  output logic [47:0]                  pf_pos_l1,
+  output logic [47:0]                  pf_pos_l2,
+
+  // Samples
+  input  logic                         smp_ready,
+  input  logic [SAMPLES_PER_CYCLE-1:0] smp_l1_sign,
+  input  logic [SAMPLES_PER_CYCLE-1:0] smp_l1_mag,
+  input  logic [SAMPLES_PER_CYCLE-1:0] smp_l2_sign,
+  input  logic [SAMPLES_PER_CYCLE-1:0] smp_l2_mag,
+  output logic                         smp_take,
+  output logic [2:0]                   smp_take_count,
+  output logic                         smp_swap,
+
+  // Context port
+  output logic                         ctx_req,
+  output logic                         ctx_we,
+  output logic [7:0]                   ctx_addr,
+  output logic [63:0]                  ctx_wdata,
+  input  logic                         ctx_gnt,
+  input  logic                         ctx_rvalid,
+  input  logic [63:0]                  ctx_rdata,
+
+  // Products
+  output logic                         prod_valid,
+  output logic [3:0]                   prod_chan,
+  output logic [31:0]                  prod_data,
+  input  logic                         prod_ready,
+
+  // Status
+  output logic                         busy,
+  output logic                         swap_idle,
+  output logic                         idle,
+  output logic                         dump_event,
+  output logic [3:0]                   dump_chan
+);
+
+  localparam int S = SAMPLES_PER_CYCLE;
+  localparam int SAMPLE_BITS = 9;
+  localparam int CHIP_STEPS = (S + 1) / 2;
+  localparam int CHIPS = CHIP_STEPS + 3;
+  localparam int LANE_INDEX = $clog2(S);
+  localparam int CHIP_INDEX = $clog2(CHIPS);
+  localparam logic [10:0] PRODUCT_SAMPLES = 11'd1600;
+
+  // State word layout, bit offsets in STATE0..STATE5
+  localparam int ST_L1_PHASE = 0;
+  localparam int ST_L2_PHASE = 28;
+  localparam int ST_CPU_SEQ = 56;
+  localparam int ST_REPLAY_SEQ = 60;
+  localparam int ST_CODE_FRAC = 64;
+  localparam int ST_P_IN_W = 92;
+  localparam int ST_PREV_CHIP = 97;
+  localparam int ST_SNAP_PENDING = 98;
+  localparam int ST_DUMP_COUNT = 99;
+  localparam int ST_G1 = 101;
+  localparam int ST_G2 = 111;
+  localparam int ST_X1A = 121;
+  localparam int ST_X1B = 133;
+  localparam int ST_X2A = 145;
+  localparam int ST_X2B = 157;
+  localparam int ST_X1A_COUNT = 169;
+  localparam int ST_X2A_COUNT = 181;
+  localparam int ST_CA_PI = 193;
+  localparam int ST_CA_PQ = 209;
+  localparam int ST_CA_EI = 225;
+  localparam int ST_CA_EQ = 241;
+  localparam int ST_CA_LI = 257;
+  localparam int ST_CA_LQ = 273;
+  localparam int ST_EL = 289;
+  localparam int ST_PROD_I = 305;
+  localparam int ST_PROD_Q = 321;
+  localparam int ST_PROD_COUNT = 337;
+  localparam int ST_WIN_E1 = 348;
+  localparam int ST_WIN_SPI = 357;
+  localparam int ST_WIN_SPQ = 366;
+  localparam int ST_WIN_SEL = 375;
+
+  // Carrier wipe-off tables
+  function automatic logic signed [3:0] wipe(input logic [2:0] phase, input logic sign, input logic mag,
+                                             input logic quadrature);
+    logic signed [3:0] level;
+    logic signed [3:0] value;
+    level = mag ? 4'sd3 : 4'sd1;
+    if (sign) begin
+      level = -level;
+    end
+    if (!quadrature) begin
+      case (phase)
+        3'd0, 3'd7: value = level <<< 1;
+        3'd1, 3'd6: value = level;
+        3'd2, 3'd5: value = -level;
+        default: value = -(level <<< 1);
+      endcase
+    end else begin
+      case (phase)
+        3'd0, 3'd3: value = -level;
+        3'd1, 3'd2: value = -(level <<< 1);
+        3'd4, 3'd7: value = level;
+        default: value = level <<< 1;
+      endcase
+    end
+    return value;
+  endfunction
+
+  function automatic logic signed [3:0] apply_chip(input logic signed [3:0] value, input logic chip);
+    return chip ? -value : value;
+  endfunction
+
+  // Saturating add, bounds narrowed by the lane margins
+  function automatic logic [15:0] clamp16(input logic [15:0] acc, input logic signed [6:0] sum,
+                                          input logic [5:0] low, input logic [5:0] high);
+    logic signed [16:0] total;
+    logic signed [16:0] floor_value;
+    logic signed [16:0] ceiling_value;
+    total = 17'(signed'(acc)) + 17'(sum);
+    floor_value = -17'sd32768 + 17'(signed'({1'b0, low}));
+    ceiling_value = 17'sd32767 - 17'(signed'({1'b0, high}));
+    if (total < floor_value) begin
+      total = floor_value;
+    end else if (total > ceiling_value) begin
+      total = ceiling_value;
+    end
+    return total[15:0];
+  endfunction
+
+  function automatic logic [8:0] clamp9(input logic [8:0] acc, input logic signed [6:0] sum,
+                                        input logic [5:0] low, input logic [5:0] high);
+    logic signed [9:0] total;
+    logic signed [9:0] floor_value;
+    logic signed [9:0] ceiling_value;
+    total = 10'(signed'(acc)) + 10'(sum);
+    floor_value = -10'sd256 + 10'(signed'({1'b0, low}));
+    ceiling_value = 10'sd255 - 10'(signed'({1'b0, high}));
+    if (total < floor_value) begin
+      total = floor_value;
+    end else if (total > ceiling_value) begin
+      total = ceiling_value;
+    end
+    return total[8:0];
+  endfunction
+
+  function automatic logic [15:0] sat_add16(input logic [15:0] acc, input logic [15:0] value);
+    logic signed [16:0] total;
+    total = 17'(signed'(acc)) + 17'(signed'(value));
+    if (total > 17'sd32767) begin
+      total = 17'sd32767;
+    end else if (total < -17'sd32768) begin
+      total = -17'sd32768;
+    end
+    return total[15:0];
+  endfunction
+
+  // Shadow fill
+
+  typedef enum logic [2:0] {
+    FILL_IDLE,
+    FILL_READ,
+    FILL_PREP,
+    FILL_READY,
+    FILL_HELD
+  } fill_state_t;
+
+  fill_state_t      fill_state;
+  logic [3:0]       fill_chan;
+  logic [47:0]      fill_pos;
+  logic [47:0]      fill_epoch_index;
+  logic [7:0]       fill_epoch_seq;
+  logic [7:0][63:0] fill_word;
+  logic [3:0]       fill_issued;
+  logic [3:0]       fill_received;
+  logic [383:0]     fill_st;
+  logic [27:0]      fill_l1_rate;
+  logic [27:0]      fill_l2_rate;
+  logic [26:0]      fill_code_rate;
+  logic [15:0]      fill_l2_offset;
+  logic             fill_snap_valid;
+  logic [SAMPLE_BITS-1:0] fill_snap_sample;
+  logic             fill_snap_near;
+  logic             fill_snap_borrow;
+  logic [23:0]      fill_snap_low;
+  logic             pf_carry;
+
+  assign fill_st = fill_word[7:2];
+  assign fill_l1_rate = fill_word[0][27:0];
+  assign fill_code_rate = fill_word[0][54:28];
+  assign fill_l2_rate = fill_word[1][59:32];
+  assign fill_l2_offset = fill_word[1][31:16];
+
+  assign blk_accept = blk_valid && (fill_state == FILL_IDLE);
+
+  logic nco_load;
+  logic s7_first_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_state <= FILL_IDLE;
+      fill_chan <= '0;
+      fill_pos <= '0;
+      fill_epoch_index <= '0;
+      fill_epoch_seq <= '0;
+      fill_word <= '0;
+      fill_received <= '0;
+      fill_snap_valid <= 1'b0;
+      fill_snap_near <= 1'b0;
+      fill_snap_borrow <= 1'b0;
+      fill_snap_low <= '0;
+      fill_snap_sample <= '0;
+      pf_start <= 1'b0;
+      pf_pos_l1 <= '0;
+      pf_pos_l2 <= '0;
+      pf_carry <= 1'b0;
+    end else begin
+      pf_start <= 1'b0;
+
+      // Take the offer
+      if (blk_accept) begin
+        fill_state <= FILL_READ;
+        fill_chan <= blk_chan;
+        fill_pos <= blk_pos;
+        fill_epoch_index <= epoch_index;
+        fill_epoch_seq <= epoch_seq;
+        fill_received <= '0;
+      end
+
+      // Place the epoch relative to the block start, low half first, while the words arrive
+      if (fill_state == FILL_READ) begin
+        {fill_snap_borrow, fill_snap_low} <= {1'b0, fill_epoch_index[23:0]} - {1'b0, fill_pos[23:0]};
+        fill_snap_near <= (fill_epoch_index[47:24] - fill_pos[47:24] - 24'(fill_snap_borrow) == 24'd0)
+                          && (fill_snap_low[23:SAMPLE_BITS] == '0);
+        fill_snap_sample <= fill_snap_low[SAMPLE_BITS-1:0];
+      end
+
+      // Collect the eight words in order
+      if (ctx_rvalid && fill_state == FILL_READ) begin
+        fill_word[fill_received[2:0]] <= ctx_rdata;
+        fill_received <= fill_received + 4'd1;
+        // Offset the L2 position in two halves, then start the prefetch
+        if (fill_received == 4'd2) begin
+          {pf_carry, pf_pos_l2[23:0]} <= {1'b0, fill_pos[23:0]} + {1'b0, {8{fill_l2_offset[15]}}, fill_l2_offset};
+        end
+        if (fill_received == 4'd3) begin
+          pf_start <= 1'b1;
+          pf_pos_l1 <= fill_pos;
+          pf_pos_l2[47:24] <= fill_pos[47:24] + {24{fill_l2_offset[15]}} + 24'(pf_carry);
+        end
+        if (fill_received == 4'd7) begin
+          fill_state <= FILL_PREP;
+        end
+      end
+
+      // Apply the command words once
+      if (fill_state == FILL_PREP) begin
+        fill_snap_valid <= fill_snap_near && (fill_snap_sample < SAMPLE_BITS'(BLOCK_SAMPLES));
+        if (fill_word[1][63:60] != fill_word[2][63:60]) begin
+          fill_word[2][55:28] <= fill_word[2][55:28] + {fill_word[1][15:0], 12'd0};
+        end
+        fill_word[2][59:56] <= fill_word[0][63:60];
+        fill_word[2][63:60] <= fill_word[1][63:60];
+        fill_state <= FILL_READY;
+      end
+
+      if (nco_load) begin
+        fill_state <= FILL_HELD;
+      end
+
+      // Free the bank once the last stage has taken its fields
+      if (fill_state == FILL_HELD && s7_first_seen) begin
+        fill_state <= FILL_IDLE;
+      end
+    end
+  end
+
+  // Stage 0, carrier and code NCOs
+
+  logic                   stall;
+  logic                   abort_valid;
+  logic                   abort_tag;
+
+  logic                   nco_active;
+  logic [5:0]             nco_cycle;
+  logic                   nco_tag;
+  logic [27:0]            nco_l1_phase;
+  logic [27:0]            nco_l2_phase;
+  logic [27:0]            nco_code_frac;
+  logic [27:0]            nco_l1_rate;
+  logic [27:0]            nco_l2_rate;
+  logic [27:0]            nco_code_rate;
+  logic [SAMPLE_BITS-1:0] nco_base;
+  logic                   nco_snap_valid;
+  logic [SAMPLE_BITS-1:0] nco_snap_sample;
+  logic                   nco_issue;
+  logic                   nco_abort;
+  logic [SAMPLE_BITS-1:0] nco_snap_rel;
+
+  // Stage 1 inputs
+  logic                   s1_valid;
+  logic                   s1_first;
+  logic                   s1_last;
+  logic                   s1_tag;
+  logic [27:0]            s1_l1_phase;
+  logic [27:0]            s1_l2_phase;
+  logic [27:0]            s1_code_frac;
+  logic [SAMPLE_BITS-1:0] s1_base;
+  logic                   s1_snap_valid;
+  logic [2:0]             s1_snap_lane;
+  logic [S-1:0]           s1_l1_sign;
+  logic [S-1:0]           s1_l1_mag;
+  logic [S-1:0]           s1_l2_sign;
+  logic [S-1:0]           s1_l2_mag;
+
+  assign nco_abort = abort_valid && (abort_tag == nco_tag);
+  assign nco_issue = nco_active && smp_ready && !stall && !nco_abort;
+  assign nco_load = !nco_active && (fill_state == FILL_READY) && !stall;
+  assign nco_snap_rel = nco_snap_sample - nco_base;
+
+  assign smp_take = nco_issue;
+  assign smp_take_count = 3'(S);
+  assign smp_swap = nco_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_active <= 1'b0;
+      nco_cycle <= '0;
+      nco_tag <= 1'b0;
+      nco_l1_phase <= '0;
+      nco_l2_phase <= '0;
+      nco_code_frac <= '0;
+      nco_l1_rate <= '0;
+      nco_l2_rate <= '0;
+      nco_code_rate <= '0;
+      nco_base <= '0;
+      nco_snap_valid <= 1'b0;
+      nco_snap_sample <= '0;
+    end else begin
+      // Load the next channel from the shadow bank
+      if (nco_load) begin
+        nco_active <= 1'b1;
+        nco_cycle <= '0;
+        nco_tag <= !nco_tag;
+        nco_l1_phase <= fill_st[ST_L1_PHASE +: 28];
+        nco_l2_phase <= fill_st[ST_L2_PHASE +: 28];
+        nco_code_frac <= fill_st[ST_CODE_FRAC +: 28];
+        nco_l1_rate <= fill_l1_rate;
+        nco_l2_rate <= fill_l2_rate;
+        // Take the code rate modulo 2^27 (half a chip per sample) so that a group never spans more
+        // than CHIP_STEPS chips. The P code runs at about 0.26 chip per sample.
+        nco_code_rate <= {1'b0, fill_code_rate};
+        nco_base <= '0;
+        nco_snap_valid <= fill_snap_valid;
+        nco_snap_sample <= fill_snap_sample;
+      end
+
+      // Advance one group of lanes
+      if (nco_issue) begin
+        nco_l1_phase <= nco_l1_phase + 28'(S) * nco_l1_rate;
+        nco_l2_phase <= nco_l2_phase + 28'(S) * nco_l2_rate;
+        nco_code_frac <= nco_code_frac + 28'(S) * nco_code_rate;
+        nco_base <= nco_base + SAMPLE_BITS'(S);
+        nco_cycle <= nco_cycle + 6'd1;
+        if (nco_cycle == 6'(BLOCK_CYCLES - 1)) begin
+          nco_active <= 1'b0;
+        end
+      end
+
+      // Stop early when stage 2 has ended the block
+      if (nco_active && nco_abort && !stall) begin
+        nco_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_first <= 1'b0;
+      s1_last <= 1'b0;
+      s1_tag <= 1'b0;
+      s1_l1_phase <= '0;
+      s1_l2_phase <= '0;
+      s1_code_frac <= '0;
+      s1_base <= '0;
+      s1_snap_valid <= 1'b0;
+      s1_snap_lane <= '0;
+      s1_l1_sign <= '0;
+      s1_l1_mag <= '0;
+      s1_l2_sign <= '0;
+      s1_l2_mag <= '0;
+    end else if (!stall) begin
+      s1_valid <= nco_issue;
+      s1_first <= (nco_cycle == 6'd0);
+      s1_last <= (nco_cycle == 6'(BLOCK_CYCLES - 1));
+      s1_tag <= nco_tag;
+      s1_l1_phase <= nco_l1_phase;
+      s1_l2_phase <= nco_l2_phase;
+      s1_code_frac <= nco_code_frac;
+      s1_base <= nco_base;
+      s1_snap_valid <= nco_snap_valid && (nco_snap_rel < SAMPLE_BITS'(S));
+      s1_snap_lane <= nco_snap_rel[2:0];
+      s1_l1_sign <= smp_l1_sign;
+      s1_l1_mag <= smp_l1_mag;
+      s1_l2_sign <= smp_l2_sign;
+      s1_l2_mag <= smp_l2_mag;
+    end
+  end
+
+  // Stage 1, lane phases
+
+  logic [S-1:0][2:0] lane_l1_top;
+  logic [S-1:0][2:0] lane_l2_top;
+  logic [S:0][2:0]   lane_chips;
+  logic [S-1:0]      lane_fresh;
+  logic [S-1:0]      lane_early;
+  logic [27:0]       lane_snap_l1;
+  logic [27:0]       lane_snap_l2;
+  logic [27:0]       lane_snap_code;
+
+  always_comb begin
+    logic [27:0] l1_phase;
+    logic [27:0] l2_phase;
+    logic [30:0] code_sum;
+    lane_snap_l1 = s1_l1_phase;
+    lane_snap_l2 = s1_l2_phase;
+    lane_snap_code = s1_code_frac;
+    for (int lane = 0; lane <= S; lane++) begin
+      code_sum = {3'd0, s1_code_frac} + 31'(lane) * {3'd0, nco_code_rate};
+      lane_chips[lane] = code_sum[30:28];
+      if (lane < S) begin
+        l1_phase = s1_l1_phase + 28'(lane) * nco_l1_rate;
+        l2_phase = s1_l2_phase + 28'(lane) * nco_l2_rate;
+        lane_l1_top[lane] = l1_phase[27:25];
+        lane_l2_top[lane] = l2_phase[27:25];
+        // The carry into lane 0 is not kept across groups or blocks, so lane 0 counts as the first
+        // sample of its chip when its fraction is below the code rate.
+        if (lane == 0) begin
+          lane_fresh[lane] = (code_sum[27:0] < nco_code_rate);
+        end else begin
+          lane_fresh[lane] = (code_sum[30:28] != lane_chips[lane - 1]);
+        end
+        lane_early[lane] = code_sum[27];
+        if (s1_snap_lane == 3'(lane)) begin
+          lane_snap_l1 = l1_phase;
+          lane_snap_l2 = l2_phase;
+          lane_snap_code = code_sum[27:0];
+        end
+      end
+    end
+  end
+
+  // Stage 2 inputs
+  logic                   s2_valid;
+  logic                   s2_first;
+  logic                   s2_last;
+  logic                   s2_tag;
+  logic [27:0]            s2_l1_phase;
+  logic [27:0]            s2_l2_phase;
+  logic [27:0]            s2_code_frac;
+  logic [27:0]            s2_l1_rate;
+  logic [27:0]            s2_l2_rate;
+  logic [27:0]            s2_code_rate;
+  logic [SAMPLE_BITS-1:0] s2_base;
+  logic                   s2_snap_valid;
+  logic [2:0]             s2_snap_lane;
+  logic [S-1:0][2:0]      s2_l1_top;
+  logic [S-1:0][2:0]      s2_l2_top;
+  logic [S:0][2:0]        s2_chips;
+  logic [S-1:0]           s2_fresh;
+  logic [S-1:0]           s2_early;
+  logic [S-1:0]           s2_l1_sign;
+  logic [S-1:0]           s2_l1_mag;
+  logic [S-1:0]           s2_l2_sign;
+  logic [S-1:0]           s2_l2_mag;
+  logic [27:0]            s2_snap_l1;
+  logic [27:0]            s2_snap_l2;
+  logic [27:0]            s2_snap_code;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_first <= 1'b0;
+      s2_last <= 1'b0;
+      s2_tag <= 1'b0;
+      s2_l1_phase <= '0;
+      s2_l2_phase <= '0;
+      s2_code_frac <= '0;
+      s2_l1_rate <= '0;
+      s2_l2_rate <= '0;
+      s2_code_rate <= '0;
+      s2_base <= '0;
+      s2_snap_valid <= 1'b0;
+      s2_snap_lane <= '0;
+      s2_l1_top <= '0;
+      s2_l2_top <= '0;
+      s2_chips <= '0;
+      s2_fresh <= '0;
+      s2_early <= '0;
+      s2_l1_sign <= '0;
+      s2_l1_mag <= '0;
+      s2_l2_sign <= '0;
+      s2_l2_mag <= '0;
+      s2_snap_l1 <= '0;
+      s2_snap_l2 <= '0;
+      s2_snap_code <= '0;
+    end else if (!stall) begin
+      s2_valid <= s1_valid;
+      s2_first <= s1_first;
+      s2_last <= s1_last;
+      s2_tag <= s1_tag;
+      s2_l1_phase <= s1_l1_phase;
+      s2_l2_phase <= s1_l2_phase;
+      s2_code_frac <= s1_code_frac;
+      s2_l1_rate <= nco_l1_rate;
+      s2_l2_rate <= nco_l2_rate;
+      s2_code_rate <= nco_code_rate;
+      s2_base <= s1_base;
+      s2_snap_valid <= s1_snap_valid;
+      s2_snap_lane <= s1_snap_lane;
+      s2_l1_top <= lane_l1_top;
+      s2_l2_top <= lane_l2_top;
+      s2_chips <= lane_chips;
+      s2_fresh <= lane_fresh;
+      s2_early <= lane_early;
+      s2_l1_sign <= s1_l1_sign;
+      s2_l1_mag <= s1_l1_mag;
+      s2_l2_sign <= s1_l2_sign;
+      s2_l2_mag <= s1_l2_mag;
+      s2_snap_l1 <= lane_snap_l1;
+      s2_snap_l2 <= lane_snap_l2;
+      s2_snap_code <= lane_snap_code;
+    end
+  end
+
+  // Stage 2, code generators and block control
+
+  localparam logic [10:1] G1_LAST = 10'b0111111111;
+
+  logic [12:1] gen_x1a;
+  logic [12:1] gen_x1b;
+  logic [12:1] gen_x2a;
+  logic [12:1] gen_x2b;
+  logic [11:0] gen_x1a_count;
+  logic [11:0] gen_x2a_count;
+  logic [10:1] gen_g1;
+  logic [10:1] gen_g2;
+  logic [4:0]  gen_p_in_w;
+  logic        gen_prev_chip;
+
+  logic        blk_ended;
+  logic        blk_result_seen;
+  logic        blk_has_dump;
+  logic        blk_has_snap;
+  logic        blk_snap_pending;
+  logic [3:0]  blk_chan_reg;
+  logic [47:0] blk_pos_reg;
+  logic [15:0] blk_l2_offset;
+  logic [7:0]  blk_seqs;
+  logic [7:0]  blk_epoch_seq;
+
+  // Generator inputs
+  logic [CHIP_STEPS+1:0][12:1] chain_x1a;
+  logic [CHIP_STEPS+1:0][12:1] chain_x1b;
+  logic [CHIP_STEPS+1:0][12:1] chain_x2a;
+  logic [CHIP_STEPS+1:0][12:1] chain_x2b;
+  logic [CHIP_STEPS+1:0][11:0] chain_x1a_count;
+  logic [CHIP_STEPS+1:0][11:0] chain_x2a_count;
+  logic [CHIP_STEPS+1:0]       chain_chip;
+  logic [10:1]      g1_in;
+  logic [10:1]      g2_in;
+  logic [4:0]       p_in_w_in;
+  logic             prev_chip_in;
+  logic             snap_pending_in;
+  logic             result_seen_in;
+  logic             s2_live;
+
+  assign s2_live = s2_valid && (s2_first || !blk_ended);
+
+  assign chain_x1a[0] = gen_x1a;
+  assign chain_x1b[0] = gen_x1b;
+  assign chain_x2a[0] = gen_x2a;
+  assign chain_x2b[0] = gen_x2b;
+  assign chain_x1a_count[0] = gen_x1a_count;
+  assign chain_x2a_count[0] = gen_x2a_count;
+  assign g1_in = gen_g1;
+  assign g2_in = gen_g2;
+  assign p_in_w_in = gen_p_in_w;
+  assign prev_chip_in = gen_prev_chip;
+  assign snap_pending_in = blk_snap_pending;
+  assign result_seen_in = blk_result_seen;
+
+  // Step the P generator once per chip of the group, plus one chip ahead for the early taps
+  for (genvar step = 0; step <= CHIP_STEPS; step++) begin : g_chain
+    p_code_step u_step (
+      .x1a            (chain_x1a[step]),
+      .x1b            (chain_x1b[step]),
+      .x2a            (chain_x2a[step]),
+      .x2b            (chain_x2b[step]),
+      .x1a_count      (chain_x1a_count[step]),
+      .x2a_count      (chain_x2a_count[step]),
+      .chip           (chain_chip[step]),
+      .x1a_next       (chain_x1a[step+1]),
+      .x1b_next       (chain_x1b[step+1]),
+      .x2a_next       (chain_x2a[step+1]),
+      .x2b_next       (chain_x2b[step+1]),
+      .x1a_count_next (chain_x1a_count[step+1]),
+      .x2a_count_next (chain_x2a_count[step+1])
+    );
+  end
+
+  assign chain_chip[CHIP_STEPS+1] = chain_x1a[CHIP_STEPS+1][12] ^ chain_x1b[CHIP_STEPS+1][12]
+                                    ^ chain_x2a[CHIP_STEPS+1][12] ^ chain_x2b[CHIP_STEPS+1][12];
+
+  // C/A chips around the current one
+  logic [10:1]     g1_next;
+  logic [10:1]     g2_next;
+  logic [3:0]      ca_window;
+  logic [CHIPS-1:0] p_window;
+  logic [3:0]      p_in_ca;
+
+  ca_code_step u_ca_current (
+    .g1            (g1_in),
+    .g2            (g2_in),
+    .chip          (ca_window[1]),
+    .previous_chip (ca_window[0]),
+    .g1_next       (g1_next),
+    .g2_next       (g2_next)
+  );
+
+  // The two chips after the current one are already in stages 9 and 8
+  assign ca_window[2] = g1_in[9] ^ g2_in[9];
+  assign ca_window[3] = g1_in[8] ^ g2_in[8];
+  assign p_window = {chain_chip, prev_chip_in};
+  assign p_in_ca = (p_in_w_in >= 5'd10) ? 4'(p_in_w_in - 5'd10) : p_in_w_in[3:0];
+
+  // Lane events and the block end
+  logic [S-1:0]      lane_ca_step;
+  logic [S-1:0][3:0] lane_in_ca;
+  logic [S-1:0][4:0] lane_p_in_w;
+  logic [S-1:0]      lane_dump;
+  logic [S-1:0]      lane_close;
+  logic [S-1:0]      lane_snap;
+  logic [S-1:0]      lane_coincident;
+  logic              end_found;
+  logic [2:0]        end_lane;
+  logic [2:0]        valid_lanes;
+  logic [S-1:0]      lane_valid;
+  logic              seen_after;
+  logic              deferred_taken;
+
+  always_comb begin
+    logic [4:0] position;
+    logic       epoch_hit;
+    logic       seen;
+    logic       result;
+
+    for (int lane = 0; lane < S; lane++) begin
+      position = 5'(p_in_ca) + 5'(s2_chips[lane]);
+      lane_ca_step[lane] = (position >= 5'd10);
+      lane_in_ca[lane] = lane_ca_step[lane] ? 4'(position - 5'd10) : position[3:0];
+      position = p_in_w_in + 5'(s2_chips[lane]);
+      lane_p_in_w[lane] = (position >= 5'd20) ? position - 5'd20 : position;
+      lane_dump[lane] = s2_fresh[lane] && (lane_in_ca[lane] == 4'd0)
+                        && (lane_ca_step[lane] ? (g1_in == G1_LAST) : (&g1_in));
+      lane_close[lane] = s2_fresh[lane] && (lane_p_in_w[lane] == 5'd0);
+      epoch_hit = (s2_snap_valid && (s2_snap_lane == 3'(lane))) || (lane == 0 && s2_first && snap_pending_in);
+      lane_coincident[lane] = epoch_hit && lane_dump[lane];
+      lane_snap[lane] = epoch_hit && !lane_dump[lane];
+    end
+    deferred_taken = s2_first && snap_pending_in && !lane_dump[0];
+
+    // End before a second result, or right after a dump that met the epoch sample
+    seen = result_seen_in;
+    end_found = 1'b0;
+    end_lane = 3'(S);
+    for (int lane = 0; lane < S; lane++) begin
+      result = lane_dump[lane] || lane_snap[lane];
+      if (!end_found) begin
+        if (result && seen) begin
+          end_found = 1'b1;
+          end_lane = 3'(lane);
+        end else begin
+          seen = seen || result;
+          if (lane_coincident[lane]) begin
+            end_found = 1'b1;
+            end_lane = 3'(lane + 1);
+          end
+        end
+      end
+    end
+    if (s2_last) begin
+      end_found = 1'b1;
+    end
+    seen_after = seen;
+    valid_lanes = end_lane;
+    for (int lane = 0; lane < S; lane++) begin
+      lane_valid[lane] = (3'(lane) < end_lane);
+    end
+  end
+
+  // Advance of this group
+  logic [2:0]  advance;
+  logic [12:1] x1a_after;
+  logic [12:1] x1b_after;
+  logic [12:1] x2a_after;
+  logic [12:1] x2b_after;
+  logic [11:0] x1a_count_after;
+  logic [11:0] x2a_count_after;
+  logic        prev_chip_after;
+  logic [4:0]  p_in_w_after;
+  logic [10:1] g1_end;
+  logic [10:1] g2_end;
+  logic        s2_end;
+  logic        dump_now;
+  logic        snap_now;
+  logic        coincident_now;
+  logic [2:0]  dump_lane;
+  logic [2:0]  close_lane;
+  logic        close_now;
+  logic [2:0]  snap_lane;
+
+  assign advance = s2_chips[valid_lanes];
+  assign x1a_after = chain_x1a[advance];
+  assign x1b_after = chain_x1b[advance];
+  assign x2a_after = chain_x2a[advance];
+  assign x2b_after = chain_x2b[advance];
+  assign x1a_count_after = chain_x1a_count[advance];
+  assign x2a_count_after = chain_x2a_count[advance];
+  assign prev_chip_after = p_window[advance];
+
+  always_comb begin
+    logic [4:0] position;
+    position = p_in_w_in + 5'(advance);
+    p_in_w_after = (position >= 5'd20) ? position - 5'd20 : position;
+    if (5'(p_in_ca) + 5'(advance) >= 5'd10) begin
+      g1_end = g1_next;
+      g2_end = g2_next;
+    end else begin
+      g1_end = g1_in;
+      g2_end = g2_in;
+    end
+  end
+
+  always_comb begin
+    dump_now = 1'b0;
+    snap_now = 1'b0;
+    close_now = 1'b0;
+    coincident_now = 1'b0;
+    dump_lane = 3'(S);
+    close_lane = 3'(S);
+    snap_lane = '0;
+    for (int lane = S - 1; lane >= 0; lane--) begin
+      if (lane_valid[lane] && lane_dump[lane]) begin
+        dump_now = 1'b1;
+        dump_lane = 3'(lane);
+      end
+      if (lane_valid[lane] && lane_close[lane]) begin
+        close_now = 1'b1;
+        close_lane = 3'(lane);
+      end
+      if (lane_valid[lane] && lane_snap[lane]) begin
+        snap_now = 1'b1;
+        snap_lane = 3'(lane);
+      end
+      if (lane_valid[lane] && lane_coincident[lane]) begin
+        coincident_now = 1'b1;
+      end
+    end
+  end
+
+  logic wb_free;
+
+  // Hold stages 0 to 2 while a block that may end here finds the writeback buffer busy. The test
+  // uses only registered terms (a superset of the real end) to keep it off the stage 2 logic.
+  assign s2_end = s2_live && end_found;
+  assign stall = s2_live && !wb_free
+                 && (s2_last || result_seen_in || s2_snap_valid || (s2_first && snap_pending_in));
+
+  // Snapshot values
+  logic [27:0] snap_l1_phase;
+  logic [27:0] snap_l2_phase;
+  logic [27:0] snap_code_frac;
+  logic        snap_pending_after;
+
+  // A deferred snapshot always falls on lane 0
+  assign snap_l1_phase = deferred_taken ? s2_l1_phase : s2_snap_l1;
+  assign snap_l2_phase = deferred_taken ? s2_l2_phase : s2_snap_l2;
+  assign snap_code_frac = deferred_taken ? s2_code_frac : s2_snap_code;
+  assign snap_pending_after = coincident_now || (snap_pending_in && !deferred_taken);
+
+  logic [63:0] snap_word0;
+  logic [63:0] snap_word1;
+
+  // Tell stage 0 to stop a block that ended early
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_valid <= 1'b0;
+      abort_tag <= 1'b0;
+    end else begin
+      abort_valid <= s2_end && !stall && !s2_last;
+      abort_tag <= s2_tag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_x1a <= '0;
+      gen_x1b <= '0;
+      gen_x2a <= '0;
+      gen_x2b <= '0;
+      gen_x1a_count <= '0;
+      gen_x2a_count <= '0;
+      gen_g1 <= '0;
+      gen_g2 <= '0;
+      gen_p_in_w <= '0;
+      gen_prev_chip <= 1'b0;
+      blk_ended <= 1'b1;
+      blk_result_seen <= 1'b0;
+      blk_has_dump <= 1'b0;
+      blk_has_snap <= 1'b0;
+      blk_snap_pending <= 1'b0;
+      blk_chan_reg <= '0;
+      blk_pos_reg <= '0;
+      blk_l2_offset <= '0;
+      blk_seqs <= '0;
+      blk_epoch_seq <= '0;
+      snap_word0 <= '0;
+      snap_word1 <= '0;
+    end else begin
+      if (!stall && s2_live) begin
+        gen_x1a <= x1a_after;
+        gen_x1b <= x1b_after;
+        gen_x2a <= x2a_after;
+        gen_x2b <= x2b_after;
+        gen_x1a_count <= x1a_count_after;
+        gen_x2a_count <= x2a_count_after;
+        gen_g1 <= g1_end;
+        gen_g2 <= g2_end;
+        gen_p_in_w <= p_in_w_after;
+        gen_prev_chip <= prev_chip_after;
+        blk_ended <= end_found;
+        blk_result_seen <= seen_after;
+        blk_snap_pending <= snap_pending_after;
+        blk_has_dump <= blk_has_dump || dump_now;
+        blk_has_snap <= blk_has_snap || snap_now;
+
+        // Latch the snapshot, state before the sample
+        if (snap_now) begin
+          snap_word0 <= {snap_l1_phase, snap_l2_phase, blk_epoch_seq};
+          snap_word1 <= {snap_code_frac, lane_p_in_w[snap_lane],
+                         lane_ca_step[snap_lane[LANE_INDEX-1:0]] ? g1_next : g1_in,
+                         chain_x1a_count[s2_chips[snap_lane]], 8'd0, deferred_taken};
+        end
+      end
+
+      // Load the next channel's generator state in the gap before its first group
+      if (!stall && s1_valid && s1_first) begin
+        gen_x1a <= fill_st[ST_X1A +: 12];
+        gen_x1b <= fill_st[ST_X1B +: 12];
+        gen_x2a <= fill_st[ST_X2A +: 12];
+        gen_x2b <= fill_st[ST_X2B +: 12];
+        gen_x1a_count <= fill_st[ST_X1A_COUNT +: 12];
+        gen_x2a_count <= fill_st[ST_X2A_COUNT +: 12];
+        gen_g1 <= fill_st[ST_G1 +: 10];
+        gen_g2 <= fill_st[ST_G2 +: 10];
+        gen_p_in_w <= fill_st[ST_P_IN_W +: 5];
+        gen_prev_chip <= fill_st[ST_PREV_CHIP];
+        blk_result_seen <= 1'b0;
+        blk_has_dump <= 1'b0;
+        blk_has_snap <= 1'b0;
+        blk_snap_pending <= fill_st[ST_SNAP_PENDING];
+        blk_chan_reg <= fill_chan;
+        blk_pos_reg <= fill_pos;
+        blk_l2_offset <= fill_l2_offset;
+        blk_seqs <= {fill_st[ST_CPU_SEQ +: 4], fill_st[ST_REPLAY_SEQ +: 4]};
+        blk_epoch_seq <= fill_epoch_seq;
+      end
+    end
+  end
+
+  // Stage 3 inputs
+  logic                   s3_valid;
+  logic                   s3_first;
+  logic                   s3_end;
+  logic [3:0]             s3_chan;
+  logic [2:0]             s3_valid_lanes;
+  logic [S-1:0][2:0]      s3_chips;
+  logic [S-1:0]           s3_early;
+  logic [S-1:0]           s3_ca_step;
+  logic [S-1:0]           s3_late_ca;
+  logic [CHIPS-1:0]       s3_p_window;
+  logic [3:0]             s3_ca_window;
+  logic [S-1:0][3:0]      s3_i1;
+  logic [S-1:0][3:0]      s3_q1;
+  logic [S-1:0][3:0]      s3_i2;
+  logic [S-1:0][3:0]      s3_q2;
+  logic                   s3_dump;
+  logic [2:0]             s3_dump_lane;
+  logic                   s3_close;
+  logic [2:0]             s3_close_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_first <= 1'b0;
+      s3_end <= 1'b0;
+      s3_chan <= '0;
+      s3_valid_lanes <= '0;
+      s3_chips <= '0;
+      s3_early <= '0;
+      s3_ca_step <= '0;
+      s3_late_ca <= '0;
+      s3_p_window <= '0;
+      s3_ca_window <= '0;
+      s3_i1 <= '0;
+      s3_q1 <= '0;
+      s3_i2 <= '0;
+      s3_q2 <= '0;
+      s3_dump <= 1'b0;
+      s3_dump_lane <= '0;
+      s3_close <= 1'b0;
+      s3_close_lane <= '0;
+    end else begin
+      s3_valid <= s2_live && !stall;
+      s3_first <= s2_first;
+      s3_end <= end_found;
+      s3_chan <= blk_chan_reg;
+      s3_valid_lanes <= valid_lanes;
+      s3_early <= s2_early;
+      s3_p_window <= p_window;
+      s3_ca_window <= ca_window;
+      s3_dump <= dump_now;
+      s3_dump_lane <= dump_lane;
+      s3_close <= close_now;
+      s3_close_lane <= close_lane;
+      for (int lane = 0; lane < S; lane++) begin
+        s3_chips[lane] <= s2_chips[lane];
+        s3_ca_step[lane] <= lane_ca_step[lane];
+        s3_late_ca[lane] <= (lane_in_ca[lane] < 4'd5);
+        s3_i1[lane] <= wipe(s2_l1_top[lane], s2_l1_sign[lane], s2_l1_mag[lane], 1'b0);
+        s3_q1[lane] <= wipe(s2_l1_top[lane], s2_l1_sign[lane], s2_l1_mag[lane], 1'b1);
+        s3_i2[lane] <= wipe(s2_l2_top[lane], s2_l2_sign[lane], s2_l2_mag[lane], 1'b0);
+        s3_q2[lane] <= wipe(s2_l2_top[lane], s2_l2_sign[lane], s2_l2_mag[lane], 1'b1);
+      end
+    end
+  end
+
+  // Stage 3, code taps and product interval
+
+  logic [10:0]        prod_count;
+  logic [10:0]        prod_count_in;
+  logic [10:0]        prod_count_after;
+  logic [10:0]        emit_distance;
+  logic               emit_now;
+  logic [S-1:0][3:0]  tap_pi;
+  logic [S-1:0][3:0]  tap_pq;
+  logic [S-1:0][3:0]  tap_ei;
+  logic [S-1:0][3:0]  tap_eq;
+  logic [S-1:0][3:0]  tap_li;
+  logic [S-1:0][3:0]  tap_lq;
+  logic [S-1:0][3:0]  tap_e1;
+  logic [S-1:0][3:0]  tap_spi;
+  logic [S-1:0][3:0]  tap_spq;
+  logic [S-1:0][3:0]  tap_sel;
+  logic [S-1:0]       ca_head;
+  logic [S-1:0]       ca_tail;
+  logic [S-1:0]       win_head;
+  logic [S-1:0]       win_tail;
+
+  assign prod_count_in = prod_count;
+  assign emit_distance = PRODUCT_SAMPLES - 11'd1 - prod_count_in;
+  assign emit_now = (emit_distance < 11'(s3_valid_lanes));
+
+  always_comb begin
+    logic [11:0] total;
+    total = 12'(prod_count_in) + 12'(s3_valid_lanes);
+    if (total >= 12'(PRODUCT_SAMPLES)) begin
+      total = total - 12'(PRODUCT_SAMPLES);
+    end
+    prod_count_after = total[10:0];
+  end
+
+  always_comb begin
+    logic [3:0] index;
+    logic       p_chip;
+    logic       early_chip;
+    logic       late_chip;
+    logic       ca_prompt;
+    logic       ca_early;
+    logic       ca_late;
+    for (int lane = 0; lane < S; lane++) begin
+      index = 4'(s3_chips[lane]) + 4'd1;
+      p_chip = s3_p_window[index[CHIP_INDEX-1:0]];
+      early_chip = s3_p_window[CHIP_INDEX'(index + 4'(s3_early[lane]))];
+      late_chip = s3_p_window[CHIP_INDEX'(index - 4'(!s3_early[lane]))];
+      ca_prompt = s3_ca_window[2'(s3_ca_step[lane]) + 2'd1];
+      ca_early = s3_ca_window[2'(s3_ca_step[lane]) + 2'd1 + 2'(!s3_late_ca[lane])];
+      ca_late = s3_ca_window[2'(s3_ca_step[lane]) + 2'(!s3_late_ca[lane])];
+      tap_pi[lane] = apply_chip(s3_i1[lane], ca_prompt);
+      tap_pq[lane] = apply_chip(s3_q1[lane], ca_prompt);
+      tap_ei[lane] = apply_chip(s3_i1[lane], ca_early);
+      tap_eq[lane] = apply_chip(s3_q1[lane], ca_early);
+      tap_li[lane] = apply_chip(s3_i1[lane], ca_late);
+      tap_lq[lane] = apply_chip(s3_q1[lane], ca_late);
+      tap_e1[lane] = apply_chip(s3_i1[lane], p_chip);
+      tap_spi[lane] = apply_chip(s3_i2[lane], p_chip);
+      tap_spq[lane] = apply_chip(s3_q2[lane], p_chip);
+      if (early_chip == late_chip) begin
+        tap_sel[lane] = '0;
+      end else begin
+        tap_sel[lane] = apply_chip(s3_i2[lane], early_chip);
+      end
+      ca_head[lane] = (3'(lane) < s3_valid_lanes) && (3'(lane) < s3_dump_lane);
+      ca_tail[lane] = (3'(lane) < s3_valid_lanes) && (3'(lane) >= s3_dump_lane);
+      win_head[lane] = (3'(lane) < s3_valid_lanes) && (3'(lane) < s3_close_lane);
+      win_tail[lane] = (3'(lane) < s3_valid_lanes) && (3'(lane) >= s3_close_lane);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_count <= '0;
+    end else if (s3_valid) begin
+      prod_count <= prod_count_after;
+    end else if (!stall && s2_valid && s2_first) begin
+      prod_count <= fill_st[ST_PROD_COUNT +: 11];
+    end
+  end
+
+  // Stage 4 inputs
+  logic                    s4_valid;
+  logic                    s4_first;
+  logic                    s4_end;
+  logic [3:0]              s4_chan;
+  logic [9:0][S-1:0][3:0]  s4_value;
+  logic [S-1:0]            s4_ca_head;
+  logic [S-1:0]            s4_ca_tail;
+  logic [S-1:0]            s4_win_head;
+  logic [S-1:0]            s4_win_tail;
+  logic                    s4_dump;
+  logic [2:0]              s4_dump_lane;
+  logic                    s4_close;
+  logic [2:0]              s4_close_lane;
+  logic                    s4_emit;
+  logic [2:0]              s4_emit_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+      s4_first <= 1'b0;
+      s4_end <= 1'b0;
+      s4_chan <= '0;
+      s4_value <= '0;
+      s4_ca_head <= '0;
+      s4_ca_tail <= '0;
+      s4_win_head <= '0;
+      s4_win_tail <= '0;
+      s4_dump <= 1'b0;
+      s4_dump_lane <= '0;
+      s4_close <= 1'b0;
+      s4_close_lane <= '0;
+      s4_emit <= 1'b0;
+      s4_emit_lane <= '0;
+    end else begin
+      s4_valid <= s3_valid;
+      s4_first <= s3_first;
+      s4_end <= s3_end;
+      s4_chan <= s3_chan;
+      s4_value <= {tap_sel, tap_spq, tap_spi, tap_e1, tap_lq, tap_li, tap_eq, tap_ei, tap_pq, tap_pi};
+      s4_ca_head <= ca_head;
+      s4_ca_tail <= ca_tail;
+      s4_win_head <= win_head;
+      s4_win_tail <= win_tail;
+      s4_dump <= s3_dump;
+      s4_dump_lane <= s3_dump_lane;
+      s4_close <= s3_close;
+      s4_close_lane <= s3_close_lane;
+      s4_emit <= emit_now;
+      s4_emit_lane <= emit_distance[2:0];
+    end
+  end
+
+  // Stage 4, lane adder trees
+
+  logic [10*7-1:0] head_sum;
+  logic [10*6-1:0] head_low;
+  logic [10*6-1:0] head_high;
+  logic [10*7-1:0] tail_sum;
+
+  genvar group;
+
+  for (group = 0; group < 10; group++) begin : g_sum
+    logic [6:0] lane_head_sum;
+    logic [5:0] lane_head_low;
+    logic [5:0] lane_head_high;
+    logic [6:0] lane_tail_sum;
+
+    lane_sum #(
+      .LANES (S)
+    ) u_sum (
+      .lane_value (s4_value[group]),
+      .head_mask  (group < 6 ? s4_ca_head : s4_win_head),
+      .tail_mask  (group < 6 ? s4_ca_tail : s4_win_tail),
+      .head_sum   (lane_head_sum),
+      .head_low   (lane_head_low),
+      .head_high  (lane_head_high),
+      .tail_sum   (lane_tail_sum)
+    );
+
+    assign head_sum[7*group +: 7] = lane_head_sum;
+    assign head_low[6*group +: 6] = lane_head_low;
+    assign head_high[6*group +: 6] = lane_head_high;
+    assign tail_sum[7*group +: 7] = lane_tail_sum;
+  end
+
+  // Stage 5 inputs
+  logic             s5_valid;
+  logic             s5_first;
+  logic             s5_end;
+  logic [3:0]       s5_chan;
+  logic [9:0][6:0]  s5_head_sum;
+  logic [9:0][5:0]  s5_head_low;
+  logic [9:0][5:0]  s5_head_high;
+  logic [9:0][6:0]  s5_tail_sum;
+  logic             s5_dump;
+  logic [2:0]       s5_dump_lane;
+  logic             s5_close;
+  logic [2:0]       s5_close_lane;
+  logic             s5_emit;
+  logic [2:0]       s5_emit_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+      s5_first <= 1'b0;
+      s5_end <= 1'b0;
+      s5_chan <= '0;
+      s5_head_sum <= '0;
+      s5_head_low <= '0;
+      s5_head_high <= '0;
+      s5_tail_sum <= '0;
+      s5_dump <= 1'b0;
+      s5_dump_lane <= '0;
+      s5_close <= 1'b0;
+      s5_close_lane <= '0;
+      s5_emit <= 1'b0;
+      s5_emit_lane <= '0;
+    end else begin
+      s5_valid <= s4_valid;
+      s5_first <= s4_first;
+      s5_end <= s4_end;
+      s5_chan <= s4_chan;
+      s5_head_sum <= head_sum;
+      s5_head_low <= head_low;
+      s5_head_high <= head_high;
+      s5_tail_sum <= tail_sum;
+      s5_dump <= s4_dump;
+      s5_dump_lane <= s4_dump_lane;
+      s5_close <= s4_close;
+      s5_close_lane <= s4_close_lane;
+      s5_emit <= s4_emit;
+      s5_emit_lane <= s4_emit_lane;
+    end
+  end
+
+  // Stage 5, C/A and window accumulators
+
+  logic [5:0][15:0] ca_acc;
+  logic [3:0][8:0]  win_acc;
+  logic [1:0]       dump_count;
+  logic [5:0][15:0] ca_in;
+  logic [3:0][8:0]  win_in;
+  logic [1:0]       dump_count_in;
+  logic [5:0][15:0] ca_closed;
+  logic [5:0][15:0] ca_after;
+  logic [3:0][8:0]  win_closed;
+  logic [3:0][8:0]  win_after;
+  logic [1:0]       dump_count_after;
+
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      ca_in[index] = ca_acc[index];
+      ca_closed[index] = clamp16(ca_in[index], s5_head_sum[index], s5_head_low[index], s5_head_high[index]);
+      ca_after[index] = s5_dump ? 16'(signed'(s5_tail_sum[index])) : ca_closed[index];
+    end
+    for (int index = 0; index < 4; index++) begin
+      win_in[index] = win_acc[index];
+      win_closed[index] = clamp9(win_in[index], s5_head_sum[6 + index], s5_head_low[6 + index],
+                                 s5_head_high[6 + index]);
+      win_after[index] = s5_close ? 9'(signed'(s5_tail_sum[6 + index])) : win_closed[index];
+    end
+    dump_count_in = dump_count;
+    dump_count_after = dump_count_in + 2'(s5_dump);
+  end
+
+  logic [63:0] dump_word0;
+  logic [63:0] dump_word1;
+  logic        dump_in_block;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ca_acc <= '0;
+      win_acc <= '0;
+      dump_count <= '0;
+      dump_word0 <= '0;
+      dump_word1 <= '0;
+      dump_in_block <= 1'b0;
+    end else if (s5_valid) begin
+      ca_acc <= ca_after;
+      win_acc <= win_after;
+      dump_count <= dump_count_after;
+      dump_in_block <= dump_in_block || s5_dump;
+
+      // Latch the C/A dump, the E-L sum follows from stage 7
+      if (s5_dump) begin
+        dump_word0 <= {ca_closed[0], ca_closed[1], ca_closed[2], ca_closed[3]};
+        dump_word1 <= {ca_closed[4], ca_closed[5], 16'd0, 14'd0, dump_count_after};
+      end
+    end else if (s4_valid && s4_first) begin
+      for (int index = 0; index < 6; index++) begin
+        ca_acc[index] <= fill_st[ST_CA_PI + 16 * index +: 16];
+      end
+      for (int index = 0; index < 4; index++) begin
+        win_acc[index] <= fill_st[ST_WIN_E1 + 9 * index +: 9];
+      end
+      dump_count <= fill_st[ST_DUMP_COUNT +: 2];
+      dump_in_block <= 1'b0;
+    end
+  end
+
+  // Stage 6 inputs
+  logic             s6_valid;
+  logic             s6_first;
+  logic             s6_end;
+  logic [3:0]       s6_chan;
+  logic [3:0][8:0]  s6_window;
+  logic             s6_dump;
+  logic [2:0]       s6_dump_lane;
+  logic             s6_close;
+  logic [2:0]       s6_close_lane;
+  logic             s6_emit;
+  logic [2:0]       s6_emit_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_valid <= 1'b0;
+      s6_first <= 1'b0;
+      s6_end <= 1'b0;
+      s6_chan <= '0;
+      s6_window <= '0;
+      s6_dump <= 1'b0;
+      s6_dump_lane <= '0;
+      s6_close <= 1'b0;
+      s6_close_lane <= '0;
+      s6_emit <= 1'b0;
+      s6_emit_lane <= '0;
+    end else begin
+      s6_valid <= s5_valid;
+      s6_first <= s5_first;
+      s6_end <= s5_end;
+      s6_chan <= s5_chan;
+      s6_window <= win_closed;
+      s6_dump <= s5_dump;
+      s6_dump_lane <= s5_dump_lane;
+      s6_close <= s5_close;
+      s6_close_lane <= s5_close_lane;
+      s6_emit <= s5_emit;
+      s6_emit_lane <= s5_emit_lane;
+    end
+  end
+
+  // Stage 6, window products
+
+  logic [15:0] window_i;
+  logic [15:0] window_q;
+  logic [15:0] window_el;
+
+  always_comb begin
+    logic signed [17:0] product;
+    product = signed'(s6_window[0]) * signed'(s6_window[1]);
+    window_i = 16'(product >>> 2);
+    product = signed'(s6_window[0]) * signed'(s6_window[2]);
+    window_q = 16'(product >>> 2);
+    product = signed'(s6_window[0]) * signed'(s6_window[3]);
+    window_el = 16'(product >>> 2);
+  end
+
+  // Stage 7 inputs
+  logic        s7_valid;
+  logic        s7_first;
+  logic        s7_end;
+  logic [3:0]  s7_chan;
+  logic [15:0] s7_window_i;
+  logic [15:0] s7_window_q;
+  logic [15:0] s7_window_el;
+  logic        s7_dump;
+  logic [2:0]  s7_dump_lane;
+  logic        s7_close;
+  logic [2:0]  s7_close_lane;
+  logic        s7_emit;
+  logic [2:0]  s7_emit_lane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s7_valid <= 1'b0;
+      s7_first <= 1'b0;
+      s7_end <= 1'b0;
+      s7_chan <= '0;
+      s7_window_i <= '0;
+      s7_window_q <= '0;
+      s7_window_el <= '0;
+      s7_dump <= 1'b0;
+      s7_dump_lane <= '0;
+      s7_close <= 1'b0;
+      s7_close_lane <= '0;
+      s7_emit <= 1'b0;
+      s7_emit_lane <= '0;
+    end else begin
+      s7_valid <= s6_valid;
+      s7_first <= s6_first;
+      s7_end <= s6_end;
+      s7_chan <= s6_chan;
+      s7_window_i <= window_i;
+      s7_window_q <= window_q;
+      s7_window_el <= window_el;
+      s7_dump <= s6_dump;
+      s7_dump_lane <= s6_dump_lane;
+      s7_close <= s6_close;
+      s7_close_lane <= s6_close_lane;
+      s7_emit <= s6_emit;
+      s7_emit_lane <= s6_emit_lane;
+    end
+  end
+
+  assign s7_first_seen = s7_valid && s7_first;
+
+  // Stage 7, product and E-L accumulators
+
+  logic [15:0] prod_i;
+  logic [15:0] prod_q;
+  logic [15:0] el_acc;
+  logic [15:0] prod_i_in;
+  logic [15:0] prod_q_in;
+  logic [15:0] el_in;
+  logic [15:0] prod_i_sum;
+  logic [15:0] prod_q_sum;
+  logic [15:0] el_sum;
+  logic [15:0] prod_i_after;
+  logic [15:0] prod_q_after;
+  logic [15:0] el_after;
+  logic [15:0] emit_i;
+  logic [15:0] emit_q;
+  logic [15:0] el_dumped;
+  logic [15:0] dump_el;
+
+  assign prod_i_in = prod_i;
+  assign prod_q_in = prod_q;
+  assign el_in = el_acc;
+  assign prod_i_sum = sat_add16(prod_i_in, s7_window_i);
+  assign prod_q_sum = sat_add16(prod_q_in, s7_window_q);
+  assign el_sum = sat_add16(el_in, s7_window_el);
+
+  // Order within a sample: window close, product, dump
+  always_comb begin
+    logic close_first;
+    close_first = s7_close && (s7_close_lane <= s7_emit_lane);
+    emit_i = close_first ? prod_i_sum : prod_i_in;
+    emit_q = close_first ? prod_q_sum : prod_q_in;
+    if (s7_emit) begin
+      prod_i_after = (s7_close && !close_first) ? s7_window_i : '0;
+      prod_q_after = (s7_close && !close_first) ? s7_window_q : '0;
+    end else begin
+      prod_i_after = s7_close ? prod_i_sum : prod_i_in;
+      prod_q_after = s7_close ? prod_q_sum : prod_q_in;
+    end
+
+    close_first = s7_close && (s7_close_lane <= s7_dump_lane);
+    el_dumped = close_first ? el_sum : el_in;
+    if (s7_dump) begin
+      el_after = (s7_close && !close_first) ? s7_window_el : '0;
+    end else begin
+      el_after = s7_close ? el_sum : el_in;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_i <= '0;
+      prod_q <= '0;
+      el_acc <= '0;
+      dump_el <= '0;
+    end else if (s7_valid) begin
+      prod_i <= prod_i_after;
+      prod_q <= prod_q_after;
+      el_acc <= el_after;
+      if (s7_dump) begin
+        dump_el <= el_dumped;
+      end
+    end else if (s6_valid && s6_first) begin
+      prod_i <= fill_st[ST_PROD_I +: 16];
+      prod_q <= fill_st[ST_PROD_Q +: 16];
+      el_acc <= fill_st[ST_EL +: 16];
+    end
+  end
+
+  // Queue products for the product buffer
+  logic [1:0][35:0] prod_queue;
+  logic [1:0]       prod_queue_count;
+  logic             prod_push;
+  logic             prod_pop;
+
+  assign prod_push = s7_valid && s7_emit;
+  assign prod_pop = prod_valid && prod_ready;
+  assign prod_valid = (prod_queue_count != 2'd0);
+  assign prod_chan = prod_queue[0][35:32];
+  assign prod_data = prod_queue[0][31:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_queue <= '0;
+      prod_queue_count <= '0;
+    end else begin
+      if (prod_pop) begin
+        prod_queue[0] <= prod_queue[1];
+      end
+      if (prod_push) begin
+        if (prod_queue_count == 2'd0 || (prod_queue_count == 2'd1 && prod_pop)) begin
+          prod_queue[0] <= {s7_chan, emit_i, emit_q};
+        end else begin
+          prod_queue[1] <= {s7_chan, emit_i, emit_q};
+        end
+      end
+      prod_queue_count <= prod_queue_count + 2'(prod_push) - 2'(prod_pop);
+    end
+  end
+
+  // Two entries are enough because a channel emits at most one product per 1600 samples
+  always_ff @(posedge clk) begin
+    if (prod_push) begin
+      assert (prod_queue_count != 2'd2 || prod_pop);
+    end
+  end
+
+  // Writeback
+
+  typedef enum logic [1:0] {
+    WB_FREE,
+    WB_CAPTURE,
+    WB_WRITE
+  } wb_state_t;
+
+  wb_state_t    wb_state;
+  logic [383:0] wb_st;
+  logic [63:0]  wb_result0;
+  logic [63:0]  wb_result1;
+  logic [3:0]   wb_chan_reg;
+  logic [47:0]  wb_pos_reg;
+  logic [SAMPLE_BITS-1:0] wb_pos_count;
+  logic [1:0]   wb_pos_phase;
+  logic         wb_pos_carry;
+  logic [15:0]  wb_l2_offset_reg;
+  logic         wb_dump_reg;
+  logic         wb_snap_reg;
+  logic [7:0]   wb_seqs_reg;
+  logic [27:0]  wb_l1_rate;
+  logic [27:0]  wb_l2_rate;
+  logic [27:0]  wb_code_rate;
+  logic [2:0]   wb_steps;
+  logic [3:0]   wb_issued;
+  logic [3:0]   wb_granted;
+  logic [3:0]   wb_total;
+
+  assign wb_free = (wb_state == WB_FREE);
+  assign wb_total = (wb_dump_reg || wb_snap_reg) ? 4'd8 : 4'd6;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_state <= WB_FREE;
+      wb_st <= '0;
+      wb_result0 <= '0;
+      wb_result1 <= '0;
+      wb_chan_reg <= '0;
+      wb_pos_reg <= '0;
+      wb_pos_count <= '0;
+      wb_pos_phase <= '0;
+      wb_pos_carry <= 1'b0;
+      wb_l2_offset_reg <= '0;
+      wb_dump_reg <= 1'b0;
+      wb_snap_reg <= 1'b0;
+      wb_seqs_reg <= '0;
+      wb_l1_rate <= '0;
+      wb_l2_rate <= '0;
+      wb_code_rate <= '0;
+      wb_steps <= '0;
+    end else begin
+      // Capture stage 2 fields and reserve the buffer
+      if (s2_end && wb_free) begin
+        wb_state <= WB_CAPTURE;
+        wb_st[ST_L1_PHASE +: 28] <= s2_l1_phase;
+        wb_st[ST_L2_PHASE +: 28] <= s2_l2_phase;
+        wb_l1_rate <= s2_l1_rate;
+        wb_l2_rate <= s2_l2_rate;
+        wb_code_rate <= s2_code_rate;
+        wb_steps <= valid_lanes;
+        wb_st[ST_CPU_SEQ +: 4] <= blk_seqs[7:4];
+        wb_st[ST_REPLAY_SEQ +: 4] <= blk_seqs[3:0];
+        wb_st[ST_CODE_FRAC +: 28] <= s2_code_frac;
+        wb_st[ST_P_IN_W +: 5] <= p_in_w_after;
+        wb_st[ST_PREV_CHIP] <= prev_chip_after;
+        wb_st[ST_SNAP_PENDING] <= snap_pending_after;
+        wb_st[ST_G1 +: 10] <= g1_end;
+        wb_st[ST_G2 +: 10] <= g2_end;
+        wb_st[ST_X1A +: 12] <= x1a_after;
+        wb_st[ST_X1B +: 12] <= x1b_after;
+        wb_st[ST_X2A +: 12] <= x2a_after;
+        wb_st[ST_X2B +: 12] <= x2b_after;
+        wb_st[ST_X1A_COUNT +: 12] <= x1a_count_after;
+        wb_st[ST_X2A_COUNT +: 12] <= x2a_count_after;
+        wb_chan_reg <= blk_chan_reg;
+        wb_pos_reg <= blk_pos_reg;
+        wb_pos_count <= s2_base + SAMPLE_BITS'(valid_lanes);
+        wb_pos_phase <= 2'd1;
+        wb_l2_offset_reg <= blk_l2_offset;
+        wb_seqs_reg <= blk_seqs;
+        wb_dump_reg <= blk_has_dump || dump_now;
+        wb_snap_reg <= blk_has_snap || snap_now;
+        if (snap_now) begin
+          wb_result0 <= {snap_l1_phase, snap_l2_phase, blk_epoch_seq};
+          wb_result1 <= {snap_code_frac, lane_p_in_w[snap_lane], lane_ca_step[snap_lane[LANE_INDEX-1:0]] ? g1_next : g1_in,
+                         chain_x1a_count[s2_chips[snap_lane]], 8'd0, deferred_taken};
+        end else if (blk_has_snap) begin
+          wb_result0 <= snap_word0;
+          wb_result1 <= snap_word1;
+        end
+      end
+
+      // Add the samples of the block to its start position, low half first
+      if (wb_pos_phase == 2'd1) begin
+        {wb_pos_carry, wb_pos_reg[23:0]} <= {1'b0, wb_pos_reg[23:0]} + 25'(wb_pos_count);
+        wb_pos_phase <= 2'd2;
+      end
+      if (wb_pos_phase == 2'd2) begin
+        wb_pos_reg[47:24] <= wb_pos_reg[47:24] + 24'(wb_pos_carry);
+        wb_pos_phase <= 2'd0;
+      end
+
+      // Step the NCO phases to the end lane, one lane per cycle
+      if (wb_steps != 3'd0) begin
+        wb_st[ST_L1_PHASE +: 28] <= wb_st[ST_L1_PHASE +: 28] + wb_l1_rate;
+        wb_st[ST_L2_PHASE +: 28] <= wb_st[ST_L2_PHASE +: 28] + wb_l2_rate;
+        wb_st[ST_CODE_FRAC +: 28] <= wb_st[ST_CODE_FRAC +: 28] + wb_code_rate;
+        wb_steps <= wb_steps - 3'd1;
+      end
+
+      // Capture the product interval count
+      if (s3_valid && s3_end) begin
+        wb_st[ST_PROD_COUNT +: 11] <= prod_count_after;
+      end
+
+      // Capture the accumulators and the C/A part of a dump
+      if (s5_valid && s5_end) begin
+        for (int index = 0; index < 6; index++) begin
+          wb_st[ST_CA_PI + 16 * index +: 16] <= ca_after[index];
+        end
+        for (int index = 0; index < 4; index++) begin
+          wb_st[ST_WIN_E1 + 9 * index +: 9] <= win_after[index];
+        end
+        wb_st[ST_DUMP_COUNT +: 2] <= dump_count_after;
+        if (s5_dump) begin
+          wb_result0 <= {ca_closed[0], ca_closed[1], ca_closed[2], ca_closed[3]};
+          wb_result1 <= {ca_closed[4], ca_closed[5], 16'd0, 14'd0, dump_count_after};
+        end else if (dump_in_block) begin
+          wb_result0 <= dump_word0;
+          wb_result1 <= dump_word1;
+        end
+      end
+
+      // Capture the product and E-L sums, then write
+      if (s7_valid && s7_end) begin
+        wb_st[ST_PROD_I +: 16] <= prod_i_after;
+        wb_st[ST_PROD_Q +: 16] <= prod_q_after;
+        wb_st[ST_EL +: 16] <= el_after;
+        if (s7_dump) begin
+          wb_result1[31:16] <= el_dumped;
+        end else if (wb_dump_reg) begin
+          wb_result1[31:16] <= dump_el;
+        end
+        wb_state <= WB_WRITE;
+      end
+
+      if (wb_state == WB_WRITE && ctx_gnt && ctx_we && wb_granted == wb_total - 4'd1) begin
+        wb_state <= WB_FREE;
+      end
+    end
+  end
+
+  // Writeback words: six state words, then the result pair
+  logic [63:0] wb_word;
+  logic [7:0]  wb_word_addr;
+
+  always_comb begin
+    wb_word = wb_st[64 * wb_issued[2:0] +: 64];
+    wb_word_addr = {wb_chan_reg, 4'(wb_issued) + 4'd2};
+    if (wb_issued >= 4'd6) begin
+      wb_word = wb_issued[0] ? wb_result1 : wb_result0;
+      wb_word_addr = {wb_chan_reg, (wb_dump_reg ? 4'd8 : 4'd10) + {3'd0, wb_issued[0]}};
+    end
+  end
+
+  // Context port, writes ahead of reads
+
+  logic request_free;
+
+  assign request_free = !ctx_req || ctx_gnt;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_req <= 1'b0;
+      ctx_we <= 1'b0;
+      ctx_addr <= '0;
+      ctx_wdata <= '0;
+      wb_issued <= '0;
+      wb_granted <= '0;
+      fill_issued <= '0;
+    end else begin
+      if (blk_accept) begin
+        fill_issued <= '0;
+      end
+      if (ctx_gnt && ctx_we) begin
+        wb_granted <= wb_granted + 4'd1;
+      end
+      if (wb_state == WB_WRITE && ctx_gnt && ctx_we && wb_granted == wb_total - 4'd1) begin
+        wb_issued <= '0;
+        wb_granted <= '0;
+      end
+      if (request_free) begin
+        ctx_req <= 1'b0;
+        ctx_we <= 1'b0;
+        if (wb_state == WB_WRITE && wb_steps == 3'd0 && wb_pos_phase == 2'd0 && wb_issued < wb_total) begin
+          ctx_req <= 1'b1;
+          ctx_we <= 1'b1;
+          ctx_addr <= wb_word_addr;
+          ctx_wdata <= wb_word;
+          wb_issued <= wb_issued + 4'd1;
+        end else if (fill_state == FILL_READ && fill_issued < 4'd8) begin
+          ctx_req <= 1'b1;
+          ctx_addr <= {fill_chan, fill_issued};
+          ctx_wdata <= '0;
+          fill_issued <= fill_issued + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Report the finished writeback, the fields hold until the next block ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_done <= 1'b0;
+      dump_event <= 1'b0;
+    end else begin
+      wb_done <= wb_state == WB_WRITE && ctx_gnt && ctx_we && wb_granted == wb_total - 4'd1;
+      dump_event <= wb_state == WB_WRITE && ctx_gnt && ctx_we && wb_granted == wb_total - 4'd1 && wb_dump_reg;
+    end
+  end
+
+  assign wb_chan = wb_chan_reg;
+  assign wb_pos = wb_pos_reg;
+  assign wb_l2_offset = wb_l2_offset_reg;
+  assign wb_dump = wb_dump_reg;
+  assign wb_snap = wb_snap_reg;
+  assign wb_seqs = wb_seqs_reg;
+  assign dump_chan = wb_chan_reg;
+
+  // Status
+
+  logic pipeline_empty;
+
+  assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !s6_valid
+                          && !s7_valid;
+  assign swap_idle = !nco_issue && (nco_load || (nco_active && nco_cycle == 6'd0)
+                                    || (!nco_active && (fill_state == FILL_READ || fill_state == FILL_PREP
+                                                        || fill_state == FILL_READY || blk_valid)));
+  assign busy = nco_issue || swap_idle;
+  assign idle = !nco_active && (fill_state == FILL_IDLE) && wb_free && pipeline_empty && !prod_valid
+                && !ctx_req;
+
+endmodule

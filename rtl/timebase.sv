@@ -1,0 +1,55 @@
+// TCXO time base
+
+module timebase (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [2:0]  pm_stop_req,
+  input  logic [2:0]  pm_soft_rst,
+  output logic [2:0]  pm_stop_ack,
+  output logic [2:0]  stop_req_ref,
+  output logic [2:0]  soft_rst_ref,
+  input  logic [2:0]  stopped_ref,
+
+  input  logic [31:0] epoch_period,
+  output logic        epoch_toggle
+);
+
+  localparam logic [31:0] MIN_PERIOD = 32'd26000;
+
+  logic [31:0] epoch_count;
+  logic [31:0] epoch_last;
+  logic        epoch_on;
+
+  // Register the power-manager handshake at the pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_req_ref <= '0;
+      soft_rst_ref <= '0;
+      pm_stop_ack  <= '0;
+    end else begin
+      stop_req_ref <= pm_stop_req;
+      soft_rst_ref <= pm_soft_rst;
+      pm_stop_ack  <= stopped_ref;
+    end
+  end
+
+  // Clamp the epoch period to 1 ms
+  assign epoch_on   = (epoch_period != '0);
+  assign epoch_last = (epoch_period < MIN_PERIOD) ? MIN_PERIOD - 32'd1 : epoch_period - 32'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_count  <= '0;
+      epoch_toggle <= 1'b0;
+    end else if (!epoch_on) begin
+      epoch_count <= '0;
+    end else if (epoch_count >= epoch_last) begin
+      epoch_count  <= '0;
+      epoch_toggle <= !epoch_toggle;
+    end else begin
+      epoch_count <= epoch_count + 32'd1;
+    end
+  end
+
+endmodule

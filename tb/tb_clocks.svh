@@ -1,0 +1,57 @@
+// Clocks and sample stream
+
+// Stream state
+bit smp_clock_on = 1'b0;
+int smp_edge_limit = 32'h7FFF_FFFF;
+int smp_edges = 0;
+int sample_offset = 0;
+bit smp_valid_low = 1'b0;
+bit stream_done = 1'b0;
+int ring_cycle = 0;
+
+// Generate the four clocks
+// The start offsets are irrational fractions of a period, so no two clocks share an edge for long.
+initial begin
+  #(1.41421);
+  forever begin
+    #(core_period / 2.0);
+    core_clk = ~core_clk;
+  end
+end
+
+initial begin
+  #(2.71828);
+  forever begin
+    #(SMP_PERIOD / 2.0);
+    if (smp_clk)
+      smp_clk = 1'b0;
+    else if (smp_clock_on && smp_edges < smp_edge_limit)
+      smp_clk = 1'b1;
+  end
+end
+
+initial begin
+  #(3.14159);
+  forever begin
+    #(REF_PERIOD / 2.0);
+    ref_clk = ~ref_clk;
+  end
+end
+
+initial begin
+  #(5.77216);
+  forever begin
+    #(RING_PERIOD / 2.0);
+    ring_clk = ~ring_clk;
+  end
+end
+
+// Sample index of the value driven after edge smp_edges - 1, which edge smp_edges + 1 captures
+function automatic int driven_index();
+  return smp_edges - 2;
+endfunction
+
+// Sample index captured at the last edge
+function automatic int captured_index();
+  return smp_edges - 3;
+endfunction

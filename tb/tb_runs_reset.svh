@@ -1,0 +1,603 @@
+// Soft reset, ring access and sample gap runs
+
+// Wait until the stream reaches a sample index
+task automatic wait_index(input longint target);
+  while (longint'(stream_index()) < target && !stream_done)
+    #(500.0);
+endtask
+
+// Start the short case with its channels running
+task automatic start_short_case();
+  load_case("short");
+  power_on();
+  apply_setup(0, 16'hFFFF, 1'b0);
+  reset_scoreboard(16'h0);
+  stream_done = 1'b0;
+  start_stream(0);
+endtask
+
+function automatic int spare_channel();
+  for (int c = 15; c >= 0; c--)
+    if (!enable_mask[c])
+      return c;
+  return 15;
+endfunction
+
+function automatic longint first_start();
+  longint first;
+
+  first = 64'h7FFF_FFFF_FFFF;
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c] && longint'(case_start(c)) < first)
+      first = longint'(case_start(c));
+  return first;
+endfunction
+
+// Write and read back one word in a loop, recording refusals
+// The writes carry a count, so a write that runs twice or late shows in the read-back.
+bit traffic_on = 1'b0;
+logic [63:0] traffic_last_written = '0;
+real traffic_first_refusal = 0.0;
+real traffic_last_refusal = 0.0;
+real traffic_taken_times[$];
+int traffic_rounds = 0;
+
+task automatic write_read_traffic(input logic [23:0] address, input logic [63:0] base, input bit allow_none);
+  traffic_first_refusal = 0.0;
+  traffic_last_refusal = 0.0;
+  traffic_taken_times = {};
+  traffic_rounds = 0;
+  while (traffic_on) begin
+    logic [7:0] status;
+    logic [63:0] data;
+    logic [63:0] value;
+
+    value = base + 64'(traffic_rounds);
+    ring_acquire();
+    ring_request(4'd1, address, value, status, data);
+    ring_release();
+    if (status == ST_ACCEPTED) begin
+      traffic_last_written = value;
+      traffic_taken_times.push_back(now_us());
+    end else if (status == ST_RESET || status == ST_STOPPED || (allow_none && status == ST_NONE)) begin
+      if (traffic_first_refusal == 0.0)
+        traffic_first_refusal = now_us();
+      traffic_last_refusal = now_us();
+    end else if (status != ST_BUSY)
+      fail($sformatf("write during reset traffic returned status %02h", status));
+
+    ring_acquire();
+    ring_read_status(address, 1'b0, data, status);
+    ring_release();
+    if (status == ST_DONE) begin
+      traffic_taken_times.push_back(now_us());
+      if (data != traffic_last_written)
+        fail($sformatf("read-back %016h after the last accepted write %016h", data, traffic_last_written));
+    end else if (status == ST_RESET || status == ST_STOPPED || (allow_none && status == ST_NONE)) begin
+      if (traffic_first_refusal == 0.0)
+        traffic_first_refusal = now_us();
+      traffic_last_refusal = now_us();
+    end
+    traffic_rounds++;
+  end
+endtask
+
+// No transfer may be taken between the first and the last refusal
+task automatic check_no_transfer_in_reset(input string what);
+  int taken_inside;
+
+  if (traffic_first_refusal == 0.0) begin
+    fail($sformatf("%s: no packet was refused during the reset", what));
+    return;
+  end
+  taken_inside = 0;
+  foreach (traffic_taken_times[i])
+    if (traffic_taken_times[i] > traffic_first_refusal && traffic_taken_times[i] < traffic_last_refusal)
+      taken_inside++;
+  if (taken_inside != 0)
+    fail($sformatf("%s: %0d transfers taken while in reset", what, taken_inside));
+  note($sformatf("%s: %0d rounds, refusals from %0.2f to %0.2f us, none taken inside", what, traffic_rounds,
+                 traffic_first_refusal, traffic_last_refusal));
+endtask
+
+task automatic run_reset_core();
+  int spare;
+  real reset_end;
+  logic [63:0] data;
+  logic [63:0] wr_count;
+  logic [63:0] status;
+  logic [63:0] start_pos [0:15];
+
+  start_short_case();
+  spare = spare_channel();
+  wait_index(first_start() + 2400);
+  note("channels running, core soft reset follows");
+
+  // Reset the core under ring traffic
+  traffic_on = 1'b1;
+  fork
+    write_read_traffic(ctx_address(spare, W_CFG_CPU), 64'hC0DE_0000_0000_0000, 1'b0);
+    begin
+      #(12000.0);
+      pm_reset_pulse(CORE, 100);
+      reset_end = now_us();
+      #(15000.0);
+      traffic_on = 1'b0;
+    end
+  join
+  check_no_transfer_in_reset("reset_core");
+  cpu_check(ctx_address(spare, W_CFG_CPU), traffic_last_written, "last accepted write");
+
+  // Registers return to their reset values, the SRAM keeps its words
+  cpu_check(REG_CHAN_ENABLE, 64'h0, "CHAN_ENABLE after core reset");
+  cpu_check(REG_IRQ_STATUS, 64'h0, "IRQ_STATUS after core reset");
+  if (irq !== 1'b0)
+    fail("irq set after core reset");
+  cpu_read(REG_LOAD_TOTAL, data);
+  if (real'(data[47:0]) > (now_us() - reset_end) * 1000.0 / core_period + 200.0)
+    fail($sformatf("LOAD_TOTAL %0d did not restart at the core reset", data[47:0]));
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c]) begin
+      cpu_check(ctx_address(c, W_CMD_CPU), setup_ctx[c * 16 + W_CMD_CPU], $sformatf("channel %0d CMD_CPU kept", c));
+      cpu_check(ctx_address(c, W_CFG_CPU), setup_ctx[c * 16 + W_CFG_CPU], $sformatf("channel %0d CFG_CPU kept", c));
+      cpu_check(ctx_address(c, W_POS), setup_ctx[c * 16 + W_POS], $sformatf("channel %0d POS kept", c));
+      cpu_read(REG_CHAN_STATUS + 24'(c), status);
+      if (status[63:56] != 0)
+        fail($sformatf("channel %0d flags %02h after core reset", c, status[63:56]));
+    end
+  cpu_read(REG_WR_COUNT, wr_count);
+  check_wr_count(wr_count, smp_edges - 40);
+
+  // Start the channels again from their setup words near the writer
+  restore_registers();
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c]) begin
+      start_pos[c] = {16'h0, 48'(wr_count[31:0] + 32'd8) << 4};
+      for (int w = 0; w < 15; w++)
+        cpu_write(ctx_address(c, w), (w == W_POS) ? start_pos[c] : setup_ctx[c * 16 + w]);
+    end
+  cpu_write(REG_CHAN_ENABLE, {48'h0, enable_mask});
+  #(40000.0);
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c]) begin
+      cpu_read(REG_CHAN_STATUS + 24'(c), status);
+      if (status[47:0] <= start_pos[c][47:0] || status[FLAG_OVERRUN] || status[FLAG_GAP])
+        fail($sformatf("channel %0d after restart: position %0d from %0d, flags %02h", c, status[47:0],
+                       start_pos[c][47:0], status[63:56]));
+    end
+  note("channels run again after the core reset");
+endtask
+
+task automatic run_reset_smp();
+  int assert_edge;
+  int release_edge;
+  logic [63:0] status;
+  logic [63:0] lost;
+  logic [63:0] gap;
+  logic [63:0] wr_count;
+
+  start_short_case();
+  wait_index(first_start() + 2400);
+  note("channels running, sample-side soft reset follows");
+
+  // Reset the sample side while WR_COUNT is polled
+  background_on = 1'b1;
+  last_wr_count = '0;
+  fork
+    while (background_on) begin
+      logic [63:0] data;
+      int edges_before;
+
+      edges_before = smp_edges;
+      cpu_read(REG_WR_COUNT, data);
+      check_wr_count(data, edges_before);
+    end
+    begin
+      #(5000.0);
+      assert_edge = smp_edges;
+      pm_reset_pulse(SMP, 52);
+      release_edge = smp_edges;
+      #(20000.0);
+      background_on = 1'b0;
+    end
+  join
+  note($sformatf("sample side reset from edge %0d to %0d", assert_edge, release_edge));
+
+  // The lost stretch is one gap record
+  check_gap_record("reset_smp", assert_edge, assert_edge + 8, release_edge, release_edge + 12);
+  cpu_read(REG_GAP_LAST, gap);
+
+  // Every channel that crosses it reports it, and none runs past the writer
+  wait_index(longint'(release_edge) + 64'd9000);
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c]) begin
+      cpu_read(REG_CHAN_STATUS + 24'(c), status);
+      cpu_read(REG_WR_COUNT, wr_count);
+      cpu_read(REG_CHAN_LOST + 24'(c), lost);
+      if (!status[FLAG_GAP])
+        fail($sformatf("channel %0d crossed the reset gap without the gap flag", c));
+      if (status[FLAG_OVERRUN])
+        fail($sformatf("channel %0d overrun after a sample-side reset", c));
+      if (lost[47:32] != gap[15:0])
+        fail($sformatf("channel %0d last gap length %0d, GAP_LAST length %0d", c, lost[47:32], gap[15:0]));
+      if (status[47:0] > {wr_count[31:0], 4'h0})
+        fail($sformatf("channel %0d at %0d beyond WR_COUNT %0d words", c, status[47:0], wr_count[31:0]));
+    end
+
+  // Flags clear on a write
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c]) begin
+      cpu_write(REG_CHAN_STATUS + 24'(c), 64'h0);
+      cpu_read(REG_CHAN_STATUS + 24'(c), status);
+      if (status[FLAG_GAP])
+        fail($sformatf("channel %0d gap flag not cleared", c));
+    end
+  note("gap reported and cleared on every channel");
+endtask
+
+// Make the count of taken requests odd, with a LOAD_TOTAL clear last
+task automatic odd_requests_then_clear(output real clear_time);
+  if (requests_taken % 2 == 1)
+    cpu_check(REG_ID, ID_VALUE, "ID register");
+  cpu_write(REG_LOAD_TOTAL, 64'h0);
+  clear_time = now_us();
+  note($sformatf("%0d requests taken, the last a LOAD_TOTAL clear", requests_taken));
+endtask
+
+// LOAD_TOTAL must still count from the clear, so nothing ran it again
+task automatic check_no_repeat(input real clear_time, input string what);
+  logic [63:0] data;
+  real expected;
+
+  cpu_read(REG_LOAD_TOTAL, data);
+  expected = (now_us() - clear_time) * 1000.0 / core_period;
+  if (real'(data[47:0]) < expected - 400.0 || real'(data[47:0]) > expected + 400.0)
+    fail($sformatf("%s: LOAD_TOTAL %0d, about %0.0f expected since the clear", what, data[47:0], expected));
+endtask
+
+task automatic run_reset_ring();
+  int spare;
+  real clear_time;
+  logic [63:0] status;
+  logic [63:0] start_status [0:15];
+
+  start_short_case();
+  spare = spare_channel();
+  wait_index(first_start() + 2400);
+  odd_requests_then_clear(clear_time);
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c]) begin
+      cpu_read(REG_CHAN_STATUS + 24'(c), start_status[c]);
+    end
+  #(10000.0);
+
+  // Reset the ring side with our own and other slices' packets in flight
+  traffic_on = 1'b1;
+  fork
+    write_read_traffic(ctx_address(spare, W_CFG_CPU), 64'hA11C_E000_0000_0000, 1'b1);
+    while (traffic_on) begin
+      ring_acquire();
+      send_foreign(8'h2D, 14);
+      send_foreign(8'h2B, 3);
+      ring_release();
+    end
+    begin
+      #(6000.0);
+      pm_reset_pulse(RING, 100);
+      #(12000.0);
+      traffic_on = 1'b0;
+    end
+  join
+  check_no_transfer_in_reset("reset_ring");
+  cpu_check(ctx_address(spare, W_CFG_CPU), traffic_last_written, "last accepted write");
+
+  // A ring reset leaves the core alone
+  check_no_repeat(clear_time, "reset_ring");
+  cpu_check(REG_CHAN_ENABLE, {48'h0, enable_mask}, "CHAN_ENABLE after ring reset");
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c]) begin
+      cpu_read(REG_CHAN_STATUS + 24'(c), status);
+      if (status[47:0] <= start_status[c][47:0])
+        fail($sformatf("channel %0d stopped during the ring reset", c));
+    end
+  note($sformatf("%0d bytes forwarded and checked", forwarded_bytes));
+endtask
+
+// One packet whose status must be as given
+task automatic expect_status(input string what, input logic [3:0] op, input logic [23:0] address,
+                             input logic [63:0] data, input logic [7:0] expected);
+  logic [7:0] status;
+  logic [63:0] read_data;
+
+  ring_acquire();
+  ring_request(op, address, data, status, read_data);
+  ring_release();
+  if (status != expected)
+    fail($sformatf("%s: status %02h, expected %02h", what, status, expected));
+endtask
+
+// Read request and fetch whose outcome must be ERROR at either packet
+task automatic expect_read_error(input string what, input logic [23:0] address);
+  logic [7:0] status;
+  logic [63:0] data;
+
+  ring_acquire();
+  ring_read_status(address, 1'b0, data, status);
+  ring_release();
+  if (status != ST_ERROR)
+    fail($sformatf("%s: status %02h, expected ERROR", what, status));
+endtask
+
+task automatic run_ring_access();
+  int spare;
+  logic [63:0] data;
+  logic [63:0] errors_before;
+  logic [7:0] status;
+  byte_queue_t bytes;
+  byte_queue_t reply;
+  real saved_period;
+  bit busy_done;
+  bit pending_done;
+
+  start_short_case();
+  spare = spare_channel();
+  wait_index(first_start() + 1600);
+
+  // Registers
+  cpu_check(REG_ID, ID_VALUE, "ID");
+  cpu_write(REG_IRQ_MASK, 64'hFFFF_FFFF_FFFF_FFFF);
+  cpu_check(REG_IRQ_MASK, 64'hF_FFFF, "IRQ_MASK width");
+  cpu_write(REG_IRQ_MASK, setup_irq_mask | 64'h1FFFF);
+  cpu_write(REG_L2_IF_RATE, 64'hFFFF_FFFF_FFFF_FFFF);
+  cpu_check(REG_L2_IF_RATE, 64'h0FFF_FFFF, "L2_IF_RATE width");
+  cpu_write(REG_L2_IF_RATE, setup_l2_if);
+  cpu_check(REG_L2_IF_RATE, setup_l2_if, "L2_IF_RATE");
+  cpu_check(REG_CHAN_ENABLE, {48'h0, enable_mask}, "CHAN_ENABLE");
+  cpu_check(REG_EPOCH_PERIOD, setup_epoch_period, "EPOCH_PERIOD");
+  note($sformatf("registers: %0d packets checked", tx_packets));
+
+  // Context words of a disabled channel
+  for (int w = 0; w < 15; w++)
+    cpu_write(ctx_address(spare, w), {32'h5A5A_0000 + 32'(w), 32'hC3C3_0000 + 32'(w)});
+  for (int w = 0; w < 15; w++)
+    cpu_check(ctx_address(spare, w), {32'h5A5A_0000 + 32'(w), 32'hC3C3_0000 + 32'(w)}, $sformatf("spare context word %0d", w));
+  cpu_check(ctx_address(spare, 15), 64'h0, "spare word 15");
+
+  // An enabled channel takes command and configuration writes only
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c]) begin
+      logic [63:0] state;
+
+      cpu_write(ctx_address(c, W_CFG_CPU), setup_ctx[c * 16 + W_CFG_CPU]);
+      cpu_check(ctx_address(c, W_CFG_CPU), setup_ctx[c * 16 + W_CFG_CPU], "CFG_CPU of an enabled channel");
+      cpu_read(ctx_address(c, W_POS), state);
+      ring_acquire();
+      ring_write_status(ctx_address(c, W_POS), ~state, 1'b0, status);
+      ring_release();
+      if (status != ST_ACCEPTED && status != ST_ERROR)
+        fail($sformatf("POS write to an enabled channel returned %02h", status));
+      cpu_check(ctx_address(c, W_POS), state, "POS of an enabled channel after a refused write");
+      break;
+    end
+  note($sformatf("contexts: %0d packets checked", tx_packets));
+
+  // Dumps and products
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c]) begin
+      cpu_read(ctx_address(c, W_DUMP1), data);
+      if (data[15:8] != 0)
+        fail($sformatf("DUMP1 of channel %0d has bits 15:8 set", c));
+      cpu_read(product_address(c, 0), data);
+    end
+  cpu_read(REG_PROD + 24'd2047, data);
+  expect_read_error("product address past the SRAMs", REG_PROD + 24'd2048);
+  note($sformatf("dumps and products: %0d packets checked", tx_packets));
+
+  // Malformed packets are forwarded, counted and ignored
+  cpu_read(REG_RING_ERRORS, errors_before);
+  ring_acquire();
+  bytes = request_bytes(RING_ID, 4'd1, REG_IRQ_MASK, 64'h0);
+  bytes = bytes[0:9];
+  ring_packet(bytes, reply);
+  bytes = request_bytes(RING_ID, 4'd1, REG_IRQ_MASK, 64'h0);
+  bytes.push_back(8'h00);
+  bytes.push_back(8'h00);
+  ring_packet(bytes, reply);
+  bytes = {RING_ID};
+  ring_packet(bytes, reply);
+  ring_release();
+  error_packets_sent += 3;
+  cpu_check(REG_IRQ_MASK, (setup_irq_mask | 64'h1FFFF) & 64'hF_FFFF, "IRQ_MASK after malformed writes");
+  cpu_check(REG_RING_ERRORS, {48'h0, errors_before[15:0] + 16'd3}, "RING_ERRORS");
+  expect_status("unknown op", 4'd5, REG_ID, 64'h0, ST_ERROR);
+  expect_read_error("unmapped register", 24'h000030);
+  expect_read_error("address past the map", 24'h7FFFFF);
+  cpu_write(REG_IRQ_MASK, setup_irq_mask | 64'h1FFFF);
+  expect_status("fetch without a read request", 4'd3, REG_ID, 64'h0, ST_ERROR);
+  note($sformatf("malformed: %0d packets checked", tx_packets));
+
+  // Packets for other slices of any length
+  ring_acquire();
+  for (int i = 0; i < 24; i++)
+    send_foreign((i % 3 == 0) ? 8'h2D : ((i % 3 == 1) ? 8'h00 : 8'hFF), 1 + i % 20);
+  ring_release();
+  note($sformatf("foreign: %0d packets checked", tx_packets));
+
+  // Slow the core so that a second request meets the first one outstanding
+  saved_period = core_period;
+  core_period = 1000.0;
+  busy_done = 1'b0;
+  pending_done = 1'b0;
+  for (int attempt = 0; attempt < 4 && !(busy_done && pending_done); attempt++) begin
+    logic [63:0] unused;
+    logic [7:0] second;
+
+    ring_acquire();
+    ring_request(4'd1, ctx_address(spare, 3), 64'h1111_0000 + 64'(attempt), status, unused);
+    ring_request(4'd1, ctx_address(spare, 3), 64'h2222_0000, second, unused);
+    ring_release();
+    if (status == ST_ACCEPTED && second == ST_BUSY) begin
+      busy_done = 1'b1;
+      #(8000.0);
+      cpu_check(ctx_address(spare, 3), 64'h1111_0000 + 64'(attempt), "write refused with BUSY left no trace");
+    end
+    ring_acquire();
+    ring_request(4'd2, ctx_address(spare, 4), 64'h0, status, unused);
+    ring_request(4'd3, ctx_address(spare, 4), 64'h0, second, unused);
+    if (status == ST_ACCEPTED && second == ST_PENDING) begin
+      pending_done = 1'b1;
+      for (int i = 0; i < 100 && second != ST_DONE; i++) begin
+        #(1000.0);
+        ring_request(4'd3, ctx_address(spare, 4), 64'h0, second, data);
+      end
+      if (second != ST_DONE || data != {32'h5A5A_0004, 32'hC3C3_0004})
+        fail($sformatf("fetch after PENDING: status %02h data %016h", second, data));
+    end
+    ring_release();
+  end
+  core_period = saved_period;
+  if (!busy_done)
+    fail("BUSY never seen with the core at 1 MHz");
+  if (!pending_done)
+    fail("PENDING never seen with the core at 1 MHz");
+  note($sformatf("BUSY and PENDING: %0d packets checked", tx_packets));
+
+  // Stopped core refuses
+  pm_stop(CORE);
+  expect_status("write to a stopped core", 4'd1, ctx_address(spare, 5), 64'hDEAD, ST_STOPPED);
+  expect_status("read of a stopped core", 4'd2, REG_ID, 64'h0, ST_STOPPED);
+  pm_start(CORE);
+  cpu_check(ctx_address(spare, 5), {32'h5A5A_0005, 32'hC3C3_0005}, "word after a refused write");
+
+  // Core in reset refuses, and the first request after it is served
+  @(posedge ref_clk);
+  pm_soft_rst[CORE] = 1'b1;
+  #(1500.0);
+  expect_status("read of a core in reset", 4'd2, REG_ID, 64'h0, ST_RESET);
+  @(posedge ref_clk);
+  pm_soft_rst[CORE] = 1'b0;
+  for (int i = 0; i < 100; i++) begin
+    ring_acquire();
+    ring_request(4'd2, REG_ID, 64'h0, status, data);
+    ring_release();
+    if (status == ST_ACCEPTED)
+      break;
+    if (status != ST_RESET)
+      fail($sformatf("request after core reset returned %02h", status));
+  end
+  ring_acquire();
+  ring_read_status(REG_ID, 1'b0, data, status);
+  ring_release();
+  if (status != ST_DONE || data != ID_VALUE)
+    fail($sformatf("first read after core reset: status %02h data %016h", status, data));
+  note($sformatf("STOPPED and RESET: %0d packets checked, %0d bytes forwarded", tx_packets, forwarded_bytes));
+endtask
+
+task automatic run_gaps();
+  real epoch_write;
+  real epoch_due;
+  real stop_time;
+  logic [63:0] epoch_before;
+  logic [63:0] epoch_after;
+  logic [63:0] status;
+  logic [63:0] wr_count;
+  int stop_edge;
+  int mid_edge;
+
+  start_short_case();
+  reset_scoreboard(16'h0);
+
+  // Restart the epoch timer at a known time
+  cpu_write(REG_EPOCH_PERIOD, 64'h0);
+  cpu_write(REG_EPOCH_PERIOD, 64'd26000);
+  epoch_write = now_us();
+  wait_index(first_start() + 2400);
+
+  // R5: sample-side soft reset in mid-traffic
+  last_wr_count = '0;
+  mid_edge = smp_edges;
+  pm_reset_pulse(SMP, 40);
+  #(4000.0);
+  check_gap_record("R5 soft reset", mid_edge, mid_edge + 8, smp_edges - 160, smp_edges);
+  cpu_read(REG_WR_COUNT, wr_count);
+  check_wr_count(wr_count, smp_edges - 40);
+  note("R5: sample-side reset left one gap record");
+
+  // R6: stop request while smp_valid is low in mid-word
+  #(20000.0);
+  while (captured_index() % 16 != 6)
+    @(posedge smp_clk);
+  smp_valid_low = 1'b1;
+  mid_edge = smp_edges;
+  pm_stop(SMP);
+  #(2000.0);
+  pm_start(SMP);
+  smp_valid_low = 1'b0;
+  #(4000.0);
+  check_gap_record("R6 stop with smp_valid low", mid_edge - 1, mid_edge + 1, start_request_edge[SMP],
+                   start_ack_edge[SMP] + 16);
+  note("R6: stop with smp_valid low in mid-word acknowledged and recorded");
+
+  // Park the core until the epoch, which also overruns every channel
+  epoch_due = epoch_write + 26000.0 * REF_PERIOD / 1000.0;
+  pm_stop(CORE);
+  #((epoch_due - now_us() - 30.0) * 1000.0);
+  pm_start(CORE);
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c]) begin
+      logic [63:0] lost;
+
+      cpu_read(REG_CHAN_STATUS + 24'(c), status);
+      cpu_read(REG_CHAN_LOST + 24'(c), lost);
+      if (!status[FLAG_OVERRUN] || lost[31:0] == 0)
+        fail($sformatf("channel %0d after a long core stop: flags %02h, lost %0d", c, status[63:56], lost[31:0]));
+    end
+  note("long core stop: every channel held with OVERRUN");
+
+  // Realign the channels near the writer
+  cpu_write(REG_CHAN_ENABLE, 64'h0);
+  #(2000.0);
+  cpu_read(REG_WR_COUNT, wr_count);
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c])
+      cpu_write(ctx_address(c, W_POS), {16'h0, 48'(wr_count[31:0] - 32'd40) << 4});
+  cpu_write(REG_CHAN_ENABLE, {48'h0, enable_mask});
+
+  // R6: a sample-side stop with the epoch inside it
+  cpu_read(REG_EPOCH_INDEX, epoch_before);
+  #((epoch_due - now_us() - 5.0) * 1000.0);
+  stop_time = now_us();
+  pm_stop(SMP);
+  stop_edge = stop_request_edge[SMP];
+  epoch_after = epoch_before;
+  for (int i = 0; i < 60 && epoch_after[55:48] == epoch_before[55:48]; i++) begin
+    #(1000.0);
+    cpu_read(REG_EPOCH_INDEX, epoch_after);
+  end
+  while (now_us() < stop_time + 10.0)
+    #(500.0);
+  pm_start(SMP);
+  note($sformatf("R6: sample side stopped from edge %0d to %0d", stop_edge, start_ack_edge[SMP]));
+  if (epoch_after[55:48] == epoch_before[55:48])
+    fail("R6: no epoch during the sample-side stop");
+  else if (longint'(epoch_after[47:0]) < longint'(stop_edge - 2) || longint'(epoch_after[47:0]) > longint'(start_request_edge[SMP]))
+    fail($sformatf("R6: epoch index %0d outside the stop, samples %0d..%0d", epoch_after[47:0], stop_edge - 2,
+                   start_request_edge[SMP]));
+  #(3000.0);
+  check_gap_record("R6 stop with epoch", stop_edge, stop_ack_edge[SMP], start_request_edge[SMP], start_ack_edge[SMP]);
+
+  // Every channel snapshots the epoch and reports the gap
+  #(40000.0);
+  for (int c = 0; c < 16; c++)
+    if (enable_mask[c]) begin
+      logic [63:0] snap0;
+
+      cpu_read(ctx_address(c, W_SNAP0), snap0);
+      cpu_read(REG_CHAN_STATUS + 24'(c), status);
+      if (snap0[7:0] != epoch_after[55:48])
+        fail($sformatf("channel %0d snapshot seq %0d, epoch seq %0d", c, snap0[7:0], epoch_after[55:48]));
+      if (!status[FLAG_GAP])
+        fail($sformatf("channel %0d crossed the stop without the gap flag", c));
+    end
+  note("R6: every channel snapshotted the epoch inside the stop and reported the gap");
+endtask
