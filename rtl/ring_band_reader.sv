@@ -106,8 +106,8 @@ module ring_band_reader
       end
       smp_sign[engine] = lane_sign;
       smp_mag[engine] = lane_mag;
-      available = {stored[buffer], 4'd0} - 6'(offset[buffer]);
-      smp_ready[engine] = active[buffer] && (available >= 6'(S));
+      available = {stored[buffer], 4'd0};
+      smp_ready[engine] = active[buffer] && (available >= 6'(offset[buffer]) + 6'(S));
     end
   end
 
