@@ -29,7 +29,6 @@ module atan_cordic (
   logic signed [19:0] y_short;
   logic signed [19:0] x_shifted;
   logic signed [19:0] y_shifted;
-  logic               shifted;
   logic signed [19:0] x_next;
   logic signed [19:0] y_next;
   logic signed [15:0] z_next;
@@ -57,9 +56,11 @@ module atan_cordic (
   // Check that both fit in 16 bits
   assign in_range = (x[33:15] == {19{x[15]}}) && (y[33:15] == {19{y[15]}});
 
-  // Rotate by one micro-angle, shifting in one cycle and adding in the next
+  // Rotate by one micro-angle per cycle
   assign x_short = x[19:0];
   assign y_short = y[19:0];
+  assign x_shifted = x_short >>> step;
+  assign y_shifted = y_short >>> step;
 
   always_comb begin
     if (!y_short[19]) begin
@@ -82,9 +83,6 @@ module atan_cordic (
       step <= '0;
       zero <= 1'b0;
       fold <= 1'b0;
-      shifted <= 1'b0;
-      x_shifted <= '0;
-      y_shifted <= '0;
       done <= 1'b0;
       angle <= '0;
     end else begin
@@ -113,7 +111,6 @@ module atan_cordic (
 
         SCALE: begin
           if (in_range) begin
-            shifted <= 1'b0;
             state <= ROTATE;
           end else begin
             x <= x >>> 1;
@@ -122,20 +119,14 @@ module atan_cordic (
         end
 
         default: begin
-          shifted <= !shifted;
-          if (!shifted) begin
-            x_shifted <= x_short >>> step;
-            y_shifted <= y_short >>> step;
-          end else begin
-            x <= 34'(x_next);
-            y <= 34'(y_next);
-            z <= z_next;
-            step <= step + 4'd1;
-            if (step == 4'd11) begin
-              angle <= z_next & {16{!zero}};
-              done <= 1'b1;
-              state <= IDLE;
-            end
+          x <= 34'(x_next);
+          y <= 34'(y_next);
+          z <= z_next;
+          step <= step + 4'd1;
+          if (step == 4'd11) begin
+            angle <= z_next & {16{!zero}};
+            done <= 1'b1;
+            state <= IDLE;
           end
         end
       endcase

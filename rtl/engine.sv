@@ -79,7 +79,7 @@ module engine
   localparam int ST_CODE_FRAC = 64;
   localparam int ST_P_IN_W = 92;
   localparam int ST_PREV_CHIP = 97;
-  localparam int ST_SNAP_PENDING = 98;
+  localparam int ST_SPARE = 98;
   localparam int ST_DUMP_COUNT = 99;
   localparam int ST_G1 = 101;
   localparam int ST_G2 = 111;
@@ -302,12 +302,9 @@ module engine
   // Stage 0, carrier and code NCOs
 
   logic                   stall;
-  logic                   abort_valid;
-  logic                   abort_tag;
 
   logic                   nco_active;
   logic [5:0]             nco_cycle;
-  logic                   nco_tag;
   logic [27:0]            nco_l1_phase;
   logic [27:0]            nco_l2_phase;
   logic [27:0]            nco_code_frac;
@@ -318,14 +315,12 @@ module engine
   logic                   nco_snap_valid;
   logic [SAMPLE_BITS-1:0] nco_snap_sample;
   logic                   nco_issue;
-  logic                   nco_abort;
   logic [SAMPLE_BITS-1:0] nco_snap_rel;
 
   // Stage 1 inputs
   logic                   s1_valid;
   logic                   s1_first;
   logic                   s1_last;
-  logic                   s1_tag;
   logic [27:0]            s1_l1_phase;
   logic [27:0]            s1_l2_phase;
   logic [27:0]            s1_code_frac;
@@ -337,8 +332,7 @@ module engine
   logic [S-1:0]           s1_l2_sign;
   logic [S-1:0]           s1_l2_mag;
 
-  assign nco_abort = abort_valid && (abort_tag == nco_tag);
-  assign nco_issue = nco_active && smp_ready && !stall && !nco_abort;
+  assign nco_issue = nco_active && smp_ready && !stall;
   assign nco_load = !nco_active && (fill_state == FILL_READY) && !stall;
   assign nco_snap_rel = nco_snap_sample - nco_base;
 
@@ -350,7 +344,6 @@ module engine
     if (!rst_n) begin
       nco_active <= 1'b0;
       nco_cycle <= '0;
-      nco_tag <= 1'b0;
       nco_l1_phase <= '0;
       nco_l2_phase <= '0;
       nco_code_frac <= '0;
@@ -365,7 +358,6 @@ module engine
       if (nco_load) begin
         nco_active <= 1'b1;
         nco_cycle <= '0;
-        nco_tag <= !nco_tag;
         nco_l1_phase <= fill_st[ST_L1_PHASE +: 28];
         nco_l2_phase <= fill_st[ST_L2_PHASE +: 28];
         nco_code_frac <= fill_st[ST_CODE_FRAC +: 28];
@@ -390,11 +382,6 @@ module engine
           nco_active <= 1'b0;
         end
       end
-
-      // Stop early when stage 2 has ended the block
-      if (nco_active && nco_abort && !stall) begin
-        nco_active <= 1'b0;
-      end
     end
   end
 
@@ -403,7 +390,6 @@ module engine
       s1_valid <= 1'b0;
       s1_first <= 1'b0;
       s1_last <= 1'b0;
-      s1_tag <= 1'b0;
       s1_l1_phase <= '0;
       s1_l2_phase <= '0;
       s1_code_frac <= '0;
@@ -418,7 +404,6 @@ module engine
       s1_valid <= nco_issue;
       s1_first <= (nco_cycle == 6'd0);
       s1_last <= (nco_cycle == 6'(BLOCK_CYCLES - 1));
-      s1_tag <= nco_tag;
       s1_l1_phase <= nco_l1_phase;
       s1_l2_phase <= nco_l2_phase;
       s1_code_frac <= nco_code_frac;
@@ -479,7 +464,6 @@ module engine
   logic                   s2_valid;
   logic                   s2_first;
   logic                   s2_last;
-  logic                   s2_tag;
   logic [27:0]            s2_l1_phase;
   logic [27:0]            s2_l2_phase;
   logic [27:0]            s2_code_frac;
@@ -507,7 +491,6 @@ module engine
       s2_valid <= 1'b0;
       s2_first <= 1'b0;
       s2_last <= 1'b0;
-      s2_tag <= 1'b0;
       s2_l1_phase <= '0;
       s2_l2_phase <= '0;
       s2_code_frac <= '0;
@@ -533,7 +516,6 @@ module engine
       s2_valid <= s1_valid;
       s2_first <= s1_first;
       s2_last <= s1_last;
-      s2_tag <= s1_tag;
       s2_l1_phase <= s1_l1_phase;
       s2_l2_phase <= s1_l2_phase;
       s2_code_frac <= s1_code_frac;
@@ -573,11 +555,8 @@ module engine
   logic [4:0]  gen_p_in_w;
   logic        gen_prev_chip;
 
-  logic        blk_ended;
-  logic        blk_result_seen;
   logic        blk_has_dump;
   logic        blk_has_snap;
-  logic        blk_snap_pending;
   logic [3:0]  blk_chan_reg;
   logic [47:0] blk_pos_reg;
   logic [15:0] blk_l2_offset;
@@ -592,15 +571,11 @@ module engine
   logic [CHIP_STEPS+1:0][11:0] chain_x1a_count;
   logic [CHIP_STEPS+1:0][11:0] chain_x2a_count;
   logic [CHIP_STEPS+1:0]       chain_chip;
+  logic [CHIP_STEPS+1:0][7:0][CHIP_STEPS:0] chain_ahead;
   logic [10:1]      g1_in;
   logic [10:1]      g2_in;
   logic [4:0]       p_in_w_in;
   logic             prev_chip_in;
-  logic             snap_pending_in;
-  logic             result_seen_in;
-  logic             s2_live;
-
-  assign s2_live = s2_valid && (s2_first || !blk_ended);
 
   assign chain_x1a[0] = gen_x1a;
   assign chain_x1b[0] = gen_x1b;
@@ -608,29 +583,34 @@ module engine
   assign chain_x2b[0] = gen_x2b;
   assign chain_x1a_count[0] = gen_x1a_count;
   assign chain_x2a_count[0] = gen_x2a_count;
+  assign chain_ahead[0] = '0;
   assign g1_in = gen_g1;
   assign g2_in = gen_g2;
   assign p_in_w_in = gen_p_in_w;
   assign prev_chip_in = gen_prev_chip;
-  assign snap_pending_in = blk_snap_pending;
-  assign result_seen_in = blk_result_seen;
 
-  // Step the P generator once per chip of the group, plus one chip ahead for the early taps
+  // Step the P generator once per chip of the group, plus one chip ahead for the early taps.
+  // Only the first step compares the registers, the others take lookahead decodes from it.
   for (genvar step = 0; step <= CHIP_STEPS; step++) begin : g_chain
-    p_code_step u_step (
+    p_code_step #(
+      .LOOK   (CHIP_STEPS + 1),
+      .DECODE (step == 0)
+    ) u_step (
       .x1a            (chain_x1a[step]),
       .x1b            (chain_x1b[step]),
       .x2a            (chain_x2a[step]),
       .x2b            (chain_x2b[step]),
       .x1a_count      (chain_x1a_count[step]),
       .x2a_count      (chain_x2a_count[step]),
+      .ahead          (chain_ahead[step]),
       .chip           (chain_chip[step]),
       .x1a_next       (chain_x1a[step+1]),
       .x1b_next       (chain_x1b[step+1]),
       .x2a_next       (chain_x2a[step+1]),
       .x2b_next       (chain_x2b[step+1]),
       .x1a_count_next (chain_x1a_count[step+1]),
-      .x2a_count_next (chain_x2a_count[step+1])
+      .x2a_count_next (chain_x2a_count[step+1]),
+      .ahead_next     (chain_ahead[step+1])
     );
   end
 
@@ -659,26 +639,16 @@ module engine
   assign p_window = {chain_chip, prev_chip_in};
   assign p_in_ca = (p_in_w_in >= 5'd10) ? 4'(p_in_w_in - 5'd10) : p_in_w_in[3:0];
 
-  // Lane events and the block end
+  // Lane events
   logic [S-1:0]      lane_ca_step;
   logic [S-1:0][3:0] lane_in_ca;
   logic [S-1:0][4:0] lane_p_in_w;
   logic [S-1:0]      lane_dump;
   logic [S-1:0]      lane_close;
   logic [S-1:0]      lane_snap;
-  logic [S-1:0]      lane_coincident;
-  logic              end_found;
-  logic [2:0]        end_lane;
-  logic [2:0]        valid_lanes;
-  logic [S-1:0]      lane_valid;
-  logic              seen_after;
-  logic              deferred_taken;
 
   always_comb begin
     logic [4:0] position;
-    logic       epoch_hit;
-    logic       seen;
-    logic       result;
 
     for (int lane = 0; lane < S; lane++) begin
       position = 5'(p_in_ca) + 5'(s2_chips[lane]);
@@ -689,38 +659,7 @@ module engine
       lane_dump[lane] = s2_fresh[lane] && (lane_in_ca[lane] == 4'd0)
                         && (lane_ca_step[lane] ? (g1_in == G1_LAST) : (&g1_in));
       lane_close[lane] = s2_fresh[lane] && (lane_p_in_w[lane] == 5'd0);
-      epoch_hit = (s2_snap_valid && (s2_snap_lane == 3'(lane))) || (lane == 0 && s2_first && snap_pending_in);
-      lane_coincident[lane] = epoch_hit && lane_dump[lane];
-      lane_snap[lane] = epoch_hit && !lane_dump[lane];
-    end
-    deferred_taken = s2_first && snap_pending_in && !lane_dump[0];
-
-    // End before a second result, or right after a dump that met the epoch sample
-    seen = result_seen_in;
-    end_found = 1'b0;
-    end_lane = 3'(S);
-    for (int lane = 0; lane < S; lane++) begin
-      result = lane_dump[lane] || lane_snap[lane];
-      if (!end_found) begin
-        if (result && seen) begin
-          end_found = 1'b1;
-          end_lane = 3'(lane);
-        end else begin
-          seen = seen || result;
-          if (lane_coincident[lane]) begin
-            end_found = 1'b1;
-            end_lane = 3'(lane + 1);
-          end
-        end
-      end
-    end
-    if (s2_last) begin
-      end_found = 1'b1;
-    end
-    seen_after = seen;
-    valid_lanes = end_lane;
-    for (int lane = 0; lane < S; lane++) begin
-      lane_valid[lane] = (3'(lane) < end_lane);
+      lane_snap[lane] = s2_snap_valid && (s2_snap_lane == 3'(lane));
     end
   end
 
@@ -739,13 +678,12 @@ module engine
   logic        s2_end;
   logic        dump_now;
   logic        snap_now;
-  logic        coincident_now;
   logic [2:0]  dump_lane;
   logic [2:0]  close_lane;
   logic        close_now;
   logic [2:0]  snap_lane;
 
-  assign advance = s2_chips[valid_lanes];
+  assign advance = s2_chips[S];
   assign x1a_after = chain_x1a[advance];
   assign x1b_after = chain_x1b[advance];
   assign x2a_after = chain_x2a[advance];
@@ -771,62 +709,41 @@ module engine
     dump_now = 1'b0;
     snap_now = 1'b0;
     close_now = 1'b0;
-    coincident_now = 1'b0;
     dump_lane = 3'(S);
     close_lane = 3'(S);
     snap_lane = '0;
     for (int lane = S - 1; lane >= 0; lane--) begin
-      if (lane_valid[lane] && lane_dump[lane]) begin
+      if (lane_dump[lane]) begin
         dump_now = 1'b1;
         dump_lane = 3'(lane);
       end
-      if (lane_valid[lane] && lane_close[lane]) begin
+      if (lane_close[lane]) begin
         close_now = 1'b1;
         close_lane = 3'(lane);
       end
-      if (lane_valid[lane] && lane_snap[lane]) begin
+      if (lane_snap[lane]) begin
         snap_now = 1'b1;
         snap_lane = 3'(lane);
-      end
-      if (lane_valid[lane] && lane_coincident[lane]) begin
-        coincident_now = 1'b1;
       end
     end
   end
 
   logic wb_free;
 
-  // Hold stages 0 to 2 while a block that may end here finds the writeback buffer busy. The test
-  // uses only registered terms (a superset of the real end) to keep it off the stage 2 logic.
-  assign s2_end = s2_live && end_found;
-  assign stall = s2_live && !wb_free
-                 && (s2_last || result_seen_in || s2_snap_valid || (s2_first && snap_pending_in));
+  // Hold stages 0 to 2 while the last group finds the writeback buffer still busy
+  assign s2_end = s2_valid && s2_last;
+  assign stall = s2_end && !wb_free;
 
-  // Snapshot values
-  logic [27:0] snap_l1_phase;
-  logic [27:0] snap_l2_phase;
-  logic [27:0] snap_code_frac;
-  logic        snap_pending_after;
-
-  // A deferred snapshot always falls on lane 0
-  assign snap_l1_phase = deferred_taken ? s2_l1_phase : s2_snap_l1;
-  assign snap_l2_phase = deferred_taken ? s2_l2_phase : s2_snap_l2;
-  assign snap_code_frac = deferred_taken ? s2_code_frac : s2_snap_code;
-  assign snap_pending_after = coincident_now || (snap_pending_in && !deferred_taken);
-
+  // Snapshot, the state before the epoch sample
   logic [63:0] snap_word0;
   logic [63:0] snap_word1;
+  logic [63:0] snap_now0;
+  logic [63:0] snap_now1;
 
-  // Tell stage 0 to stop a block that ended early
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      abort_valid <= 1'b0;
-      abort_tag <= 1'b0;
-    end else begin
-      abort_valid <= s2_end && !stall && !s2_last;
-      abort_tag <= s2_tag;
-    end
-  end
+  assign snap_now0 = {s2_snap_l1, s2_snap_l2, blk_epoch_seq};
+  assign snap_now1 = {s2_snap_code, lane_p_in_w[snap_lane[LANE_INDEX-1:0]],
+                      lane_ca_step[snap_lane[LANE_INDEX-1:0]] ? g1_next : g1_in,
+                      chain_x1a_count[s2_chips[snap_lane[LANE_INDEX-1:0]]], 9'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -840,11 +757,8 @@ module engine
       gen_g2 <= '0;
       gen_p_in_w <= '0;
       gen_prev_chip <= 1'b0;
-      blk_ended <= 1'b1;
-      blk_result_seen <= 1'b0;
       blk_has_dump <= 1'b0;
       blk_has_snap <= 1'b0;
-      blk_snap_pending <= 1'b0;
       blk_chan_reg <= '0;
       blk_pos_reg <= '0;
       blk_l2_offset <= '0;
@@ -853,7 +767,7 @@ module engine
       snap_word0 <= '0;
       snap_word1 <= '0;
     end else begin
-      if (!stall && s2_live) begin
+      if (!stall && s2_valid) begin
         gen_x1a <= x1a_after;
         gen_x1b <= x1b_after;
         gen_x2a <= x2a_after;
@@ -864,18 +778,11 @@ module engine
         gen_g2 <= g2_end;
         gen_p_in_w <= p_in_w_after;
         gen_prev_chip <= prev_chip_after;
-        blk_ended <= end_found;
-        blk_result_seen <= seen_after;
-        blk_snap_pending <= snap_pending_after;
         blk_has_dump <= blk_has_dump || dump_now;
         blk_has_snap <= blk_has_snap || snap_now;
-
-        // Latch the snapshot, state before the sample
         if (snap_now) begin
-          snap_word0 <= {snap_l1_phase, snap_l2_phase, blk_epoch_seq};
-          snap_word1 <= {snap_code_frac, lane_p_in_w[snap_lane],
-                         lane_ca_step[snap_lane[LANE_INDEX-1:0]] ? g1_next : g1_in,
-                         chain_x1a_count[s2_chips[snap_lane]], 8'd0, deferred_taken};
+          snap_word0 <= snap_now0;
+          snap_word1 <= snap_now1;
         end
       end
 
@@ -891,10 +798,8 @@ module engine
         gen_g2 <= fill_st[ST_G2 +: 10];
         gen_p_in_w <= fill_st[ST_P_IN_W +: 5];
         gen_prev_chip <= fill_st[ST_PREV_CHIP];
-        blk_result_seen <= 1'b0;
         blk_has_dump <= 1'b0;
         blk_has_snap <= 1'b0;
-        blk_snap_pending <= fill_st[ST_SNAP_PENDING];
         blk_chan_reg <= fill_chan;
         blk_pos_reg <= fill_pos;
         blk_l2_offset <= fill_l2_offset;
@@ -909,7 +814,6 @@ module engine
   logic                   s3_first;
   logic                   s3_end;
   logic [3:0]             s3_chan;
-  logic [2:0]             s3_valid_lanes;
   logic [S-1:0][2:0]      s3_chips;
   logic [S-1:0]           s3_early;
   logic [S-1:0]           s3_ca_step;
@@ -931,7 +835,6 @@ module engine
       s3_first <= 1'b0;
       s3_end <= 1'b0;
       s3_chan <= '0;
-      s3_valid_lanes <= '0;
       s3_chips <= '0;
       s3_early <= '0;
       s3_ca_step <= '0;
@@ -947,11 +850,10 @@ module engine
       s3_close <= 1'b0;
       s3_close_lane <= '0;
     end else begin
-      s3_valid <= s2_live && !stall;
+      s3_valid <= s2_valid && !stall;
       s3_first <= s2_first;
-      s3_end <= end_found;
+      s3_end <= s2_last;
       s3_chan <= blk_chan_reg;
-      s3_valid_lanes <= valid_lanes;
       s3_early <= s2_early;
       s3_p_window <= p_window;
       s3_ca_window <= ca_window;
@@ -995,11 +897,11 @@ module engine
 
   assign prod_count_in = prod_count;
   assign emit_distance = PRODUCT_SAMPLES - 11'd1 - prod_count_in;
-  assign emit_now = (emit_distance < 11'(s3_valid_lanes));
+  assign emit_now = (emit_distance < 11'(S));
 
   always_comb begin
     logic [11:0] total;
-    total = 12'(prod_count_in) + 12'(s3_valid_lanes);
+    total = 12'(prod_count_in) + 12'(S);
     if (total >= 12'(PRODUCT_SAMPLES)) begin
       total = total - 12'(PRODUCT_SAMPLES);
     end
@@ -1036,10 +938,10 @@ module engine
       end else begin
         tap_sel[lane] = apply_chip(s3_i2[lane], early_chip);
       end
-      ca_head[lane] = (3'(lane) < s3_valid_lanes) && (3'(lane) < s3_dump_lane);
-      ca_tail[lane] = (3'(lane) < s3_valid_lanes) && (3'(lane) >= s3_dump_lane);
-      win_head[lane] = (3'(lane) < s3_valid_lanes) && (3'(lane) < s3_close_lane);
-      win_tail[lane] = (3'(lane) < s3_valid_lanes) && (3'(lane) >= s3_close_lane);
+      ca_head[lane] = (3'(lane) < s3_dump_lane);
+      ca_tail[lane] = (3'(lane) >= s3_dump_lane);
+      win_head[lane] = (3'(lane) < s3_close_lane);
+      win_tail[lane] = (3'(lane) >= s3_close_lane);
     end
   end
 
@@ -1221,7 +1123,6 @@ module engine
 
   logic [63:0] dump_word0;
   logic [63:0] dump_word1;
-  logic        dump_in_block;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1230,12 +1131,10 @@ module engine
       dump_count <= '0;
       dump_word0 <= '0;
       dump_word1 <= '0;
-      dump_in_block <= 1'b0;
     end else if (s5_valid) begin
       ca_acc <= ca_after;
       win_acc <= win_after;
       dump_count <= dump_count_after;
-      dump_in_block <= dump_in_block || s5_dump;
 
       // Latch the C/A dump, the E-L sum follows from stage 7
       if (s5_dump) begin
@@ -1250,7 +1149,6 @@ module engine
         win_acc[index] <= fill_st[ST_WIN_E1 + 9 * index +: 9];
       end
       dump_count <= fill_st[ST_DUMP_COUNT +: 2];
-      dump_in_block <= 1'b0;
     end
   end
 
@@ -1477,11 +1375,12 @@ module engine
 
   wb_state_t    wb_state;
   logic [383:0] wb_st;
-  logic [63:0]  wb_result0;
-  logic [63:0]  wb_result1;
+  logic [63:0]  wb_dump0;
+  logic [63:0]  wb_dump1;
+  logic [63:0]  wb_snap0;
+  logic [63:0]  wb_snap1;
   logic [3:0]   wb_chan_reg;
   logic [47:0]  wb_pos_reg;
-  logic [SAMPLE_BITS-1:0] wb_pos_count;
   logic [1:0]   wb_pos_phase;
   logic         wb_pos_carry;
   logic [15:0]  wb_l2_offset_reg;
@@ -1495,19 +1394,22 @@ module engine
   logic [3:0]   wb_issued;
   logic [3:0]   wb_granted;
   logic [3:0]   wb_total;
+  logic         wb_last_grant;
 
   assign wb_free = (wb_state == WB_FREE);
-  assign wb_total = (wb_dump_reg || wb_snap_reg) ? 4'd8 : 4'd6;
+  assign wb_total = 4'd6 + (wb_dump_reg ? 4'd2 : 4'd0) + (wb_snap_reg ? 4'd2 : 4'd0);
+  assign wb_last_grant = (wb_state == WB_WRITE) && ctx_gnt && ctx_we && (wb_granted == wb_total - 4'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_state <= WB_FREE;
       wb_st <= '0;
-      wb_result0 <= '0;
-      wb_result1 <= '0;
+      wb_dump0 <= '0;
+      wb_dump1 <= '0;
+      wb_snap0 <= '0;
+      wb_snap1 <= '0;
       wb_chan_reg <= '0;
       wb_pos_reg <= '0;
-      wb_pos_count <= '0;
       wb_pos_phase <= '0;
       wb_pos_carry <= 1'b0;
       wb_l2_offset_reg <= '0;
@@ -1519,7 +1421,7 @@ module engine
       wb_code_rate <= '0;
       wb_steps <= '0;
     end else begin
-      // Capture stage 2 fields and reserve the buffer
+      // Capture stage 2 fields of the last group and reserve the buffer
       if (s2_end && wb_free) begin
         wb_state <= WB_CAPTURE;
         wb_st[ST_L1_PHASE +: 28] <= s2_l1_phase;
@@ -1527,13 +1429,13 @@ module engine
         wb_l1_rate <= s2_l1_rate;
         wb_l2_rate <= s2_l2_rate;
         wb_code_rate <= s2_code_rate;
-        wb_steps <= valid_lanes;
+        wb_steps <= 3'(S);
         wb_st[ST_CPU_SEQ +: 4] <= blk_seqs[7:4];
         wb_st[ST_REPLAY_SEQ +: 4] <= blk_seqs[3:0];
         wb_st[ST_CODE_FRAC +: 28] <= s2_code_frac;
         wb_st[ST_P_IN_W +: 5] <= p_in_w_after;
         wb_st[ST_PREV_CHIP] <= prev_chip_after;
-        wb_st[ST_SNAP_PENDING] <= snap_pending_after;
+        wb_st[ST_SPARE] <= 1'b0;
         wb_st[ST_G1 +: 10] <= g1_end;
         wb_st[ST_G2 +: 10] <= g2_end;
         wb_st[ST_X1A +: 12] <= x1a_after;
@@ -1544,25 +1446,18 @@ module engine
         wb_st[ST_X2A_COUNT +: 12] <= x2a_count_after;
         wb_chan_reg <= blk_chan_reg;
         wb_pos_reg <= blk_pos_reg;
-        wb_pos_count <= s2_base + SAMPLE_BITS'(valid_lanes);
         wb_pos_phase <= 2'd1;
         wb_l2_offset_reg <= blk_l2_offset;
         wb_seqs_reg <= blk_seqs;
         wb_dump_reg <= blk_has_dump || dump_now;
         wb_snap_reg <= blk_has_snap || snap_now;
-        if (snap_now) begin
-          wb_result0 <= {snap_l1_phase, snap_l2_phase, blk_epoch_seq};
-          wb_result1 <= {snap_code_frac, lane_p_in_w[snap_lane], lane_ca_step[snap_lane[LANE_INDEX-1:0]] ? g1_next : g1_in,
-                         chain_x1a_count[s2_chips[snap_lane]], 8'd0, deferred_taken};
-        end else if (blk_has_snap) begin
-          wb_result0 <= snap_word0;
-          wb_result1 <= snap_word1;
-        end
+        wb_snap0 <= snap_now ? snap_now0 : snap_word0;
+        wb_snap1 <= snap_now ? snap_now1 : snap_word1;
       end
 
-      // Add the samples of the block to its start position, low half first
+      // Add the block length to its start position, low half first
       if (wb_pos_phase == 2'd1) begin
-        {wb_pos_carry, wb_pos_reg[23:0]} <= {1'b0, wb_pos_reg[23:0]} + 25'(wb_pos_count);
+        {wb_pos_carry, wb_pos_reg[23:0]} <= {1'b0, wb_pos_reg[23:0]} + 25'(BLOCK_SAMPLES);
         wb_pos_phase <= 2'd2;
       end
       if (wb_pos_phase == 2'd2) begin
@@ -1570,7 +1465,7 @@ module engine
         wb_pos_phase <= 2'd0;
       end
 
-      // Step the NCO phases to the end lane, one lane per cycle
+      // Step the NCO phases over the last group, one lane per cycle
       if (wb_steps != 3'd0) begin
         wb_st[ST_L1_PHASE +: 28] <= wb_st[ST_L1_PHASE +: 28] + wb_l1_rate;
         wb_st[ST_L2_PHASE +: 28] <= wb_st[ST_L2_PHASE +: 28] + wb_l2_rate;
@@ -1583,7 +1478,7 @@ module engine
         wb_st[ST_PROD_COUNT +: 11] <= prod_count_after;
       end
 
-      // Capture the accumulators and the C/A part of a dump
+      // Capture the accumulators and the C/A part of the dump
       if (s5_valid && s5_end) begin
         for (int index = 0; index < 6; index++) begin
           wb_st[ST_CA_PI + 16 * index +: 16] <= ca_after[index];
@@ -1593,11 +1488,11 @@ module engine
         end
         wb_st[ST_DUMP_COUNT +: 2] <= dump_count_after;
         if (s5_dump) begin
-          wb_result0 <= {ca_closed[0], ca_closed[1], ca_closed[2], ca_closed[3]};
-          wb_result1 <= {ca_closed[4], ca_closed[5], 16'd0, 14'd0, dump_count_after};
-        end else if (dump_in_block) begin
-          wb_result0 <= dump_word0;
-          wb_result1 <= dump_word1;
+          wb_dump0 <= {ca_closed[0], ca_closed[1], ca_closed[2], ca_closed[3]};
+          wb_dump1 <= {ca_closed[4], ca_closed[5], 16'd0, 14'd0, dump_count_after};
+        end else begin
+          wb_dump0 <= dump_word0;
+          wb_dump1 <= dump_word1;
         end
       end
 
@@ -1607,37 +1502,51 @@ module engine
         wb_st[ST_PROD_Q +: 16] <= prod_q_after;
         wb_st[ST_EL +: 16] <= el_after;
         if (s7_dump) begin
-          wb_result1[31:16] <= el_dumped;
-        end else if (wb_dump_reg) begin
-          wb_result1[31:16] <= dump_el;
+          wb_dump1[31:16] <= el_dumped;
+        end else begin
+          wb_dump1[31:16] <= dump_el;
         end
         wb_state <= WB_WRITE;
       end
 
-      if (wb_state == WB_WRITE && ctx_gnt && ctx_we && wb_granted == wb_total - 4'd1) begin
+      if (wb_last_grant) begin
         wb_state <= WB_FREE;
       end
     end
   end
 
-  // Writeback words: six state words, then the result pair
+  // Writeback words: six state words, then the dump pair, then the snapshot pair
   logic [63:0] wb_word;
   logic [7:0]  wb_word_addr;
+  logic        wb_dump_word;
 
   always_comb begin
+    wb_dump_word = wb_dump_reg && !wb_issued[3];
     wb_word = wb_st[64 * wb_issued[2:0] +: 64];
-    wb_word_addr = {wb_chan_reg, 4'(wb_issued) + 4'd2};
+    wb_word_addr = {wb_chan_reg, wb_issued + 4'd2};
     if (wb_issued >= 4'd6) begin
-      wb_word = wb_issued[0] ? wb_result1 : wb_result0;
-      wb_word_addr = {wb_chan_reg, (wb_dump_reg ? 4'd8 : 4'd10) + {3'd0, wb_issued[0]}};
+      if (wb_dump_word) begin
+        wb_word = wb_issued[0] ? wb_dump1 : wb_dump0;
+        wb_word_addr = {wb_chan_reg, 3'b100, wb_issued[0]};
+      end else begin
+        wb_word = wb_issued[0] ? wb_snap1 : wb_snap0;
+        wb_word_addr = {wb_chan_reg, 3'b101, wb_issued[0]};
+      end
     end
   end
 
-  // Context port, writes ahead of reads
+  // Context port, shadow fill reads ahead of writeback writes
+  // The scheduler offers a channel only after its writeback is accepted, so a fill never reads a word that
+  // the pending writeback still has to write.
 
   logic request_free;
+  logic fill_request;
+  logic wb_request;
 
   assign request_free = !ctx_req || ctx_gnt;
+  assign fill_request = (fill_state == FILL_READ) && (fill_issued < 4'd8);
+  assign wb_request = (wb_state == WB_WRITE) && (wb_steps == 3'd0) && (wb_pos_phase == 2'd0)
+                      && (wb_issued < wb_total);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1655,24 +1564,24 @@ module engine
       if (ctx_gnt && ctx_we) begin
         wb_granted <= wb_granted + 4'd1;
       end
-      if (wb_state == WB_WRITE && ctx_gnt && ctx_we && wb_granted == wb_total - 4'd1) begin
+      if (wb_last_grant) begin
         wb_issued <= '0;
         wb_granted <= '0;
       end
       if (request_free) begin
         ctx_req <= 1'b0;
         ctx_we <= 1'b0;
-        if (wb_state == WB_WRITE && wb_steps == 3'd0 && wb_pos_phase == 2'd0 && wb_issued < wb_total) begin
+        if (fill_request) begin
+          ctx_req <= 1'b1;
+          ctx_addr <= {fill_chan, fill_issued};
+          ctx_wdata <= '0;
+          fill_issued <= fill_issued + 4'd1;
+        end else if (wb_request) begin
           ctx_req <= 1'b1;
           ctx_we <= 1'b1;
           ctx_addr <= wb_word_addr;
           ctx_wdata <= wb_word;
           wb_issued <= wb_issued + 4'd1;
-        end else if (fill_state == FILL_READ && fill_issued < 4'd8) begin
-          ctx_req <= 1'b1;
-          ctx_addr <= {fill_chan, fill_issued};
-          ctx_wdata <= '0;
-          fill_issued <= fill_issued + 4'd1;
         end
       end
     end
@@ -1684,8 +1593,8 @@ module engine
       wb_done <= 1'b0;
       dump_event <= 1'b0;
     end else begin
-      wb_done <= wb_state == WB_WRITE && ctx_gnt && ctx_we && wb_granted == wb_total - 4'd1;
-      dump_event <= wb_state == WB_WRITE && ctx_gnt && ctx_we && wb_granted == wb_total - 4'd1 && wb_dump_reg;
+      wb_done <= wb_last_grant;
+      dump_event <= wb_last_grant && wb_dump_reg;
     end
   end
 
@@ -1699,14 +1608,31 @@ module engine
 
   // Status
 
-  logic pipeline_empty;
+  // A block offered while the engine has nothing to run reaches the NCO stage 13 cycles after the offer on a
+  // free context port, and 21 cycles when the other engine takes every other port cycle. The engine waits
+  // for work in those cycles, so only idle cycles after them count as swap cycles.
+  localparam logic [4:0] FILL_CYCLES = 5'd21;
 
+  logic [4:0] fill_age;
+  logic       swap_pending;
+  logic       pipeline_empty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_age <= '0;
+    end else if (blk_accept) begin
+      fill_age <= 5'd1;
+    end else if (fill_age != 5'd31) begin
+      fill_age <= fill_age + 5'd1;
+    end
+  end
+
+  assign swap_pending = (nco_active && nco_cycle == 6'd0)
+                        || (!nco_active && fill_state != FILL_IDLE && fill_state != FILL_HELD);
+  assign swap_idle = !nco_issue && swap_pending && (fill_age >= FILL_CYCLES);
+  assign busy = nco_issue || swap_idle;
   assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !s6_valid
                           && !s7_valid;
-  assign swap_idle = !nco_issue && (nco_load || (nco_active && nco_cycle == 6'd0)
-                                    || (!nco_active && (fill_state == FILL_READ || fill_state == FILL_PREP
-                                                        || fill_state == FILL_READY || blk_valid)));
-  assign busy = nco_issue || swap_idle;
   assign idle = !nco_active && (fill_state == FILL_IDLE) && wb_free && pipeline_empty && !prod_valid
                 && !ctx_req;
 

@@ -119,7 +119,9 @@ module l2corr
   logic [47:0]         chan_pos_value;
   logic [CHANNELS-1:0] chan_restart;
   logic [CHANNELS-1:0] replay_cancel;
+  logic                stat_req;
   logic [3:0]          stat_sel;
+  logic                stat_valid;
   logic [47:0]         stat_pos;
   logic [7:0]          stat_flags;
   logic [15:0]         stat_gap_len;
@@ -552,6 +554,7 @@ module l2corr
   scheduler u_scheduler (
     .clk            (core_clk_gated),
     .rst_n          (core_rst_north_n),
+    .por_rst_n      (core_por_rst_n),
     .chan_enable    (chan_enable),
     .chan_busy      (chan_busy),
     .replay_busy    (replay_busy),
@@ -588,7 +591,9 @@ module l2corr
     .wb_seqs_1      (wb_seqs_1),
     .drain_req      (core_drain_req),
     .sched_idle     (sched_idle),
+    .stat_req       (stat_req),
     .stat_sel       (stat_sel),
+    .stat_valid     (stat_valid),
     .stat_pos       (stat_pos),
     .stat_flags     (stat_flags),
     .stat_gap_len   (stat_gap_len),
@@ -817,8 +822,10 @@ module l2corr
     .epoch_seq           (epoch_seq_core),
     .epoch_valid         (epoch_valid),
     .wr_count            (wr_count),
+    .stat_req            (stat_req),
     .stat_sel            (stat_sel),
     .stat_clear          (stat_clear),
+    .stat_valid          (stat_valid),
     .stat_pos            (stat_pos),
     .stat_flags          (stat_flags),
     .stat_gap_len        (stat_gap_len),

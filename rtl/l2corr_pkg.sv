@@ -3,7 +3,7 @@
 package l2corr_pkg;
 
   // Size driver, 3 to 6 lanes per engine cycle
-  localparam int SAMPLES_PER_CYCLE = 4;
+  localparam int SAMPLES_PER_CYCLE = 3;
 
   localparam int CHANNELS = (SAMPLES_PER_CYCLE == 3) ? 12 : 16;
   localparam int CHANNEL_BITS = 4;

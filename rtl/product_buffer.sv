@@ -3,72 +3,71 @@
 module product_buffer
   import l2corr_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic                clk,
+  input  logic                rst_n,
 
   // engine 0 products
-  input  logic        prod_0_valid,
-  input  logic [3:0]  prod_0_chan,
-  input  logic [31:0] prod_0_data,
-  output logic        prod_0_ready,
+  input  logic                prod_0_valid,
+  input  logic [3:0]          prod_0_chan,
+  input  logic [31:0]         prod_0_data,
+  output logic                prod_0_ready,
 
   // engine 1 products
-  input  logic        prod_1_valid,
-  input  logic [3:0]  prod_1_chan,
-  input  logic [31:0] prod_1_data,
-  output logic        prod_1_ready,
+  input  logic                prod_1_valid,
+  input  logic [3:0]          prod_1_chan,
+  input  logic [31:0]         prod_1_data,
+  output logic                prod_1_ready,
 
   // replay reads
-  input  logic        prod_r_req,
-  input  logic [3:0]  prod_r_chan,
-  input  logic [7:0]  prod_r_index,
-  output logic        prod_r_gnt,
-  output logic        prod_r_rvalid,
-  output logic [31:0] prod_r_rdata,
+  input  logic                prod_r_req,
+  input  logic [3:0]          prod_r_chan,
+  input  logic [7:0]          prod_r_index,
+  output logic                prod_r_gnt,
+  output logic                prod_r_rvalid,
+  output logic [31:0]         prod_r_rdata,
 
   // register bridge reads
-  input  logic        prod_b_req,
-  input  logic [10:0] prod_b_addr,
-  output logic        prod_b_gnt,
-  output logic        prod_b_rvalid,
-  output logic [63:0] prod_b_rdata,
+  input  logic                prod_b_req,
+  input  logic [10:0]         prod_b_addr,
+  output logic                prod_b_gnt,
+  output logic                prod_b_rvalid,
+  output logic [63:0]         prod_b_rdata,
 
-  input  logic [15:0] chan_restart,
-  output logic        replay_kick,
-  output logic [3:0]  replay_kick_chan,
-  output logic [7:0]  replay_kick_oldest,
+  input  logic [CHANNELS-1:0] chan_restart,
+  output logic                replay_kick,
+  output logic [3:0]          replay_kick_chan,
+  output logic [7:0]          replay_kick_oldest,
 
   // product SRAM wrappers
-  output logic        mem_0_en,
-  output logic        mem_0_we,
-  output logic [8:0]  mem_0_addr,
-  output logic [63:0] mem_0_wdata,
-  output logic [63:0] mem_0_mask,
-  input  logic [63:0] mem_0_rdata,
-  output logic        mem_1_en,
-  output logic        mem_1_we,
-  output logic [8:0]  mem_1_addr,
-  output logic [63:0] mem_1_wdata,
-  output logic [63:0] mem_1_mask,
-  input  logic [63:0] mem_1_rdata,
-  output logic        mem_2_en,
-  output logic        mem_2_we,
-  output logic [8:0]  mem_2_addr,
-  output logic [63:0] mem_2_wdata,
-  output logic [63:0] mem_2_mask,
-  input  logic [63:0] mem_2_rdata,
-  output logic        mem_3_en,
-  output logic        mem_3_we,
-  output logic [8:0]  mem_3_addr,
-  output logic [63:0] mem_3_wdata,
-  output logic [63:0] mem_3_mask,
-  input  logic [63:0] mem_3_rdata,
+  output logic                mem_0_en,
+  output logic                mem_0_we,
+  output logic [8:0]          mem_0_addr,
+  output logic [63:0]         mem_0_wdata,
+  output logic [63:0]         mem_0_mask,
+  input  logic [63:0]         mem_0_rdata,
+  output logic                mem_1_en,
+  output logic                mem_1_we,
+  output logic [8:0]          mem_1_addr,
+  output logic [63:0]         mem_1_wdata,
+  output logic [63:0]         mem_1_mask,
+  input  logic [63:0]         mem_1_rdata,
+  output logic                mem_2_en,
+  output logic                mem_2_we,
+  output logic [8:0]          mem_2_addr,
+  output logic [63:0]         mem_2_wdata,
+  output logic [63:0]         mem_2_mask,
+  input  logic [63:0]         mem_2_rdata,
+  output logic                mem_3_en,
+  output logic                mem_3_we,
+  output logic [8:0]          mem_3_addr,
+  output logic [63:0]         mem_3_wdata,
+  output logic [63:0]         mem_3_mask,
+  input  logic [63:0]         mem_3_rdata,
 
-  output logic        idle
+  output logic                idle
 );
 
   localparam int MEMORIES = 4;
-  localparam int CHANNEL_COUNT = 16;
   localparam logic [6:0] KICK_PRODUCTS = 7'd125;
 
   // Engine entries
@@ -78,8 +77,8 @@ module product_buffer
   logic [7:0]  entry_index [2];
   logic        entry_counted [2];
 
-  logic [7:0]  write_index [CHANNEL_COUNT];
-  logic [6:0]  new_count [CHANNEL_COUNT];
+  logic [7:0]  write_index [CHANNELS];
+  logic [6:0]  new_count [CHANNELS];
 
   logic        take_0;
   logic        take_1;
@@ -144,12 +143,12 @@ module product_buffer
       write_counted <= 1'b0;
     end else begin
       for (int m = 0; m < MEMORIES; m++) begin
-        write_enable[m] <= move_active && (move_chan[3:2] == 2'(m));
-        write_upper[m] <= move_active && (move_chan[3:2] == 2'(m)) && move_slot[0];
-        write_lower[m] <= move_active && (move_chan[3:2] == 2'(m)) && !move_slot[0];
+        write_enable[m] <= move_active && (move_chan[1:0] == 2'(m));
+        write_upper[m] <= move_active && (move_chan[1:0] == 2'(m)) && move_slot[0];
+        write_lower[m] <= move_active && (move_chan[1:0] == 2'(m)) && !move_slot[0];
       end
       if (move_active) begin
-        write_address <= {move_chan[1:0], move_slot[7:1]};
+        write_address <= {move_chan[3:2], move_slot[7:1]};
         write_data <= move_from_1 ? entry_data[1] : entry_data[0];
         write_chan <= move_chan;
         write_slot <= move_slot;
@@ -161,7 +160,7 @@ module product_buffer
   end
 
   assign bridge_memory = prod_b_addr[10:9];
-  assign replay_memory = prod_r_chan[3:2];
+  assign replay_memory = prod_r_chan[1:0];
 
   // Grant reads where no write is going on
   assign prod_b_gnt = prod_b_req && !write_enable[bridge_memory];
@@ -186,7 +185,7 @@ module product_buffer
         mem_addr[m] = prod_b_addr[8:0];
       end else if (prod_r_gnt && (replay_memory == 2'(m))) begin
         mem_en[m] = 1'b1;
-        mem_addr[m] = {prod_r_chan[1:0], prod_r_index[7:1]};
+        mem_addr[m] = {prod_r_chan[3:2], prod_r_index[7:1]};
       end
     end
   end
@@ -258,16 +257,18 @@ module product_buffer
     end
   end
 
-  // Advance the write slot of each channel
+  // Advance the write slot of each channel, from slot 0 after an enable
   // A channel runs on one engine at a time, so both engines never deliver one channel in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < CHANNEL_COUNT; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         write_index[c] <= 8'd0;
       end
     end else begin
-      for (int c = 0; c < CHANNEL_COUNT; c++) begin
-        if ((take_0 && (prod_0_chan == 4'(c))) || (take_1 && (prod_1_chan == 4'(c)))) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (chan_restart[c]) begin
+          write_index[c] <= 8'd0;
+        end else if ((take_0 && (prod_0_chan == 4'(c))) || (take_1 && (prod_1_chan == 4'(c)))) begin
           write_index[c] <= write_index[c] + 8'd1;
         end
       end
@@ -278,7 +279,7 @@ module product_buffer
   // Counting at the macro write means every product of a kick is already in the SRAM when replay reads it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < CHANNEL_COUNT; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         new_count[c] <= 7'd0;
       end
       replay_kick <= 1'b0;
@@ -286,7 +287,7 @@ module product_buffer
       replay_kick_oldest <= 8'd0;
     end else begin
       replay_kick <= 1'b0;
-      for (int c = 0; c < CHANNEL_COUNT; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         if (chan_restart[c]) begin
           new_count[c] <= 7'd0;
         end else if (write_counted && (write_chan == 4'(c))) begin

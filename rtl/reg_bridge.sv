@@ -50,8 +50,10 @@ module reg_bridge
   input  logic [7:0]          epoch_seq,
   input  logic [31:0]         wr_count,
 
+  output logic                stat_req,
   output logic [3:0]          stat_sel,
   output logic [CHANNELS-1:0] stat_clear,
+  input  logic                stat_valid,
   input  logic [47:0]         stat_pos,
   input  logic [7:0]          stat_flags,
   input  logic [15:0]         stat_gap_len,
@@ -77,6 +79,7 @@ module reg_bridge
   localparam logic [63:0] ID_VALUE = 64'h4C32_434F_5252_0001;
   localparam logic [2:0]  STATUS_DONE = 3'd1;
   localparam logic [2:0]  STATUS_ERROR = 3'd7;
+  localparam logic [19:0] IRQ_PRESENT = {4'hF, 16'(CHANNELS'('1))};
 
   localparam logic [3:0] ADDR_ID = 4'h0;
   localparam logic [3:0] ADDR_CHAN_ENABLE = 4'h1;
@@ -112,7 +115,6 @@ module reg_bridge
   logic                taken_write;
   logic [23:0]         taken_addr;
   logic [63:0]         taken_wdata;
-  logic [1:0]          status_delay;
   logic [CHANNELS-1:0] enable_left;
   logic [3:0]          enable_chan;
 
@@ -129,13 +131,14 @@ module reg_bridge
   logic [15:0]         ring_errors;
   logic                ring_error_seen;
 
-  // Request decode
+  // Request decode, registered with the request
   logic [3:0]          word;
   logic [3:0]          channel;
-  logic                channel_valid;
+  logic [15:0]         select;
   logic                is_register;
   logic                is_status;
   logic                is_lost;
+  logic                is_absent;
   logic                is_context;
   logic                is_product;
   logic                register_writable;
@@ -146,6 +149,9 @@ module reg_bridge
   logic                finish;
   logic [2:0]          finish_status;
   logic [63:0]         finish_data;
+  logic                finish_held;
+  logic [2:0]          finish_held_status;
+  logic [63:0]         finish_held_data;
   logic                register_write;
   logic                enable_found;
   logic [3:0]          enable_first;
@@ -156,38 +162,54 @@ module reg_bridge
 
   assign word = taken_addr[3:0];
   assign channel = taken_addr[7:4];
-  assign channel_valid = (int'(word) < CHANNELS);
-  assign is_register = (taken_addr[23:4] == 20'h0) && (word <= ADDR_RING_ERRORS);
-  assign is_status = (taken_addr[23:4] == 20'h1) && channel_valid;
-  assign is_lost = (taken_addr[23:4] == 20'h2) && channel_valid;
-  assign is_context = (taken_addr[23:8] == 16'h0010) && (int'(channel) < CHANNELS);
-  assign is_product = (taken_addr[23:11] == 13'h0004);
 
-  assign register_writable = (word == ADDR_IRQ_STATUS) || (word == ADDR_IRQ_MASK) || (word == ADDR_L1_IF_RATE)
-                          || (word == ADDR_L2_IF_RATE) || (word == ADDR_EPOCH_PERIOD) || (word == ADDR_LOAD_TOTAL);
+  // Decode the request as it is taken
+  // The decode is registered with the address because its outputs fan out to every data bit of the
+  // register read mux and the response.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select <= '0;
+      is_register <= 1'b0;
+      is_status <= 1'b0;
+      is_lost <= 1'b0;
+      is_absent <= 1'b0;
+      is_context <= 1'b0;
+      is_product <= 1'b0;
+      register_writable <= 1'b0;
+    end else if (state == IDLE) begin
+      select <= 16'd1 << req_addr[3:0];
+      is_register <= (req_addr[23:4] == 20'h0) && (req_addr[3:0] <= ADDR_RING_ERRORS);
+      is_status <= (req_addr[23:4] == 20'h1) && (int'(req_addr[3:0]) < CHANNELS);
+      is_lost <= (req_addr[23:4] == 20'h2) && (int'(req_addr[3:0]) < CHANNELS);
+      is_absent <= ((req_addr[23:4] == 20'h1) || (req_addr[23:4] == 20'h2)) && (int'(req_addr[3:0]) >= CHANNELS);
+      is_context <= (req_addr[23:8] == 16'h0010) && (int'(req_addr[7:4]) < CHANNELS);
+      is_product <= (req_addr[23:11] == 13'h0004);
+      register_writable <= (req_addr[3:0] == ADDR_IRQ_STATUS) || (req_addr[3:0] == ADDR_IRQ_MASK)
+                        || (req_addr[3:0] == ADDR_L1_IF_RATE) || (req_addr[3:0] == ADDR_L2_IF_RATE)
+                        || (req_addr[3:0] == ADDR_EPOCH_PERIOD) || (req_addr[3:0] == ADDR_LOAD_TOTAL);
+    end
+  end
 
   // Allow command and configuration writes at any time, the rest only on an idle disabled channel
-  assign context_owned = (word == 4'd0) || (word == 4'd13)
+  assign context_owned = select[0] || select[13]
                       || (!chan_enable[channel] && !chan_busy[channel] && !replay_busy[channel]);
 
   // Read registers
   always_comb begin
-    case (word)
-      ADDR_ID: register_value = ID_VALUE;
-      ADDR_CHAN_ENABLE: register_value = 64'(chan_enable);
-      ADDR_IRQ_STATUS: register_value = 64'(irq_status);
-      ADDR_IRQ_MASK: register_value = 64'(irq_mask);
-      ADDR_L1_IF_RATE: register_value = 64'(l1_if_rate);
-      ADDR_L2_IF_RATE: register_value = 64'(l2_if_rate);
-      ADDR_EPOCH_PERIOD: register_value = 64'(epoch_period);
-      ADDR_EPOCH_INDEX: register_value = {8'h00, epoch_seq_seen, epoch_index_seen};
-      ADDR_WR_COUNT: register_value = 64'(wr_count);
-      ADDR_LOAD_BUSY: register_value = 64'(load_busy);
-      ADDR_LOAD_TOTAL: register_value = 64'(load_total);
-      ADDR_SWAP_MAX: register_value = 64'(swap_max);
-      ADDR_GAP_LAST: register_value = {16'h0000, gap_last_start, gap_last_len};
-      default: register_value = 64'(ring_errors);
-    endcase
+    register_value = ({64{select[ADDR_ID]}} & ID_VALUE)
+                   | ({64{select[ADDR_CHAN_ENABLE]}} & 64'(chan_enable))
+                   | ({64{select[ADDR_IRQ_STATUS]}} & 64'(irq_status))
+                   | ({64{select[ADDR_IRQ_MASK]}} & 64'(irq_mask))
+                   | ({64{select[ADDR_L1_IF_RATE]}} & 64'(l1_if_rate))
+                   | ({64{select[ADDR_L2_IF_RATE]}} & 64'(l2_if_rate))
+                   | ({64{select[ADDR_EPOCH_PERIOD]}} & 64'(epoch_period))
+                   | ({64{select[ADDR_EPOCH_INDEX]}} & {8'h00, epoch_seq_seen, epoch_index_seen})
+                   | ({64{select[ADDR_WR_COUNT]}} & 64'(wr_count))
+                   | ({64{select[ADDR_LOAD_BUSY]}} & 64'(load_busy))
+                   | ({64{select[ADDR_LOAD_TOTAL]}} & 64'(load_total))
+                   | ({64{select[ADDR_SWAP_MAX]}} & 64'(swap_max))
+                   | ({64{select[ADDR_GAP_LAST]}} & {16'h0000, gap_last_start, gap_last_len})
+                   | ({64{select[ADDR_RING_ERRORS]}} & 64'(ring_errors));
   end
 
   always_comb begin
@@ -232,6 +254,8 @@ module reg_bridge
           end
         end else if (is_status) begin
           finish = taken_write;
+        end else if (is_absent) begin
+          finish = 1'b1;
         end else if (is_context) begin
           if (word == 4'd15) begin
             finish = 1'b1;
@@ -251,7 +275,7 @@ module reg_bridge
         end
       end
       STATUS_WAIT: begin
-        finish = (status_delay == 2'd0);
+        finish = stat_valid;
         finish_data = status_value;
       end
       CONTEXT: begin
@@ -274,17 +298,27 @@ module reg_bridge
   end
 
   // Hold the response through a core soft reset
+  // The finished response is registered once before it is loaded, so the wide load enable comes from a
+  // flop. A response already finished is still served if a soft reset falls in between.
   always_ff @(posedge clk or negedge por_rst_n) begin
     if (!por_rst_n) begin
+      finish_held <= 1'b0;
+      finish_held_status <= '0;
+      finish_held_data <= '0;
       served_toggle <= 1'b0;
       rsp_status <= '0;
       rsp_rdata <= '0;
       ring_error_seen <= 1'b0;
     end else begin
+      finish_held <= finish;
       if (finish) begin
+        finish_held_status <= finish_status;
+        finish_held_data <= finish_data;
+      end
+      if (finish_held) begin
         served_toggle <= ~served_toggle;
-        rsp_status <= finish_status;
-        rsp_rdata <= finish_data;
+        rsp_status <= finish_held_status;
+        rsp_rdata <= finish_held_data;
       end
       ring_error_seen <= ring_error_toggle;
     end
@@ -315,7 +349,7 @@ module reg_bridge
       taken_write <= 1'b0;
       taken_addr <= '0;
       taken_wdata <= '0;
-      status_delay <= '0;
+      stat_req <= 1'b0;
       stat_sel <= '0;
       stat_clear <= '0;
       enable_left <= '0;
@@ -326,6 +360,7 @@ module reg_bridge
       chan_restart <= '0;
       replay_cancel <= '0;
     end else begin
+      stat_req <= 1'b0;
       stat_clear <= '0;
       chan_pos_load <= '0;
       chan_restart <= '0;
@@ -333,7 +368,7 @@ module reg_bridge
 
       case (state)
         IDLE: begin
-          if (req_toggle != served_toggle) begin
+          if ((req_toggle != served_toggle) && !finish_held) begin
             taken_write <= req_write;
             taken_addr <= req_addr;
             taken_wdata <= req_wdata;
@@ -355,7 +390,7 @@ module reg_bridge
             state <= ENABLE_NEXT;
           end else if (is_status || is_lost) begin
             stat_sel <= word;
-            status_delay <= 2'd2;
+            stat_req <= 1'b1;
             state <= STATUS_WAIT;
           end else if (is_context) begin
             state <= CONTEXT;
@@ -365,7 +400,6 @@ module reg_bridge
         end
 
         STATUS_WAIT: begin
-          status_delay <= status_delay - 2'd1;
           if (finish) begin
             state <= IDLE;
           end
@@ -436,7 +470,7 @@ module reg_bridge
     end
   end
 
-  assign idle = (state == IDLE) && (req_toggle == served_toggle);
+  assign idle = (state == IDLE) && (req_toggle == served_toggle) && !finish_held;
 
   // Refuse new requests while draining
   always_ff @(posedge clk or negedge rst_n) begin
@@ -455,7 +489,7 @@ module reg_bridge
       l2_if_rate <= '0;
     end else if (register_write) begin
       case (word)
-        ADDR_IRQ_MASK: irq_mask <= taken_wdata[19:0];
+        ADDR_IRQ_MASK: irq_mask <= taken_wdata[19:0] & IRQ_PRESENT;
         ADDR_L1_IF_RATE: l1_if_rate <= taken_wdata[27:0];
         ADDR_L2_IF_RATE: l2_if_rate <= taken_wdata[27:0];
         default: begin
@@ -473,7 +507,7 @@ module reg_bridge
       epoch_index_seen <= '0;
       epoch_seq_seen <= '0;
     end else begin
-      if (register_write && word == ADDR_EPOCH_PERIOD) begin
+      if (register_write && select[ADDR_EPOCH_PERIOD]) begin
         epoch_period <= taken_wdata[31:0];
         epoch_period_toggle <= ~epoch_period_toggle;
       end
@@ -497,7 +531,7 @@ module reg_bridge
     irq_set[19] = ring_error_new;
   end
 
-  assign irq_clear = (register_write && word == ADDR_IRQ_STATUS) ? taken_wdata[19:0] : '0;
+  assign irq_clear = (register_write && select[ADDR_IRQ_STATUS]) ? taken_wdata[19:0] : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -541,7 +575,7 @@ module reg_bridge
       swap_max <= '0;
       swap_run[0] <= '0;
       swap_run[1] <= '0;
-    end else if (register_write && word == ADDR_LOAD_TOTAL) begin
+    end else if (register_write && select[ADDR_LOAD_TOTAL]) begin
       load_busy <= '0;
       load_total <= '0;
       swap_max <= '0;

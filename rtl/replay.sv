@@ -161,6 +161,8 @@ module replay
   logic                settled;
   logic signed [18:0]  rotated_i;
   logic signed [18:0]  rotated_q;
+  logic signed [23:0]  half_sum_i;
+  logic signed [23:0]  half_sum_q;
 
   function automatic logic [6:0] quarter_sine(input logic [4:0] index);
     case (index)
@@ -381,6 +383,10 @@ module replay
   assign rotated_i = 19'(out_re >>> 7);
   assign rotated_q = 19'(out_im >>> 7);
 
+  // Share one adder between the two half sums, which never grow in the same cycle
+  assign half_sum_i = ((out_tag == TAG_SUM_B) ? sum_b_i : sum_a_i) + 24'(rotated_i);
+  assign half_sum_q = ((out_tag == TAG_SUM_B) ? sum_b_q : sum_a_q) + 24'(rotated_q);
+
   // Register the shifted term ahead of the wide accumulators
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -461,12 +467,12 @@ module replay
         sum_t_i <= sum_t_i + 24'(rotated_i);
         sum_t_q <= sum_t_q + 24'(rotated_q);
         if (out_tag == TAG_SUM_A) begin
-          sum_a_i <= sum_a_i + 24'(rotated_i);
-          sum_a_q <= sum_a_q + 24'(rotated_q);
+          sum_a_i <= half_sum_i;
+          sum_a_q <= half_sum_q;
         end
         if (out_tag == TAG_SUM_B) begin
-          sum_b_i <= sum_b_i + 24'(rotated_i);
-          sum_b_q <= sum_b_q + 24'(rotated_q);
+          sum_b_i <= half_sum_i;
+          sum_b_q <= half_sum_q;
         end
         products_summed <= products_summed + 7'd1;
       end

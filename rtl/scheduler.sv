@@ -3,68 +3,70 @@
 module scheduler
   import l2corr_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                por_rst_n,
 
   // channel control
-  input  logic [15:0] chan_enable,
-  output logic [15:0] chan_busy,
-  input  logic [15:0] replay_busy,
-  input  logic [15:0] chan_pos_load,
-  input  logic [47:0] chan_pos_value,
+  input  logic [CHANNELS-1:0] chan_enable,
+  output logic [CHANNELS-1:0] chan_busy,
+  input  logic [CHANNELS-1:0] replay_busy,
+  input  logic [CHANNELS-1:0] chan_pos_load,
+  input  logic [47:0]         chan_pos_value,
 
   // sample side
-  input  logic [31:0] wr_count,
-  input  logic        smp_in_reset,
-  input  logic        gap_valid,
-  input  logic [31:0] gap_start,
-  input  logic [15:0] gap_len,
-  output logic        gap_ready,
-  input  logic        epoch_valid,
-  input  logic [47:0] epoch_index_in,
-  input  logic [7:0]  epoch_seq_in,
-  output logic [47:0] epoch_index,
-  output logic [7:0]  epoch_seq,
+  input  logic [31:0]         wr_count,
+  input  logic                smp_in_reset,
+  input  logic                gap_valid,
+  input  logic [31:0]         gap_start,
+  input  logic [15:0]         gap_len,
+  output logic                gap_ready,
+  input  logic                epoch_valid,
+  input  logic [47:0]         epoch_index_in,
+  input  logic [7:0]          epoch_seq_in,
+  output logic [47:0]         epoch_index,
+  output logic [7:0]          epoch_seq,
 
   // engine 0
-  output logic        blk_valid_0,
-  output logic [3:0]  blk_chan_0,
-  output logic [47:0] blk_pos_0,
-  input  logic        blk_accept_0,
-  input  logic        wb_done_0,
-  input  logic [3:0]  wb_chan_0,
-  input  logic [47:0] wb_pos_0,
-  input  logic [15:0] wb_l2_offset_0,
-  input  logic [7:0]  wb_seqs_0,
+  output logic                blk_valid_0,
+  output logic [3:0]          blk_chan_0,
+  output logic [47:0]         blk_pos_0,
+  input  logic                blk_accept_0,
+  input  logic                wb_done_0,
+  input  logic [3:0]          wb_chan_0,
+  input  logic [47:0]         wb_pos_0,
+  input  logic [15:0]         wb_l2_offset_0,
+  input  logic [7:0]          wb_seqs_0,
 
   // engine 1
-  output logic        blk_valid_1,
-  output logic [3:0]  blk_chan_1,
-  output logic [47:0] blk_pos_1,
-  input  logic        blk_accept_1,
-  input  logic        wb_done_1,
-  input  logic [3:0]  wb_chan_1,
-  input  logic [47:0] wb_pos_1,
-  input  logic [15:0] wb_l2_offset_1,
-  input  logic [7:0]  wb_seqs_1,
+  output logic                blk_valid_1,
+  output logic [3:0]          blk_chan_1,
+  output logic [47:0]         blk_pos_1,
+  input  logic                blk_accept_1,
+  input  logic                wb_done_1,
+  input  logic [3:0]          wb_chan_1,
+  input  logic [47:0]         wb_pos_1,
+  input  logic [15:0]         wb_l2_offset_1,
+  input  logic [7:0]          wb_seqs_1,
 
-  input  logic        drain_req,
-  output logic        sched_idle,
+  input  logic                drain_req,
+  output logic                sched_idle,
 
   // status read
-  input  logic [3:0]  stat_sel,
-  output logic [47:0] stat_pos,
-  output logic [7:0]  stat_flags,
-  output logic [15:0] stat_gap_len,
-  output logic [31:0] stat_lost_len,
-  output logic [7:0]  stat_seqs,
-  input  logic [15:0] stat_clear,
+  input  logic                stat_req,
+  input  logic [3:0]          stat_sel,
+  output logic                stat_valid,
+  output logic [47:0]         stat_pos,
+  output logic [7:0]          stat_flags,
+  output logic [15:0]         stat_gap_len,
+  output logic [31:0]         stat_lost_len,
+  output logic [7:0]          stat_seqs,
+  input  logic [CHANNELS-1:0] stat_clear,
 
-  output logic        gap_event,
-  output logic        overrun_event
+  output logic                gap_event,
+  output logic                overrun_event
 );
 
-  localparam int CHANNEL_COUNT = 16;
   localparam int GAP_SLOTS = 4;
 
   // A block found inside the window can wait up to about 130 cycles (evaluation sweep, offer held until
@@ -78,114 +80,122 @@ module scheduler
   localparam int L2_MARGIN_WORDS = 2;
   localparam int UNKNOWN_HIGH = BLOCK_SAMPLES - 1 + L2_MARGIN_WORDS * 16;
   localparam logic [35:0] BLOCK_LAST = 36'(BLOCK_SAMPLES - 1);
+  localparam logic [3:0] LAST_CHANNEL = 4'(CHANNELS - 1);
 
   // Channel state
-  logic [47:0] position [CHANNEL_COUNT];
-  logic [15:0] l2_offset [CHANNEL_COUNT];
-  logic [7:0]  applied_seqs [CHANNEL_COUNT];
-  logic [15:0] gap_length [CHANNEL_COUNT];
-  logic [15:0] lost_length [CHANNEL_COUNT];
-  logic [15:0] offset_known;
-  logic [15:0] engine_busy;
-  logic [15:0] offered;
-  logic [15:0] held;
-  logic [15:0] ready;
-  logic [15:0] reloaded;
-  logic [15:0] started;
-  logic [15:0] gap_flag;
-  logic [15:0] overrun_flag;
-  logic [15:0] placed;
-  logic [15:0] enable_previous;
+  logic [47:0]         position [CHANNELS];
+  logic [15:0]         l2_offset [CHANNELS];
+  logic [7:0]          applied_seqs [CHANNELS];
+  logic [15:0]         gap_length [CHANNELS];
+  logic [15:0]         lost_length [CHANNELS];
+  logic [1:0]          gap_length_slot [CHANNELS];
+  logic [CHANNELS-1:0] gap_length_kept;
+  logic [CHANNELS-1:0] offset_known;
+  logic [CHANNELS-1:0] engine_busy;
+  logic [CHANNELS-1:0] offered;
+  logic [CHANNELS-1:0] held;
+  logic [CHANNELS-1:0] ready;
+  logic [CHANNELS-1:0] reloaded;
+  logic [CHANNELS-1:0] started;
+  logic [CHANNELS-1:0] gap_flag;
+  logic [CHANNELS-1:0] overrun_flag;
+  logic [CHANNELS-1:0] placed;
+  logic [CHANNELS-1:0] enable_previous;
 
   // Gap history
-  logic [31:0] gap_first [GAP_SLOTS];
-  logic [31:0] gap_last [GAP_SLOTS];
-  logic [15:0] gap_slot_length [GAP_SLOTS];
-  logic [15:0] gap_pending [GAP_SLOTS];
-  logic [1:0]  gap_write_slot;
-  logic        gap_arrival;
+  logic [31:0]         gap_first [GAP_SLOTS];
+  logic [31:0]         gap_last [GAP_SLOTS];
+  logic [15:0]         gap_slot_length [GAP_SLOTS];
+  logic [CHANNELS-1:0] gap_pending [GAP_SLOTS];
+  logic [1:0]          gap_write_slot;
+  logic                gap_arrival;
 
   // Evaluation pipeline
   logic [3:0]  eval_chan;
+  logic [1:0]  eval_slot;
+  logic [47:0] eval_position;
 
-  logic        s1_valid;
-  logic [3:0]  s1_chan;
-  logic [35:0] s1_position;
-  logic [17:0] s1_low_offset;
-  logic [17:0] s1_high_offset;
   logic        s0_valid;
   logic [3:0]  s0_chan;
+  logic [1:0]  s0_slot;
   logic [35:0] s0_position;
   logic [15:0] s0_offset;
   logic        s0_known;
 
+  logic        s1_valid;
+  logic [3:0]  s1_chan;
+  logic [1:0]  s1_slot;
+  logic [35:0] s1_position;
+  logic [17:0] s1_low_offset;
+  logic [17:0] s1_high_offset;
+  logic [35:0] s1_last1_sum;
+  logic [35:0] s1_low_sum;
+  logic [35:0] s1_high_sum;
+
   logic        s2_valid;
   logic [3:0]  s2_chan;
+  logic [1:0]  s2_slot;
   logic [31:0] s2_first1;
   logic [31:0] s2_last1;
   logic [31:0] s2_first2;
   logic [31:0] s2_last2;
   logic        s2_l2_earlier;
   logic        s2_l2_later;
-  logic [35:0] s1_last1_sum;
-  logic [35:0] s1_low_sum;
-  logic [35:0] s1_high_sum;
+  logic [31:0] s2_span_first;
+  logic [31:0] s2_span_last;
+  logic [31:0] s2_spare1;
+  logic [31:0] s2_spare2;
+  logic [31:0] s2_before;
+  logic [31:0] s2_after;
 
   logic        s3_valid;
   logic        s3_gap_ok;
   logic        s3_fresh;
   logic [3:0]  s3_chan;
+  logic [1:0]  s3_slot;
   logic        s3_started;
-  logic [31:0] s3_lag1;
-  logic [31:0] s3_lag2;
+  logic [31:0] wr_limit;
   logic        s3_short1;
   logic        s3_short2;
-  logic [3:0]  s3_before;
-  logic [3:0]  s3_after;
-  logic [31:0] s2_span_first;
-  logic [31:0] s2_span_last;
-  logic [31:0] s2_spare1;
-  logic [31:0] s2_spare2;
-  logic [31:0] s2_before [GAP_SLOTS];
-  logic [31:0] s2_after [GAP_SLOTS];
+  logic        s3_before;
+  logic        s3_after;
+  logic [31:0] s3_excess1;
+  logic [31:0] s3_excess2;
+  logic [31:0] s3_excess;
+  logic        s3_pending;
   logic [3:0]  quiet_count;
 
   logic        s4_valid;
   logic        s4_gap_ok;
   logic        s4_fresh;
   logic [3:0]  s4_chan;
+  logic [1:0]  s4_slot;
   logic        s4_over1;
   logic        s4_over2;
   logic [15:0] s4_lost;
   logic        s4_available;
-  logic [3:0]  s4_hit;
-  logic [3:0]  s4_resolved;
-  logic [15:0] s4_hit_length;
-  logic [31:0] s3_excess1;
-  logic [31:0] s3_excess2;
-  logic [31:0] s3_excess;
-  logic [3:0]  s3_hit;
-  logic [3:0]  s3_resolved;
-  logic [15:0] s3_hit_length;
-
+  logic        s4_hit;
+  logic        s4_resolved;
   logic        s4_active;
   logic        s4_overrun;
   logic        s4_gap_hit;
-  logic [3:0]  gap_done;
+  logic        s4_gap_done;
+  logic        s4_newer;
 
   // Offer path
-  logic [15:0] candidates;
-  logic [1:0]  slot_free;
-  logic        pick_now;
-  logic [3:0]  pick_next;
-  logic        pick_valid;
-  logic [3:0]  pick_chan;
-  logic        pick_slot;
-  logic [3:0]  last_chan;
-  logic        accept_0;
-  logic        accept_1;
+  logic [CHANNELS-1:0] candidates;
+  logic [1:0]          slot_free;
+  logic                pick_now;
+  logic [3:0]          pick_next;
+  logic                pick_valid;
+  logic [3:0]          pick_chan;
+  logic                pick_slot;
+  logic [3:0]          last_chan;
+  logic                accept_0;
+  logic                accept_1;
 
-  logic        accepting;
+  logic                accepting;
+  logic                stat_pending;
 
   // Stop an evaluation whose channel position has just moved
   function automatic logic moved(input logic [3:0] chan);
@@ -195,23 +205,21 @@ module scheduler
   endfunction
 
   // Pick the next candidate after the last served channel
-  function automatic logic [3:0] next_after(input logic [15:0] request, input logic [3:0] last);
-    logic [15:0] above;
-    logic [15:0] upper;
-    logic        found;
-    above = ~((16'd2 << last) - 16'd1);
-    upper = request & above;
+  function automatic logic [3:0] next_after(input logic [CHANNELS-1:0] request, input logic [3:0] last);
+    logic [CHANNELS-1:0] upper;
+    logic                found;
+    upper = request & ~((CHANNELS'(2) << last) - CHANNELS'(1));
     next_after = 4'd0;
     found = 1'b0;
-    if (upper != 16'd0) begin
-      for (int i = 0; i < 16; i++) begin
+    if (upper != '0) begin
+      for (int i = 0; i < CHANNELS; i++) begin
         if (upper[i] && !found) begin
           next_after = 4'(i);
           found = 1'b1;
         end
       end
     end else begin
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < CHANNELS; i++) begin
         if (request[i] && !found) begin
           next_after = 4'(i);
           found = 1'b1;
@@ -220,16 +228,28 @@ module scheduler
     end
   endfunction
 
+  // Age of a gap slot, 0 for the newest record
+  function automatic logic [1:0] slot_age(input logic [1:0] slot);
+    slot_age = gap_write_slot - 2'd1 - slot;
+  endfunction
+
   assign gap_arrival = gap_valid && gap_ready;
 
   // Step the evaluation round robin
+  // Each sweep over the channels checks one gap slot, so every slot is seen once in four sweeps.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eval_chan <= 4'd0;
+      eval_slot <= 2'd0;
+    end else if (eval_chan == LAST_CHANNEL) begin
+      eval_chan <= 4'd0;
+      eval_slot <= eval_slot + 2'd1;
     end else begin
       eval_chan <= eval_chan + 4'd1;
     end
   end
+
+  assign eval_position = position[eval_chan];
 
   // Hold off new offers after a drain
   // The writer count can jump when the core clock restarts, and it reaches this domain through a
@@ -249,13 +269,15 @@ module scheduler
     if (!rst_n) begin
       s0_valid <= 1'b0;
       s0_chan <= 4'd0;
+      s0_slot <= 2'd0;
       s0_position <= 36'd0;
       s0_offset <= 16'd0;
       s0_known <= 1'b0;
     end else begin
       s0_valid <= !moved(eval_chan);
       s0_chan <= eval_chan;
-      s0_position <= position[eval_chan][35:0];
+      s0_slot <= eval_slot;
+      s0_position <= eval_position[35:0];
       s0_offset <= l2_offset[eval_chan];
       s0_known <= offset_known[eval_chan];
     end
@@ -266,12 +288,14 @@ module scheduler
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_chan <= 4'd0;
+      s1_slot <= 2'd0;
       s1_position <= 36'd0;
       s1_low_offset <= 18'd0;
       s1_high_offset <= 18'd0;
     end else begin
       s1_valid <= s0_valid && !moved(s0_chan);
       s1_chan <= s0_chan;
+      s1_slot <= s0_slot;
       s1_position <= s0_position;
       if (s0_known) begin
         s1_low_offset <= 18'(signed'(s0_offset));
@@ -292,6 +316,7 @@ module scheduler
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_chan <= 4'd0;
+      s2_slot <= 2'd0;
       s2_first1 <= 32'd0;
       s2_last1 <= 32'd0;
       s2_first2 <= 32'd0;
@@ -301,6 +326,7 @@ module scheduler
     end else begin
       s2_valid <= s1_valid && !moved(s1_chan);
       s2_chan <= s1_chan;
+      s2_slot <= s1_slot;
       s2_first1 <= s1_position[35:4];
       s2_last1 <= s1_last1_sum[35:4];
       s2_first2 <= s1_low_sum[35:4];
@@ -310,19 +336,16 @@ module scheduler
     end
   end
 
-  // Stage 3: compare with the writer and the gap records
+  // Stage 3: compare with the writer and one gap record
   // Every difference is taken on unwrapped word counts, so a lag of more than a ring lap stays visible.
+  // The lag limit is taken off the writer count once, so each band needs one subtraction for its excess.
+  assign wr_limit = wr_count - LAG_LIMIT;
   assign s2_spare1 = wr_count + ~s2_last1;
   assign s2_spare2 = wr_count + ~s2_last2;
   assign s2_span_first = s2_l2_earlier ? s2_first2 : s2_first1;
   assign s2_span_last = s2_l2_later ? s2_last2 : s2_last1;
-
-  always_comb begin
-    for (int k = 0; k < GAP_SLOTS; k++) begin
-      s2_before[k] = gap_last[k] - s2_span_first;
-      s2_after[k] = s2_span_last - gap_first[k];
-    end
-  end
+  assign s2_before = gap_last[s2_slot] - s2_span_first;
+  assign s2_after = s2_span_last - gap_first[s2_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,54 +353,33 @@ module scheduler
       s3_gap_ok <= 1'b0;
       s3_fresh <= 1'b0;
       s3_chan <= 4'd0;
+      s3_slot <= 2'd0;
       s3_started <= 1'b0;
-      s3_lag1 <= 32'd0;
-      s3_lag2 <= 32'd0;
+      s3_excess1 <= 32'd0;
+      s3_excess2 <= 32'd0;
       s3_short1 <= 1'b1;
       s3_short2 <= 1'b1;
-      s3_before <= 4'd0;
-      s3_after <= 4'd0;
+      s3_before <= 1'b0;
+      s3_after <= 1'b0;
     end else begin
       s3_valid <= s2_valid && !moved(s2_chan);
       s3_gap_ok <= !gap_arrival;
       s3_fresh <= quiet_count == 4'd0;
       s3_chan <= s2_chan;
+      s3_slot <= s2_slot;
       s3_started <= started[s2_chan];
-      s3_lag1 <= wr_count - s2_first1;
-      s3_lag2 <= wr_count - s2_first2;
+      s3_excess1 <= wr_limit - s2_first1;
+      s3_excess2 <= wr_limit - s2_first2;
       s3_short1 <= s2_spare1[31];
       s3_short2 <= s2_spare2[31];
-      for (int k = 0; k < GAP_SLOTS; k++) begin
-        s3_before[k] <= s2_before[k][31];
-        s3_after[k] <= s2_after[k][31];
-      end
+      s3_before <= s2_before[31];
+      s3_after <= s2_after[31];
     end
   end
 
   // Stage 4: decide
-  assign s3_excess1 = s3_lag1 - LAG_LIMIT;
-  assign s3_excess2 = s3_lag2 - LAG_LIMIT;
-  assign s3_excess = ($signed(s3_lag1) > $signed(s3_lag2)) ? s3_excess1 : s3_excess2;
-
-  always_comb begin
-    logic [1:0] slot;
-    logic       found;
-    logic [GAP_SLOTS-1:0] past;
-    for (int k = 0; k < GAP_SLOTS; k++) begin
-      past[k] = s3_before[k] && !s3_started;
-      s3_hit[k] = gap_pending[k][s3_chan] && !s3_after[k] && !past[k];
-      s3_resolved[k] = gap_pending[k][s3_chan] && !s3_after[k];
-    end
-    s3_hit_length = 16'd0;
-    found = 1'b0;
-    for (int j = 1; j <= GAP_SLOTS; j++) begin
-      slot = gap_write_slot - 2'(j);
-      if (s3_hit[slot] && !found) begin
-        s3_hit_length = gap_slot_length[slot];
-        found = 1'b1;
-      end
-    end
-  end
+  assign s3_excess = ($signed(s3_excess1) > $signed(s3_excess2)) ? s3_excess1 : s3_excess2;
+  assign s3_pending = gap_pending[s3_slot][s3_chan];
 
   // Keep the larger excess of the two bands, saturated to 16 bits (26 ms of samples)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -386,25 +388,25 @@ module scheduler
       s4_gap_ok <= 1'b0;
       s4_fresh <= 1'b0;
       s4_chan <= 4'd0;
+      s4_slot <= 2'd0;
       s4_over1 <= 1'b0;
       s4_over2 <= 1'b0;
       s4_lost <= 16'd0;
       s4_available <= 1'b0;
-      s4_hit <= 4'd0;
-      s4_resolved <= 4'd0;
-      s4_hit_length <= 16'd0;
+      s4_hit <= 1'b0;
+      s4_resolved <= 1'b0;
     end else begin
       s4_valid <= s3_valid && !moved(s3_chan);
       s4_gap_ok <= s3_gap_ok && !gap_arrival;
       s4_fresh <= s3_fresh;
       s4_chan <= s3_chan;
+      s4_slot <= s3_slot;
       s4_over1 <= !s3_excess1[31] && (s3_excess1 != 32'd0);
       s4_over2 <= !s3_excess2[31] && (s3_excess2 != 32'd0);
       s4_lost <= (s3_excess[31:16] != 16'd0) ? 16'hFFFF : s3_excess[15:0];
       s4_available <= !s3_short1 && !s3_short2;
-      s4_hit <= s3_hit;
-      s4_resolved <= s3_resolved;
-      s4_hit_length <= s3_hit_length;
+      s4_hit <= s3_pending && !s3_after && !(s3_before && !s3_started);
+      s4_resolved <= s3_pending && !s3_after;
     end
   end
 
@@ -418,14 +420,18 @@ module scheduler
                   && !held[s4_chan];
   assign s4_overrun = s4_over1 || s4_over2;
 
-  assign s4_gap_hit = s4_active && s4_gap_ok && !gap_arrival && (s4_hit != 4'd0);
-  assign gap_done = (s4_active && s4_gap_ok && !gap_arrival) ? s4_resolved : 4'd0;
+  assign s4_gap_done = s4_active && s4_gap_ok && !gap_arrival && s4_resolved;
+  assign s4_gap_hit = s4_gap_done && s4_hit;
+
+  // Report the newest gap that a channel ran into, since slots are resolved in sweep order
+  assign s4_newer = !gap_length_kept[s4_chan] || (slot_age(s4_slot) < slot_age(gap_length_slot[s4_chan]));
 
   // Offer candidates
   assign candidates = ready & chan_enable & ~chan_pos_load;
   assign slot_free[0] = !blk_valid_0 && !(pick_valid && !pick_slot);
   assign slot_free[1] = !blk_valid_1 && !(pick_valid && pick_slot);
-  assign pick_now = (candidates != 16'd0) && (slot_free != 2'b00);
+  // Pick nothing once a drain or a sample reset is seen, so at most the offer already picked goes out
+  assign pick_now = (candidates != '0) && (slot_free != 2'b00) && !drain_req && !smp_in_reset;
   assign pick_next = next_after(candidates, last_chan);
   assign accept_0 = blk_valid_0 && blk_accept_0;
   assign accept_1 = blk_valid_1 && blk_accept_1;
@@ -436,7 +442,7 @@ module scheduler
       pick_valid <= 1'b0;
       pick_chan <= 4'd0;
       pick_slot <= 1'b0;
-      last_chan <= 4'd15;
+      last_chan <= LAST_CHANNEL;
       blk_valid_0 <= 1'b0;
       blk_chan_0 <= 4'd0;
       blk_pos_0 <= 48'd0;
@@ -472,17 +478,17 @@ module scheduler
   // Update channel flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_known <= 16'd0;
-      engine_busy <= 16'd0;
-      offered <= 16'd0;
-      held <= 16'd0;
-      ready <= 16'd0;
-      reloaded <= 16'd0;
-      started <= 16'd0;
-      gap_flag <= 16'd0;
-      overrun_flag <= 16'd0;
-      placed <= 16'd0;
-      enable_previous <= 16'd0;
+      offset_known <= '0;
+      engine_busy <= '0;
+      offered <= '0;
+      held <= '0;
+      ready <= '0;
+      reloaded <= '0;
+      started <= '0;
+      gap_flag <= '0;
+      overrun_flag <= '0;
+      placed <= '0;
+      enable_previous <= '0;
       gap_event <= 1'b0;
       overrun_event <= 1'b0;
     end else begin
@@ -530,15 +536,21 @@ module scheduler
       end
 
       // set and clear the status flags
-      gap_flag <= (gap_flag & ~stat_clear) | (s4_gap_hit ? (16'd1 << s4_chan) : 16'd0);
-      overrun_flag <= (overrun_flag & ~stat_clear) | ((s4_active && s4_overrun) ? (16'd1 << s4_chan) : 16'd0);
+      gap_flag <= gap_flag & ~stat_clear;
+      overrun_flag <= overrun_flag & ~stat_clear;
+      if (s4_gap_hit) begin
+        gap_flag[s4_chan] <= 1'b1;
+      end
+      if (s4_active && s4_overrun) begin
+        overrun_flag[s4_chan] <= 1'b1;
+      end
 
       // forget a disabled channel until its new position arrives
       // The enable can rise a few cycles before the position load, so the old position must never run.
       // A drain clears every ready bit because the writer count jumps when the core clock restarts.
       // The clear comes after the evaluation result, so it also keeps a result from setting a bit.
       enable_previous <= chan_enable;
-      for (int c = 0; c < CHANNEL_COUNT; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         if (!chan_enable[c] || drain_req || smp_in_reset) begin
           ready[c] <= 1'b0;
         end
@@ -548,7 +560,7 @@ module scheduler
       end
 
       // restart on a new position
-      for (int c = 0; c < CHANNEL_COUNT; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         if (chan_pos_load[c]) begin
           placed[c] <= 1'b1;
           started[c] <= 1'b0;
@@ -564,39 +576,59 @@ module scheduler
     end
   end
 
-  // Update channel positions and status words
+  // Update channel positions
+  // Positions survive a core soft reset, so they are cleared by the power-on reset alone.
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        position[c] <= 48'd0;
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (chan_pos_load[c]) begin
+          position[c] <= chan_pos_value;
+        end else if (wb_done_0 && (wb_chan_0 == 4'(c)) && !reloaded[c]) begin
+          position[c] <= wb_pos_0;
+        end else if (wb_done_1 && (wb_chan_1 == 4'(c)) && !reloaded[c]) begin
+          position[c] <= wb_pos_1;
+        end
+      end
+    end
+  end
+
+  // Update channel status words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < CHANNEL_COUNT; c++) begin
-        position[c] <= 48'd0;
+      gap_length_kept <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
         l2_offset[c] <= 16'd0;
         applied_seqs[c] <= 8'd0;
         gap_length[c] <= 16'd0;
+        gap_length_slot[c] <= 2'd0;
         lost_length[c] <= 16'd0;
       end
     end else begin
-      for (int c = 0; c < CHANNEL_COUNT; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (gap_arrival && gap_length_slot[c] == gap_write_slot) begin
+          gap_length_kept[c] <= 1'b0;
+        end
         if (chan_pos_load[c]) begin
-          position[c] <= chan_pos_value;
           gap_length[c] <= 16'd0;
+          gap_length_kept[c] <= 1'b0;
           lost_length[c] <= 16'd0;
         end else begin
           if (wb_done_0 && (wb_chan_0 == 4'(c))) begin
-            if (!reloaded[c]) begin
-              position[c] <= wb_pos_0;
-            end
             l2_offset[c] <= wb_l2_offset_0;
             applied_seqs[c] <= wb_seqs_0;
           end
           if (wb_done_1 && (wb_chan_1 == 4'(c))) begin
-            if (!reloaded[c]) begin
-              position[c] <= wb_pos_1;
-            end
             l2_offset[c] <= wb_l2_offset_1;
             applied_seqs[c] <= wb_seqs_1;
           end
-          if (s4_gap_hit && (s4_chan == 4'(c))) begin
-            gap_length[c] <= s4_hit_length;
+          if (s4_gap_hit && s4_newer && (s4_chan == 4'(c))) begin
+            gap_length[c] <= gap_slot_length[s4_slot];
+            gap_length_slot[c] <= s4_slot;
+            gap_length_kept[c] <= 1'b1;
           end
           if (s4_active && s4_overrun && (s4_chan == 4'(c))) begin
             lost_length[c] <= s4_lost;
@@ -615,28 +647,28 @@ module scheduler
         gap_first[k] <= 32'd0;
         gap_last[k] <= 32'd0;
         gap_slot_length[k] <= 16'd0;
-        gap_pending[k] <= 16'd0;
+        gap_pending[k] <= '0;
       end
     end else begin
       accepting <= 1'b1;
-      for (int k = 0; k < GAP_SLOTS; k++) begin
-        gap_pending[k] <= gap_pending[k] & ~(gap_done[k] ? (16'd1 << s4_chan) : 16'd0);
+      if (s4_gap_done) begin
+        gap_pending[s4_slot][s4_chan] <= 1'b0;
       end
       if (gap_arrival) begin
         gap_write_slot <= gap_write_slot + 2'd1;
         gap_first[gap_write_slot] <= gap_start;
         gap_last[gap_write_slot] <= gap_start + 32'(gap_len) - 32'd1;
         gap_slot_length[gap_write_slot] <= gap_len;
-        gap_pending[gap_write_slot] <= {16{gap_len != 16'd0}};
+        gap_pending[gap_write_slot] <= {CHANNELS{gap_len != 16'd0}};
       end
     end
   end
 
   assign gap_ready = accepting;
 
-  // Hold the latest epoch
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Hold the latest epoch through a core soft reset
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
       epoch_index <= 48'd0;
       epoch_seq <= 8'd0;
     end else if (epoch_valid) begin
@@ -647,13 +679,35 @@ module scheduler
 
   // Report status
   assign chan_busy = engine_busy | offered | replay_busy;
-  assign sched_idle = !blk_valid_0 && !blk_valid_1 && !pick_valid && (engine_busy == 16'd0);
+  assign sched_idle = !blk_valid_0 && !blk_valid_1 && !pick_valid && (engine_busy == '0);
 
-  assign stat_pos = position[stat_sel];
-  assign stat_flags = {3'b000, held[stat_sel], replay_busy[stat_sel], engine_busy[stat_sel],
-                       overrun_flag[stat_sel], gap_flag[stat_sel]};
-  assign stat_gap_len = gap_length[stat_sel];
-  assign stat_lost_len = {16'd0, lost_length[stat_sel]};
-  assign stat_seqs = applied_seqs[stat_sel];
+  // Capture one channel's status when the sweep passes it
+  // The sweep already reads the position of every channel in turn, so a status read waits for its
+  // channel (at most one sweep) instead of having a read port of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_pending <= 1'b0;
+      stat_valid <= 1'b0;
+      stat_pos <= '0;
+      stat_flags <= '0;
+      stat_gap_len <= '0;
+      stat_lost_len <= '0;
+      stat_seqs <= '0;
+    end else begin
+      stat_valid <= 1'b0;
+      if (stat_req) begin
+        stat_pending <= 1'b1;
+      end else if (stat_pending && (eval_chan == stat_sel)) begin
+        stat_pending <= 1'b0;
+        stat_valid <= 1'b1;
+        stat_pos <= eval_position;
+        stat_flags <= {3'b000, held[eval_chan], replay_busy[eval_chan], engine_busy[eval_chan],
+                       overrun_flag[eval_chan], gap_flag[eval_chan]};
+        stat_gap_len <= gap_length[eval_chan];
+        stat_lost_len <= {16'd0, lost_length[eval_chan]};
+        stat_seqs <= applied_seqs[eval_chan];
+      end
+    end
+  end
 
 endmodule

@@ -43,6 +43,7 @@ module tb_bridge_xcheck;
   logic [27:0]         l2_if_rate;
   logic [31:0]         epoch_period;
   logic                epoch_period_toggle;
+  logic                stat_req;
   logic [3:0]          stat_sel;
   logic [CHANNELS-1:0] stat_clear;
   logic                irq;
@@ -118,8 +119,10 @@ module tb_bridge_xcheck;
     .epoch_index         (48'd0),
     .epoch_seq           (8'd0),
     .wr_count            (32'd0),
+    .stat_req            (stat_req),
     .stat_sel            (stat_sel),
     .stat_clear          (stat_clear),
+    .stat_valid          (1'b0),
     .stat_pos            (48'd0),
     .stat_flags          (8'd0),
     .stat_gap_len        (16'd0),
@@ -143,7 +146,7 @@ module tb_bridge_xcheck;
   // Collect every control output
   wire [255:0] controls = {replay_busy, ctx_r_req, ctx_r_we, prod_r_req, replay_idle, served_toggle, rsp_status,
                            core_ready, bridge_idle, chan_enable, chan_pos_load, chan_restart, replay_cancel,
-                           ctx_b_req, ctx_b_we, prod_b_req, epoch_period_toggle, stat_clear, irq};
+                           ctx_b_req, ctx_b_we, prod_b_req, epoch_period_toggle, stat_req, stat_clear, irq};
 
   initial begin
     // Feed an unknown request toggle to show that the check can fail

@@ -43,8 +43,10 @@ module tb_reg_bridge;
   logic [47:0]         epoch_index = '0;
   logic [7:0]          epoch_seq = '0;
   logic [31:0]         wr_count = 32'h1234_5678;
+  logic                stat_req;
   logic [3:0]          stat_sel;
   logic [CHANNELS-1:0] stat_clear;
+  logic                stat_valid = 1'b0;
   logic [47:0]         stat_pos;
   logic [7:0]          stat_flags;
   logic [15:0]         stat_gap_len;
@@ -116,13 +118,24 @@ module tb_reg_bridge;
   assign prod_b_rvalid = prod_pipe_valid[1];
   assign prod_b_rdata = prod_pipe_data[1];
 
-  // Channel status mux model, registered once
+  // Channel status model, answering each request after a random wait as the scheduler sweep does
+  int stat_wait = -1;
+
   always_ff @(posedge clk) begin
-    stat_pos <= {44'hABC_DEF0_1234, stat_sel};
-    stat_flags <= {3'b0, stat_sel[2], 2'b0, stat_sel[1], stat_sel[0]};
-    stat_gap_len <= {12'h5A5, stat_sel};
-    stat_lost_len <= {28'h1357_9BD, stat_sel};
-    stat_seqs <= {stat_sel, ~stat_sel};
+    stat_valid <= 1'b0;
+    if (stat_req) begin
+      stat_wait <= 1 + int'($urandom % (CHANNELS + 1));
+    end else if (stat_wait > 0) begin
+      stat_wait <= stat_wait - 1;
+    end else if (stat_wait == 0) begin
+      stat_wait <= -1;
+      stat_valid <= 1'b1;
+      stat_pos <= {44'hABC_DEF0_1234, stat_sel};
+      stat_flags <= {3'b0, stat_sel[2], 2'b0, stat_sel[1], stat_sel[0]};
+      stat_gap_len <= {12'h5A5, stat_sel};
+      stat_lost_len <= {28'h1357_9BD, stat_sel};
+      stat_seqs <= {stat_sel, ~stat_sel};
+    end
   end
 
   // Count responses and channel pulses
@@ -200,6 +213,7 @@ module tb_reg_bridge;
     int          busy_cycles;
     int          total_before;
     int          writes_before;
+    int          pos_loads_before;
     logic        toggle_before;
 
     for (int a = 0; a < 256; a++) begin
@@ -220,7 +234,7 @@ module tb_reg_bridge;
     if ($test$plusargs("corrupt")) expected_id[0] = 1'b0;
     expect_read(24'h000000, expected_id, "ID");
     expect_write(24'h000003, 64'hFFFF_FFFF_FFFF_FFFF, 3'd1, "IRQ_MASK");
-    expect_read(24'h000003, 64'h0000_0000_000F_FFFF, "IRQ_MASK");
+    expect_read(24'h000003, 64'({4'hF, 16'((17'd1 << CHANNELS) - 17'd1)}), "IRQ_MASK");
     expect_write(24'h000004, 64'h0123_4567_89AB_CDEF, 3'd1, "L1_IF_RATE");
     expect_write(24'h000005, 64'h0FED_CBA9_8765_4321, 3'd1, "L2_IF_RATE");
     expect_read(24'h000004, 64'h0000_0000_09AB_CDEF, "L1_IF_RATE");
@@ -343,6 +357,19 @@ module tb_reg_bridge;
         if (stat_clear != CHANNELS'(16'h0040)) fail("stat_clear not for channel 6");
       end
     join
+
+    // Channels above CHANNELS read 0 and ignore writes
+    if (CHANNELS < 16) begin
+      $display("tb_reg_bridge: absent channels");
+      expect_read(24'h00001F, 64'h0, "CHAN_STATUS 15");
+      expect_read(24'h00002F, 64'h0, "CHAN_LOST 15");
+      expect_write(24'h00001F, 64'h0, 3'd1, "CHAN_STATUS 15");
+      expect_write(24'h001F00, 64'h1, 3'd7, "CTX 15.0");
+      pos_loads_before = pos_loads;
+      expect_write(24'h000001, 64'h0000_0000_0000_8080, 3'd1, "CHAN_ENABLE 7 and 15");
+      expect_read(24'h000001, 64'h80, "CHAN_ENABLE without 15");
+      if (pos_loads != pos_loads_before) fail("position load for an absent channel");
+    end
 
     // Load counters
     $display("tb_reg_bridge: load counters");

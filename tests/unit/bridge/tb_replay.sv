@@ -95,12 +95,17 @@ module tb_replay;
   assign prod_r_rvalid = prod_pipe_valid[1];
   assign prod_r_rdata = prod_pipe_data[1];
 
+  // Fold the channel of a case onto the channels that exist
+  function automatic int channel_of(input int n);
+    return int'(vectors[n * RECORD + 6][11:8]) % CHANNELS;
+  endfunction
+
   task automatic load_case(input int n);
     int base;
     base = n * RECORD;
     l1_if_rate = vectors[base][27:0];
     l2_if_rate = vectors[base + 1][27:0];
-    current_chan = int'(vectors[base + 6][11:8]);
+    current_chan = channel_of(n);
     current_oldest = int'(vectors[base + 6][7:0]);
     window_start[current_chan] = 8'(current_oldest);
     context_words[current_chan * 16 + 0] = vectors[base + 2];
@@ -204,7 +209,7 @@ module tb_replay;
       duration++;
     end
     $display("tb_replay: replay of case 8 takes %0d cycles", duration);
-    other_chan = int'(vectors[6 * RECORD + 6][11:8]);
+    other_chan = channel_of(6);
     for (int n = 0; n < 36; n++) begin
       load_case(6);
       load_case(8);
@@ -287,23 +292,23 @@ module tb_replay;
     $display("tb_replay: two queued channels");
     load_case(6);
     load_case(8);
-    if (vectors[6 * RECORD + 6][11:8] != vectors[8 * RECORD + 6][11:8]) begin
+    if (channel_of(6) != channel_of(8)) begin
       writes_before = writes;
       @(posedge clk);
       replay_kick <= 1'b1;
-      replay_kick_chan <= vectors[8 * RECORD + 6][11:8];
+      replay_kick_chan <= 4'(channel_of(8));
       replay_kick_oldest <= vectors[8 * RECORD + 6][7:0];
       @(posedge clk);
-      replay_kick_chan <= vectors[6 * RECORD + 6][11:8];
+      replay_kick_chan <= 4'(channel_of(6));
       replay_kick_oldest <= vectors[6 * RECORD + 6][7:0];
       @(posedge clk);
       replay_kick <= 1'b0;
       wait_idle();
       repeat (5) @(posedge clk);
       wait_idle();
-      current_chan = int'(vectors[6 * RECORD + 6][11:8]);
+      current_chan = channel_of(6);
       check_case(6, writes - 2);
-      current_chan = int'(vectors[8 * RECORD + 6][11:8]);
+      current_chan = channel_of(8);
       check_case(8, writes - 2);
       if (writes - writes_before != 4) begin
         errors++;

@@ -4,7 +4,7 @@
 
 module product_buffer_tb;
 
-  localparam int CHANNELS = 16;
+  localparam int CHANNELS = l2corr_pkg::CHANNELS;
   localparam int CYCLES = 60000;
   localparam int SETTLE = 8;
 
@@ -26,7 +26,7 @@ module product_buffer_tb;
   logic        prod_b_gnt;
   logic        prod_b_rvalid;
   logic [63:0] prod_b_rdata;
-  logic [15:0] chan_restart = '0;
+  logic [CHANNELS-1:0] chan_restart = '0;
   logic        replay_kick;
   logic [3:0]  replay_kick_chan;
   logic [7:0]  replay_kick_oldest;
@@ -181,7 +181,7 @@ module product_buffer_tb;
       end
 
       // check the read grant rule
-      if (prod_b_gnt && prod_r_gnt && (prod_b_addr[10:9] == prod_r_chan[3:2])) begin
+      if (prod_b_gnt && prod_r_gnt && (prod_b_addr[10:9] == prod_r_chan[1:0])) begin
         fail("bridge and replay granted on one SRAM");
       end
 
@@ -199,10 +199,15 @@ module product_buffer_tb;
       bridge_pending[0] = prod_b_req && prod_b_gnt;
       if (bridge_pending[0]) begin
         bridge_reads++;
-        chan = int'(prod_b_addr[10:9]) * 4 + int'(prod_b_addr[8:7]);
+        chan = int'(prod_b_addr[8:7]) * 4 + int'(prod_b_addr[10:9]);
         slot = int'(prod_b_addr[6:0]) * 2;
-        bridge_expect[0] = {slot_data[chan][slot + 1], slot_data[chan][slot]};
-        bridge_known[0] = {{32{settled(chan, slot + 1)}}, {32{settled(chan, slot)}}};
+        if (chan < CHANNELS) begin
+          bridge_expect[0] = {slot_data[chan][slot + 1], slot_data[chan][slot]};
+          bridge_known[0] = {{32{settled(chan, slot + 1)}}, {32{settled(chan, slot)}}};
+        end else begin
+          bridge_expect[0] = '0;
+          bridge_known[0] = '0;
+        end
       end
       for (int e = 0; e < 2; e++) begin
         if (prod_valid[e] && prod_ready[e]) begin
@@ -210,10 +215,17 @@ module product_buffer_tb;
         end
       end
 
+      // restart the write slot of a newly enabled channel
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (chan_restart[c]) begin
+          next_slot[c] = 0;
+        end
+      end
+
       // drive the next cycle
       @(negedge clk);
       cycle_count++;
-      chan_restart = 16'd0;
+      chan_restart = '0;
       for (int e = 0; e < 2; e++) begin
         renewed[e] = !prod_valid[e] || prod_ready[e];
         if (renewed[e]) begin
@@ -237,7 +249,7 @@ module product_buffer_tb;
         prod_valid[0] = 1'b1;
         prod_valid[1] = 1'b1;
         prod_chan[0] = 4'd8;
-        prod_chan[1] = 4'd9;
+        prod_chan[1] = 4'd4;
         same_done = 1;
       end
       if (cycle == 20000) begin

@@ -4,20 +4,22 @@
 
 module scheduler_tb;
 
-  localparam int CHANNELS = 16;
+  localparam int CHANNELS = l2corr_pkg::CHANNELS;
+  localparam int LAST = CHANNELS - 1;
   localparam int WORD_CYCLES = 46;
-  localparam int BLOCK_SAMPLES = 240;
+  localparam int BLOCK_SAMPLES = l2corr_pkg::BLOCK_SAMPLES;
   localparam int RUN_CYCLES = 62;
   localparam int GUARD_LAG = 510;
   localparam int HOLD_LAG = 506;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic por_rst_n = 1'b0;
 
-  logic [15:0] chan_enable = '0;
-  logic [15:0] chan_busy;
-  logic [15:0] replay_busy = '0;
-  logic [15:0] chan_pos_load = '0;
+  logic [CHANNELS-1:0] chan_enable = '0;
+  logic [CHANNELS-1:0] chan_busy;
+  logic [CHANNELS-1:0] replay_busy = '0;
+  logic [CHANNELS-1:0] chan_pos_load = '0;
   logic [47:0] chan_pos_value = '0;
   logic [31:0] wr_count = 32'd0;
   logic        smp_in_reset = 1'b0;
@@ -41,13 +43,15 @@ module scheduler_tb;
   logic [7:0]  wb_seqs [2] = '{8'd0, 8'd0};
   logic        drain_req = 1'b0;
   logic        sched_idle;
+  logic        stat_req = 1'b0;
   logic [3:0]  stat_sel = '0;
+  logic        stat_valid;
   logic [47:0] stat_pos;
   logic [7:0]  stat_flags;
   logic [15:0] stat_gap_len;
   logic [31:0] stat_lost_len;
   logic [7:0]  stat_seqs;
-  logic [15:0] stat_clear = '0;
+  logic [CHANNELS-1:0] stat_clear = '0;
   logic        gap_event;
   logic        overrun_event;
 
@@ -84,6 +88,7 @@ module scheduler_tb;
   scheduler dut (
     .clk(clk),
     .rst_n(rst_n),
+    .por_rst_n(por_rst_n),
     .chan_enable(chan_enable),
     .chan_busy(chan_busy),
     .replay_busy(replay_busy),
@@ -110,7 +115,9 @@ module scheduler_tb;
     .wb_l2_offset_1(wb_l2_offset[1]), .wb_seqs_1(wb_seqs[1]),
     .drain_req(drain_req),
     .sched_idle(sched_idle),
+    .stat_req(stat_req),
     .stat_sel(stat_sel),
+    .stat_valid(stat_valid),
     .stat_pos(stat_pos),
     .stat_flags(stat_flags),
     .stat_gap_len(stat_gap_len),
@@ -268,7 +275,6 @@ module scheduler_tb;
     chan_pos_load[chan] = 1'b0;
   endtask
 
-  // Read one channel's status within the current cycle
   // Restart one channel near the writer and let it write back once, so its offset is known
   task automatic pin_channel(input int chan);
     int count;
@@ -281,9 +287,22 @@ module scheduler_tb;
     end
   endtask
 
+  // Read one channel's status, which returns when the sweep passes the channel
   task automatic read_status(input int chan);
+    int wait_cycles;
     stat_sel = 4'(chan);
-    #0.01;
+    stat_req = 1'b1;
+    step();
+    stat_req = 1'b0;
+    wait_cycles = 0;
+    while (!stat_valid) begin
+      step();
+      wait_cycles++;
+      if (wait_cycles > CHANNELS + 2) begin
+        fail($sformatf("status of channel %0d not returned", chan));
+        break;
+      end
+    end
   endtask
 
   task automatic push_gap(input longint first, input int length);
@@ -315,17 +334,18 @@ module scheduler_tb;
     end
 
     repeat (3) @(negedge clk);
+    por_rst_n = 1'b1;
     rst_n = 1'b1;
     writer = 64'h0_FFFF_FF00;
     wr_count = 32'(writer);
     @(negedge clk);
 
     // Start every channel across the delay range, over the 32-bit wrap of the word count
-    $display("scheduler: placing 16 channels");
+    $display("scheduler: placing %0d channels", CHANNELS);
     for (int c = 0; c < CHANNELS; c++) begin
       place(c, (writer - 20 - c * 8) * 16 + c);
     end
-    if (chan_busy != 16'd0 && accepts == 0) begin
+    if (chan_busy != '0 && accepts == 0) begin
       fail("busy set before any block");
     end
 
@@ -406,9 +426,9 @@ module scheduler_tb;
       fail($sformatf("%0d overrun events, expected %0d", overrun_events, CHANNELS));
     end
     freeze_writer = 0;
-    stat_clear = 16'hFFFF;
+    stat_clear = '1;
     step();
-    stat_clear = 16'd0;
+    stat_clear = '0;
     run(100);
     read_status(3);
     if (stat_flags[4:0] != 5'b10000) begin
@@ -417,7 +437,7 @@ module scheduler_tb;
 
     // Realign every channel: disable, enable, new position
     $display("scheduler: realign");
-    chan_enable = 16'd0;
+    chan_enable = '0;
     run(10);
     for (int c = 0; c < CHANNELS; c++) begin
       place(c, (writer - 30) * 16 + c);
@@ -438,22 +458,22 @@ module scheduler_tb;
 
     // A gap record for words already consumed, a channel placed after the gap and one placed before it
     $display("scheduler: late gap record");
-    chan_enable[15] = 1'b0;
-    chan_enable[14] = 1'b0;
+    chan_enable[LAST] = 1'b0;
+    chan_enable[LAST - 1] = 1'b0;
     run(200);
-    chan_enable[15] = 1'b1;
+    chan_enable[LAST] = 1'b1;
     step();
-    chan_pos_load[15] = 1'b1;
+    chan_pos_load[LAST] = 1'b1;
     chan_pos_value = 48'((writer - 10) * 16);
-    position[15] = (writer - 10) * 16;
+    position[LAST] = (writer - 10) * 16;
     step();
-    chan_pos_load[15] = 1'b0;
+    chan_pos_load[LAST] = 1'b0;
     push_gap(writer - 30, 6);
-    place(14, (writer - 60) * 16);
+    place(LAST - 1, (writer - 60) * 16);
     run(1500);
     for (int c = 0; c < CHANNELS; c++) begin
       read_status(c);
-      if (c == 15) begin
+      if (c == LAST) begin
         if (stat_flags[0]) begin
           fail("channel placed after the gap was flagged");
         end
@@ -461,9 +481,9 @@ module scheduler_tb;
         fail($sformatf("channel %0d gap flag %b length %0d", c, stat_flags[0], stat_gap_len));
       end
     end
-    stat_clear = 16'hFFFF;
+    stat_clear = '1;
     step();
-    stat_clear = 16'd0;
+    stat_clear = '0;
     run(200);
     for (int c = 0; c < CHANNELS; c++) begin
       read_status(c);
@@ -483,9 +503,9 @@ module scheduler_tb;
         fail($sformatf("channel %0d gap flag %b length %0d after two records", c, stat_flags[0], stat_gap_len));
       end
     end
-    stat_clear = 16'hFFFF;
+    stat_clear = '1;
     step();
-    stat_clear = 16'd0;
+    stat_clear = '0;
 
     // A gap ahead of every channel
     $display("scheduler: gap ahead of the channels");
@@ -585,7 +605,7 @@ module scheduler_tb;
     chan_enable[9] = 1'b0;
     run(200);
     earlier[9] = accepted[9];
-    place(9, (writer - 15) * 16);
+    place(9, writer * 16 - BLOCK_SAMPLES - 16);
     run(300);
     if (accepted[9] != earlier[9]) begin
       fail("channel 9 ran before its L2 words were written");
@@ -618,6 +638,27 @@ module scheduler_tb;
     step();
     if ((epoch_index != 48'h1234_5678_9ABC) || (epoch_seq != 8'h5A)) begin
       fail("epoch not held");
+    end
+
+    // Soft reset after a drain keeps the positions and the epoch
+    $display("scheduler: core soft reset");
+    drain_req = 1'b1;
+    run(200);
+    chan_enable = '0;
+    run(10);
+    drain_req = 1'b0;
+    rst_n = 1'b0;
+    run(3);
+    rst_n = 1'b1;
+    run(3);
+    if ((epoch_index != 48'h1234_5678_9ABC) || (epoch_seq != 8'h5A)) begin
+      fail("epoch lost in a soft reset");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_status(c);
+      if (longint'(stat_pos) != position[c]) begin
+        fail($sformatf("channel %0d position %0d after a soft reset, expected %0d", c, stat_pos, position[c]));
+      end
     end
 
     $display("scheduler: %0d blocks checked, %0d errors", accepts, errors);

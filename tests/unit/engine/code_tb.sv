@@ -30,13 +30,15 @@ module code_tb;
     .x2b            (x2b),
     .x1a_count      (x1a_count),
     .x2a_count      (x2a_count),
+    .ahead          ('0),
     .chip           (p_chip),
     .x1a_next       (x1a_next),
     .x1b_next       (x1b_next),
     .x2a_next       (x2a_next),
     .x2b_next       (x2b_next),
     .x1a_count_next (x1a_count_next),
-    .x2a_count_next (x2a_count_next)
+    .x2a_count_next (x2a_count_next),
+    .ahead_next     ()
   );
 
   ca_code_step u_ca (

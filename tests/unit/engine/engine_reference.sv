@@ -23,7 +23,7 @@ package engine_reference;
   localparam int FIELD_WIDTH [FIELDS] = '{28, 28, 4, 4, 28, 5, 1, 1, 2, 10, 10, 12, 12, 12, 12, 12, 12,
                                           16, 16, 16, 16, 16, 16, 16, 16, 16, 11, 9, 9, 9, 9};
   localparam string FIELD_NAME [FIELDS] = '{"l1_phase", "l2_phase", "cpu_seq", "replay_seq", "code_frac", "p_in_w",
-                                            "prev_chip", "snap_pending", "dump_count", "g1", "g2", "x1a", "x1b",
+                                            "prev_chip", "spare", "dump_count", "g1", "g2", "x1a", "x1b",
                                             "x2a", "x2b", "x1a_count", "x2a_count", "ca_pi", "ca_pq", "ca_ei",
                                             "ca_eq", "ca_li", "ca_lq", "el", "prod_i", "prod_q", "prod_count",
                                             "win_e1", "win_spi", "win_spq", "win_sel"};
@@ -144,13 +144,14 @@ package engine_reference;
     return chip ? -5'sd1 : 5'sd1;
   endfunction
 
-  // Run one block and return the number of samples processed
-  function automatic int reference_block(input int channel, input logic [383:0] state_in, input logic [63:0] word0,
-                                         input logic [63:0] word1, input longint position,
-                                         input logic [47:0] epoch_sample, input logic [7:0] epoch_number,
-                                         input bit dry, output logic [383:0] state_out, output bit has_dump,
-                                         output bit has_snap, output logic [63:0] result0,
-                                         output logic [63:0] result1, output longint first_dump);
+  // Run one full block
+  function automatic void reference_block(input int channel, input logic [383:0] state_in, input logic [63:0] word0,
+                                          input logic [63:0] word1, input longint position,
+                                          input logic [47:0] epoch_sample, input logic [7:0] epoch_number,
+                                          input bit dry, output logic [383:0] state_out, output bit has_dump,
+                                          output bit has_snap, output logic [63:0] dump0, output logic [63:0] dump1,
+                                          output logic [63:0] snap0, output logic [63:0] snap1,
+                                          output longint first_dump);
     logic [27:0] l1_phase;
     logic [27:0] l2_phase;
     logic [27:0] code_frac;
@@ -158,7 +159,6 @@ package engine_reference;
     logic [3:0]  replay_seq;
     logic [4:0]  p_in_w;
     logic        prev_chip;
-    logic        snap_pending;
     logic [1:0]  dump_count;
     logic [10:1] g1;
     logic [10:1] g2;
@@ -178,15 +178,12 @@ package engine_reference;
     logic [27:0] l2_rate;
     logic [27:0] code_rate;
     logic signed [15:0] l2_offset;
-    int          processed;
-    bit          seen;
 
     {l1_phase, l2_phase, code_frac} = {state_in[27:0], state_in[55:28], state_in[91:64]};
     cpu_seq = state_in[59:56];
     replay_seq = state_in[63:60];
     p_in_w = state_in[96:92];
     prev_chip = state_in[97];
-    snap_pending = state_in[98];
     dump_count = state_in[100:99];
     g1 = state_in[110:101];
     g2 = state_in[120:111];
@@ -220,11 +217,11 @@ package engine_reference;
 
     has_dump = 0;
     has_snap = 0;
-    result0 = '0;
-    result1 = '0;
+    dump0 = '0;
+    dump1 = '0;
+    snap0 = '0;
+    snap1 = '0;
     first_dump = -1;
-    processed = 0;
-    seen = 0;
     for (int sample = 0; sample < BLOCK_SAMPLES; sample++) begin
       longint l1_index;
       longint l2_index;
@@ -233,9 +230,6 @@ package engine_reference;
       bit fresh;
       bit dump;
       bit close;
-      bit normal_snap;
-      bit deferred;
-      bit coincident;
       bit snap;
       logic p_chip;
       logic next_chip;
@@ -267,14 +261,7 @@ package engine_reference;
       position_in_ca = p_in_w % 10;
       dump = fresh && position_in_ca == 0 && g1 == 10'h3FF;
       close = fresh && p_in_w == 0;
-      normal_snap = (l1_index == longint'(epoch_sample));
-      deferred = (sample == 0) && snap_pending;
-      coincident = (normal_snap || deferred) && dump;
-      snap = (normal_snap || deferred) && !dump;
-      if ((dump || snap) && seen) begin
-        break;
-      end
-      seen = seen || dump || snap;
+      snap = (l1_index == longint'(epoch_sample));
 
       // Close the window
       if (close) begin
@@ -305,8 +292,8 @@ package engine_reference;
       // C/A dump
       if (dump) begin
         dump_count = dump_count + 2'd1;
-        result0 = {ca[0], ca[1], ca[2], ca[3]};
-        result1 = {ca[4], ca[5], el, 14'd0, dump_count};
+        dump0 = {ca[0], ca[1], ca[2], ca[3]};
+        dump1 = {ca[4], ca[5], el, 14'd0, dump_count};
         for (int index = 0; index < 6; index++) begin
           ca[index] = '0;
         end
@@ -317,14 +304,11 @@ package engine_reference;
         end
       end
 
-      // Snapshot
+      // Snapshot, nothing of the state has moved yet in this sample
       if (snap) begin
-        result0 = {l1_phase, l2_phase, epoch_number};
-        result1 = {code_frac, p_in_w, g1, x1a_count, 8'd0, deferred};
+        snap0 = {l1_phase, l2_phase, epoch_number};
+        snap1 = {code_frac, p_in_w, g1, x1a_count, 9'd0};
         has_snap = 1;
-        if (deferred) begin
-          snap_pending = 0;
-        end
       end
 
       // Accumulate
@@ -368,11 +352,6 @@ package engine_reference;
           g2 = g2_advance(g2);
         end
       end
-      processed++;
-      if (coincident) begin
-        snap_pending = 1;
-        break;
-      end
     end
 
     state_out = '0;
@@ -383,7 +362,7 @@ package engine_reference;
     state_out[91:64] = code_frac;
     state_out[96:92] = p_in_w;
     state_out[97] = prev_chip;
-    state_out[98] = snap_pending;
+    state_out[98] = 1'b0;
     state_out[100:99] = dump_count;
     state_out[110:101] = g1;
     state_out[120:111] = g2;
@@ -403,7 +382,6 @@ package engine_reference;
     for (int index = 0; index < 4; index++) begin
       state_out[348 + 9 * index +: 9] = window[index];
     end
-    return processed;
   endfunction
 
 endpackage

@@ -3,34 +3,38 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit/engine
+out=${OUT:-$root/build/unit/engine}
+package=${PACKAGE:-rtl/l2corr_pkg.sv}
 jobs=${JOBS:-4}
 mkdir -p "$out"
 cd "$root"
 
-rtl="rtl/l2corr_pkg.sv rtl/p_code_step.sv rtl/ca_code_step.sv rtl/lane_sum.sv rtl/engine.sv"
+rtl="$package rtl/p_code_step.sv rtl/ca_code_step.sv rtl/lane_sum.sv rtl/engine.sv"
 reader="rtl/ring_band_reader.sv rtl/ring_reader.sv rtl/corr_core.sv"
 bench=tests/unit/engine
 failed=0
+count=0
 
 build() {
   local top=$1
   shift
   echo "building $top"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$jobs" -I$bench \
     -Mdir "$out/$top" --top-module "$top" "$@" > "$out/$top.build.log" 2>&1
 }
 
 run() {
   local top=$1
   shift
+  count=$((count + 1))
+  local log=$out/$top.$count.log
   echo "running $top $*"
-  if "$out/$top/V$top" "$@" > "$out/$top.run.log" 2>&1 && tail -n 20 "$out/$top.run.log" | grep -q "^BENCH PASS"; then
-    grep -E "^(blocks|products|P |C/A|X1|X2)" "$out/$top.run.log" || true
+  if "$out/$top/V$top" "$@" > "$log" 2>&1 && tail -n 40 "$log" | grep -q "^BENCH PASS"; then
+    grep -E "^(blocks|products|busy|swap idle longest|bridge|P |C/A|X1|X2)" "$log" || true
     echo "  pass"
   else
-    tail -n 20 "$out/$top.run.log"
-    echo "  FAIL, log in $out/$top.run.log"
+    tail -n 20 "$log"
+    echo "  FAIL, log in $log"
     failed=1
   fi
 }
@@ -42,13 +46,17 @@ build engine_tb $rtl $bench/engine_reference.sv $bench/engine_tb.sv
 run engine_tb +blocks=3000
 run engine_tb +blocks=1500 +channels=1
 run engine_tb +blocks=2000 +grant=30
-run engine_tb +blocks=3000 +verilator+seed+11
+run engine_tb +blocks=3000 +grant=100 +verilator+seed+11
+run engine_tb +blocks=1500 +grant=100 +channels=1 +verilator+seed+3
 
 build corr_core_tb $rtl $reader $bench/engine_reference.sv $bench/corr_core_tb.sv
 run corr_core_tb +blocks=3000
-run corr_core_tb +blocks=1000 +channels=1
-run corr_core_tb +blocks=1500 +channels=3 +grant=30
-run corr_core_tb +blocks=3000 +verilator+seed+23
+run corr_core_tb +blocks=3000 +other=100 +verilator+seed+5
+run corr_core_tb +blocks=1000 +channels=1 +pin=1
+run corr_core_tb +blocks=1500 +channels=2 +pin=1 +other=100
+run corr_core_tb +blocks=1500 +channels=4 +pin=1 +verilator+seed+9
+run corr_core_tb +blocks=1500 +channels=3 +grant=30 +swap_limit=0
+run corr_core_tb +blocks=3000 +grant=90 +verilator+seed+23
 
 if [ "$failed" -ne 0 ]; then
   echo "engine unit benches FAILED"
