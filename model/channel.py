@@ -31,6 +31,8 @@ class ChannelResult:
         self.position = 0
         self.blocks = 0
         self.worst_lag = 0
+        self.both_results = 0
+        self.replay_marks = None
 
 
 def run_channel(context, state, samples_l1, samples_l2, written_words, block_samples,
@@ -48,6 +50,11 @@ def run_channel(context, state, samples_l1, samples_l2, written_words, block_sam
     new_products = 0
     pending = None
 
+    # The first block is checked on a widened L2 span that must cover the real one
+    _, _, l2_offset, _ = engine.split_cmd_replay(words[1])
+    if abs(l2_offset) > ring.L2_MARGIN_SAMPLES:
+        raise ValueError(f"L2 offset {l2_offset} lies outside the widened span of the first block")
+
     while True:
         # Apply a replay post that has landed
         if pending is not None and result.blocks >= pending[0]:
@@ -56,8 +63,10 @@ def run_channel(context, state, samples_l1, samples_l2, written_words, block_sam
 
         # Stop at the first block that is not fully written
         _, _, l2_offset, _ = engine.split_cmd_replay(words[1])
-        span = ring.block_span(position, l2_offset, block_samples)
-        if not ring.span_written(span, written_words):
+        span = ring.block_span(position, l2_offset, block_samples, result.blocks > 0)
+        real_span = ring.block_span(position, l2_offset, block_samples)
+        if not (ring.span_written(span, written_words)
+                and ring.span_written(real_span, written_words)):
             break
         result.worst_lag = max(result.worst_lag, ring.dispatch_lag(span))
 
@@ -72,6 +81,8 @@ def run_channel(context, state, samples_l1, samples_l2, written_words, block_sam
         if block.snap is not None:
             result.snapshots.append(block.snap)
             words[10], words[11] = block.snap
+        if block.dump is not None and block.snap is not None:
+            result.both_results += 1
 
         # Count products towards the next replay
         for product in block.products:
@@ -94,6 +105,11 @@ def run_channel(context, state, samples_l1, samples_l2, written_words, block_sam
             new_replay0, new_command = replay.run(replay_input)
             result.replays.append((replay_input, new_replay0, new_command))
             pending = (result.blocks + replay_lag_blocks - 1, new_replay0, new_command)
+
+            # Mark what the first post can reach: products after the kicking one,
+            # dumps of later blocks, and the blocks from the next start on
+            if result.replay_marks is None:
+                result.replay_marks = (len(result.products), len(result.dumps), position)
 
     # Posts land in the context even when no further block runs
     if pending is not None:

@@ -14,10 +14,11 @@ WIPE_SIN = (1, 2, 2, 1, -1, -2, -2, -1)
 
 # State layout, fields in order from bit 0 of STATE0 upwards across the six words.
 # A new chip is recognised by code_frac < code_rate and the C/A late chip by stepping
-# G1 and G2 back, so neither needs a bit of its own.
+# G1 and G2 back, so neither needs a bit of its own. Bit 98 is unused and kept 0, so
+# that the fields above it keep their places.
 STATE_LAYOUT = (
     ("l1_phase", 28), ("l2_phase", 28), ("cpu_seq", 4), ("replay_seq", 4),
-    ("code_frac", 28), ("p_in_w", 5), ("p_prev", 1), ("snap_pending", 1),
+    ("code_frac", 28), ("p_in_w", 5), ("p_prev", 1), ("unused", 1),
     ("dump_count", DUMP_COUNT_BITS), ("g1", 10), ("g2", 10),
     ("x1a", 12), ("x1b", 12), ("x2a", 12), ("x2b", 12), ("x1a_count", 12), ("x2a_count", 12),
     ("acc_pi", 16), ("acc_pq", 16), ("acc_ei", 16), ("acc_eq", 16), ("acc_li", 16),
@@ -30,6 +31,9 @@ SIGNED_FIELDS = {
     "prod_i", "prod_q", "win_e1", "win_spi", "win_spq", "win_sel",
 }
 FIELD_WIDTHS = dict(STATE_LAYOUT)
+
+# Fields that the L2 band or a replay post changes
+L2_FIELDS = ("l2_phase", "replay_seq", "el_acc", "prod_i", "prod_q", "win_spi", "win_spq", "win_sel")
 
 
 def field_offsets():
@@ -101,11 +105,19 @@ def dump_words(state):
     return dump0, dump1
 
 
-def snap_words(state, epoch_seq, deferred):
+def snap_words(state, epoch_seq):
     snap0 = state["l1_phase"] << 36 | state["l2_phase"] << 8 | (epoch_seq & 0xFF)
-    snap1 = (state["code_frac"] << 36 | state["p_in_w"] << 31 | state["g1"] << 21
-             | state["x1a_count"] << 9 | (1 if deferred else 0))
+    snap1 = state["code_frac"] << 36 | state["p_in_w"] << 31 | state["g1"] << 21 | state["x1a_count"] << 9
     return snap0, snap1
+
+
+def field_mask(names):
+    """Mask of the given state fields, as six 64-bit words."""
+    offsets = field_offsets()
+    vector = 0
+    for name in names:
+        vector |= ((1 << FIELD_WIDTHS[name]) - 1) << offsets[name]
+    return [(vector >> (64 * word)) & ((1 << 64) - 1) for word in range(STATE_WORDS)]
 
 
 def swap_in(state, cmd_cpu, cmd_replay):
@@ -124,12 +136,14 @@ class BlockResult:
     def __init__(self):
         self.length = 0
         self.dump = None
+        self.dump_sample = None
         self.snap = None
+        self.snap_sample = None
         self.products = []
 
 
 def run_block(state, rates, samples_l1, samples_l2, position, block_samples, epochs):
-    """Run one block from position, updating state in place.
+    """Run one full block from position, updating state in place.
 
     samples_l1 and samples_l2 map a sample index to its value (+-1, +-3).
     epochs maps an epoch sample index to its epoch_seq.
@@ -164,30 +178,18 @@ def run_block(state, rates, samples_l1, samples_l2, position, block_samples, epo
     win_spi = state["win_spi"]
     win_spq = state["win_spq"]
     win_sel = state["win_sel"]
-    has_result = False
-    end_after = False
-
-    def snapshot(index, deferred):
-        current = dict(state, l1_phase=l1_phase, l2_phase=l2_phase, code_frac=code_frac,
-                       p_in_w=p_in_w, g1=g1, x1a_count=generator.x1a_count)
-        return snap_words(current, epochs[index], deferred)
-
-    # Latch a snapshot deferred from the previous block
-    if state["snap_pending"]:
-        result.snap = snapshot(state["snap_index"], True)
-        state["snap_pending"] = 0
-        has_result = True
 
     for j in range(block_samples):
         index = position + j
         new_chip = code_frac < code_rate
         dump_due = new_chip and g1 == codes.G_INIT and (p_in_w == 0 or p_in_w == 10)
-        snap_due = index in epochs
 
-        # End the block before a second result
-        if (dump_due or snap_due) and has_result:
-            assert j > 0
-            break
+        # Latch the snapshot with the state before this sample
+        if index in epochs:
+            current = dict(l1_phase=l1_phase, l2_phase=l2_phase, code_frac=code_frac,
+                           p_in_w=p_in_w, g1=g1, x1a_count=generator.x1a_count)
+            result.snap = snap_words(current, epochs[index])
+            result.snap_sample = j
 
         # Wipe off both bands
         value_l1 = samples_l1[index]
@@ -234,19 +236,9 @@ def run_block(state, rates, samples_l1, samples_l2, position, block_samples, epo
             result.dump = dump_words(dict(
                 acc_pi=acc[0], acc_pq=acc[1], acc_ei=acc[2], acc_eq=acc[3],
                 acc_li=acc[4], acc_lq=acc[5], el_acc=el_acc, dump_count=count))
+            result.dump_sample = j
             acc = [0, 0, 0, 0, 0, 0]
             el_acc = 0
-            has_result = True
-
-        # Latch the snapshot, or defer it to the next block when it meets a dump
-        if snap_due:
-            if dump_due:
-                state["snap_pending"] = 1
-                state["snap_index"] = index
-                end_after = True
-            else:
-                result.snap = snapshot(index, False)
-                has_result = True
 
         # Accumulate
         acc[0] = sat(acc[0] + i1 * ca_prompt, 16)
@@ -282,16 +274,13 @@ def run_block(state, rates, samples_l1, samples_l2, position, block_samples, epo
                 ca_chip = ca_next
                 ca_next = ca.next_chip()
 
-        result.length = j + 1
-        if end_after:
-            break
-
     # Store locals back
+    result.length = block_samples
     state.update(
         l1_phase=l1_phase, l2_phase=l2_phase, code_frac=code_frac,
         x1a=generator.x1a, x1b=generator.x1b, x2a=generator.x2a, x2b=generator.x2b,
         x1a_count=generator.x1a_count, x2a_count=generator.x2a_count,
-        g1=g1, g2=g2, p_in_w=p_in_w, p_prev=p_prev,
+        g1=g1, g2=g2, p_in_w=p_in_w, p_prev=p_prev, unused=0,
         acc_pi=acc[0], acc_pq=acc[1], acc_ei=acc[2], acc_eq=acc[3],
         acc_li=acc[4], acc_lq=acc[5], el_acc=el_acc, prod_i=prod_i, prod_q=prod_q,
         prod_count=prod_count, win_e1=win_e1, win_spi=win_spi, win_spq=win_spq,

@@ -2,20 +2,29 @@
 
 RING_WORDS = 512
 GUARD_WORDS = 2
+DISPATCH_WAIT_WORDS = 4
 WORD_SAMPLES = 16
-MAX_LAG_WORDS = RING_WORDS - GUARD_WORDS
+MAX_LAG_WORDS = RING_WORDS - GUARD_WORDS - DISPATCH_WAIT_WORDS
+L2_MARGIN_WORDS = 2
+L2_MARGIN_SAMPLES = L2_MARGIN_WORDS * WORD_SAMPLES
 
 
 def word_of(sample_index):
     return sample_index >> 4
 
 
-def block_span(position, l2_offset, block_samples):
-    """First and last word of a block on each band, as ((l1_first, l1_last), (l2_first, l2_last))."""
+def block_span(position, l2_offset, block_samples, offset_known=True):
+    """First and last word of a block on each band, as ((l1_first, l1_last), (l2_first, l2_last)).
+
+    Until a channel has written back once, the scheduler does not know its L2 offset and
+    takes the L1 span widened by two words on each side instead.
+    """
     last = block_samples - 1
+    l1_span = (word_of(position), word_of(position + last))
+    if not offset_known:
+        return l1_span, (l1_span[0] - L2_MARGIN_WORDS, l1_span[1] + L2_MARGIN_WORDS)
     l2_position = position + l2_offset
-    return ((word_of(position), word_of(position + last)),
-            (word_of(l2_position), word_of(l2_position + last)))
+    return l1_span, (word_of(l2_position), word_of(l2_position + last))
 
 
 def span_written(span, written_words):

@@ -176,7 +176,7 @@ def initial_state(satellite, position, l2_offset):
         "g2": codes.G2_STATES[(ca_index - codes.G2_DELAY[satellite.prn - 1]) % codes.CA_LENGTH],
         "p_in_w": chip % codes.P_CHIPS_PER_W,
         "p_prev": previous.chip(),
-        "snap_pending": 0,
+        "unused": 0,
         "dump_count": 0,
     }
     for name in ("acc_pi", "acc_pq", "acc_ei", "acc_eq", "acc_li", "acc_lq", "el_acc",

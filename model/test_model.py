@@ -280,17 +280,26 @@ def test_snapshot_meets_dump():
     single = channel.run_channel(words, state, samples_l1, samples_l2, len(samples_l1) // 16,
                                  1, {}, signal.L1_IF_RATE, signal.L2_IF_RATE)
     assert single.dumps == plain.dumps
-    dump_sample = find_dump_sample(words, state, samples_l1, samples_l2)
+    dump_sample, before = find_dump_sample(words, state, samples_l1, samples_l2)
 
-    # Put the epoch on the dump sample: the dump block is one sample long
+    # Put the epoch on the dump sample: both are latched in one full block
     epochs = {dump_sample: 9}
     result = channel.run_channel(words, state, samples_l1, samples_l2, len(samples_l1) // 16,
                                  240, epochs, signal.L1_IF_RATE, signal.L2_IF_RATE)
     assert result.dumps == plain.dumps
     assert result.products == plain.products
+    assert result.position == plain.position
+    assert result.both_results == 1
     assert len(result.snapshots) == 1
-    snap0, _ = result.snapshots[0]
-    assert snap0 & 0xFF == 9
+
+    # The snapshot holds the state before the epoch sample, and SNAP1[0] is 0
+    assert result.snapshots[0] == engine.snap_words(before, 9)
+    assert result.snapshots[0][1] & 1 == 0
+
+    # Check that the comparison sees a snapshot taken one sample late
+    late = channel.run_channel(words, state, samples_l1, samples_l2, len(samples_l1) // 16,
+                               240, {dump_sample + 1: 9}, signal.L1_IF_RATE, signal.L2_IF_RATE)
+    assert late.snapshots[0] != engine.snap_words(before, 9)
 
 
 def find_dump_sample(words, state, samples_l1, samples_l2):
@@ -298,22 +307,76 @@ def find_dump_sample(words, state, samples_l1, samples_l2):
     position = words[14]
     rates = engine.swap_in(state, words[0], words[1])
     while True:
+        before = dict(state)
         block = engine.run_block(state, rates, samples_l1, samples_l2, position, 1, {})
         if block.dump is not None:
-            return position
+            return position, before
         position += 1
+
+
+def test_blocks_run_full_length():
+    satellite, samples_l1, samples_l2, words, state = make_channel()
+    epochs = {4000: 1, 12345: 2}
+    result = channel.run_channel(words, state, samples_l1, samples_l2, len(samples_l1) // 16,
+                                 180, epochs, signal.L1_IF_RATE, signal.L2_IF_RATE)
+    assert (result.position - words[14]) == 180 * result.blocks
+    assert len(result.snapshots) == 2 and result.dumps
 
 
 def test_window_limits():
     smallest, largest = ring.usable_range(240)
-    assert (smallest, largest) == (15, 510)
+    assert (smallest, largest) == (15, 506)
     span = ring.block_span(16 * 100, -16 * 480, 240)
     assert ring.dispatch_lag(span) == 495
+
+    # Before the first writeback the L2 span is the L1 span widened by two words
+    assert ring.block_span(16 * 100 + 3, 500, 180, False) == ((100, 111), (98, 113))
+
+
+def make_replay_channel(replay_lag_blocks):
+    sample_count = 125 * 1600 + 2048 + 40 * 180
+    satellite, samples_l1, samples_l2, words, state = make_channel(sample_count=sample_count)
+    words[13] = channel.cfg_word(1, 2, 1, 1)
+    return words, channel.run_channel(words, state, samples_l1, samples_l2, sample_count // 16,
+                                      180, {}, signal.L1_IF_RATE, signal.L2_IF_RATE,
+                                      replay_lag_blocks)
+
+
+def test_replay_marks():
+    _, early = make_replay_channel(1)
+    _, late = make_replay_channel(4)
+    first_product, first_dump, landing = early.replay_marks
+    assert first_product == replay.PRODUCT_COUNT
+    assert late.replay_marks == early.replay_marks
+    assert len(early.replays) == 1
+    assert [words[1:] for words in early.replays] == [words[1:] for words in late.replays]
+    assert landing > 2048
+
+    # Everything before the marks and every L1 item is the same wherever the post lands
+    assert early.position == late.position
+    assert early.products[:first_product] == late.products[:first_product]
+    assert early.products[first_product:] != late.products[first_product:]
+    assert early.dumps[:first_dump] == late.dumps[:first_dump]
+    for dump_early, dump_late in zip(early.dumps, late.dumps):
+        assert dump_early[0] == dump_late[0]
+        assert dump_early[1] & ~(0xFFFF << 16) == dump_late[1] & ~(0xFFFF << 16)
+
+    # The context mask hides exactly what moved
+    mask = gen_cases.context_mask()
+    differs = [w for w in range(16) if early.context[w] != late.context[w]]
+    assert differs and all(early.context[w] & mask[w] == late.context[w] & mask[w] for w in range(16))
+    assert mask[0] == (1 << 64) - 1 and mask[1] == (1 << 64) - 1
+
+    # Check that a mask that keeps the L2 phase sees the later post
+    offset = engine.field_offsets()["l2_phase"]
+    mask[2 + offset // 64] |= ((1 << 28) - 1) << (offset % 64)
+    assert any(early.context[w] & mask[w] != late.context[w] & mask[w] for w in range(16))
 
 
 def case_problems(folder):
     problems = []
     meta = [int(line, 16) for line in (folder / "meta.hex").read_text().split()]
+    channels = meta[10]
     samples = (folder / "samples.hex").read_text().split()
     if len(samples) != meta[0] or meta[0] % 16:
         problems.append("samples")
@@ -324,10 +387,14 @@ def case_problems(folder):
     products = (folder / "expect_products.hex").read_text().split()
     if len(products) != sum(min(count, channel.PRODUCT_SLOTS) for count in counts):
         problems.append("products")
-    if len((folder / "expect_ctx.hex").read_text().split()) != 256:
+    if len(dump_counts) != channels or len(counts) != channels:
+        problems.append("channels")
+    if len((folder / "expect_ctx.hex").read_text().split()) != 16 * channels:
         problems.append("contexts")
-    if meta[1] and len((folder / "replay_vectors.hex").read_text().split()) != 16 * 127:
+    if meta[1] and len((folder / "replay_vectors.hex").read_text().split()) != 127 * channels:
         problems.append("replay vectors")
+    if meta[1] and len((folder / "replay_marks.hex").read_text().split()) != 3 * channels:
+        problems.append("replay marks")
     return problems
 
 
@@ -335,10 +402,13 @@ def test_cases_consistent():
     folders = sorted(path for path in (ROOT / "tests" / "cases").glob("*") if path.is_dir())
     assert {folder.name for folder in folders} >= {"short", "single", "delay_range", "workload"}
     total = 0
+    lanes = gen_cases.samples_per_cycle()
     for folder in folders:
         assert case_problems(folder) == [], folder.name
+        meta = [int(line, 16) for line in (folder / "meta.hex").read_text().split()]
+        assert meta[8] == 60 * lanes and meta[10] == gen_cases.channel_count(lanes), folder.name
         total += sum(path.stat().st_size for path in folder.iterdir())
-    assert total < 8 * 1024 * 1024
+    assert total < 2 * 1024 * 1024
 
     # Check that a case with a dump missing is caught
     with tempfile.TemporaryDirectory() as scratch:

@@ -125,6 +125,9 @@ module reg_bridge
   logic [47:0]         load_busy;
   logic [47:0]         load_total;
   logic [7:0]          swap_max;
+  logic [1:0]          busy_held;
+  logic [1:0]          swap_idle_held;
+  logic                load_clear;
   logic [7:0]          swap_run [2];
   logic [31:0]         gap_last_start;
   logic [15:0]         gap_last_len;
@@ -560,11 +563,26 @@ module reg_bridge
     end
   end
 
+  // Register the counter inputs and the clear
+  // The engines sit across the die from the bridge, and the clear decodes a request, so both get a
+  // cycle of their own to keep them out of the 48-bit counter paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_held <= '0;
+      swap_idle_held <= '0;
+      load_clear <= 1'b0;
+    end else begin
+      busy_held <= eng_busy;
+      swap_idle_held <= eng_swap_idle;
+      load_clear <= register_write && select[ADDR_LOAD_TOTAL];
+    end
+  end
+
   // Count engine load and the longest swap stall
   // Extend each engine's idle run, holding at 255
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      swap_candidate[e] = {8{eng_swap_idle[e]}} & (swap_run[e] + 8'(~&swap_run[e]));
+      swap_candidate[e] = {8{swap_idle_held[e]}} & (swap_run[e] + 8'(~&swap_run[e]));
     end
   end
 
@@ -575,14 +593,14 @@ module reg_bridge
       swap_max <= '0;
       swap_run[0] <= '0;
       swap_run[1] <= '0;
-    end else if (register_write && select[ADDR_LOAD_TOTAL]) begin
+    end else if (load_clear) begin
       load_busy <= '0;
       load_total <= '0;
       swap_max <= '0;
       swap_run[0] <= '0;
       swap_run[1] <= '0;
     end else begin
-      load_busy <= load_busy + 48'(eng_busy[0]) + 48'(eng_busy[1]);
+      load_busy <= load_busy + 48'(busy_held[0]) + 48'(busy_held[1]);
       load_total <= load_total + 48'd1;
       swap_run[0] <= swap_candidate[0];
       swap_run[1] <= swap_candidate[1];

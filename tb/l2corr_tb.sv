@@ -12,6 +12,12 @@ module l2corr_tb;
   localparam real RING_PERIOD = 40.0;
   real core_period = 8.695;
 
+  // IRQ_STATUS and IRQ_MASK bits that exist: a dump bit per channel, then epoch, gap, overrun, ring error
+  localparam logic [63:0] IRQ_BITS = 64'hF_0000 | ((64'd1 << CHANNELS) - 64'd1);
+
+  // Largest lag of a block's oldest word at evaluation (ring less guard and dispatch allowance)
+  localparam int LAG_LIMIT_WORDS = 506;
+
   // Ring status codes
   localparam logic [7:0] ST_NONE = 8'h00;
   localparam logic [7:0] ST_ACCEPTED = 8'h01;
@@ -81,7 +87,7 @@ module l2corr_tb;
   logic [2:0] pm_stop_req = '0;
   logic [2:0] pm_stop_ack;
   logic [2:0] pm_soft_rst = '0;
-  logic por_n = 1'b0;
+  logic por_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;

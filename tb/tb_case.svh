@@ -11,27 +11,31 @@ string case_name = "";
 logic [7:0] case_samples [0:MAX_SAMPLES-1];
 logic [63:0] case_setup [0:MAX_SETUP-1];
 logic [63:0] case_dumps [0:MAX_DUMPS-1];
-logic [31:0] case_dump_counts [0:15];
+logic [31:0] case_dump_counts [0:CHANNELS-1];
 logic [31:0] case_products [0:MAX_PRODUCTS-1];
-logic [31:0] case_product_counts [0:15];
-logic [63:0] case_ctx [0:255];
-logic [47:0] case_pos [0:15];
-logic [31:0] case_meta [0:15];
-logic [63:0] case_replay [0:16*REPLAY_LINES-1];
+logic [31:0] case_product_counts [0:CHANNELS-1];
+logic [63:0] case_ctx [0:16*CHANNELS-1];
+logic [47:0] case_pos [0:CHANNELS-1];
+logic [31:0] case_meta [0:31];
+logic [63:0] case_replay [0:CHANNELS*REPLAY_LINES-1];
+logic [47:0] case_marks [0:3*CHANNELS-1];
+logic [63:0] case_ctx_mask [0:15];
 
 // Facts taken from the case
 int sample_count = 0;
 bit replay_on = 1'b0;
 bit replay_vectors_loaded = 1'b0;
 logic [15:0] enable_mask = '0;
-logic [63:0] setup_ctx [0:255];
+logic [63:0] setup_ctx [0:16*CHANNELS-1];
 logic [63:0] setup_irq_mask = '0;
 logic [63:0] setup_l1_if = '0;
 logic [63:0] setup_l2_if = '0;
 logic [63:0] setup_epoch_period = '0;
-int dump_offset [0:15];
-logic [47:0] pos_word [0:15];
-int product_offset [0:15];
+int dump_offset [0:CHANNELS-1];
+logic [47:0] pos_word [0:CHANNELS-1];
+int product_offset [0:CHANNELS-1];
+
+int invalid_index = -1;
 
 // Drive the sample for each smp_clk edge
 // Line k of the case is sampled at edge k + 2 + sample_offset; before that the pre-roll repeats the case.
@@ -52,7 +56,7 @@ initial forever begin
     else if (line < 0)
       value = case_samples[index % sample_count];
   end
-  if (smp_valid_low)
+  if (smp_valid_low || index == invalid_index)
     value[4] = 1'b0;
   smp_valid = value[4];
   smp_data = value[3:0];
@@ -69,16 +73,17 @@ task automatic load_case(input string name);
     case_samples[i] = '0;
   for (int i = 0; i < MAX_SETUP; i++)
     case_setup[i] = '0;
-  for (int i = 0; i < 256; i++) begin
+  for (int i = 0; i < 16 * CHANNELS; i++) begin
     case_ctx[i] = '0;
     setup_ctx[i] = '0;
   end
-  for (int i = 0; i < 16; i++) begin
+  for (int i = 0; i < CHANNELS; i++) begin
     case_dump_counts[i] = '0;
     case_product_counts[i] = '0;
     case_pos[i] = '0;
-    case_meta[i] = '0;
   end
+  for (int i = 0; i < 32; i++)
+    case_meta[i] = '0;
 
   $readmemh({folder, "meta.hex"}, case_meta);
   $readmemh({folder, "samples.hex"}, case_samples);
@@ -97,6 +102,13 @@ task automatic load_case(input string name);
     finish_run();
   end
 
+  // Refuse a case made for another channel count or block length
+  if (case_meta[10] != CHANNELS || case_meta[8] != 60 * SAMPLES_PER_CYCLE) begin
+    fail($sformatf("case %s was made for %0d channels and %0d-sample blocks, the design has %0d and %0d",
+                   name, case_meta[10], case_meta[8], CHANNELS, 60 * SAMPLES_PER_CYCLE));
+    finish_run();
+  end
+
   // Parse the setup writes
   end_line = -1;
   for (int i = 0; i + 1 < MAX_SETUP; i += 2) begin
@@ -109,7 +121,7 @@ task automatic load_case(input string name);
       end_line = i;
       break;
     end
-    if (address >= REG_CTX && address < REG_CTX + 256)
+    if (address >= REG_CTX && address < REG_CTX + 16 * CHANNELS)
       setup_ctx[address - REG_CTX] = data;
     case (address)
       REG_CHAN_ENABLE:  enable_mask = data[15:0];
@@ -128,7 +140,7 @@ task automatic load_case(input string name);
   // Offsets of each channel in the expectation lists
   dump_offset[0] = 0;
   product_offset[0] = 0;
-  for (int c = 1; c < 16; c++) begin
+  for (int c = 1; c < CHANNELS; c++) begin
     dump_offset[c] = dump_offset[c - 1] + 2 * int'(case_dump_counts[c - 1]);
     product_offset[c] = product_offset[c - 1] + product_lines(c - 1);
   end
@@ -138,13 +150,38 @@ task automatic load_case(input string name);
                  name, sample_count, enable_mask, replay_on, end_line / 2));
 endtask
 
-// Replay vectors exist only where the case has replay
+// Replay vectors, marks and the context mask exist only where the case has replay
 task automatic load_replay_vectors();
-  for (int i = 0; i < 16 * REPLAY_LINES; i++)
+  for (int i = 0; i < CHANNELS * REPLAY_LINES; i++)
     case_replay[i] = '0;
+  for (int i = 0; i < 3 * CHANNELS; i++)
+    case_marks[i] = '1;
+  for (int w = 0; w < 16; w++)
+    case_ctx_mask[w] = '0;
   $readmemh({"tests/cases/", case_name, "/replay_vectors.hex"}, case_replay);
+  $readmemh({"tests/cases/", case_name, "/replay_marks.hex"}, case_marks);
+  $readmemh({"tests/cases/", case_name, "/ctx_mask.hex"}, case_ctx_mask);
+  if (case_ctx_mask[0] != '1 || case_ctx_mask[W_CMD_REPLAY] != '1 || case_ctx_mask[W_REPLAY0] != '1)
+    fail($sformatf("case %s: ctx_mask.hex hides a command or replay word", case_name));
   replay_vectors_loaded = 1'b1;
 endtask
+
+// Marks of the first replay post: what it can reach, from the model
+function automatic bit post_marked(input int channel);
+  return replay_vectors_loaded && replay_mask[channel] && case_marks[3 * channel] != '1;
+endfunction
+
+function automatic int first_post_product(input int channel);
+  return post_marked(channel) ? int'(case_marks[3 * channel]) : 32'h7FFF_FFFF;
+endfunction
+
+function automatic int first_post_dump(input int channel);
+  return post_marked(channel) ? int'(case_marks[3 * channel + 1]) : 32'h7FFF_FFFF;
+endfunction
+
+function automatic logic [47:0] earliest_landing(input int channel);
+  return case_marks[3 * channel + 2];
+endfunction
 
 function automatic int product_lines(input int channel);
   return (case_product_counts[channel] > 256) ? 256 : int'(case_product_counts[channel]);
@@ -158,7 +195,7 @@ function automatic int channel_count(input logic [15:0] mask);
   int count;
 
   count = 0;
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     count += mask[c];
   return count;
 endfunction
@@ -178,7 +215,7 @@ task automatic apply_setup(input int position_shift, input logic [15:0] channel_
     data = case_setup[i + 1];
     if (address == 24'hFFFFFF)
       break;
-    if (address >= REG_CTX && address < REG_CTX + 256) begin
+    if (address >= REG_CTX && address < REG_CTX + 16 * CHANNELS) begin
       if (!channel_mask[(address - REG_CTX) / 16])
         continue;
       if ((address - REG_CTX) % 16 == W_POS) begin
@@ -217,6 +254,7 @@ task automatic start_stream(input int offset);
   if (setup_epoch_period != 0)
     cpu_write(REG_EPOCH_PERIOD, setup_epoch_period);
   sample_offset = offset;
+  invalid_index = -1;
   smp_edge_limit = 32'h7FFF_FFFF;
   smp_clock_on = 1'b1;
   note($sformatf("sample stream started, case line 0 at index %0d", offset));

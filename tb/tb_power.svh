@@ -62,6 +62,10 @@ task automatic power_on();
   ring_check_on = 1'b0;
   smp_clock_on = 1'b0;
   smp_edge_limit = 32'h7FFF_FFFF;
+
+  // Lower por_n from high, so that a four-state simulator sees a falling edge at every reset
+  por_n = 1'b1;
+  #(5.0);
   por_n = 1'b0;
   pm_stop_req = '0;
   pm_soft_rst = '0;

@@ -84,8 +84,8 @@ task automatic reassign_during_replay(input int channel);
   note($sformatf("case 3: channel %0d disabled during its replay", channel));
 
   // Read a product from the same SRAM while replay bursts may run
-  cpu_read(product_address(channel - 1, 0), data);
-  if (!product_word_matches(channel - 1, 0, data))
+  cpu_read(product_address(channel - 4, 0), data);
+  if (!product_word_matches(channel - 4, 0, data))
     fail($sformatf("R9: product read during replay gave %016h", data));
 
   // Wait for the channel to become free
@@ -134,7 +134,6 @@ task automatic run_workload();
   bit load_measured;
   int next_channel;
   int reassigned;
-  logic [15:0] replay_mask;
 
   load_case("workload");
   if (replay_on)
@@ -146,7 +145,7 @@ task automatic run_workload();
   // Sacrifice the highest channel to the reassignment test
   reassigned = -1;
   if (replay_on)
-    for (int c = 15; c >= 1 && reassigned < 0; c--)
+    for (int c = CHANNELS - 1; c >= 1 && reassigned < 0; c--)
       if (enable_mask[c])
         reassigned = c;
   replay_mask = replay_on ? enable_mask : 16'h0;
@@ -195,10 +194,10 @@ task automatic run_workload();
 
         // One replay poll or product read per pass, channels in turn
         if (!busy && !ring_quiet) begin
-          for (int i = 0; i < 16 && !busy; i++) begin
+          for (int i = 0; i < CHANNELS && !busy; i++) begin
             int c;
 
-            c = (next_channel + i) % 16;
+            c = (next_channel + i) % CHANNELS;
             if (replay_mask[c] && !replay_seen[c]
                 && longint'(stream_index()) >= longint'(case_start(c)) + 64'd125 * 64'd1600) begin
               logic [63:0] cmd_replay;
@@ -232,7 +231,7 @@ task automatic run_workload();
   check_case_end(0, checked_mask, 1'b1, 1'b1);
   check_snapshots(checked_mask, -1, '0, '0);
   if (replay_on) begin
-    for (int c = 0; c < 16; c++)
+    for (int c = 0; c < CHANNELS; c++)
       if (replay_mask[c] && !replay_seen[c]) begin
         logic [63:0] cmd_replay;
 
@@ -241,6 +240,7 @@ task automatic run_workload();
           check_replay(c, cmd_replay);
       end
     check_replay_inputs(replay_mask);
+    check_replay_landing(replay_mask & checked_mask);
   end
 endtask
 
@@ -302,11 +302,11 @@ task automatic start_spares(input int count);
   used = 0;
   source = 0;
   cpu_read(REG_WR_COUNT, wr_count);
-  for (int c = 0; c < 16 && used < count; c++) begin
+  for (int c = 0; c < CHANNELS && used < count; c++) begin
     if (enable_mask[c])
       continue;
     while (!enable_mask[source])
-      source = (source + 1) % 16;
+      source = (source + 1) % CHANNELS;
     for (int w = 0; w < 15; w++) begin
       logic [63:0] value;
 
@@ -316,7 +316,7 @@ task automatic start_spares(input int count);
       cpu_write(ctx_address(c, w), value);
     end
     spare_mask[c] = 1'b1;
-    source = (source + 1) % 16;
+    source = (source + 1) % CHANNELS;
     used++;
   end
   cpu_write(REG_CHAN_ENABLE, {48'h0, spare_mask});
@@ -327,7 +327,7 @@ task automatic restart_spares();
   logic [63:0] wr_count;
 
   cpu_read(REG_WR_COUNT, wr_count);
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (spare_mask[c])
       cpu_write(ctx_address(c, W_POS), {16'h0, 48'(wr_count[31:0] + 32'd4) << 4});
   cpu_write(REG_CHAN_ENABLE, {48'h0, spare_mask});
@@ -356,7 +356,8 @@ task automatic run_stop_restart();
   int combos;
   int preroll;
   logic [15:0] case_mask;
-  logic [63:0] saved_pos [0:15];
+  logic [63:0] saved_pos [0:CHANNELS-1];
+  logic [63:0] epoch_before;
   real phase_stop;
 
   load_case("short");
@@ -364,7 +365,7 @@ task automatic run_stop_restart();
   case_mask = enable_mask;
   apply_setup(0, case_mask, 1'b1);
   reset_scoreboard(case_mask);
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     dump_check_on[c] = 1'b0;
 
   // Run spare channels on a pre-roll of the case samples
@@ -432,7 +433,7 @@ task automatic run_stop_restart();
   #(3000.0);
   preroll = ((stream_index() + 1024) / 16 + 1) * 16;
   sample_offset = preroll;
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (case_mask[c]) begin
       pos_word[c] = case_start(c) + 48'(preroll);
       cpu_write(ctx_address(c, W_POS), {16'h0, pos_word[c]});
@@ -464,31 +465,29 @@ task automatic run_stop_restart();
       stop_cycles += (now_us() - phase_stop) * 1000.0 / core_period;
       note("case run: ring stop with soft reset done");
 
-      // Park the channels before a core reset, because the reset clears their positions
-      wait_index(preroll + (sample_count * 2) / 3);
-      cpu_write(REG_CHAN_ENABLE, 64'h0);
-      for (int c = 0; c < 16; c++)
-        if (case_mask[c]) begin
-          logic [63:0] status;
-
-          for (int i = 0; i < 50; i++) begin
-            cpu_read(REG_CHAN_STATUS + 24'(c), status);
-            if (!status[FLAG_BUSY])
-              break;
-            #(300.0);
-          end
-          saved_pos[c] = status;
-        end
+      // Reset the core during a stop, then resume every channel at its kept position
+      for (int c = 0; c < CHANNELS; c++)
+        if (case_mask[c])
+          cpu_read(REG_CHAN_STATUS + 24'(c), saved_pos[c]);
+      cpu_read(REG_EPOCH_INDEX, epoch_before);
       phase_stop = now_us();
       pm_stop(CORE);
       pm_reset_pulse(CORE, 6);
       pm_start(CORE);
       stop_cycles += (now_us() - phase_stop) * 1000.0 / core_period;
+      cpu_check(REG_CHAN_ENABLE, 64'h0, "CHAN_ENABLE after core reset in a stop");
+      check_epoch_kept(epoch_before, "core reset in a stop");
       restore_registers();
-      for (int c = 0; c < 16; c++)
+      for (int c = 0; c < CHANNELS; c++)
         if (case_mask[c]) begin
-          cpu_write(ctx_address(c, W_POS), {16'h0, saved_pos[c][47:0]});
-          pos_word[c] = saved_pos[c][47:0];
+          logic [63:0] status;
+
+          cpu_read(REG_CHAN_STATUS + 24'(c), status);
+          if (status[47:0] < saved_pos[c][47:0] || status[FLAG_BUSY])
+            fail($sformatf("channel %0d after core reset in a stop: position %0d, %0d before the stop, flags %02h",
+                           c, status[47:0], saved_pos[c][47:0], status[63:56]));
+          cpu_write(ctx_address(c, W_POS), {16'h0, status[47:0]});
+          pos_word[c] = status[47:0];
         end
       cpu_write(REG_CHAN_ENABLE, {48'h0, case_mask});
       note("case run: core stop with soft reset done, channels resumed");
@@ -567,46 +566,78 @@ task automatic run_epoch_replay();
   check_snapshots(enable_mask, tweak, step_shift, step_shift_alt);
 endtask
 
-// Longest core stop that the far channels leave
-// A channel is ready when its newest word is written, so its oldest word then lags by its L2 offset plus one
-// block of words; the stop may add what is left of the 510-word window less one word of margin.
+// Longest core stop that the channels leave
+// The lag of every channel's oldest word on either band is read just before the stop, and the stop then
+// takes what is left of the 506-word limit less three words for the restart and the evaluation.
 task automatic delay_range_stop();
   longint worst;
   longint allowed;
+  real read_time;
   real hold_ns;
+  logic [63:0] wr_count;
 
   worst = 0;
-  for (int c = 0; c < 16; c++) begin
-    longint offset_words;
+  cpu_read(REG_WR_COUNT, wr_count);
+  read_time = now_us();
+  for (int c = 0; c < CHANNELS; c++) begin
+    logic [63:0] status;
+    longint position;
+    longint offset;
+    longint first;
 
     if (!enable_mask[c])
       continue;
-    offset_words = longint'($signed(setup_ctx[c * 16 + W_CMD_REPLAY][31:16]));
-    if (offset_words < 0)
-      offset_words = -offset_words;
-    offset_words = (offset_words + 15) / 16 + 17;
-    if (offset_words > worst)
-      worst = offset_words;
+    cpu_read(REG_CHAN_STATUS + 24'(c), status);
+    position = longint'(status[47:0]);
+    offset = longint'($signed(setup_ctx[c * 16 + W_CMD_REPLAY][31:16]));
+    first = (offset < 0) ? (position + offset) / 16 : position / 16;
+    if (longint'(wr_count[31:0]) - first > worst)
+      worst = longint'(wr_count[31:0]) - first;
   end
-  allowed = RING_WORDS - RING_GUARD_WORDS - worst - 1;
+  allowed = LAG_LIMIT_WORDS - worst - 3;
   note($sformatf("R7: worst lag %0d words leaves a core stop of %0d words", worst, allowed));
   if (allowed <= 0) begin
     fail($sformatf("R7: worst lag of %0d words leaves no core stop", worst));
     return;
   end
   pm_stop(CORE);
-  hold_ns = real'(allowed) * 16.0 * SMP_PERIOD - real'(stop_ack_edge[CORE] - stop_request_edge[CORE]) * SMP_PERIOD;
+  hold_ns = real'(allowed) * 16.0 * SMP_PERIOD - (now_us() - read_time) * 1000.0;
   if (hold_ns > 0.0)
     #(hold_ns);
   pm_start(CORE);
   note($sformatf("R7: core stopped for %0d sample edges", start_ack_edge[CORE] - stop_request_edge[CORE]));
 endtask
 
+// Enable the channels whose L2 runs ahead only when their start lies far behind the writer
+task automatic enable_far_behind(input logic [15:0] late_mask, input int lag_words);
+  longint target;
+  logic [63:0] wr_count;
+
+  target = 0;
+  for (int c = 0; c < CHANNELS; c++)
+    if (late_mask[c] && longint'(case_start(c)) / 16 + lag_words > target)
+      target = longint'(case_start(c)) / 16 + lag_words;
+  wait_index(target * 16);
+  cpu_write(REG_CHAN_ENABLE, {48'h0, enable_mask});
+  cpu_read(REG_WR_COUNT, wr_count);
+  for (int c = 0; c < CHANNELS; c++)
+    if (late_mask[c])
+      note($sformatf("channel %0d enabled %0d words behind WR_COUNT", c,
+                     longint'(wr_count[31:0]) - longint'(case_start(c)) / 16));
+endtask
+
 task automatic run_delay_range();
+  logic [15:0] late_mask;
+
   load_case("delay_range");
   power_on();
-  apply_setup(0, 16'hFFFF, 1'b0);
+  apply_setup(0, 16'hFFFF, 1'b1);
   reset_scoreboard(enable_mask);
+  late_mask = '0;
+  for (int c = 0; c < CHANNELS; c++)
+    if (enable_mask[c] && !setup_ctx[c * 16 + W_CMD_REPLAY][31])
+      late_mask[c] = 1'b1;
+  cpu_write(REG_CHAN_ENABLE, {48'h0, enable_mask & ~late_mask});
   stream_done = 1'b0;
   start_stream(0);
   fork
@@ -615,6 +646,7 @@ task automatic run_delay_range();
       stream_done = 1'b1;
     end
     begin
+      enable_far_behind(late_mask, LAG_LIMIT_WORDS - 26);
       wait_index((sample_count * 2) / 5);
       delay_range_stop();
       serve_until_stream_end();

@@ -17,17 +17,17 @@ task automatic start_short_case();
 endtask
 
 function automatic int spare_channel();
-  for (int c = 15; c >= 0; c--)
+  for (int c = CHANNELS - 1; c >= 0; c--)
     if (!enable_mask[c])
       return c;
-  return 15;
+  return CHANNELS - 1;
 endfunction
 
 function automatic longint first_start();
   longint first;
 
   first = 64'h7FFF_FFFF_FFFF;
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c] && longint'(case_start(c)) < first)
       first = longint'(case_start(c));
   return first;
@@ -100,17 +100,32 @@ task automatic check_no_transfer_in_reset(input string what);
                  traffic_first_refusal, traffic_last_refusal));
 endtask
 
+// EPOCH_INDEX survives a core reset, though a new epoch may have arrived since it was read
+task automatic check_epoch_kept(input logic [63:0] earlier, input string what);
+  logic [63:0] epoch;
+
+  cpu_read(REG_EPOCH_INDEX, epoch);
+  if (epoch != earlier && (epoch[55:48] != earlier[55:48] + 8'd1 || epoch[47:0] <= earlier[47:0]))
+    fail($sformatf("EPOCH_INDEX %014h after %s, %014h before", epoch[55:0], what, earlier[55:0]));
+endtask
+
 task automatic run_reset_core();
   int spare;
   real reset_end;
   logic [63:0] data;
   logic [63:0] wr_count;
   logic [63:0] status;
-  logic [63:0] start_pos [0:15];
+  logic [63:0] start_pos [0:CHANNELS-1];
+  logic [63:0] before_pos [0:CHANNELS-1];
+  logic [63:0] epoch_before;
 
   start_short_case();
   spare = spare_channel();
   wait_index(first_start() + 2400);
+  for (int c = 0; c < CHANNELS; c++)
+    if (enable_mask[c])
+      cpu_read(REG_CHAN_STATUS + 24'(c), before_pos[c]);
+  cpu_read(REG_EPOCH_INDEX, epoch_before);
   note("channels running, core soft reset follows");
 
   // Reset the core under ring traffic
@@ -136,7 +151,18 @@ task automatic run_reset_core();
   cpu_read(REG_LOAD_TOTAL, data);
   if (real'(data[47:0]) > (now_us() - reset_end) * 1000.0 / core_period + 200.0)
     fail($sformatf("LOAD_TOTAL %0d did not restart at the core reset", data[47:0]));
-  for (int c = 0; c < 16; c++)
+
+  // EPOCH_PERIOD, EPOCH_INDEX and the positions are kept
+  cpu_check(REG_EPOCH_PERIOD, setup_epoch_period, "EPOCH_PERIOD kept through core reset");
+  check_epoch_kept(epoch_before, "core reset");
+  for (int c = 0; c < CHANNELS; c++)
+    if (enable_mask[c]) begin
+      cpu_read(REG_CHAN_STATUS + 24'(c), status);
+      if (status[47:0] < before_pos[c][47:0] || status[47:0] > before_pos[c][47:0] + 48'd8000)
+        fail($sformatf("channel %0d position %0d after core reset, %0d shortly before", c, status[47:0],
+                       before_pos[c][47:0]));
+    end
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
       cpu_check(ctx_address(c, W_CMD_CPU), setup_ctx[c * 16 + W_CMD_CPU], $sformatf("channel %0d CMD_CPU kept", c));
       cpu_check(ctx_address(c, W_CFG_CPU), setup_ctx[c * 16 + W_CFG_CPU], $sformatf("channel %0d CFG_CPU kept", c));
@@ -150,7 +176,7 @@ task automatic run_reset_core();
 
   // Start the channels again from their setup words near the writer
   restore_registers();
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
       start_pos[c] = {16'h0, 48'(wr_count[31:0] + 32'd8) << 4};
       for (int w = 0; w < 15; w++)
@@ -158,7 +184,7 @@ task automatic run_reset_core();
     end
   cpu_write(REG_CHAN_ENABLE, {48'h0, enable_mask});
   #(40000.0);
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
       cpu_read(REG_CHAN_STATUS + 24'(c), status);
       if (status[47:0] <= start_pos[c][47:0] || status[FLAG_OVERRUN] || status[FLAG_GAP])
@@ -209,7 +235,7 @@ task automatic run_reset_smp();
 
   // Every channel that crosses it reports it, and none runs past the writer
   wait_index(longint'(release_edge) + 64'd9000);
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
       cpu_read(REG_CHAN_STATUS + 24'(c), status);
       cpu_read(REG_WR_COUNT, wr_count);
@@ -225,7 +251,7 @@ task automatic run_reset_smp();
     end
 
   // Flags clear on a write
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
       cpu_write(REG_CHAN_STATUS + 24'(c), 64'h0);
       cpu_read(REG_CHAN_STATUS + 24'(c), status);
@@ -259,13 +285,13 @@ task automatic run_reset_ring();
   int spare;
   real clear_time;
   logic [63:0] status;
-  logic [63:0] start_status [0:15];
+  logic [63:0] start_status [0:CHANNELS-1];
 
   start_short_case();
   spare = spare_channel();
   wait_index(first_start() + 2400);
   odd_requests_then_clear(clear_time);
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
       cpu_read(REG_CHAN_STATUS + 24'(c), start_status[c]);
     end
@@ -294,7 +320,7 @@ task automatic run_reset_ring();
   // A ring reset leaves the core alone
   check_no_repeat(clear_time, "reset_ring");
   cpu_check(REG_CHAN_ENABLE, {48'h0, enable_mask}, "CHAN_ENABLE after ring reset");
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
       cpu_read(REG_CHAN_STATUS + 24'(c), status);
       if (status[47:0] <= start_status[c][47:0])
@@ -346,7 +372,7 @@ task automatic run_ring_access();
   // Registers
   cpu_check(REG_ID, ID_VALUE, "ID");
   cpu_write(REG_IRQ_MASK, 64'hFFFF_FFFF_FFFF_FFFF);
-  cpu_check(REG_IRQ_MASK, 64'hF_FFFF, "IRQ_MASK width");
+  cpu_check(REG_IRQ_MASK, IRQ_BITS, "IRQ_MASK width, absent channels read 0");
   cpu_write(REG_IRQ_MASK, setup_irq_mask | 64'h1FFFF);
   cpu_write(REG_L2_IF_RATE, 64'hFFFF_FFFF_FFFF_FFFF);
   cpu_check(REG_L2_IF_RATE, 64'h0FFF_FFFF, "L2_IF_RATE width");
@@ -364,7 +390,7 @@ task automatic run_ring_access();
   cpu_check(ctx_address(spare, 15), 64'h0, "spare word 15");
 
   // An enabled channel takes command and configuration writes only
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
       logic [63:0] state;
 
@@ -382,7 +408,7 @@ task automatic run_ring_access();
   note($sformatf("contexts: %0d packets checked", tx_packets));
 
   // Dumps and products
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
       cpu_read(ctx_address(c, W_DUMP1), data);
       if (data[15:8] != 0)
@@ -407,7 +433,7 @@ task automatic run_ring_access();
   ring_packet(bytes, reply);
   ring_release();
   error_packets_sent += 3;
-  cpu_check(REG_IRQ_MASK, (setup_irq_mask | 64'h1FFFF) & 64'hF_FFFF, "IRQ_MASK after malformed writes");
+  cpu_check(REG_IRQ_MASK, (setup_irq_mask | 64'h1FFFF) & IRQ_BITS, "IRQ_MASK after malformed writes");
   cpu_check(REG_RING_ERRORS, {48'h0, errors_before[15:0] + 16'd3}, "RING_ERRORS");
   expect_status("unknown op", 4'd5, REG_ID, 64'h0, ST_ERROR);
   expect_read_error("unmapped register", 24'h000030);
@@ -493,6 +519,26 @@ task automatic run_ring_access();
   note($sformatf("STOPPED and RESET: %0d packets checked, %0d bytes forwarded", tx_packets, forwarded_bytes));
 endtask
 
+// One invalid sample at a known index must leave a one-word gap record at exactly its word slot
+// A lane at the start and one at the end of the slot show an origin that is off by one either way.
+task automatic check_origin(input int lane);
+  int word;
+  logic [63:0] gap;
+
+  word = (driven_index() + 64) / 16;
+  invalid_index = word * 16 + lane;
+  while (captured_index() < invalid_index + 64)
+    #(500.0);
+  invalid_index = -1;
+  #(1000.0);
+  cpu_read(REG_GAP_LAST, gap);
+  if (gap[47:16] != 32'(word) || gap[15:0] != 16'd1)
+    fail($sformatf("origin: invalid sample %0d gave gap record at word %0d length %0d, expected word %0d length 1",
+                   word * 16 + lane, gap[47:16], gap[15:0], word));
+  else
+    note($sformatf("origin: invalid sample %0d recorded as a gap at word %0d", word * 16 + lane, word));
+endtask
+
 task automatic run_gaps();
   real epoch_write;
   real epoch_due;
@@ -512,6 +558,10 @@ task automatic run_gaps();
   cpu_write(REG_EPOCH_PERIOD, 64'd26000);
   epoch_write = now_us();
   wait_index(first_start() + 2400);
+
+  // Check the sample index origin at both ends of a word slot
+  check_origin(0);
+  check_origin(15);
 
   // R5: sample-side soft reset in mid-traffic
   last_wr_count = '0;
@@ -538,12 +588,13 @@ task automatic run_gaps();
                    start_ack_edge[SMP] + 16);
   note("R6: stop with smp_valid low in mid-word acknowledged and recorded");
 
-  // Park the core until the epoch, which also overruns every channel
+  // Park the core until shortly before the epoch, which also overruns every channel
+  // The stop ends 80 us early, because the status reads and the realignment below take about 40 us.
   epoch_due = epoch_write + 26000.0 * REF_PERIOD / 1000.0;
   pm_stop(CORE);
-  #((epoch_due - now_us() - 30.0) * 1000.0);
+  #((epoch_due - now_us() - 80.0) * 1000.0);
   pm_start(CORE);
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
       logic [63:0] lost;
 
@@ -558,13 +609,18 @@ task automatic run_gaps();
   cpu_write(REG_CHAN_ENABLE, 64'h0);
   #(2000.0);
   cpu_read(REG_WR_COUNT, wr_count);
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c])
       cpu_write(ctx_address(c, W_POS), {16'h0, 48'(wr_count[31:0] - 32'd40) << 4});
   cpu_write(REG_CHAN_ENABLE, {48'h0, enable_mask});
 
   // R6: a sample-side stop with the epoch inside it
   cpu_read(REG_EPOCH_INDEX, epoch_before);
+  if (now_us() > epoch_due - 5.0) begin
+    fail($sformatf("R6: realignment ended at %0.2f us, after the stop before the epoch at %0.2f us was due",
+                   now_us(), epoch_due));
+    return;
+  end
   #((epoch_due - now_us() - 5.0) * 1000.0);
   stop_time = now_us();
   pm_stop(SMP);
@@ -588,7 +644,7 @@ task automatic run_gaps();
 
   // Every channel snapshots the epoch and reports the gap
   #(40000.0);
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
       logic [63:0] snap0;
 

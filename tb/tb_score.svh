@@ -1,26 +1,27 @@
 // Scoreboard against the case expectations
 
 // Dump and product progress
-int dumps_seen [0:15];
-bit dump_check_on [0:15];
-logic [63:0] product_read [0:3][0:511];
-bit product_word_ok [0:3][0:511];
-int product_next_word [0:15];
-bit replay_seen [0:15];
+int dumps_seen [0:CHANNELS-1];
+bit dump_check_on [0:CHANNELS-1];
+logic [63:0] product_read [0:2047];
+bit product_word_ok [0:2047];
+int product_next_word [0:CHANNELS-1];
+bit replay_seen [0:CHANNELS-1];
 logic [15:0] checked_mask = '0;
+logic [15:0] replay_mask = '0;
 bit epoch_irq_seen = 1'b0;
 
 task automatic reset_scoreboard(input logic [15:0] mask);
   checked_mask = mask;
-  for (int c = 0; c < 16; c++) begin
+  replay_mask = '0;
+  for (int c = 0; c < CHANNELS; c++) begin
     dumps_seen[c] = 0;
     dump_check_on[c] = mask[c];
     product_next_word[c] = 0;
     replay_seen[c] = 1'b0;
   end
-  for (int s = 0; s < 4; s++)
-    for (int a = 0; a < 512; a++)
-      product_word_ok[s][a] = 1'b0;
+  for (int a = 0; a < 2048; a++)
+    product_word_ok[a] = 1'b0;
   epoch_irq_seen = 1'b0;
 endtask
 
@@ -53,6 +54,11 @@ task automatic check_next_dump(input int channel);
     dump_check_on[channel] = 1'b0;
     return;
   end
+  // Leave out the L2 E-L sum of a dump that a replay post may reach
+  if (k >= first_post_dump(channel)) begin
+    dump1[31:16] = '0;
+    expected1[31:16] = '0;
+  end
   check_equal($sformatf("channel %0d dump %0d DUMP0", channel, k), dump0, expected0);
   check_equal($sformatf("channel %0d dump %0d DUMP1", channel, k), dump1, expected1);
   dumps_seen[channel] = k + 1;
@@ -67,7 +73,7 @@ task automatic service_irq();
     cpu_write(REG_IRQ_STATUS, status);
   if (status[16])
     epoch_irq_seen = 1'b1;
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (status[c] && dump_check_on[c])
       check_next_dump(c);
 endtask
@@ -77,7 +83,7 @@ task automatic check_dumps_complete();
   int total;
 
   total = 0;
-  for (int c = 0; c < 16; c++) begin
+  for (int c = 0; c < CHANNELS; c++) begin
     if (!dump_check_on[c])
       continue;
     if (dumps_seen[c] != int'(case_dump_counts[c]))
@@ -97,7 +103,7 @@ task automatic wait_positions(input int position_shift, input real timeout_us);
   done = 1'b0;
   while (!done && now_us() - start < timeout_us) begin
     done = 1'b1;
-    for (int c = 0; c < 16; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       if (!checked_mask[c])
         continue;
       cpu_read(REG_CHAN_STATUS + 24'(c), status);
@@ -109,7 +115,7 @@ task automatic wait_positions(input int position_shift, input real timeout_us);
     if (!done)
       #(5000.0);
   end
-  for (int c = 0; c < 16; c++) begin
+  for (int c = 0; c < CHANNELS; c++) begin
     if (!checked_mask[c])
       continue;
     cpu_read(REG_CHAN_STATUS + 24'(c), status);
@@ -122,14 +128,15 @@ endtask
 
 // Compare the context image
 // Snapshot words are left to check_snapshots, because the epoch falls on a sample that the model can only
-// place to within the crossing latency.
+// place to within the crossing latency. After a replay post only the bits of ctx_mask.hex are compared,
+// because the block at which the post lands depends on timing.
 task automatic check_contexts(input logic [15:0] mask);
   logic [63:0] data;
   logic [63:0] expected;
   int compared;
 
   compared = 0;
-  for (int c = 0; c < 16; c++) begin
+  for (int c = 0; c < CHANNELS; c++) begin
     if (!mask[c])
       continue;
     for (int w = 0; w < 16; w++) begin
@@ -139,6 +146,10 @@ task automatic check_contexts(input logic [15:0] mask);
       if (w == W_POS)
         expected = {16'h0, pos_word[c]};
       cpu_read(ctx_address(c, w), data);
+      if (post_marked(c)) begin
+        data = data & case_ctx_mask[w];
+        expected = expected & case_ctx_mask[w];
+      end
       check_equal($sformatf("channel %0d context word %0d", c, w), data, expected);
       compared++;
     end
@@ -152,8 +163,8 @@ endtask
 // words to the read ones, and requires one d for all.
 task automatic check_snapshots(input logic [15:0] mask, input int tweak_channel,
                                input logic [27:0] l2_extra, input logic [27:0] l2_extra_alt);
-  logic [63:0] snap0 [0:15];
-  logic [63:0] snap1 [0:15];
+  logic [63:0] snap0 [0:CHANNELS-1];
+  logic [63:0] snap1 [0:CHANNELS-1];
   logic [63:0] epoch;
   int offset;
   bit found;
@@ -162,13 +173,13 @@ task automatic check_snapshots(input logic [15:0] mask, input int tweak_channel,
 
   // Channels that the model never snapshots keep their setup words
   model_snapshot = 1'b0;
-  for (int c = 0; c < 16; c++)
+  for (int c = 0; c < CHANNELS; c++)
     if (mask[c] && (case_ctx[c * 16 + W_SNAP0] != setup_ctx[c * 16 + W_SNAP0]
                     || case_ctx[c * 16 + W_SNAP1] != setup_ctx[c * 16 + W_SNAP1]))
       model_snapshot = 1'b1;
   if (!model_snapshot) begin
     note("snapshots: the model latches none in this case, so the setup words must stand");
-    for (int c = 0; c < 16; c++)
+    for (int c = 0; c < CHANNELS; c++)
       if (mask[c]) begin
         cpu_check(ctx_address(c, W_SNAP0), setup_ctx[c * 16 + W_SNAP0], $sformatf("channel %0d SNAP0", c));
         cpu_check(ctx_address(c, W_SNAP1), setup_ctx[c * 16 + W_SNAP1], $sformatf("channel %0d SNAP1", c));
@@ -178,7 +189,7 @@ task automatic check_snapshots(input logic [15:0] mask, input int tweak_channel,
 
   cpu_read(REG_EPOCH_INDEX, epoch);
   first = -1;
-  for (int c = 0; c < 16; c++) begin
+  for (int c = 0; c < CHANNELS; c++) begin
     if (!mask[c])
       continue;
     if (first < 0)
@@ -203,7 +214,7 @@ task automatic check_snapshots(input logic [15:0] mask, input int tweak_channel,
 
       trial = sign ? -d : d;
       all = 1'b1;
-      for (int c = 0; c < 16 && all; c++) begin
+      for (int c = 0; c < CHANNELS && all; c++) begin
         logic [27:0] l1_rate;
         logic [27:0] code_rate;
         logic [27:0] l1_phase;
@@ -232,7 +243,7 @@ task automatic check_snapshots(input logic [15:0] mask, input int tweak_channel,
                  epoch[47:0], longint'(epoch[47:0]) - offset, offset));
 
   // Check the other fields at that offset
-  for (int c = 0; c < 16; c++) begin
+  for (int c = 0; c < CHANNELS; c++) begin
     logic [27:0] l2_rate;
     logic [27:0] l2_expected;
     longint code_sum;
@@ -242,6 +253,8 @@ task automatic check_snapshots(input logic [15:0] mask, input int tweak_channel,
 
     if (!mask[c])
       continue;
+    if (post_marked(c) && epoch[47:0] >= earliest_landing(c))
+      note($sformatf("channel %0d: replay post may precede the epoch, L2 phase of the snapshot not compared", c));
     // The L2 rate may have changed with a replay post on either side of the epoch
     l2_rate = case_ctx[c * 16 + W_CMD_REPLAY][59:32];
     if (snap0[c][35:8] != case_ctx[c * 16 + W_SNAP0][35:8] + 28'(offset) * l2_rate)
@@ -254,7 +267,7 @@ task automatic check_snapshots(input logic [15:0] mask, input int tweak_channel,
       else
         l2_expected = l2_expected + l2_extra;
     end
-    if (snap0[c][35:8] != l2_expected)
+    if (snap0[c][35:8] != l2_expected && !(post_marked(c) && epoch[47:0] >= earliest_landing(c)))
       fail($sformatf("channel %0d snapshot l2_phase %07h, expected %07h", c, snap0[c][35:8], l2_expected));
     // Carry p_in_w over the chips between the two indices; G1 and the X1A count only if no C/A chip edge lies between
     code_sum = longint'(case_ctx[c * 16 + W_SNAP1][63:36]) + longint'(offset) * longint'(case_ctx[c * 16 + W_CMD_CPU][55:28]);
@@ -273,19 +286,36 @@ task automatic check_snapshots(input logic [15:0] mask, input int tweak_channel,
   end
 endtask
 
-// Product word of one channel: SRAM c/4, word (c%4)*128 + slot/2, slot 2w in bits 31:0
-function automatic logic [23:0] product_address(input int channel, input int word);
-  return REG_PROD + 24'((channel / 4) * 512 + (channel % 4) * 128 + word);
+// Product word of one channel: SRAM c % 4, word (c / 4) * 128 + slot / 2, slot 2w in bits 31:0
+function automatic int product_index(input int channel, input int word);
+  return (channel % 4) * 512 + (channel / 4) * 128 + word;
 endfunction
 
+function automatic logic [23:0] product_address(input int channel, input int word);
+  return REG_PROD + 24'(product_index(channel, word));
+endfunction
+
+// Number of the product that the model puts in a slot
+function automatic int product_number(input int channel, input int slot);
+  int count;
+
+  count = int'(case_product_counts[channel]);
+  if (count <= 256)
+    return slot;
+  return slot + 256 * ((count - 1 - slot) / 256);
+endfunction
+
+// A slot is compared unless a replay post may have reached its product
 function automatic bit product_word_matches(input int channel, input int word, input logic [63:0] data);
   int lines;
   bit low_ok;
   bit high_ok;
 
   lines = product_lines(channel);
-  low_ok = (data[31:0] == case_products[product_offset[channel] + 2 * word]);
-  high_ok = (2 * word + 1 >= lines) || (data[63:32] == case_products[product_offset[channel] + 2 * word + 1]);
+  low_ok = (data[31:0] == case_products[product_offset[channel] + 2 * word])
+           || product_number(channel, 2 * word) >= first_post_product(channel);
+  high_ok = (2 * word + 1 >= lines) || (data[63:32] == case_products[product_offset[channel] + 2 * word + 1])
+            || product_number(channel, 2 * word + 1) >= first_post_product(channel);
   return low_ok && high_ok;
 endfunction
 
@@ -294,9 +324,9 @@ task automatic product_background_read(input int channel, input int word);
   logic [63:0] data;
 
   cpu_read(product_address(channel, word), data);
-  product_read[channel / 4][(channel % 4) * 128 + word] = data;
+  product_read[product_index(channel, word)] = data;
   if (product_word_matches(channel, word, data))
-    product_word_ok[channel / 4][(channel % 4) * 128 + word] = 1'b1;
+    product_word_ok[product_index(channel, word)] = 1'b1;
 endtask
 
 // Next product word that should be written by now, or -1
@@ -317,31 +347,37 @@ endfunction
 task automatic check_products(input logic [15:0] mask);
   int compared;
   int reread;
+  int skipped;
 
   compared = 0;
   reread = 0;
-  for (int c = 0; c < 16; c++) begin
+  skipped = 0;
+  for (int c = 0; c < CHANNELS; c++) begin
     if (!mask[c])
       continue;
     for (int w = 0; 2 * w < product_lines(c); w++) begin
       logic [63:0] data;
 
-      if (!product_word_ok[c / 4][(c % 4) * 128 + w]) begin
+      if (!product_word_ok[product_index(c, w)]) begin
         cpu_read(product_address(c, w), data);
-        product_read[c / 4][(c % 4) * 128 + w] = data;
+        product_read[product_index(c, w)] = data;
         reread++;
         if (!product_word_matches(c, w, data))
           fail($sformatf("channel %0d product slots %0d/%0d: read %016h, expected %08h %08h", c, 2 * w, 2 * w + 1,
                          data, case_products[product_offset[c] + 2 * w + 1], case_products[product_offset[c] + 2 * w]));
         else
-          product_word_ok[c / 4][(c % 4) * 128 + w] = 1'b1;
+          product_word_ok[product_index(c, w)] = 1'b1;
       end
       compared++;
     end
+    for (int slot = 0; slot < product_lines(c); slot++)
+      if (product_number(c, slot) >= first_post_product(c))
+        skipped++;
     if (c % 4 == 3)
       note($sformatf("products: %0d words checked", compared));
   end
-  note($sformatf("products: %0d words compared, %0d read at the end", compared, reread));
+  note($sformatf("products: %0d words compared, %0d read at the end, %0d slots after a replay post left out",
+                 compared, reread, skipped));
 endtask
 
 // First replay of a channel: REPLAY0 and CMD_REPLAY against the vectors
@@ -361,7 +397,7 @@ task automatic check_replay_inputs(input logic [15:0] mask);
   int mismatches;
 
   mismatches = 0;
-  for (int c = 0; c < 16; c++) begin
+  for (int c = 0; c < CHANNELS; c++) begin
     if (!mask[c])
       continue;
     if (!replay_seen[c])
@@ -370,7 +406,7 @@ task automatic check_replay_inputs(input logic [15:0] mask);
       logic [63:0] word;
       logic [31:0] product;
 
-      word = product_read[c / 4][(c % 4) * 128 + k / 2];
+      word = product_read[product_index(c, k / 2)];
       product = (k % 2) ? word[63:32] : word[31:0];
       if (product != case_replay[c * REPLAY_LINES + k][31:0])
         mismatches++;
@@ -380,4 +416,56 @@ task automatic check_replay_inputs(input logic [15:0] mask);
     fail($sformatf("replay inputs: %0d products differ from those read back", mismatches));
   else
     note("replay inputs match the products read back");
+endtask
+
+// The engine applied the first replay post of each channel at a block start
+// The final L2 phase moves by (landing - earliest) * (old rate - new rate) against the model, which lands
+// the post at the earliest block, so the landing block is found by search.
+task automatic check_replay_landing(input logic [15:0] mask);
+  int offset;
+  int word;
+  int bit_low;
+
+  offset = int'(case_meta[11]);
+  word = 2 + offset / 64;
+  bit_low = offset % 64;
+  if (bit_low + 28 > 64) begin
+    fail($sformatf("replay landing: l2_phase at state bit %0d straddles two words", offset));
+    return;
+  end
+  for (int c = 0; c < CHANNELS; c++) begin
+    logic [63:0] status;
+    logic [63:0] state;
+    logic [63:0] model_state;
+    logic [27:0] old_rate;
+    logic [27:0] new_rate;
+    logic [27:0] seen;
+    logic [27:0] model_phase;
+    longint blocks;
+    int found;
+
+    if (!mask[c] || !post_marked(c))
+      continue;
+    cpu_read(REG_CHAN_STATUS + 24'(c), status);
+    if (status[51:48] != case_replay[c * REPLAY_LINES + 126][63:60]) begin
+      fail($sformatf("channel %0d applied replay seq %0d, posted %0d", c, status[51:48],
+                     case_replay[c * REPLAY_LINES + 126][63:60]));
+      continue;
+    end
+    cpu_read(ctx_address(c, word), state);
+    model_state = case_ctx[c * 16 + word];
+    seen = state[bit_low +: 28];
+    model_phase = model_state[bit_low +: 28];
+    old_rate = setup_ctx[c * 16 + W_CMD_REPLAY][59:32];
+    new_rate = case_replay[c * REPLAY_LINES + 126][59:32];
+    blocks = (longint'(case_pos[c]) - longint'(earliest_landing(c))) / (60 * SAMPLES_PER_CYCLE);
+    found = -1;
+    for (longint k = 0; k <= blocks && found < 0; k++)
+      if (seen == model_phase + 28'(k * 60 * SAMPLES_PER_CYCLE) * (old_rate - new_rate))
+        found = int'(k);
+    if (found < 0)
+      fail($sformatf("channel %0d: final L2 phase %07h fits no block start for the replay post", c, seen));
+    else
+      note($sformatf("channel %0d: replay post applied %0d blocks after the earliest block", c, found));
+  end
 endtask
