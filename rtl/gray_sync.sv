@@ -21,11 +21,13 @@ module gray_sync #(
     .q     (gray)
   );
 
-  // Convert to binary, most significant bit first
+  // Convert to binary as a prefix XOR
+  // The log-step form keeps the conversion to five XOR levels at 32 bits, where the plain
+  // most-significant-first chain is 31 levels deep.
   always_comb begin
-    binary[WIDTH-1] = gray[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) begin
-      binary[i] = binary[i+1] ^ gray[i];
+    binary = gray;
+    for (int shift = 1; shift < WIDTH; shift = shift * 2) begin
+      binary = binary ^ (binary >> shift);
     end
   end
 

@@ -15,7 +15,7 @@ package l2corr_pkg;
   localparam int RING_GUARD_WORDS = 2;
 
   // Scan
-  localparam int SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = 24;
 
   // Register ring
   localparam logic [7:0] RING_ID = 8'h2C;
