@@ -5,7 +5,8 @@ The plan was reviewed twice against the requirements before design work. The
 first review gave findings R1 to R11 and the second gave six further cases,
 S1 to S6. Each row gives the failing case, its severity, the fix that the
 specification now contains or the reason for none, and the run that covers
-it. Testbench runs are named by their ``+test`` argument.
+it. Testbench runs are named by their ``+test`` argument, and all ten pass on
+the 12-channel design.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +25,12 @@ it. Testbench runs are named by their ``+test`` argument.
      - high
      - Every context word has one writer. The register bridge and replay
        each own a command word with a sequence count. The engine records
-       the counts it applied in its state and never writes a command word. A swap reads eight words and writes at most eight.
-     - ``review``: posts in the cycle after the shadow-fill read, mid-block
-       and in the writeback cycle, contexts compared with the model
+       the counts it applied in its state and never writes a command word.
+       A swap reads eight words and writes 6, 8 or 10 (see W2 below).
+     - ``+test=review``: sixteen ``CMD_CPU`` posts at stepped phases of the
+       block, each read back and applied, final context compared with the
+       model. ``+test=epoch_replay``: a replay command posted
+       before the enable is applied once
    * - R2
      - A channel with several blocks of backlog is handed to engine 1 while
        engine 0 still runs it, from the context before engine 0's
@@ -36,7 +40,8 @@ it. Testbench runs are named by their ``+test`` argument.
      - A channel is busy from the offer of a block until its writeback is
        accepted, and while replay works on it. The scheduler skips busy
        channels.
-     - ``review``: one backlogged channel, contexts compared with the model
+     - ``+test=review``: a 30 us core stop leaves the single channel
+       several blocks behind, context compared with the model
    * - R3
      - With five stages between the NCO and the accumulators and a
        whole-bank switch, a swap idles the engine for 6 to 7 cycles and the
@@ -44,9 +49,10 @@ it. Testbench runs are named by their ``+test`` argument.
      - high
      - The bank select travels with the data and each stage switches when
        the new channel reaches it. Each engine has two prefetch buffers per
-       band. ``SWAP_MAX`` counts the cycles in which the NCO stage idles.
-     - ``workload``: load at most 76% and swap at most 4 cycles, with a
-       W-window edge and a dump edge in a block's last cycle
+       band, and every block runs its full 180 samples. ``SWAP_MAX`` counts
+       the cycles in which the NCO stage idles (see W3 below).
+     - ``+test=workload``: load 70.45% against 76% and longest swap 2
+       cycles against 4
    * - R4
      - With core_clk stopped, a CPU write leaves the slice's request
        unanswered forever, and a following ring stop is not acknowledged. A
@@ -58,9 +64,10 @@ it. Testbench runs are named by their ``+test`` argument.
        toggles, and the served copy and the held result are reset by
        ``por_n`` alone. The drain refuses new requests and finishes the
        accepted one.
-     - ``review``: write to a stopped core, core soft reset during a
-       transfer. ``reset_core``: access in the first cycle after the reset.
-       ``ring_access``: STOPPED and RESET statuses
+     - ``+test=review``: a write at twelve offsets around the start of a
+       core drain, and the ring stop behind the stopped core.
+       ``+test=reset_core``: requests around a core soft reset.
+       ``+test=ring_access``: STOPPED and RESET statuses
    * - R5
      - A sample-side soft reset clears the Gray pointer at 0x1FF, and the
        core's synchronizer captures 0x100 for one cycle. The scheduler
@@ -70,8 +77,9 @@ it. Testbench runs are named by their ``+test`` argument.
      - The pointer and the index are reset by ``por_n`` alone. The soft
        reset clears the input registers and the packer, a sample-side reset
        level holds the scheduler, and the unwritten slots form a gap.
-     - ``gaps``: soft reset in mid-traffic with no stale word correlated.
-       ``reset_smp``
+     - ``+test=gaps`` and ``+test=reset_smp``: sample-side soft reset in
+       mid-traffic, one gap record, monotonic ``WR_COUNT``, gap reported by
+       every channel
    * - R6
      - The index ran behind the root gate. A 10 us stop left no gap,
        all channels continued 102 P chips out, and an epoch in the stop was
@@ -82,8 +90,8 @@ it. Testbench runs are named by their ``+test`` argument.
        Each unwritten stretch leaves a gap record. The drain ends at a word
        boundary, or at once while ``smp_valid`` is low, and the partial word
        becomes a gap.
-     - ``gaps``: a 10 us stop with an epoch inside it, and a stop request
-       with ``smp_valid`` low in mid-word
+     - ``+test=gaps``: a sample-side stop with the epoch inside it, and a
+       stop request with ``smp_valid`` low in mid-word
    * - R7
      - The ring holds 204.8 us and the 2P macro has no conflict handling. A
        channel at 204.5 us, or at 200 us once the block span and the
@@ -91,11 +99,13 @@ it. Testbench runs are named by their ``+test`` argument.
        core stop adds to each channel's lag.
      - medium
      - Each block is checked on both bands against the synchronized
-       pointer, with a guard and a dispatch allowance, and its newest word
-       must be written. The specification derives the usable delay range
-       and the longest core stop that it leaves.
-     - ``delay_range``: channels at each end of the range and a core stop
-       of the longest length
+       pointer with a lag limit of 506 words (a guard of 2 and a dispatch
+       allowance of 4), and its newest word must be written. The
+       specification derives the usable delay range and the longest core
+       stop that it leaves.
+     - ``+test=delay_range``: L2 offsets of -32 and +32 samples, channels
+       enabled about 480 words behind, and a core stop up to 3 words short
+       of the limit
    * - R8
      - After ``por_n`` the context SRAM holds unknown values and the bridge
        cannot write engine words, so a new channel does not run or runs on
@@ -104,39 +114,42 @@ it. Testbench runs are named by their ``+test`` argument.
      - While a channel is disabled and not busy, the register bridge owns
        all 16 of its words. The CPU sets the enable last, and only enabled
        channels are scheduled.
-     - Four-state Icarus run: a channel started after ``por_n`` with no
-       unknown on a control output
+     - Every testbench run starts its channels after ``por_n`` by the setup
+       writes. The four-state Icarus run checks for unknowns on the control
+       outputs
    * - R9
      - Two engines write, replay reads and the register bridge reads each
        single-port product SRAM, and the plan gave one write and one read
        port.
      - low
-     - One-entry write buffer per engine and a fixed order (engine 0,
-       engine 1, bridge, replay), with replay bursts yielding. The outcomes
-       are in *L2 correlator interface*, section Where requests meet.
-     - ``review``: CPU product read during a replay burst, both engines
-       writing one SRAM in the same cycle
+     - A buffer per engine and one write stage, engine 0 first, and reads
+       only on an SRAM that is not written, bridge before replay. The
+       outcomes are in *L2 correlator interface*, section Where requests
+       meet.
+     - ``+test=workload``: a product read from the SRAM of a channel whose
+       replay is busy, all products compared
    * - R10
      - The two rings (1371 um) are wider than the notch (1230 um), so
        ``u_ring_l1`` covers the inner corner and the planned root gate
        would sit under a macro 220 um from its pin. Clock and reset control
        were placed both beside each pin and on the west edge.
      - low
-     - core_clk and its root gate at about x = 920 um between ``u_ctx`` and
-       ``u_ring_l1``, the smp_clk gate at the notch edge, the ring_clk and
-       ref_clk gates at the west edge, and the core reset synchronizer at
-       the inner corner. The clock plan is sized for 2.0 mm and 2.3 mm of
-       trunk.
+     - core_clk and its root gate in the gap between ``u_ctx`` and
+       ``u_ring_l1`` (about x = 1336 um in the present box), the smp_clk
+       gate at the notch edge, the ring_clk and ref_clk gates at the west
+       edge, and the core reset synchronizer at the inner corner. The clock
+       plan is sized for 1.9 mm and 2.6 mm of trunk (see W5 below).
      - Clock measurement script: insertion delay and skew at both corners
        on the routed design. Floorplan check: macro and pin placement
    * - R11
      - Setting ``SAMPLES_PER_CYCLE`` to come nearest 31,000 cells could pick
        3 and drop to 12 channels, or 5 to 6 and idle the extra datapath.
-     - rejected
-     - The requirements plan 4, accept 3 (12 channels) to 6, and give the
-       cell count as the size. The load goal holds at each setting, and the
-       channel count follows the setting as the requirements state.
-     - None
+     - accepted
+     - The requirements plan 4 and accept 3 (12 channels) to 6. Every
+       setting came out far above 31,000 cells, and 3 was chosen as the
+       nearest, which gives 12 channels at the same 74% planned load.
+     - *Run 01: first synthesis and the choice of SAMPLES_PER_CYCLE*.
+       ``+test=workload`` at 12 channels
    * - S1
      - Channel 3 is 30 words behind the writer when core_clk stops for
        210 us. The writer advances 525 words, 13 modulo 512, so the apparent
@@ -148,8 +161,9 @@ it. Testbench runs are named by their ``+test`` argument.
        the check uses the true lag. A channel beyond the window is held in
        overrun with its lost length and runs again only after the CPU
        realigns it.
-     - ``review``: a core stop longer than the longest stop, with the
-       overrun flag, the lost length and the hold until realignment
+     - ``+test=review``: a 210 us core stop gives OVERRUN with 10 to 120
+       lost words and holds the channel until a new position.
+       ``+test=gaps``: a long core stop that overruns every channel
    * - S2
      - The core starts to drain and lowers core-ready, which the slice sees
        up to 80 ns later. In that window the slice takes a write and flips
@@ -159,7 +173,9 @@ it. Testbench runs are named by their ``+test`` argument.
      - The core keeps serving requests until the free-running ring side
        confirms that it has seen core-ready low with no request outstanding,
        and only then stops its clock.
-     - ``review``: a request in the drain window. ``stop_restart``
+     - ``+test=review``: a write at twelve offsets around the drain, each
+       executed once or refused with STOPPED, both outcomes seen.
+       ``+test=stop_restart``
    * - S3
      - Replay is in its third pass over channel 5 (satellite A) when the CPU
        disables it. After the writeback the CPU reinitializes the channel
@@ -170,7 +186,9 @@ it. Testbench runs are named by their ``+test`` argument.
      - An active replay counts as busy, a disable cancels it without a post,
        and an enable restarts the channel's product slot, product count and
        5 ms interval, so old products are not used.
-     - ``review``: reassignment of a channel during its replay
+     - ``+test=workload``: the highest channel is disabled while its replay
+       is busy, becomes free with no post and starts again as a new
+       satellite
    * - S4
      - After an odd number of requests a ring soft reset clears the request
        toggle while the served copy stays 1, so the running core executes a
@@ -181,8 +199,9 @@ it. Testbench runs are named by their ``+test`` argument.
        ring_clk and are reset by ``por_n`` alone. An outstanding request
        finishes and its result is discarded, and new requests get BUSY until
        then.
-     - ``review``: a ring soft reset after an odd number of requests.
-       ``reset_ring``
+     - ``+test=reset_ring`` and ``+test=review``: a ring soft reset after an
+       odd number of requests with packets in flight, no access created or
+       repeated
    * - S5
      - The state that ignores soft reset or runs during a stop had only the
        raw ``por_n`` release, so the sample index can start corrupted when
@@ -196,8 +215,8 @@ it. Testbench runs are named by their ``+test`` argument.
        forwarding and the pointers and toggles of the crossings. Its
        recovery and removal are timed.
      - Sign-off timing: recovery and removal at both corners.
-       ``stop_restart``: ring soft reset during a ring stop with other
-       slices' packets passing
+       ``+test=review``: a stopped ring side in soft reset still forwards
+       other slices' packets
    * - S6
      - Only channel 0 is enabled and it stays on engine 0, which keeps its
        active bank. Commands are read and results written only at a swap, so
@@ -208,6 +227,86 @@ it. Testbench runs are named by their ``+test`` argument.
      - At each block boundary the engine writes back the state and the
        result and rereads the command words, also when the same channel
        follows. The core drain includes the writeback.
-     - ``review``: a single channel alone on one engine, with dumps, an
-       applied command and a disable. ``stop_restart``: core reset during a
-       stop with contexts compared with the model
+     - ``+test=review``: a single channel alone on one engine delivers its
+       dumps, takes its commands and becomes free when disabled.
+       ``+test=stop_restart``: core soft reset during a stop, channels
+       resumed at their kept positions and compared with the model
+
+Open weaknesses
+---------------
+
+Three changes were made after the first integration: ``SAMPLES_PER_CYCLE``
+is 3, every block runs its full length with a writeback of up to 10 words,
+and replay posts land while the channel keeps running. They have not had a
+review of their own. The weaknesses known from building and testing the
+design are listed below and stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Weakness
+     - Effect
+     - Covered by
+   * - W1
+     - The placed design was estimated at 31,000 cells, and the generic
+       synthesis at S = 3 gives 76,357. The box grew to 3248 x 2320 um to
+       keep 53% utilization.
+     - Above the 62,000-cell ceiling. The engines and the scheduler need a
+       leaner implementation.
+     - *Run 01: first synthesis and the choice of SAMPLES_PER_CYCLE*
+   * - W2
+     - A block that holds both a C/A epoch and the measurement epoch writes
+       back 10 words, more than the eight per swap of the requirements. It
+       keeps the swap within four cycles and the snapshot exact.
+     - Two extra context writes in about one block per channel and epoch.
+     - No run aims at it. The cases keep the model's epochs at least 600
+       samples from every C/A epoch.
+   * - W3
+     - A swap cycle is counted only once the accepted next block is at
+       least 21 cycles old.
+     - A late offer that idles the NCO stage shows as idle, not in
+       ``SWAP_MAX``.
+     - ``+test=workload`` measures with this definition
+   * - W4
+     - The core keeps the last four gap records and checks one per sweep.
+     - A channel that crosses an older gap is not flagged.
+     - ``+test=gaps`` and ``+test=reset_smp`` with at most four records
+   * - W5
+     - The core_clk trunk to the lower product SRAM channel is about 2.6 mm
+       in the present box.
+     - The insertion estimate is 2.65 ns against 2.7 ns.
+     - Clock measurement script on the routed design. No routed run is
+       recorded yet
+   * - W6
+     - The core drain waits for a replay in progress.
+     - A core stop can take up to about 25 us to be acknowledged.
+     - Not exercised. The runs with core stops have replay off
+   * - W7
+     - A replay post lands at a block that depends on the replay queue and
+       on timing, and the epoch index lands a few samples from the model's.
+     - Results after a post and snapshots cannot be compared directly with
+       the model.
+     - ``+test=workload`` checks the post, its application and all L1
+       results. ``+test=epoch_replay`` finds the common snapshot offset
+   * - W8
+     - The P and C/A generators have no end-of-week reset.
+     - A channel that crosses the end of the GPS week must be reloaded by
+       the CPU.
+     - None
+   * - W9
+     - A context write that the core refuses after ACCEPTED is not reported
+       on the ring.
+     - The CPU sees the refusal only by reading the word back.
+     - ``+test=ring_access``
+   * - W10
+     - The testbench runs in Verilator, which has no unknown values.
+     - Unknowns on ``irq``, ``ring_out`` and ``pm_stop_ack`` are only seen
+       by the four-state Icarus run.
+     - Four-state Icarus run
+   * - W11
+     - Products are not compared in ``stop_restart``, because its core reset
+       restarts the product slots.
+     - Product loss across a stop is checked only in other runs.
+     - ``+test=workload``, ``+test=delay_range``

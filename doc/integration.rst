@@ -3,8 +3,9 @@ L2 correlator integration notes
 
 ``l2corr`` is a flat hard block for the chip top. Its outline is an L in a
 1.4:1 bounding box whose southeast notch holds the RF front end's ADC and
-synthesizer. The first estimate of the box is 2460 x 1760 um with a
-1230 x 1056 um notch, and the abstract LEF gives the final outline. The block
+synthesizer. The present box is 3248 x 2320 um with a 1624 x 1392 um notch.
+It is sized from the first synthesis and will shrink as the cell count comes
+down, so you take the final outline from the abstract LEF. The block
 has no cell, wire, pin or supply strap in the notch, and it keeps a 10 um halo
 inside its outline along the notch edges.
 
@@ -18,7 +19,7 @@ Placement and pins
    * - Edge
      - Layer
      - Pins
-   * - North, at about x = 920 um
+   * - North, at about x = 1336 um
      - Metal2
      - ``core_clk``, ``irq``
    * - Notch north edge, facing the front end
@@ -51,9 +52,10 @@ The top's plan is to run TopMetal2 straps east to west across the block, one
 ``VDD`` and one ``VSS`` strap every 100 um. You place a TopVia2 array over the
 full overlap wherever a top strap crosses a block strap of the same net.
 These crossings are the block's supply feed points, and the block's sign-off
-uses them as its supply sources. There are about 380 per net: 16 block straps
-over the west half, which spans the full 1760 um height, with 17 crossings
-each, and 16 over the north arm east of the notch with 7 each.
+uses them as its supply sources. In the present box there are about 680 per
+net: 21 block straps over the west half, which spans the full 2320 um
+height, with 23 crossings each, and 22 over the north arm east of the notch
+with 9 each.
 
 The block holds its static drop to 3% of the supply per rail, measured from
 the crossings to its cells. The drop of the top's grid and package up to the
@@ -170,9 +172,9 @@ Stopping and restarting a domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 #. Raise ``pm_stop_req[d]`` (0 core, 1 smp, 2 ring) and hold it.
-#. Wait for ``pm_stop_ack[d]`` to rise, within 3 us for the core, 1 us for
-   the sample side and 1.5 us for the ring side. You may now stop that input
-   clock.
+#. Wait for ``pm_stop_ack[d]`` to rise, within 3 us for the core (25 us
+   while a replay runs), 1 us for the sample side and 1.5 us for the ring
+   side. You may now stop that input clock.
 #. To restart, run the input clock again, lower ``pm_stop_req[d]`` and wait
    for the ack to fall, within 0.5 us.
 
@@ -181,7 +183,7 @@ stopped at once and restart them in any order. While the core is stopped,
 ring requests are answered STOPPED. While the sample side is stopped, no
 sample is stored and the lost slots are reported as a gap. While the ring side
 is stopped, the slice still forwards all packets but answers none. A core
-stop longer than 183 us can push channels out of the sample ring, and those
+stop longer than 187 us can push channels out of the sample ring, and those
 channels are then held until the CPU realigns them.
 
 Soft reset of a domain

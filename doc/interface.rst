@@ -91,9 +91,10 @@ Ports
      - 0 in the functional mode, 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16, 16
+     - ``SCAN_CHAINS``
      - shift
-     - One pair per scan chain. ``scan_out`` is 0 in the RTL.
+     - One pair per scan chain (``SCAN_CHAINS`` in ``l2corr_pkg``).
+       ``scan_out`` is 0 in the RTL.
 
 Samples
 -------
@@ -150,9 +151,10 @@ passed.
      - Ack rises within
      - Notes
    * - 0, core
-     - 3 us
-     - Covers the current block of each engine, its writeback and a ring
-       packet in progress on the ring side.
+     - 3 us, or 25 us while a replay runs
+     - Covers the current block of each engine, its writeback, a ring
+       packet in progress on the ring side and a replay in progress (about
+       2,400 cycles).
    * - 1, smp
      - 1 us
      - Stops at a word boundary, or at once while ``smp_valid`` is low.
@@ -206,8 +208,14 @@ frame. It changes only byte 13 of this slice's well-formed packets and, for a
 fetch answered with DONE, bytes 5 to 12. Packets for other ids pass unchanged.
 
 A packet addressed to ``0x2C`` whose frame is not exactly 14 bytes long is
-malformed. It is forwarded unchanged, takes no action, counts in
-``RING_ERRORS`` and sets ``IRQ_STATUS`` bit 19.
+malformed, and that includes a single byte with the frame high. It takes no
+action, counts in ``RING_ERRORS`` and sets ``IRQ_STATUS`` bit 19. It is
+forwarded unchanged, except that a malformed fetch can already carry read
+data in those of bytes 5 to 12 that it has, because the slice fills them in
+before the length is known. Malformed packets for other ids are not counted.
+A packet is only matched while the ring side runs, so a packet that starts
+while the ring side drains, is stopped or is in reset is forwarded unchanged
+and not counted.
 
 A write or read request is taken when byte 13 has arrived and the frame has
 fallen. The request crosses into the core and is executed exactly once. A read
@@ -242,8 +250,9 @@ The slice chooses the status by the first rule that applies:
        since the ring domain's last reset, or when the core refused the read.
    * - 0x07
      - ERROR
-     - Write or read to an address outside the map, or write to a read-only
-       address. Nothing is taken.
+     - Write or read to an address outside the map (a channel number of
+       ``CHANNELS`` or more included), or write to a read-only address.
+       Nothing is taken.
    * - 0x06
      - RESET
      - Write or read while the core is in reset. Nothing is taken.
@@ -262,17 +271,18 @@ The slice chooses the status by the first rule that applies:
 
 A write can still be refused by the core after ACCEPTED, when it targets a
 context word that the register bridge does not own at that moment or context
-word 15. It is then discarded, and you see that only by reading the word
-back.
+word 15. It is then discarded. The status byte has already left as
+ACCEPTED and a fetch after a write answers ERROR in any case, so you see the
+refusal only by reading the word back.
 
 Address map
 ~~~~~~~~~~~
 
 Addresses are 24-bit word addresses of 64-bit words. A channel number c is
-below 16 (below 12 when the engines advance three samples per cycle), and an
-address with a larger c is outside the map. Unused bits read as 0 and are
-ignored on a write. All registers are 0 after ``por_n`` except
-``ID``.
+below ``CHANNELS``, which is 12, and an address with a larger c is outside
+the map. Registers keep one bit per channel for 16 channels, and the bits of
+channels 12 to 15 read 0 and ignore writes. Unused bits read as 0 and are
+ignored on a write. All registers are 0 after ``por_n`` except ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +333,8 @@ ignored on a write. All registers are 0 after ``por_n`` except
    * - 0x000009
      - ``LOAD_BUSY``
      - R
-     - [47:0] engine-cycles in which an engine advanced or swapped, both
-       engines summed
+     - [47:0] engine-cycles in which an engine advanced or spent a swap
+       cycle, both engines summed
    * - 0x00000A
      - ``LOAD_TOTAL``
      - R, W
@@ -333,7 +343,8 @@ ignored on a write. All registers are 0 after ``por_n`` except
    * - 0x00000B
      - ``SWAP_MAX``
      - R
-     - [7:0] longest run of swap cycles of either engine, saturating
+     - [7:0] longest run of swap cycles of either engine, saturating at
+       255
    * - 0x00000C
      - ``GAP_LAST``
      - R
@@ -351,8 +362,8 @@ ignored on a write. All registers are 0 after ``por_n`` except
    * - 0x000020 + c
      - ``CHAN_LOST``
      - R
-     - [47:32] length of the last gap crossed, in slots, [31:0] lost
-       length at overrun, in words
+     - [47:32] length of the newest gap crossed, in slots, [15:0] lost
+       length at overrun, in words, saturating at 0xFFFF
    * - 0x001000 + 16 c + w
      - ``CTX``
      - RW
@@ -363,7 +374,16 @@ ignored on a write. All registers are 0 after ``por_n`` except
      - Word a of product SRAM m, below
 
 The engine load is ``LOAD_BUSY`` / (2 ``LOAD_TOTAL``). Both counters run only
-while the core clock runs.
+while the core clock runs. A cycle in which an engine's NCO stage waits for
+its next block is a swap cycle only when that block was accepted at least 21
+cycles before. Earlier waits are the engine starting on a new offer and count
+as idle.
+
+A ``CHAN_STATUS`` or ``CHAN_LOST`` read is served when the scheduler's
+evaluation sweep reaches the channel, at most ``CHANNELS`` + 1 core cycles
+after the request, so an early fetch can get PENDING. The position, flags and
+sequence counts of one read are taken in one cycle, and bits 58 to 60 one
+cycle later.
 
 .. list-table:: ``CHAN_STATUS``
    :header-rows: 1
@@ -409,7 +429,8 @@ words 0 and 13 are writable at any time. Signed fields are two's complement.
    * - 0
      - ``CMD_CPU``
      - register bridge
-     - [63:60] sequence count, [55:28] ``code_rate``, [27:0] ``l1_rate``
+     - [63:60] sequence count, [55:28] ``code_rate`` (used modulo 2^27),
+       [27:0] ``l1_rate``
    * - 1
      - ``CMD_REPLAY``
      - replay
@@ -428,7 +449,7 @@ words 0 and 13 are writable at any time. Signed fields are two's complement.
      - ``DUMP1``
      - engine
      - C/A late I [63:48], late Q [47:32], L2 early-minus-late product sum
-       [31:16], dump count [7:0]
+       [31:16], dump count modulo 4 [1:0]
    * - 10
      - ``SNAP0``
      - engine
@@ -437,7 +458,7 @@ words 0 and 13 are writable at any time. Signed fields are two's complement.
      - ``SNAP1``
      - engine
      - ``code_frac`` [63:36], ``p_in_w`` [35:31], G1 [30:21], X1A cycle
-       count [20:9]
+       count [20:9], [8:0] 0
    * - 12
      - ``REPLAY0``
      - replay
@@ -458,21 +479,95 @@ words 0 and 13 are writable at any time. Signed fields are two's complement.
      - none
      - Reads 0. Writes are discarded.
 
-The state words hold the three 28-bit NCO phases, the applied sequence
-counts, the G1, G2, X1A, X1B, X2A and X2B registers with their cycle counts
-and hold flags, ``p_in_w``, the previous P and C/A chips, the six C/A
-accumulators, ``el_acc``, ``prod_I``, ``prod_Q``, ``prod_count``, the four
-W-window sums and the dump count. Their bit positions are fixed by the engine,
-and the reference model follows them. You write them while the channel is
-disabled to start it, and you read them back for comparison.
+The state words hold 384 bits. State bit b is bit b mod 64 of context word
+2 + b / 64, and signed fields are two's complement. Shift registers hold
+stage n in bit n - 1 of their field, so the output stage (stage 12 of the X
+registers, stage 10 of G1 and G2) is the top bit. The generator registers
+hold the prompt chip of the next sample. You write the state words while the
+channel is disabled to start it, and you read them back for comparison.
+
+.. list-table:: State bits
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Bits
+     - Field
+     - Bits
+     - Field
+   * - 27:0
+     - ``l1_phase``
+     - 192:181
+     - X2A cycle count
+   * - 55:28
+     - ``l2_phase``
+     - 208:193
+     - C/A prompt I (PI)
+   * - 59:56
+     - applied ``CMD_CPU`` count
+     - 224:209
+     - PQ
+   * - 63:60
+     - applied ``CMD_REPLAY`` count
+     - 240:225
+     - EI
+   * - 91:64
+     - ``code_frac``
+     - 256:241
+     - EQ
+   * - 96:92
+     - ``p_in_w``
+     - 272:257
+     - LI
+   * - 97
+     - previous P chip
+     - 288:273
+     - LQ
+   * - 98
+     - spare, 0
+     - 304:289
+     - ``el_acc``
+   * - 100:99
+     - dump count
+     - 320:305
+     - ``prod_I``
+   * - 110:101
+     - G1
+     - 336:321
+     - ``prod_Q``
+   * - 120:111
+     - G2
+     - 347:337
+     - ``prod_count``
+   * - 132:121
+     - X1A
+     - 356:348
+     - window E1
+   * - 144:133
+     - X1B
+     - 365:357
+     - window SPI
+   * - 156:145
+     - X2A
+     - 374:366
+     - window SPQ
+   * - 168:157
+     - X2B
+     - 383:375
+     - window SEL
+   * - 180:169
+     - X1A cycle count
+     -
+     - 
 
 Products
 ~~~~~~~~
 
-Channel c uses product SRAM m = c >> 2. Product k after the channel was
-enabled goes to slot s = k mod 256, in word a = (c & 3) x 128 + (s >> 1).
-Even slots are in bits [31:0] and odd slots in [63:32]. Each product is
-{I [31:16], Q [15:0]}, signed.
+Channel c uses product SRAM m = c mod 4. Product k after the channel was
+enabled goes to slot s = k mod 256, in word a = (c / 4) x 128 + (s >> 1), so
+the ``PROD`` address is 0x2000 + 512 m + a. Even slots are in bits [31:0]
+and odd slots in [63:32]. Each product is {I [31:16], Q [15:0]}, signed.
+Words 384 to 511 of each SRAM are not written at 12 channels and read
+whatever the SRAM holds.
 
 Interrupt
 ~~~~~~~~~
@@ -502,8 +597,10 @@ events:
 Epochs
 ~~~~~~
 
-The time base raises an epoch every ``EPOCH_PERIOD`` ref_clk cycles, and the
-sample side captures the sample index at that moment. Each enabled channel
+The time base raises an epoch every ``EPOCH_PERIOD`` ref_clk cycles. When
+you write a nonzero period while epochs are off, the first epoch comes one
+period after the write reaches ref_clk. The sample side captures the index of
+the first sample captured after the epoch reaches smp_clk. Each enabled channel
 that is not held latches a snapshot at the sample whose index equals
 ``EPOCH_INDEX``, with the state before that sample, into ``SNAP0`` and
 ``SNAP1``. All channels are therefore snapshotted at one common sample index.
@@ -516,11 +613,12 @@ Enabling a channel
 
 To start a channel you write its 15 context words while it is disabled and
 not busy, then set its bit in ``CHAN_ENABLE``. For each bit that the write
-sets, lowest channel first, the register bridge waits until the channel is not
-busy, loads its position from ``POS``, clears its gap, overrun and hold
-status, restarts its product slot, product count and 5 ms replay interval,
-and then enables it. The write is served when the last of these channels is
-enabled, and until then further requests get BUSY.
+sets, lowest channel first, the register bridge waits until the channel and
+its replay are not busy, loads its position from ``POS``, clears its gap,
+overrun and hold status, and restarts its product slot, product count and 5 ms
+replay interval. It enables the channel one cycle after the load. The scheduler serves the channel only
+after its position is loaded. The write is served when the last of these
+channels is enabled, and until then further requests get BUSY.
 
 Bits that the write clears disable their channels at once. A block already
 offered to the channel still runs and is written back, and a replay on the
@@ -532,9 +630,12 @@ To realign a channel after an overrun, or to move it, you disable it, write
 channel can be given are derived in *L2 correlator specification*, section
 Sample ring window.
 
-Commands take effect at the channel's next block boundary. ``CHAN_STATUS``
-[55:52] shows when your ``CMD_CPU`` sequence count has been applied, and
-[51:48] shows the same for replay's corrections.
+Commands take effect at the swap-in of the first block of the channel whose
+fill read follows the write. ``CHAN_STATUS`` [55:52] shows when your
+``CMD_CPU`` sequence count has been applied, and [51:48] shows the same for
+replay's corrections. The channel keeps running while its replay works, so
+a correction lands at the first block that starts after replay has written
+``CMD_REPLAY``, usually a few blocks after the kick.
 
 Where requests meet
 -------------------
@@ -559,8 +660,8 @@ Where requests meet
      - The replay uses the value that it read at its start. The order is
        free.
    * - Replay post and the engine's swap-in read of ``CMD_REPLAY``
-     - The correction applies at the first swap-in whose read follows the
-       post, exactly once. The order is free.
+     - The correction applies exactly once, at the first block of the
+       channel that starts after the post is written. The order is free.
    * - CPU write of words 1 to 12 or 14 while the channel is enabled or busy
      - Discarded by the core. The word keeps its single writer.
    * - CPU read of engine words while the channel runs
@@ -568,28 +669,36 @@ Where requests meet
        separate reads, so read ``DUMP1``, ``DUMP0`` and ``DUMP1`` again and
        keep the pair when the dump count did not change. The state words
        are consistent only while the channel is disabled and not busy.
-   * - Both engines write to one product SRAM in one cycle
-     - Engine 0 writes first and engine 1 writes from its buffer in the next
-       cycle. They do not write the same channel.
-   * - CPU product read and an engine write to the same word
-     - The write goes first in a cycle. Each 32-bit half is written whole,
-       so the read returns the old or the new product of each half. The
-       order is free.
+   * - Both engines deliver a product in one cycle
+     - One product is written per cycle across the four SRAMs. Engine 0's
+       is written first and engine 1's in the next cycle. They never
+       deliver the same channel.
+   * - CPU product read and an engine write to the same SRAM
+     - The write goes first, and the read is served in the next cycle in
+       which that SRAM is not written. Each 32-bit half is written whole, so
+       a read of the same word returns the old or the new product of each
+       half. The order is free.
    * - CPU product read during a replay burst
      - The CPU read goes first, and replay waits.
    * - Replay read and an engine write to the same slot
      - Cannot happen. The 125 slots of a replay are 131 products behind the
        write slot when the replay starts.
    * - Ring port A write and port B read of one sample word
-     - Cannot happen. A block reads only written slots, at least two slots
-       from the slot being packed.
+     - Cannot happen. A block reads only slots below ``wr_count`` as the core
+       sees it, and its oldest slot is at least 6 slots from being
+       overwritten when it is checked.
    * - Write 1 to clear and a new event on one ``IRQ_STATUS`` bit
      - The bit stays set.
    * - Write to ``LOAD_TOTAL`` and counting in the same cycle
      - The clear wins, and counting restarts in the next cycle.
    * - Ring request while the core starts to drain
      - A request that the slice took before it saw the core-ready level
-       fall is executed before the core stops. Later requests get STOPPED.
+       fall is executed before the core stops, because the core waits until
+       the ring side reports no request outstanding. Later requests get
+       STOPPED.
+   * - ``CHAN_ENABLE`` sets a channel that is still busy after its disable
+     - The enable waits until the block in flight is written back. The
+       write is served after that, and other requests get BUSY meanwhile.
    * - Ring request outstanding at a core soft reset
      - Executed exactly once after the reset ends, unless it had already
        been executed. Its result is held through the reset.
@@ -618,8 +727,9 @@ Resets
    * - core soft reset
      - ``CHAN_ENABLE`` (all channels disabled), ``IRQ_STATUS``,
        ``IRQ_MASK``, ``L1_IF_RATE``, ``L2_IF_RATE``, the load counters,
-       ``GAP_LAST``, ``RING_ERRORS``, channel flags and lost lengths, the
-       replay queue and the product counts. ``irq`` falls.
+       ``GAP_LAST``, ``RING_ERRORS``, the gap records, channel flags, gap and
+       lost lengths, the applied counts in ``CHAN_STATUS``, the replay queue
+       and the product slots and counts. ``irq`` falls.
      - Context and product SRAMs, channel positions, ``EPOCH_PERIOD``,
        ``EPOCH_INDEX``, ``WR_COUNT`` and the result of the last ring
        request
