@@ -196,7 +196,7 @@ module engine
   logic [7:0]       fill_epoch_seq;
   logic [7:0][63:0] fill_word;
   logic [3:0]       fill_issued;
-  logic [3:0]       fill_received;
+  logic [7:0]       fill_slot;
   logic [383:0]     fill_st;
   logic [27:0]      fill_l1_rate;
   logic [27:0]      fill_l2_rate;
@@ -228,7 +228,7 @@ module engine
       fill_epoch_index <= '0;
       fill_epoch_seq <= '0;
       fill_word <= '0;
-      fill_received <= '0;
+      fill_slot <= '0;
       fill_snap_valid <= 1'b0;
       fill_snap_near <= 1'b0;
       fill_snap_borrow <= 1'b0;
@@ -248,7 +248,7 @@ module engine
         fill_pos <= blk_pos;
         fill_epoch_index <= epoch_index;
         fill_epoch_seq <= epoch_seq;
-        fill_received <= '0;
+        fill_slot <= 8'd1;
       end
 
       // Place the epoch relative to the block start, low half first, while the words arrive
@@ -259,20 +259,25 @@ module engine
         fill_snap_sample <= fill_snap_low[SAMPLE_BITS-1:0];
       end
 
-      // Collect the eight words in order
+      // Collect the eight words in order. The slot is one-hot and is clear outside the read, so each word
+      // takes the read data through a single gate on ctx_rvalid.
+      for (int word = 0; word < 8; word++) begin
+        if (ctx_rvalid && fill_slot[word]) begin
+          fill_word[word] <= ctx_rdata;
+        end
+      end
       if (ctx_rvalid && fill_state == FILL_READ) begin
-        fill_word[fill_received[2:0]] <= ctx_rdata;
-        fill_received <= fill_received + 4'd1;
+        fill_slot <= fill_slot << 1;
         // Offset the L2 position in two halves, then start the prefetch
-        if (fill_received == 4'd2) begin
+        if (fill_slot[2]) begin
           {pf_carry, pf_pos_l2[23:0]} <= {1'b0, fill_pos[23:0]} + {1'b0, {8{fill_l2_offset[15]}}, fill_l2_offset};
         end
-        if (fill_received == 4'd3) begin
+        if (fill_slot[3]) begin
           pf_start <= 1'b1;
           pf_pos_l1 <= fill_pos;
           pf_pos_l2[47:24] <= fill_pos[47:24] + {24{fill_l2_offset[15]}} + 24'(pf_carry);
         end
-        if (fill_received == 4'd7) begin
+        if (fill_slot[7]) begin
           fill_state <= FILL_PREP;
         end
       end
@@ -301,21 +306,25 @@ module engine
 
   // Stage 0, carrier and code NCOs
 
-  logic                   stall;
-
   logic                   nco_active;
   logic [5:0]             nco_cycle;
+  logic                   nco_final;
   logic [27:0]            nco_l1_phase;
   logic [27:0]            nco_l2_phase;
   logic [27:0]            nco_code_frac;
   logic [27:0]            nco_l1_rate;
   logic [27:0]            nco_l2_rate;
   logic [27:0]            nco_code_rate;
+  logic [27:0]            nco_l1_step;
+  logic [27:0]            nco_l2_step;
+  logic [30:0]            nco_code_step;
   logic [SAMPLE_BITS-1:0] nco_base;
   logic                   nco_snap_valid;
   logic [SAMPLE_BITS-1:0] nco_snap_sample;
   logic                   nco_issue;
+  logic                   nco_hold;
   logic [SAMPLE_BITS-1:0] nco_snap_rel;
+  logic                   wb_free;
 
   // Stage 1 inputs
   logic                   s1_valid;
@@ -324,16 +333,61 @@ module engine
   logic [27:0]            s1_l1_phase;
   logic [27:0]            s1_l2_phase;
   logic [27:0]            s1_code_frac;
-  logic [SAMPLE_BITS-1:0] s1_base;
   logic                   s1_snap_valid;
   logic [2:0]             s1_snap_lane;
+  logic [27:0]            s1_snap_l1_offset;
+  logic [27:0]            s1_snap_l2_offset;
+  logic [27:0]            s1_snap_code_offset;
+  logic [S-1:0][2:0]      s1_l1_top;
+  logic [S-1:0][2:0]      s1_l2_top;
+  logic [S:0][3:0]        s1_code_top;
+  logic                   s1_fresh;
   logic [S-1:0]           s1_l1_sign;
   logic [S-1:0]           s1_l1_mag;
   logic [S-1:0]           s1_l2_sign;
   logic [S-1:0]           s1_l2_mag;
 
-  assign nco_issue = nco_active && smp_ready && !stall;
-  assign nco_load = !nco_active && (fill_state == FILL_READY) && !stall;
+  // Hold the last group of a block at the NCO until the writeback buffer is free. The buffer then stays
+  // free until this group reaches stage 2, so no stage behind the NCO ever stalls.
+  assign nco_hold = nco_final && !wb_free;
+  assign nco_issue = nco_active && smp_ready && !nco_hold;
+  assign nco_load = !nco_active && (fill_state == FILL_READY);
+
+  // Give each phase accumulator (L1, L2, code) its own copy of the NCO state flags, so that its issue and
+  // load enables come from a gate of its own. The keep attribute stops synthesis from merging the copies.
+  logic [2:0] nco_active_copy;
+  logic [2:0] nco_final_copy;
+  logic [2:0] nco_issue_copy;
+  logic [2:0] nco_load_copy;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_nco_control
+    assign nco_issue_copy[copy] = nco_active_copy[copy] && smp_ready && !(nco_final_copy[copy] && !wb_free);
+    assign nco_load_copy[copy] = !nco_active_copy[copy] && (fill_state == FILL_READY);
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        nco_active_copy[copy] <= 1'b0;
+        nco_final_copy[copy] <= 1'b0;
+      end else begin
+        if (nco_load_copy[copy]) begin
+          nco_active_copy[copy] <= 1'b1;
+          nco_final_copy[copy] <= (BLOCK_CYCLES == 1);
+        end
+        if (nco_issue_copy[copy]) begin
+          nco_final_copy[copy] <= (nco_cycle == 6'(BLOCK_CYCLES - 2));
+          if (nco_final_copy[copy]) begin
+            nco_active_copy[copy] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      assert (nco_issue_copy[copy] == nco_issue && nco_load_copy[copy] == nco_load);
+    end
+  end
+
   assign nco_snap_rel = nco_snap_sample - nco_base;
 
   assign smp_take = nco_issue;
@@ -344,12 +398,16 @@ module engine
     if (!rst_n) begin
       nco_active <= 1'b0;
       nco_cycle <= '0;
+      nco_final <= 1'b0;
       nco_l1_phase <= '0;
       nco_l2_phase <= '0;
       nco_code_frac <= '0;
       nco_l1_rate <= '0;
       nco_l2_rate <= '0;
       nco_code_rate <= '0;
+      nco_l1_step <= '0;
+      nco_l2_step <= '0;
+      nco_code_step <= '0;
       nco_base <= '0;
       nco_snap_valid <= 1'b0;
       nco_snap_sample <= '0;
@@ -358,28 +416,85 @@ module engine
       if (nco_load) begin
         nco_active <= 1'b1;
         nco_cycle <= '0;
-        nco_l1_phase <= fill_st[ST_L1_PHASE +: 28];
-        nco_l2_phase <= fill_st[ST_L2_PHASE +: 28];
-        nco_code_frac <= fill_st[ST_CODE_FRAC +: 28];
-        nco_l1_rate <= fill_l1_rate;
-        nco_l2_rate <= fill_l2_rate;
-        // Take the code rate modulo 2^27 (half a chip per sample) so that a group never spans more
-        // than CHIP_STEPS chips. The P code runs at about 0.26 chip per sample.
-        nco_code_rate <= {1'b0, fill_code_rate};
+        nco_final <= (BLOCK_CYCLES == 1);
         nco_base <= '0;
         nco_snap_valid <= fill_snap_valid;
         nco_snap_sample <= fill_snap_sample;
       end
 
+      // Scale the rates to a whole group here to keep the multiply out of the phase loops
+      if (nco_load_copy[0]) begin
+        nco_l1_phase <= fill_st[ST_L1_PHASE +: 28];
+        nco_l1_rate <= fill_l1_rate;
+        nco_l1_step <= 28'(S) * fill_l1_rate;
+      end
+      if (nco_load_copy[1]) begin
+        nco_l2_phase <= fill_st[ST_L2_PHASE +: 28];
+        nco_l2_rate <= fill_l2_rate;
+        nco_l2_step <= 28'(S) * fill_l2_rate;
+      end
+
+      // Take the code rate modulo 2^27 (half a chip per sample) so that a group never spans more
+      // than CHIP_STEPS chips. The P code runs at about 0.26 chip per sample.
+      if (nco_load_copy[2]) begin
+        nco_code_frac <= fill_st[ST_CODE_FRAC +: 28];
+        nco_code_rate <= {1'b0, fill_code_rate};
+        nco_code_step <= 31'(S) * {4'd0, fill_code_rate};
+      end
+
       // Advance one group of lanes
+      if (nco_issue_copy[0]) begin
+        nco_l1_phase <= nco_l1_phase + nco_l1_step;
+      end
+      if (nco_issue_copy[1]) begin
+        nco_l2_phase <= nco_l2_phase + nco_l2_step;
+      end
+      if (nco_issue_copy[2]) begin
+        nco_code_frac <= nco_code_frac + nco_code_step[27:0];
+      end
       if (nco_issue) begin
-        nco_l1_phase <= nco_l1_phase + 28'(S) * nco_l1_rate;
-        nco_l2_phase <= nco_l2_phase + 28'(S) * nco_l2_rate;
-        nco_code_frac <= nco_code_frac + 28'(S) * nco_code_rate;
         nco_base <= nco_base + SAMPLE_BITS'(S);
         nco_cycle <= nco_cycle + 6'd1;
-        if (nco_cycle == 6'(BLOCK_CYCLES - 1)) begin
+        nco_final <= (nco_cycle == 6'(BLOCK_CYCLES - 2));
+        if (nco_final) begin
           nco_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Lane phases of the group at the NCO. Only the top bits go on, and the snapshot lane keeps its rate
+  // multiple for stage 1 to add, so stage 1 holds no carry chain ahead of its compares.
+  logic [S-1:0][2:0] group_l1_top;
+  logic [S-1:0][2:0] group_l2_top;
+  logic [S:0][3:0]   group_code_top;
+  logic [27:0]       group_snap_l1_offset;
+  logic [27:0]       group_snap_l2_offset;
+  logic [27:0]       group_snap_code_offset;
+
+  always_comb begin
+    logic [27:0] l1_phase;
+    logic [27:0] l2_phase;
+    logic [30:0] code_sum;
+    group_snap_l1_offset = '0;
+    group_snap_l2_offset = '0;
+    group_snap_code_offset = '0;
+    for (int lane = 0; lane <= S; lane++) begin
+      if (lane == S) begin
+        code_sum = {3'd0, nco_code_frac} + nco_code_step;
+      end else begin
+        code_sum = {3'd0, nco_code_frac} + 31'(lane) * {3'd0, nco_code_rate};
+      end
+      group_code_top[lane] = code_sum[30:27];
+      if (lane < S) begin
+        l1_phase = nco_l1_phase + 28'(lane) * nco_l1_rate;
+        l2_phase = nco_l2_phase + 28'(lane) * nco_l2_rate;
+        group_l1_top[lane] = l1_phase[27:25];
+        group_l2_top[lane] = l2_phase[27:25];
+        if (nco_snap_rel[2:0] == 3'(lane)) begin
+          group_snap_l1_offset = 28'(lane) * nco_l1_rate;
+          group_snap_l2_offset = 28'(lane) * nco_l2_rate;
+          group_snap_code_offset = 28'(lane) * nco_code_rate;
         end
       end
     end
@@ -393,23 +508,37 @@ module engine
       s1_l1_phase <= '0;
       s1_l2_phase <= '0;
       s1_code_frac <= '0;
-      s1_base <= '0;
       s1_snap_valid <= 1'b0;
       s1_snap_lane <= '0;
+      s1_snap_l1_offset <= '0;
+      s1_snap_l2_offset <= '0;
+      s1_snap_code_offset <= '0;
+      s1_l1_top <= '0;
+      s1_l2_top <= '0;
+      s1_code_top <= '0;
+      s1_fresh <= 1'b0;
       s1_l1_sign <= '0;
       s1_l1_mag <= '0;
       s1_l2_sign <= '0;
       s1_l2_mag <= '0;
-    end else if (!stall) begin
+    end else begin
       s1_valid <= nco_issue;
       s1_first <= (nco_cycle == 6'd0);
       s1_last <= (nco_cycle == 6'(BLOCK_CYCLES - 1));
       s1_l1_phase <= nco_l1_phase;
       s1_l2_phase <= nco_l2_phase;
       s1_code_frac <= nco_code_frac;
-      s1_base <= nco_base;
       s1_snap_valid <= nco_snap_valid && (nco_snap_rel < SAMPLE_BITS'(S));
       s1_snap_lane <= nco_snap_rel[2:0];
+      s1_snap_l1_offset <= group_snap_l1_offset;
+      s1_snap_l2_offset <= group_snap_l2_offset;
+      s1_snap_code_offset <= group_snap_code_offset;
+      s1_l1_top <= group_l1_top;
+      s1_l2_top <= group_l2_top;
+      s1_code_top <= group_code_top;
+      // The carry into lane 0 is not kept across groups or blocks, so lane 0 counts as the first
+      // sample of its chip when its fraction is below the code rate.
+      s1_fresh <= (nco_code_frac < nco_code_rate);
       s1_l1_sign <= smp_l1_sign;
       s1_l1_mag <= smp_l1_mag;
       s1_l2_sign <= smp_l2_sign;
@@ -429,48 +558,28 @@ module engine
   logic [27:0]       lane_snap_code;
 
   always_comb begin
-    logic [27:0] l1_phase;
-    logic [27:0] l2_phase;
-    logic [30:0] code_sum;
-    lane_snap_l1 = s1_l1_phase;
-    lane_snap_l2 = s1_l2_phase;
-    lane_snap_code = s1_code_frac;
+    lane_l1_top = s1_l1_top;
+    lane_l2_top = s1_l2_top;
     for (int lane = 0; lane <= S; lane++) begin
-      code_sum = {3'd0, s1_code_frac} + 31'(lane) * {3'd0, nco_code_rate};
-      lane_chips[lane] = code_sum[30:28];
-      if (lane < S) begin
-        l1_phase = s1_l1_phase + 28'(lane) * nco_l1_rate;
-        l2_phase = s1_l2_phase + 28'(lane) * nco_l2_rate;
-        lane_l1_top[lane] = l1_phase[27:25];
-        lane_l2_top[lane] = l2_phase[27:25];
-        // The carry into lane 0 is not kept across groups or blocks, so lane 0 counts as the first
-        // sample of its chip when its fraction is below the code rate.
-        if (lane == 0) begin
-          lane_fresh[lane] = (code_sum[27:0] < nco_code_rate);
-        end else begin
-          lane_fresh[lane] = (code_sum[30:28] != lane_chips[lane - 1]);
-        end
-        lane_early[lane] = code_sum[27];
-        if (s1_snap_lane == 3'(lane)) begin
-          lane_snap_l1 = l1_phase;
-          lane_snap_l2 = l2_phase;
-          lane_snap_code = code_sum[27:0];
-        end
+      lane_chips[lane] = s1_code_top[lane][3:1];
+    end
+    for (int lane = 0; lane < S; lane++) begin
+      lane_early[lane] = s1_code_top[lane][0];
+      if (lane == 0) begin
+        lane_fresh[lane] = s1_fresh;
+      end else begin
+        lane_fresh[lane] = (s1_code_top[lane][3:1] != s1_code_top[lane - 1][3:1]);
       end
     end
+    lane_snap_l1 = s1_l1_phase + s1_snap_l1_offset;
+    lane_snap_l2 = s1_l2_phase + s1_snap_l2_offset;
+    lane_snap_code = s1_code_frac + s1_snap_code_offset;
   end
 
   // Stage 2 inputs
   logic                   s2_valid;
   logic                   s2_first;
   logic                   s2_last;
-  logic [27:0]            s2_l1_phase;
-  logic [27:0]            s2_l2_phase;
-  logic [27:0]            s2_code_frac;
-  logic [27:0]            s2_l1_rate;
-  logic [27:0]            s2_l2_rate;
-  logic [27:0]            s2_code_rate;
-  logic [SAMPLE_BITS-1:0] s2_base;
   logic                   s2_snap_valid;
   logic [2:0]             s2_snap_lane;
   logic [S-1:0][2:0]      s2_l1_top;
@@ -491,13 +600,6 @@ module engine
       s2_valid <= 1'b0;
       s2_first <= 1'b0;
       s2_last <= 1'b0;
-      s2_l1_phase <= '0;
-      s2_l2_phase <= '0;
-      s2_code_frac <= '0;
-      s2_l1_rate <= '0;
-      s2_l2_rate <= '0;
-      s2_code_rate <= '0;
-      s2_base <= '0;
       s2_snap_valid <= 1'b0;
       s2_snap_lane <= '0;
       s2_l1_top <= '0;
@@ -512,17 +614,10 @@ module engine
       s2_snap_l1 <= '0;
       s2_snap_l2 <= '0;
       s2_snap_code <= '0;
-    end else if (!stall) begin
+    end else begin
       s2_valid <= s1_valid;
       s2_first <= s1_first;
       s2_last <= s1_last;
-      s2_l1_phase <= s1_l1_phase;
-      s2_l2_phase <= s1_l2_phase;
-      s2_code_frac <= s1_code_frac;
-      s2_l1_rate <= nco_l1_rate;
-      s2_l2_rate <= nco_l2_rate;
-      s2_code_rate <= nco_code_rate;
-      s2_base <= s1_base;
       s2_snap_valid <= s1_snap_valid;
       s2_snap_lane <= s1_snap_lane;
       s2_l1_top <= lane_l1_top;
@@ -728,11 +823,7 @@ module engine
     end
   end
 
-  logic wb_free;
-
-  // Hold stages 0 to 2 while the last group finds the writeback buffer still busy
   assign s2_end = s2_valid && s2_last;
-  assign stall = s2_end && !wb_free;
 
   // Snapshot, the state before the epoch sample
   logic [63:0] snap_word0;
@@ -767,7 +858,7 @@ module engine
       snap_word0 <= '0;
       snap_word1 <= '0;
     end else begin
-      if (!stall && s2_valid) begin
+      if (s2_valid) begin
         gen_x1a <= x1a_after;
         gen_x1b <= x1b_after;
         gen_x2a <= x2a_after;
@@ -787,7 +878,7 @@ module engine
       end
 
       // Load the next channel's generator state in the gap before its first group
-      if (!stall && s1_valid && s1_first) begin
+      if (s1_valid && s1_first) begin
         gen_x1a <= fill_st[ST_X1A +: 12];
         gen_x1b <= fill_st[ST_X1B +: 12];
         gen_x2a <= fill_st[ST_X2A +: 12];
@@ -850,7 +941,7 @@ module engine
       s3_close <= 1'b0;
       s3_close_lane <= '0;
     end else begin
-      s3_valid <= s2_valid && !stall;
+      s3_valid <= s2_valid;
       s3_first <= s2_first;
       s3_end <= s2_last;
       s3_chan <= blk_chan_reg;
@@ -950,7 +1041,7 @@ module engine
       prod_count <= '0;
     end else if (s3_valid) begin
       prod_count <= prod_count_after;
-    end else if (!stall && s2_valid && s2_first) begin
+    end else if (s2_valid && s2_first) begin
       prod_count <= fill_st[ST_PROD_COUNT +: 11];
     end
   end
@@ -1105,11 +1196,32 @@ module engine
   logic [3:0][8:0]  win_after;
   logic [1:0]       dump_count_after;
 
+  // Copy the stage 5 controls once per accumulator, the last copy serving the window set. The keep
+  // attribute stops synthesis from merging the copies back into one high-fanout register.
+  logic [6:0] acc_enable;
+  logic [6:0] acc_dump;
+  logic [6:0] acc_load;
+
+  for (genvar copy = 0; copy < 7; copy++) begin : g_acc_control
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_enable[copy] <= 1'b0;
+        acc_dump[copy] <= 1'b0;
+        acc_load[copy] <= 1'b0;
+      end else begin
+        acc_enable[copy] <= s4_valid;
+        acc_dump[copy] <= s4_valid && s4_dump;
+        acc_load[copy] <= s3_valid && s3_first;
+      end
+    end
+  end
+
   always_comb begin
     for (int index = 0; index < 6; index++) begin
       ca_in[index] = ca_acc[index];
       ca_closed[index] = clamp16(ca_in[index], s5_head_sum[index], s5_head_low[index], s5_head_high[index]);
-      ca_after[index] = s5_dump ? 16'(signed'(s5_tail_sum[index])) : ca_closed[index];
+      ca_after[index] = acc_dump[index] ? 16'(signed'(s5_tail_sum[index])) : ca_closed[index];
     end
     for (int index = 0; index < 4; index++) begin
       win_in[index] = win_acc[index];
@@ -1118,33 +1230,55 @@ module engine
       win_after[index] = s5_close ? 9'(signed'(s5_tail_sum[6 + index])) : win_closed[index];
     end
     dump_count_in = dump_count;
-    dump_count_after = dump_count_in + 2'(s5_dump);
+    dump_count_after = dump_count_in + 2'(acc_dump[6]);
   end
 
   logic [63:0] dump_word0;
   logic [63:0] dump_word1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ca_acc <= '0;
-      win_acc <= '0;
-      dump_count <= '0;
-      dump_word0 <= '0;
-      dump_word1 <= '0;
-    end else if (s5_valid) begin
-      ca_acc <= ca_after;
-      win_acc <= win_after;
-      dump_count <= dump_count_after;
-
-      // Latch the C/A dump, the E-L sum follows from stage 7
-      if (s5_dump) begin
-        dump_word0 <= {ca_closed[0], ca_closed[1], ca_closed[2], ca_closed[3]};
-        dump_word1 <= {ca_closed[4], ca_closed[5], 16'd0, 14'd0, dump_count_after};
-      end
-    end else if (s4_valid && s4_first) begin
-      for (int index = 0; index < 6; index++) begin
+  for (genvar index = 0; index < 6; index++) begin : g_ca_acc
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ca_acc[index] <= '0;
+      end else if (acc_enable[index]) begin
+        ca_acc[index] <= ca_after[index];
+      end else if (acc_load[index]) begin
         ca_acc[index] <= fill_st[ST_CA_PI + 16 * index +: 16];
       end
+    end
+
+    // Latch the C/A dump, the E-L sum follows from stage 7
+    if (index < 4) begin : g_word0
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          dump_word0[48 - 16 * index +: 16] <= '0;
+        end else if (acc_dump[index]) begin
+          dump_word0[48 - 16 * index +: 16] <= ca_closed[index];
+        end
+      end
+    end else begin : g_word1
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          dump_word1[112 - 16 * index +: 16] <= '0;
+        end else if (acc_dump[index]) begin
+          dump_word1[112 - 16 * index +: 16] <= ca_closed[index];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_acc <= '0;
+      dump_count <= '0;
+      dump_word1[31:0] <= '0;
+    end else if (acc_enable[6]) begin
+      win_acc <= win_after;
+      dump_count <= dump_count_after;
+      if (acc_dump[6]) begin
+        dump_word1[31:0] <= {16'd0, 14'd0, dump_count_after};
+      end
+    end else if (acc_load[6]) begin
       for (int index = 0; index < 4; index++) begin
         win_acc[index] <= fill_st[ST_WIN_E1 + 9 * index +: 9];
       end
@@ -1387,10 +1521,8 @@ module engine
   logic         wb_dump_reg;
   logic         wb_snap_reg;
   logic [7:0]   wb_seqs_reg;
-  logic [27:0]  wb_l1_rate;
-  logic [27:0]  wb_l2_rate;
-  logic [27:0]  wb_code_rate;
-  logic [2:0]   wb_steps;
+  logic         wb_take_block;
+  logic         wb_take_sums;
   logic [3:0]   wb_issued;
   logic [3:0]   wb_granted;
   logic [3:0]   wb_total;
@@ -1400,6 +1532,9 @@ module engine
   assign wb_total = 4'd6 + (wb_dump_reg ? 4'd2 : 4'd0) + (wb_snap_reg ? 4'd2 : 4'd0);
   assign wb_last_grant = (wb_state == WB_WRITE) && ctx_gnt && ctx_we && (wb_granted == wb_total - 4'd1);
 
+  // The writeback buffer takes every field from a register one cycle after the stage that last wrote it,
+  // so no stage logic reaches the buffer. Each register holds its end value in that cycle because the next
+  // block trails by at least one bubble.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_state <= WB_FREE;
@@ -1416,43 +1551,48 @@ module engine
       wb_dump_reg <= 1'b0;
       wb_snap_reg <= 1'b0;
       wb_seqs_reg <= '0;
-      wb_l1_rate <= '0;
-      wb_l2_rate <= '0;
-      wb_code_rate <= '0;
-      wb_steps <= '0;
+      wb_take_block <= 1'b0;
+      wb_take_sums <= 1'b0;
     end else begin
-      // Capture stage 2 fields of the last group and reserve the buffer
-      if (s2_end && wb_free) begin
+      wb_take_block <= s2_end;
+      wb_take_sums <= s7_valid && s7_end;
+
+      // Take the end phases from the NCO while the last group is in stage 1
+      if (s1_valid && s1_last) begin
+        wb_st[ST_L1_PHASE +: 28] <= nco_l1_phase;
+        wb_st[ST_L2_PHASE +: 28] <= nco_l2_phase;
+        wb_st[ST_CODE_FRAC +: 28] <= nco_code_frac;
+      end
+
+      // Reserve the buffer for the last group
+      if (s2_end) begin
         wb_state <= WB_CAPTURE;
-        wb_st[ST_L1_PHASE +: 28] <= s2_l1_phase;
-        wb_st[ST_L2_PHASE +: 28] <= s2_l2_phase;
-        wb_l1_rate <= s2_l1_rate;
-        wb_l2_rate <= s2_l2_rate;
-        wb_code_rate <= s2_code_rate;
-        wb_steps <= 3'(S);
+      end
+
+      // Take the generator and block fields
+      if (wb_take_block) begin
         wb_st[ST_CPU_SEQ +: 4] <= blk_seqs[7:4];
         wb_st[ST_REPLAY_SEQ +: 4] <= blk_seqs[3:0];
-        wb_st[ST_CODE_FRAC +: 28] <= s2_code_frac;
-        wb_st[ST_P_IN_W +: 5] <= p_in_w_after;
-        wb_st[ST_PREV_CHIP] <= prev_chip_after;
+        wb_st[ST_P_IN_W +: 5] <= gen_p_in_w;
+        wb_st[ST_PREV_CHIP] <= gen_prev_chip;
         wb_st[ST_SPARE] <= 1'b0;
-        wb_st[ST_G1 +: 10] <= g1_end;
-        wb_st[ST_G2 +: 10] <= g2_end;
-        wb_st[ST_X1A +: 12] <= x1a_after;
-        wb_st[ST_X1B +: 12] <= x1b_after;
-        wb_st[ST_X2A +: 12] <= x2a_after;
-        wb_st[ST_X2B +: 12] <= x2b_after;
-        wb_st[ST_X1A_COUNT +: 12] <= x1a_count_after;
-        wb_st[ST_X2A_COUNT +: 12] <= x2a_count_after;
+        wb_st[ST_G1 +: 10] <= gen_g1;
+        wb_st[ST_G2 +: 10] <= gen_g2;
+        wb_st[ST_X1A +: 12] <= gen_x1a;
+        wb_st[ST_X1B +: 12] <= gen_x1b;
+        wb_st[ST_X2A +: 12] <= gen_x2a;
+        wb_st[ST_X2B +: 12] <= gen_x2b;
+        wb_st[ST_X1A_COUNT +: 12] <= gen_x1a_count;
+        wb_st[ST_X2A_COUNT +: 12] <= gen_x2a_count;
         wb_chan_reg <= blk_chan_reg;
         wb_pos_reg <= blk_pos_reg;
         wb_pos_phase <= 2'd1;
         wb_l2_offset_reg <= blk_l2_offset;
         wb_seqs_reg <= blk_seqs;
-        wb_dump_reg <= blk_has_dump || dump_now;
-        wb_snap_reg <= blk_has_snap || snap_now;
-        wb_snap0 <= snap_now ? snap_now0 : snap_word0;
-        wb_snap1 <= snap_now ? snap_now1 : snap_word1;
+        wb_dump_reg <= blk_has_dump;
+        wb_snap_reg <= blk_has_snap;
+        wb_snap0 <= snap_word0;
+        wb_snap1 <= snap_word1;
       end
 
       // Add the block length to its start position, low half first
@@ -1465,47 +1605,30 @@ module engine
         wb_pos_phase <= 2'd0;
       end
 
-      // Step the NCO phases over the last group, one lane per cycle
-      if (wb_steps != 3'd0) begin
-        wb_st[ST_L1_PHASE +: 28] <= wb_st[ST_L1_PHASE +: 28] + wb_l1_rate;
-        wb_st[ST_L2_PHASE +: 28] <= wb_st[ST_L2_PHASE +: 28] + wb_l2_rate;
-        wb_st[ST_CODE_FRAC +: 28] <= wb_st[ST_CODE_FRAC +: 28] + wb_code_rate;
-        wb_steps <= wb_steps - 3'd1;
+      // Take the product interval count
+      if (s4_valid && s4_end) begin
+        wb_st[ST_PROD_COUNT +: 11] <= prod_count;
       end
 
-      // Capture the product interval count
-      if (s3_valid && s3_end) begin
-        wb_st[ST_PROD_COUNT +: 11] <= prod_count_after;
-      end
-
-      // Capture the accumulators and the C/A part of the dump
-      if (s5_valid && s5_end) begin
+      // Take the accumulators and the C/A part of the dump
+      if (s6_valid && s6_end) begin
         for (int index = 0; index < 6; index++) begin
-          wb_st[ST_CA_PI + 16 * index +: 16] <= ca_after[index];
+          wb_st[ST_CA_PI + 16 * index +: 16] <= ca_acc[index];
         end
         for (int index = 0; index < 4; index++) begin
-          wb_st[ST_WIN_E1 + 9 * index +: 9] <= win_after[index];
+          wb_st[ST_WIN_E1 + 9 * index +: 9] <= win_acc[index];
         end
-        wb_st[ST_DUMP_COUNT +: 2] <= dump_count_after;
-        if (s5_dump) begin
-          wb_dump0 <= {ca_closed[0], ca_closed[1], ca_closed[2], ca_closed[3]};
-          wb_dump1 <= {ca_closed[4], ca_closed[5], 16'd0, 14'd0, dump_count_after};
-        end else begin
-          wb_dump0 <= dump_word0;
-          wb_dump1 <= dump_word1;
-        end
+        wb_st[ST_DUMP_COUNT +: 2] <= dump_count;
+        wb_dump0 <= dump_word0;
+        wb_dump1 <= dump_word1;
       end
 
-      // Capture the product and E-L sums, then write
-      if (s7_valid && s7_end) begin
-        wb_st[ST_PROD_I +: 16] <= prod_i_after;
-        wb_st[ST_PROD_Q +: 16] <= prod_q_after;
-        wb_st[ST_EL +: 16] <= el_after;
-        if (s7_dump) begin
-          wb_dump1[31:16] <= el_dumped;
-        end else begin
-          wb_dump1[31:16] <= dump_el;
-        end
+      // Take the product and E-L sums, then write
+      if (wb_take_sums) begin
+        wb_st[ST_PROD_I +: 16] <= prod_i;
+        wb_st[ST_PROD_Q +: 16] <= prod_q;
+        wb_st[ST_EL +: 16] <= el_acc;
+        wb_dump1[31:16] <= dump_el;
         wb_state <= WB_WRITE;
       end
 
@@ -1515,22 +1638,62 @@ module engine
     end
   end
 
+  // The NCO hold keeps the buffer free for every last group
+  always_ff @(posedge clk) begin
+    if (s2_end) begin
+      assert (wb_free);
+    end
+  end
+
   // Writeback words: six state words, then the dump pair, then the snapshot pair
-  logic [63:0] wb_word;
-  logic [7:0]  wb_word_addr;
-  logic        wb_dump_word;
+  logic [63:0]     wb_word;
+  logic [7:0]      wb_word_addr;
+  logic [3:0][3:0] wb_slice_issued;
+  logic            wb_take_word;
 
   always_comb begin
-    wb_dump_word = wb_dump_reg && !wb_issued[3];
-    wb_word = wb_st[64 * wb_issued[2:0] +: 64];
     wb_word_addr = {wb_chan_reg, wb_issued + 4'd2};
     if (wb_issued >= 4'd6) begin
-      if (wb_dump_word) begin
-        wb_word = wb_issued[0] ? wb_dump1 : wb_dump0;
+      if (wb_dump_reg && !wb_issued[3]) begin
         wb_word_addr = {wb_chan_reg, 3'b100, wb_issued[0]};
       end else begin
-        wb_word = wb_issued[0] ? wb_snap1 : wb_snap0;
         wb_word_addr = {wb_chan_reg, 3'b101, wb_issued[0]};
+      end
+    end
+  end
+
+  // Select each 16-bit slice of the word with its own copy of the word count to split the select fanout
+  for (genvar slice = 0; slice < 4; slice++) begin : g_wb_slice
+    logic [3:0] index;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wb_slice_issued[slice] <= '0;
+      end else begin
+        if (wb_last_grant) begin
+          wb_slice_issued[slice] <= '0;
+        end
+        if (wb_take_word) begin
+          wb_slice_issued[slice] <= wb_slice_issued[slice] + 4'd1;
+        end
+      end
+    end
+
+    assign index = wb_slice_issued[slice];
+
+    always_ff @(posedge clk) begin
+      assert (index == wb_issued);
+    end
+
+    always_comb begin
+      wb_word[16 * slice +: 16] = wb_st[64 * index[2:0] + 16 * slice +: 16];
+      if (index >= 4'd6) begin
+        if (wb_dump_reg && !index[3]) begin
+          wb_word[16 * slice +: 16] = index[0] ? wb_dump1[16 * slice +: 16] : wb_dump0[16 * slice +: 16];
+        end else begin
+          wb_word[16 * slice +: 16] = index[0] ? wb_snap1[16 * slice +: 16] : wb_snap0[16 * slice +: 16];
+        end
       end
     end
   end
@@ -1545,8 +1708,8 @@ module engine
 
   assign request_free = !ctx_req || ctx_gnt;
   assign fill_request = (fill_state == FILL_READ) && (fill_issued < 4'd8);
-  assign wb_request = (wb_state == WB_WRITE) && (wb_steps == 3'd0) && (wb_pos_phase == 2'd0)
-                      && (wb_issued < wb_total);
+  assign wb_request = (wb_state == WB_WRITE) && (wb_pos_phase == 2'd0) && (wb_issued < wb_total);
+  assign wb_take_word = request_free && !fill_request && wb_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
