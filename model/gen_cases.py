@@ -36,6 +36,9 @@ EPOCH_CLEARANCE = 600
 K_PHASE = 1
 K_FREQ = 1
 NO_MARK = (1 << 48) - 1
+STRONG_CN0 = 80.0
+QUARTER_CYCLE = 1 << 26
+FAST_CODE_RATE = int(0.45 * (1 << 28))
 
 
 def samples_per_cycle():
@@ -69,13 +72,23 @@ class Case:
 
 
 class ChannelPlan:
+    """One channel of a case.
 
-    def __init__(self, number, prn, start, l2_offset, l2_delay=None):
+    cn0 replaces the drawn C/N0. l1_turn moves the replica's L1 phase by that many quarter cycles, so a
+    strong C/A signal can be put into the I taps. code_rate replaces the tracking code rate, so the
+    channel runs off the signal but steps its P generator up to two chips per engine cycle.
+    """
+
+    def __init__(self, number, prn, start, l2_offset, l2_delay=None, cn0=None, l1_turn=0,
+                 code_rate=None):
         self.number = number
         self.prn = prn
         self.start = start
         self.l2_offset = l2_offset
         self.l2_delay = l2_offset if l2_delay is None else l2_delay
+        self.cn0 = cn0
+        self.l1_turn = l1_turn
+        self.code_rate = code_rate
 
 
 def make_satellite(plan, rng, epochs):
@@ -89,6 +102,8 @@ def make_satellite(plan, rng, epochs):
         ion_doppler=float(rng.uniform(4.0, 12.0)) * (1 if rng.integers(0, 2) else -1),
         l1_carrier_phase=float(rng.uniform()), l2_carrier_phase=float(rng.uniform()),
         seed=int(rng.integers(1, 1 << 30)))
+    if plan.cn0 is not None:
+        satellite.cn0_dbhz = plan.cn0
     period = codes.CA_LENGTH * codes.P_CHIPS_PER_CA
     for _ in range(64):
         first_ca = math.ceil(satellite.first_chip / period)
@@ -102,11 +117,14 @@ def make_satellite(plan, rng, epochs):
 
 def setup_context(plan, satellite, replay_enable):
     code_rate, l1_rate, _ = signal.rates(satellite)
+    if plan.code_rate is not None:
+        code_rate = plan.code_rate
 
     # The CPU starts its ionospheric estimate at zero, so replay has a real error to find
     l1_offset = engine.to_signed(l1_rate - signal.L1_IF_RATE, 28)
     l2_rate = (signal.L2_IF_RATE + ((l1_offset * replay.L2_PER_L1) >> 16)) & engine.PHASE_MASK
     state = signal.initial_state(satellite, plan.start, plan.l2_offset)
+    state["l1_phase"] = (state["l1_phase"] + plan.l1_turn * QUARTER_CYCLE) & engine.PHASE_MASK
     words = [0] * 16
     words[0] = engine.cmd_cpu_word(1, code_rate, l1_rate)
     words[1] = engine.cmd_replay_word(0, l2_rate, plan.l2_offset, 0)
@@ -273,15 +291,32 @@ def context_mask():
 # Case plans
 def workload_plans(channels):
     # Space the starts by more than one replay (about 24 us), so replays seldom queue
+    # Channel 8 starts 20 samples after channel 4, which shares its product SRAM. Its products are then
+    # written while the replay of channel 4 reads that SRAM, and its own replay queues behind it.
+    # Channels 1 to 3 are strong with their C/A signal turned into the I taps, so every one of their dumps
+    # is taken with the C/A accumulators close to the lower rail
     prns = (3, 7, 11, 14, 17, 19, 22, 25, 28, 31, 1, 5, 9, 12, 20, 24)
-    return [ChannelPlan(c, prns[c], 1024 + 1040 * c, 1 + c % 3) for c in range(channels)]
+    plans = [ChannelPlan(c, prns[c], 1024 + 1040 * c, 1 + c % 3) for c in range(channels)]
+    plans[8].start = plans[4].start + 20
+    for plan in plans[1:4]:
+        plan.cn0 = STRONG_CN0
+        plan.l1_turn = 1
+    return plans
 
 
 def short_plans(channels):
     # One channel in each product SRAM, in different regions
+    # Channels 0 and 5 are strong, so their window sums and C/A accumulators sit at both rails. Channel 10
+    # runs at a code rate near half a chip per sample and crosses many X2A short cycles.
     numbers = (0, 5, 10, channels - 1)
-    return [ChannelPlan(c, prn, 1024 + 208 * k, 2)
-            for k, (c, prn) in enumerate(zip(numbers, (4, 8, 15, 27)))]
+    plans = [ChannelPlan(c, prn, 1024 + 208 * k, 2)
+             for k, (c, prn) in enumerate(zip(numbers, (4, 8, 15, 27)))]
+    plans[0].cn0 = STRONG_CN0
+    plans[0].l1_turn = 3
+    plans[1].cn0 = STRONG_CN0
+    plans[1].l1_turn = 1
+    plans[2].code_rate = FAST_CODE_RATE
+    return plans
 
 
 def single_plans():

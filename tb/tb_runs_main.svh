@@ -23,6 +23,23 @@ task automatic check_case_end(input int position_shift, input logic [15:0] mask,
     check_products(mask);
 endtask
 
+// SWAP_MAX holds the longest swap since the last clear, so it never falls until the next clear
+// The requirement allows 4 cycles per swap. Every block start idles the NCO stage for at least the cycle in
+// which it loads, and both engines run back-to-back blocks in the steady state, so a read of 0 fails too.
+logic [7:0] swap_max_seen = '0;
+int swap_max_reads = 0;
+
+task automatic check_swap_max(input logic [63:0] swap_max);
+  if (swap_max[7:0] < swap_max_seen)
+    fail($sformatf("SWAP_MAX fell from %0d to %0d without a clear", swap_max_seen, swap_max[7:0]));
+  if (swap_max[7:0] > 8'd4)
+    fail($sformatf("SWAP_MAX %0d is over the 4 cycles allowed for a swap", swap_max[7:0]));
+  if (swap_max[7:0] == 8'd0)
+    fail("SWAP_MAX reads 0 in the steady state");
+  swap_max_seen = swap_max[7:0];
+  swap_max_reads++;
+endtask
+
 // Engine load over the steady state
 task automatic measure_load();
   logic [63:0] total_first;
@@ -43,6 +60,8 @@ task automatic measure_load();
   note($sformatf("load: %0d busy engine-cycles in %0d cycles", busy[47:0], total_first[47:0]));
   $display("FIGURE engine_load_pct %0.2f", load_pct);
   $display("FIGURE swap_cycles %0d", swap_max[7:0]);
+  check_swap_max(swap_max);
+  note($sformatf("SWAP_MAX read %0d times after the clear, never falling", swap_max_reads));
   if (load_pct <= 0.0 || load_pct > 100.0)
     fail($sformatf("engine load %0.2f%% is outside 0 to 100", load_pct));
 endtask
@@ -130,6 +149,7 @@ endtask
 task automatic run_workload();
   real clear_at;
   real measure_at;
+  real swap_poll_at;
   bit load_cleared;
   bit load_measured;
   int next_channel;
@@ -142,10 +162,12 @@ task automatic run_workload();
   apply_setup(0, 16'hFFFF, 1'b0);
   reset_scoreboard(enable_mask);
 
-  // Sacrifice the highest channel to the reassignment test
+  // Sacrifice the second-highest channel to the reassignment test
+  // The highest channel keeps its replay, because it has the lowest priority in the replay queue and its
+  // post, which comes last, must still be made exactly once.
   reassigned = -1;
   if (replay_on)
-    for (int c = CHANNELS - 1; c >= 1 && reassigned < 0; c--)
+    for (int c = CHANNELS - 2; c >= 4 && reassigned < 0; c--)
       if (enable_mask[c])
         reassigned = c;
   replay_mask = replay_on ? enable_mask : 16'h0;
@@ -156,9 +178,12 @@ task automatic run_workload();
   start_stream(0);
   clear_at = now_us() + 500.0;
   measure_at = now_us() + real'(sample_count) * SMP_PERIOD / 1000.0 - 150.0;
+  swap_poll_at = clear_at + 300.0;
   load_cleared = 1'b0;
   load_measured = 1'b0;
   next_channel = 0;
+  epoch_count_on = (setup_epoch_period != 0);
+  epochs_checked = 0;
 
   fork
     begin
@@ -189,6 +214,12 @@ task automatic run_workload();
           cpu_write(REG_LOAD_TOTAL, 64'h0);
           load_cleared = 1'b1;
           note("LOAD_TOTAL cleared for the steady state");
+        end else if (load_cleared && now_us() >= swap_poll_at) begin
+          logic [63:0] swap_max;
+
+          cpu_read(REG_SWAP_MAX, swap_max);
+          check_swap_max(swap_max);
+          swap_poll_at = now_us() + 250.0;
         end else
           busy = 1'b0;
 
@@ -229,6 +260,11 @@ task automatic run_workload();
   if (!load_measured)
     fail("engine load never measured");
   check_case_end(0, checked_mask, 1'b1, 1'b1);
+  epoch_count_on = 1'b0;
+  if (setup_epoch_period != 0 && epochs_checked < 2)
+    fail($sformatf("only %0d epoch interrupts checked, at least two are needed for the sequence", epochs_checked));
+  else
+    note($sformatf("epochs: %0d sequence numbers checked against the epoch count", epochs_checked));
   check_snapshots(checked_mask, -1, '0, '0);
   if (replay_on) begin
     for (int c = 0; c < CHANNELS; c++)

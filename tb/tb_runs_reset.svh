@@ -250,6 +250,17 @@ task automatic run_reset_smp();
         fail($sformatf("channel %0d at %0d beyond WR_COUNT %0d words", c, status[47:0], wr_count[31:0]));
     end
 
+  // Check that channels which never ran crossed no gap
+  for (int c = 0; c < CHANNELS; c++)
+    if (!enable_mask[c]) begin
+      cpu_read(REG_CHAN_STATUS + 24'(c), status);
+      cpu_read(REG_CHAN_LOST + 24'(c), lost);
+      if (status[FLAG_GAP] || status[FLAG_OVERRUN] || lost[47:32] != 16'h0)
+        fail($sformatf("channel %0d never enabled, yet flags %02h and last gap length %0d", c, status[63:56],
+                       lost[47:32]));
+    end
+  note("channels that never ran report no gap");
+
   // Flags clear on a write
   for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
@@ -259,6 +270,80 @@ task automatic run_reset_smp();
         fail($sformatf("channel %0d gap flag not cleared", c));
     end
   note("gap reported and cleared on every channel");
+
+  held_channel_gaps(gap[15:0]);
+endtask
+
+// Cross one more gap per case channel, each time with that channel disabled
+// Each stop is longer than the one before, so every gap has a length of its own. The disabled channel
+// must still report the gap it crossed before, and every other channel the new one. It is then resumed
+// at its kept position, which lies before the new gap, and must report that gap once it has crossed it.
+task automatic held_channel_gaps(input logic [15:0] first_length);
+  logic [15:0] newest [0:CHANNELS-1];
+  logic [15:0] previous_length;
+  int round;
+
+  for (int c = 0; c < CHANNELS; c++)
+    newest[c] = enable_mask[c] ? first_length : 16'h0;
+  previous_length = first_length;
+  round = 0;
+  for (int held = 0; held < CHANNELS; held++) begin
+    logic [63:0] gap;
+    logic [63:0] lost;
+
+    if (!enable_mask[held])
+      continue;
+    cpu_write(REG_CHAN_ENABLE, {48'h0, enable_mask & ~(16'h1 << held)});
+    pm_stop(SMP);
+    #(10000.0 + 4000.0 * round);
+    pm_start(SMP);
+    #(3000.0);
+    cpu_read(REG_GAP_LAST, gap);
+    if (gap[15:0] == previous_length || gap[15:0] == 16'h0) begin
+      fail($sformatf("gap of round %0d has length %0d, the same as the gap before, so the check cannot run",
+                     round, gap[15:0]));
+      return;
+    end
+    #(15000.0);
+
+    // The disabled channel keeps its last gap, the others take the new one
+    for (int c = 0; c < CHANNELS; c++)
+      if (enable_mask[c] && c != held)
+        newest[c] = gap[15:0];
+    for (int c = 0; c < CHANNELS; c++) begin
+      cpu_read(REG_CHAN_LOST + 24'(c), lost);
+      if (lost[47:32] != newest[c])
+        fail($sformatf("round %0d with channel %0d disabled: channel %0d last gap length %0d, expected %0d",
+                       round, held, c, lost[47:32], newest[c]));
+    end
+
+    // Resume the disabled channel at its kept position and let it catch up across the new gap
+    for (int i = 0; i < 20; i++) begin
+      logic [63:0] status;
+
+      cpu_read(REG_CHAN_STATUS + 24'(held), status);
+      if (status[60:58] == 3'b000) begin
+        cpu_write(ctx_address(held, W_POS), {16'h0, status[47:0]});
+        break;
+      end
+      if (i == 19)
+        fail($sformatf("round %0d: channel %0d still busy after its disable, flags %02h", round, held,
+                       status[63:56]));
+    end
+    cpu_write(REG_CHAN_ENABLE, {48'h0, enable_mask});
+    #(15000.0);
+    newest[held] = gap[15:0];
+    cpu_read(REG_CHAN_LOST + 24'(held), lost);
+    if (lost[47:32] != newest[held])
+      fail($sformatf("round %0d: channel %0d enabled again reports gap length %0d, expected %0d", round, held,
+                     lost[47:32], newest[held]));
+    note($sformatf("round %0d: gap of %0d slots reported by every channel but the disabled channel %0d",
+                   round, gap[15:0], held));
+    previous_length = gap[15:0];
+    round++;
+  end
+  if (round < 2)
+    fail($sformatf("only %0d held-channel gap rounds ran", round));
 endtask
 
 // Make the count of taken requests odd, with a LOAD_TOTAL clear last

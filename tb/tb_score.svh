@@ -10,6 +10,8 @@ bit replay_seen [0:CHANNELS-1];
 logic [15:0] checked_mask = '0;
 logic [15:0] replay_mask = '0;
 bit epoch_irq_seen = 1'b0;
+bit epoch_count_on = 1'b0;
+int epochs_checked = 0;
 
 task automatic reset_scoreboard(input logic [15:0] mask);
   checked_mask = mask;
@@ -64,6 +66,26 @@ task automatic check_next_dump(input int channel);
   dumps_seen[channel] = k + 1;
 endtask
 
+// Check the epoch sequence against the number of epochs since the first
+// The epoch count is taken from the index, so an interrupt served late or merged with the next still counts.
+task automatic check_epoch_sequence();
+  logic [63:0] epoch;
+  longint spacing;
+  longint number;
+  logic [7:0] expected;
+
+  cpu_read(REG_EPOCH_INDEX, epoch);
+  spacing = longint'(case_meta[5]);
+  if (spacing == 0)
+    return;
+  number = (longint'(epoch[47:0]) - longint'(case_meta[4]) + spacing / 2) / spacing;
+  expected = 8'(longint'(case_meta[7]) + number);
+  if (epoch[55:48] != expected)
+    fail($sformatf("epoch %0d at index %0d: EPOCH_INDEX seq %0d, expected %0d", number, epoch[47:0],
+                   epoch[55:48], expected));
+  epochs_checked++;
+endtask
+
 // Serve the interrupt: clear what is set, then check the dumps it names
 task automatic service_irq();
   logic [63:0] status;
@@ -71,8 +93,11 @@ task automatic service_irq();
   cpu_read(REG_IRQ_STATUS, status);
   if (status[31:0] != 0)
     cpu_write(REG_IRQ_STATUS, status);
-  if (status[16])
+  if (status[16]) begin
     epoch_irq_seen = 1'b1;
+    if (epoch_count_on)
+      check_epoch_sequence();
+  end
   for (int c = 0; c < CHANNELS; c++)
     if (status[c] && dump_check_on[c])
       check_next_dump(c);
