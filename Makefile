@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/l2corr.toml
 
-.PHONY: help cases model-test bench mutants coverage lint ci signoff clean
+.PHONY: help cases model-test bench mutants function-checks coverage lint ci signoff clean
 
 help:
 	@echo "make cases       regenerate tests/cases from the reference model"
@@ -15,6 +15,7 @@ help:
 	@echo "make place       flow through detailed placement"
 	@echo "make early       signoff --early on the placed database"
 	@echo "make check-floorplan  hold the placed design to the floorplan and scan targets"
+	@echo "make ci-place    flow through global placement with its checks and signoff --early"
 	@echo "make ci          what continuous integration runs"
 
 # Reference model and cases
@@ -33,14 +34,18 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 6 --out build/signoff/mutants
+
+# Function checks that continuous integration runs in one sign-off call
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/function
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 include flow/flow.mk
 
-ci: model-test bench place early check-floorplan
+ci: model-test function-checks ci-place
 	@echo "CI checks finished"
 
 clean:

@@ -67,9 +67,8 @@ set_input_delay {*}$ref_outside -min 0.0 $pm_inputs
 set_output_delay {*}$ref_outside -max 19.0 [get_ports {pm_stop_ack[*]}]
 set_output_delay {*}$ref_outside -min 0.0 [get_ports {pm_stop_ack[*]}]
 
-# Scan ports, each timed against the clock of its chain (chains 0 to 12 on
-# core_clk, then smp_clk, ring_clk and ref_clk). The tester uses them only in
-# shift, so in this mode they have no outside budget.
+# Scan ports, each timed against the clock of its chain (chains 0 to 20 on
+# core_clk, then smp_clk, ring_clk and ref_clk)
 proc chain_ports {name chains} {
   set ports {}
   foreach chain $chains {
@@ -77,11 +76,16 @@ proc chain_ports {name chains} {
   }
   return $ports
 }
-foreach {clock chains} {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12} smp_clk 13 ring_clk 14 ref_clk 15} {
+foreach {clock chains} {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} smp_clk 21 ring_clk 22 ref_clk 23} {
   set outside [at_mean_arrival $clock]
   set_input_delay {*}$outside 0.0 [chain_ports scan_in $chains]
   set_output_delay {*}$outside 0.0 [chain_ports scan_out $chains]
 }
+
+# The tester drives scan_in and reads scan_out only in shift, so in this mode
+# their paths are cut and their budgets are stated for shift alone.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 # Crossings into core_clk pass through synchronizers or Gray and toggle
 # handshakes, so each is bounded by one core period and has no hold check.

@@ -55,7 +55,12 @@ set_input_delay {*}$ref_outside -min 0.0 $pm_inputs
 set_output_delay {*}$ref_outside -max 19.0 [get_ports {pm_stop_ack[*]}]
 set_output_delay {*}$ref_outside -min 0.0 [get_ports {pm_stop_ack[*]}]
 
-# Scan data, each port timed against the clock of its chain (chains 0 to 12
+# The functional pins are idle while the tester shifts, so their paths are cut
+# in this mode and their budgets are stated for func alone.
+set_false_path -from [get_ports {smp_data[*] smp_valid ring_in_data[*] ring_in_frame pm_stop_req[*] pm_soft_rst[*]}]
+set_false_path -to [get_ports {irq ring_out_data[*] ring_out_frame pm_stop_ack[*]}]
+
+# Scan data, each port timed against the clock of its chain (chains 0 to 20
 # on core_clk, then smp_clk, ring_clk and ref_clk)
 proc chain_ports {name chains} {
   set ports {}
@@ -64,7 +69,7 @@ proc chain_ports {name chains} {
   }
   return $ports
 }
-foreach {clock chains} {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12} smp_clk 13 ring_clk 14 ref_clk 15} {
+foreach {clock chains} {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} smp_clk 21 ring_clk 22 ref_clk 23} {
   set outside [at_mean_arrival $clock]
   set_input_delay {*}$outside -max 16.0 [chain_ports scan_in $chains]
   set_input_delay {*}$outside -min 0.0 [chain_ports scan_in $chains]

@@ -50,19 +50,26 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Scan
-# Thirteen chains serve core_clk and one each the other domains, so that no chain crosses a domain.
-export SCAN_CHAIN_CLOCKS = $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12,core_clk) smp_clk ring_clk ref_clk
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Twenty-one chains serve core_clk and one each the other domains, so that no chain crosses a domain.
+export SCAN_CHAIN_CLOCKS = $(foreach chain,$(shell seq 0 20),core_clk) smp_clk ring_clk ref_clk
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+# Spread the cells over the whole L. At 0.62 they packed into the north-west
+# at 0.6 local density and left the east of the north arm and the south of the
+# west arm empty, while the cells need only 0.46 of the free area.
+export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
-export TNS_END_PERCENT = 5
+# Repair every failing endpoint, which are few once the engine paths are cut
+export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
+# Skip the stock per-stage timing reports, which take minutes at this size.
+# The placed design is reported by flow/report_place.tcl instead.
+export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect.tcl

@@ -12,7 +12,7 @@ SIGNOFF_CONFIG ?= signoff/l2corr.toml
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 CHECK_ENV = CHECK_ODB=$(PLACED_ODB) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORE_AREA="$$(python3 flow/outline.py core)"
 
-.PHONY: synth floorplan place place-only early check-floorplan place-report flow-clean
+.PHONY: synth floorplan place place-only early check-floorplan place-report ci-place ci-place-db ci-checks flow-clean
 
 synth:
 	$(ORFS) synth
@@ -28,17 +28,59 @@ place-only: floorplan
 # The placed design fails here on an unconstrained endpoint, a query that
 # matches nothing, an illegal macro or an unconnected supply.
 place: place-only
-	$(CHECK_ENV) CHECK_SDC=$(CURDIR)/constraints/func.sdc openroad -no_init -exit scripts/check_placed.tcl
-	$(CHECK_ENV) CHECK_SDC=$(CURDIR)/constraints/shift.sdc openroad -no_init -exit scripts/check_placed.tcl
+	mkdir -p $(FLOW_WORK)/checks
+	$(CHECK_ENV) CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_ENDPOINTS=$(FLOW_WORK)/checks/untimed_func.txt \
+	    openroad -no_init -threads 1 -exit scripts/check_placed.tcl
+	$(CHECK_ENV) CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_ENDPOINTS=$(FLOW_WORK)/checks/untimed_shift.txt \
+	    openroad -no_init -threads 1 -exit scripts/check_placed.tcl
+	python3 scripts/check_endpoints.py $(FLOW_WORK)/checks/untimed_func.txt $(FLOW_WORK)/checks/untimed_shift.txt
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_ODB) --out build/signoff/early
 
-check-floorplan: place-only
-	$(CHECK_ENV) openroad -no_init -exit scripts/check_floorplan.tcl
+# The two targets below look at the database that is there and build nothing,
+# so that a changed script never reruns the flow under a report.
+check-floorplan:
+	$(CHECK_ENV) openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
 
-place-report: place-only
+place-report:
 	$(ORFS) RECORD_DIR=$(FLOW_RECORDS) RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place run
+
+# CI placement
+# CI stops after global placement and places without the timing and
+# routability passes, which cost most of the stage and change none of what the
+# checks look at. It works in its own folder so that it never reuses a
+# database placed with the full settings.
+CI_WORK ?= $(CURDIR)/build/ci-place
+CI_RESULTS = $(CI_WORK)/results/ihp-sg13g2/l2corr/base
+CI_ODB ?= $(CI_RESULTS)/3_3_place_gp.odb
+CI_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(CI_WORK) NUM_CORES=$(FLOW_CORES) \
+    GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+CI_CHECK_ENV = CHECK_ODB=$(CI_ODB) CHECK_STAGE=global PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORE_AREA="$$(python3 flow/outline.py core)"
+
+ci-place-db:
+	@echo "ci-place: synthesis"
+	$(CI_ORFS) synth
+	python3 flow/cell_count.py $(CI_WORK)/reports/ihp-sg13g2/l2corr/base/synth_stat.txt
+	python3 scripts/utilization.py $(CI_WORK)/reports/ihp-sg13g2/l2corr/base/synth_stat.txt
+	@echo "ci-place: floorplan and global placement"
+	$(CI_ORFS) $(CI_RESULTS)/3_3_place_gp.odb
+
+ci-checks:
+	@echo "ci-place: constraint, macro and supply checks on $(CI_ODB)"
+	mkdir -p $(CI_WORK)/checks
+	$(CI_CHECK_ENV) CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_ENDPOINTS=$(CI_WORK)/checks/untimed_func.txt \
+	    openroad -no_init -threads 1 -exit scripts/check_placed.tcl
+	$(CI_CHECK_ENV) CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_ENDPOINTS=$(CI_WORK)/checks/untimed_shift.txt \
+	    openroad -no_init -threads 1 -exit scripts/check_placed.tcl
+	python3 scripts/check_endpoints.py $(CI_WORK)/checks/untimed_func.txt $(CI_WORK)/checks/untimed_shift.txt
+	@echo "ci-place: floorplan and scan check"
+	$(CI_CHECK_ENV) openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
+	@echo "ci-place: early sign-off"
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(CI_ODB) --out build/signoff/ci-early
+
+ci-place: ci-place-db
+	$(MAKE) --no-print-directory ci-checks
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

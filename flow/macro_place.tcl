@@ -63,14 +63,14 @@ foreach ring $rings {
   set ring_x [expr {$ring_x + [width_of $ring] + 10.0}]
 }
 
-# Stack the product SRAMs on the west edge in two pairs. The lower SRAM of each
-# pair is mirrored, so both face a shared channel that holds their capture flops.
-set channel 60.0
-set pair_gap 20.0
+# Stack the product SRAMs on the west edge, each mirrored so that its pins face
+# north into a channel of its own. The channel holds the capture flops and
+# carries about 200 nets east on Metal3 and Metal5 only, because the SRAMs
+# block Metal2 to Metal4. At 80 um its east end overflowed and the global
+# route forced nets across the SRAMs, so it is as tall as the west arm allows.
+set channel 130.0
 set product_y $core_bottom
-foreach {lower upper} $products {
-  put $lower $core_left $product_y MX
-  set product_y [expr {$product_y + [height_of $lower] + $channel}]
-  put $upper $core_left $product_y R0
-  set product_y [expr {$product_y + [height_of $upper] + $pair_gap}]
+foreach product $products {
+  put $product $core_left $product_y MX
+  set product_y [expr {$product_y + [height_of $product] + $channel}]
 }

@@ -8,10 +8,10 @@ import math
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 
-# Bounding box at 1.4:1, sized for 53% after the first synthesis, and the
+# Bounding box at 1.4:1, sized for 53% after the 12-channel synthesis, and the
 # south-east notch at half its width and 60% of its height (30% of its area)
-BOX_WIDTH = 3248.0
-BOX_HEIGHT = 2320.0
+BOX_WIDTH = 3136.0
+BOX_HEIGHT = 2240.0
 NOTCH_WIDTH = 0.5 * BOX_WIDTH
 NOTCH_HEIGHT = 0.6 * BOX_HEIGHT
 

@@ -1,7 +1,9 @@
 # Placed timing and picture
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_6_place_repair_timing.odb 3_place.sdc
+set placed [expr {[info exists ::env(REPORT_ODB)] ? $::env(REPORT_ODB) : "3_6_place_repair_timing.odb"}]
+set placed_sdc [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : "3_place.sdc"}]
+load_design $placed $placed_sdc
 estimate_parasitics -placement
 set record_dir $::env(RECORD_DIR)
 file mkdir $record_dir
@@ -35,8 +37,11 @@ report_checks -through $dout_pins -path_delay max -corner slow -format full_cloc
 
 # Report hold at both corners before the tree
 foreach corner {slow fast} {
-  puts "report_place: hold at $corner"
-  report_worst_slack -min -corner $corner -digits 3
+  set hold_worst 1e9
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
+    set hold_worst [expr {min($hold_worst, [get_property $path slack])}]
+  }
+  puts [format "FIGURE hold_wns_%s_ns %.3f" $corner $hold_worst]
 }
 
 # Report the area
@@ -46,3 +51,7 @@ report_design_area
 write_def $record_dir/placed.def
 exec klayout -b -r $::env(FLOW_DIR)/picture.py -rd def_file=$record_dir/placed.def -rd png_file=$record_dir/placement.png >@ stdout
 file delete $record_dir/placed.def
+
+# Route globally to measure congestion, which the placement estimate overstates
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $record_dir/congestion.rpt

@@ -3,16 +3,16 @@
 # Usage: openroad -exit scripts/check_floorplan.tcl with CHECK_ODB and PROJECT_DIR set
 set odb_file $::env(CHECK_ODB)
 set project $::env(PROJECT_DIR)
-set failures 0
-set passes 0
+set checks_failed 0
+set checks_passed 0
 
 proc verdict {name ok message} {
-  global failures passes
+  global checks_failed checks_passed
   if {$ok} {
-    incr passes
+    incr checks_passed
     puts "check_floorplan: PASS $name $message"
   } else {
-    incr failures
+    incr checks_failed
     puts "check_floorplan: FAIL $name $message"
   }
 }
@@ -35,7 +35,13 @@ set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set die_polygon [$block getDieAreaPolygon]
-set die_points [llength [$die_polygon getPoints]]
+set point_vector [$die_polygon getPoints]
+set corners {}
+for {set index 0} {$index < [$point_vector size]} {incr index} {
+  set point [$point_vector get $index]
+  lappend corners "[$point getX] [$point getY]"
+}
+set die_points [llength [lsort -unique $corners]]
 lassign [exec python3 $project/flow/outline.py notch] notch_x0 notch_y0 notch_x1 notch_y1
 set notch_pct [expr {100.0 * ($notch_x1 - $notch_x0) * ($notch_y1 - $notch_y0) / ($die_width * $die_height)}]
 set aspect [expr {$die_width / $die_height}]
@@ -78,12 +84,32 @@ puts [format "FIGURE utilization_pct %.1f" $utilization]
 set halo 10.0
 set cells_in_halo {}
 set pins_in_notch {}
+# A global placement is not yet on the rows, and cells next to a blockage
+# may overlap it by up to one bin, so there only cell centres are held out of
+# the notch itself and the rows keep the halo clear after legalization.
+set global_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"}]
 foreach inst [$block getInsts] {
-  if {[overlaps [$inst getBBox] [expr {$notch_x0 - $halo}] $notch_y0 $notch_x1 [expr {$notch_y1 + $halo}]]} {
+  set box [$inst getBBox]
+  if {$global_stage} {
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set inside [expr {$x > $notch_x0 && $x < $notch_x1 && $y > $notch_y0 && $y < $notch_y1}]
+  } else {
+    set inside [overlaps $box [expr {$notch_x0 - $halo}] $notch_y0 $notch_x1 [expr {$notch_y1 + $halo}]]
+  }
+  if {$inside} {
     lappend cells_in_halo [$inst getName]
   }
 }
-verdict notch_cells [expr {[llength $cells_in_halo] == 0}] "[llength $cells_in_halo] instances in the notch or its halo [lrange $cells_in_halo 0 4]"
+set rows_in_halo 0
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] [expr {$notch_x0 - $halo}] $notch_y0 $notch_x1 [expr {$notch_y1 + $halo}]]} {
+    incr rows_in_halo
+  }
+}
+verdict notch_rows [expr {$rows_in_halo == 0}] "$rows_in_halo rows in the notch or its halo"
+set keep_out [expr {$global_stage ? "cell centres in the notch" : "instances in the notch or its halo"}]
+verdict notch_cells [expr {[llength $cells_in_halo] == 0}] "[llength $cells_in_halo] $keep_out [lrange $cells_in_halo 0 4]"
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
@@ -172,14 +198,14 @@ foreach inst $macros {
     lappend wrong_side "[$inst getName] faces $side"
   }
 }
-set expected {north south north south}
-foreach entry [lsort -real -index 0 $products] want $expected {
+foreach entry $products {
   lassign $entry y inst side
-  if {$side ne $want} {
+  if {$side ne "north"} {
     lappend wrong_side "[$inst getName] faces $side"
   }
 }
-verdict macro_pins_facing [expr {[llength $wrong_side] == 0}] "north row faces south, product pairs face their channels [join $wrong_side {; }]"
+verdict macro_pins_facing [expr {[llength $wrong_side] == 0 && [llength $products] == 4}] \
+  "north row faces south, [llength $products] product SRAMs face north [join $wrong_side {; }]"
 
 # Grid and signal layers
 set grid_layers {}
@@ -269,13 +295,89 @@ foreach inst [$block getInsts] {
     lappend plain_flops [$inst getName]
   }
 }
-set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
-set longest [expr {$chains ? int(ceil(double($scan_flops) / $chains)) : 0}]
 verdict scan_flops [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] \
   "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
-verdict scan_chains [expr {$chains == 16 && $longest <= 700}] "$chains chains of at most $longest flops"
 
-puts "check_floorplan: $passes passed, $failures failed"
-if {$failures} {
+# Return the scan flop whose SCD pin is on the net, looking through the
+# buffers and delay cells that repair may have put on it, or nothing
+proc next_flop {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth > 8} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [next_flop [$output getNet] [expr {$depth + 1}]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Tell whether the net reaches the port, looking through buffers
+proc reaches_port {net port {depth 0}} {
+  if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+    return 1
+  }
+  if {$depth > 8} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Follow every chain from scan_in to scan_out
+set package [read [open $project/rtl/l2corr_pkg.sv]]
+if {![regexp {SCAN_CHAINS\s*=\s*(\d+)} $package -> chains_expected]} {
+  set chains_expected none
+}
+set chain_count [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_in\[\d+\]$}]]
+set chain_lengths {0}
+set broken {}
+set on_chain 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  while {$net ne "NULL"} {
+    set flop [next_flop $net]
+    if {$flop eq ""} break
+    incr length
+    set net [[$flop findITerm Q] getNet]
+    if {$length > $scan_flops} break
+  }
+  set ends_at_port [expr {$net ne "NULL" && [reaches_port $net "scan_out\[$chain\]"]}]
+  if {!$ends_at_port || $length == 0} {
+    lappend broken $chain
+  }
+  lappend chain_lengths $length
+  incr on_chain $length
+}
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+verdict scan_chains [expr {$chain_count == $chains_expected && [llength $broken] == 0 && $on_chain == $scan_flops && $longest <= 700}] \
+  "$chain_count chains ($chains_expected in the RTL) hold $on_chain of $scan_flops flops, longest $longest (at most 700), broken [llength $broken] $broken"
+
+puts "check_floorplan: $checks_passed passed, $checks_failed failed"
+if {$checks_failed} {
   exit 1
 }

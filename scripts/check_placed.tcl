@@ -3,16 +3,16 @@
 # Usage: openroad -exit scripts/check_placed.tcl with CHECK_ODB, CHECK_SDC and CORE_AREA set
 set odb_file $::env(CHECK_ODB)
 set sdc_file $::env(CHECK_SDC)
-set failures 0
-set passes 0
+set checks_failed 0
+set checks_passed 0
 
 proc verdict {name ok message} {
-  global failures passes
+  global checks_failed checks_passed
   if {$ok} {
-    incr passes
+    incr checks_passed
     puts "check_placed: PASS $name $message"
   } else {
-    incr failures
+    incr checks_failed
     puts "check_placed: FAIL $name $message"
   }
 }
@@ -53,15 +53,32 @@ verdict sdc_read [expr {!$read_failed}] "reading [file tail $sdc_file] $read_mes
 verdict sdc_matches [expr {[llength $empty_queries] == 0}] \
   "[llength $empty_queries] queries match nothing [join $empty_queries {; }]"
 
-# Check every endpoint and port
+# Check every endpoint, port and clock
+# An endpoint that this mode's exceptions leave untimed (the first flop of a
+# chain in func, an input register in shift) is listed for the check across modes.
 set problems [sta::check_timing_cmd 1 1 1 1 1 1 1]
+set unconstrained {}
+set others 0
 foreach problem $problems {
+  if {[string match "*unconstrained endpoints*" [lindex $problem 0]]} {
+    set unconstrained [lrange $problem 1 end]
+    continue
+  }
+  incr others
   puts "check_placed:   [lindex $problem 0]"
   foreach object [lrange $problem 1 10] {
     puts "check_placed:     $object"
   }
 }
-verdict constrained [expr {[llength $problems] == 0}] "[llength $problems] kinds of unconstrained or unclocked items"
+verdict constrained [expr {$others == 0}] "$others kinds of ports or clocks without constraints"
+if {[info exists ::env(CHECK_ENDPOINTS)]} {
+  set list_file [open $::env(CHECK_ENDPOINTS) w]
+  puts $list_file [join $unconstrained "\n"]
+  close $list_file
+  puts "check_placed: [llength $unconstrained] endpoints untimed in this mode, written to $::env(CHECK_ENDPOINTS)"
+} else {
+  verdict endpoints [expr {[llength $unconstrained] == 0}] "[llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 4]"
+}
 
 # Macros: placed, inside the L, on the grid and apart
 set block [ord::get_db_block]
@@ -115,12 +132,19 @@ foreach inst [$block getInsts] {
   }
 }
 verdict supply_pins [expr {[llength $unconnected] == 0}] "[llength $unconnected] supply pins on no net [lrange $unconnected 0 4]"
+# Trace only the grid and the SRAMs on a global placement, whose cells are
+# not yet on the rows and so cannot touch the rails
+set grid_options {}
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"} {
+  set grid_options -floorplanning
+  puts "check_placed: global placement, cells are not traced to the rails"
+}
 foreach supply {VDD VSS} {
-  set grid_failed [catch {check_power_grid -net $supply} grid_message]
+  set grid_failed [catch {check_power_grid -net $supply {*}$grid_options} grid_message]
   verdict grid_$supply [expr {!$grid_failed}] "check_power_grid $grid_message"
 }
 
-puts "check_placed: $passes passed, $failures failed"
-if {$failures} {
+puts "check_placed: $checks_passed passed, $checks_failed failed"
+if {$checks_failed} {
   exit 1
 }
