@@ -74,3 +74,18 @@ foreach product $products {
   put $product $core_left $product_y MX
   set product_y [expr {$product_y + [height_of $product] + $channel}]
 }
+
+# Keep the upper part of each channel between two SRAMs free of cells, so that
+# it carries only the SRAM nets. A 25 um strip above the pins holds the capture
+# flops. Global placement otherwise fills the channels with replay logic whose
+# nets then cross the SRAMs, where Metal2 to Metal4 are blocked.
+set capture_strip 25.0
+set block [ord::get_db_block]
+foreach lower [lrange $products 0 end-1] upper [lrange $products 1 end] {
+  set bottom [expr {[ord::dbu_to_microns [[$lower getBBox] yMax]] + $capture_strip}]
+  set top [ord::dbu_to_microns [[$upper getBBox] yMin]]
+  set right [ord::dbu_to_microns [[$lower getBBox] xMax]]
+  odb::dbBlockage_create $block [ord::microns_to_dbu $core_left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+  puts [format "macro_place: channel above %s blocked from %.2f to %.2f um" [$lower getName] $bottom $top]
+}

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each run of the flow that decided something has a record in this folder. Timing is
+core_clk setup at the slow corner (1.08 V, 125 C) with ideal clocks, placement
+parasitics, 5% derates and the 0.26 ns uncertainty, after timing repair. Hold is the
+worst hold slack at the slow and fast corners. Overflow is the share of routing tiles
+that global placement reports as overflowed, then the total overflow of a global
+route of the placed database. No run has been routed, so no DRC count exists yet.
+
+===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
+Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)        Overflow          DRC    Area
+===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
+01   32e6aaf      synthesis, unit sizing    not timed   not timed  not timed        not placed        none   76,357 cells at S = 3
+02   first        synthesis                 -21.9 [1]_  not timed  not timed        not placed        none   1.71 mm2 cells, 52.4%
+03   first        placement and repair      -2.207      -440.8     +0.009, +0.002   30.85%, not run   none   106,630 cells, 55.4%
+04   9c5c354      placement and repair      -2.110      -16.8      +0.009, +0.019   31.99%, 1,283     none   95,280 cells, 55.3%
+05   9c5c354      CI global placement       not timed   not timed  not timed        not run           none   82,207 cells, 53.2%
+06   beebd77      placement and repair      -0.765      -2.3       +0.010, +0.016   35.50%, 3,380     none   87,817 cells, 55.0%
+07   beebd77      placement and repair      -0.248      -0.6       +0.001, +0.010   35.22%, 2,806     none   87,971 cells, 55.0%
+08   72a878f      placement and repair      +0.179      0.000      +0.015, +0.015   not summed        none   87,838 cells, 55.0%
+09   beebd77      placement and repair      -0.633      -3.6       +0.016, +0.018   34.78%, 453       none   88,235 cells, 55.0%
+===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
+
+.. [1] Timing repair before placement, without wires, stopped after 20 minutes.
+
+"first" is the RTL of the first integration, at ``SAMPLES_PER_CYCLE`` = 4. Area is
+the placed standard cells and their share of the L-shaped core, SRAMs included.
+
+==============================  ==========================================================
+Record                          Decision
+==============================  ==========================================================
+``r01_sizing.rst``              ``SAMPLES_PER_CYCLE`` = 3, 12 channels
+``r02_first_synthesis.rst``     box of 3248 by 2320 um, buffers dropped, repair after placement
+``r03_first_placement.rst``     pins inside their edge, halo blocked for the grid, 24 chains
+``r04_twelve_channels.rst``     box of 3164 by 2260 um, product SRAMs in channels of their own,
+                                density 0.56, halo blocked for placement
+``r05_ci_place.rst``            the CI placement and how its checks treat a global placement
+``r06_engine_rework.rst``       box of 3136 by 2240 um, 130 um product channels, repair of every
+                                failing endpoint
+``r07_wide_channels.rst``       placement timing target met, logic to be kept out of the product
+                                channels
+``r08_placed_timing_met.rst``   Gray conversion in two halves, placement timing target met
+``r09_channel_blockage.rst``    channels between product SRAMs blocked except a capture strip
+==============================  ==========================================================
