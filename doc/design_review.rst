@@ -251,7 +251,7 @@ design are listed below and stay open.
      - Covered by
    * - W1
      - The placed design was estimated at 31,000 cells, and the generic
-       synthesis at S = 3 gives 76,357. The box grew to 3248 x 2320 um to
+       synthesis at S = 3 gives 76,357. The box grew to 3136 x 2240 um to
        keep 53% utilization.
      - Above the 62,000-cell ceiling. The engines and the scheduler need a
        leaner implementation.

@@ -3,7 +3,7 @@ L2 correlator integration notes
 
 ``l2corr`` is a flat hard block for the chip top. Its outline is an L in a
 1.4:1 bounding box whose southeast notch holds the RF front end's ADC and
-synthesizer. The present box is 3248 x 2320 um with a 1624 x 1392 um notch.
+synthesizer. The present box is 3136 x 2240 um with a 1568 x 1344 um notch.
 It is sized from the first synthesis and will shrink as the cell count comes
 down, so you take the final outline from the abstract LEF. The block
 has no cell, wire, pin or supply strap in the notch, and it keeps a 10 um halo
@@ -52,9 +52,9 @@ The top's plan is to run TopMetal2 straps east to west across the block, one
 ``VDD`` and one ``VSS`` strap every 100 um. You place a TopVia2 array over the
 full overlap wherever a top strap crosses a block strap of the same net.
 These crossings are the block's supply feed points, and the block's sign-off
-uses them as its supply sources. In the present box there are about 680 per
-net: 21 block straps over the west half, which spans the full 2320 um
-height, with 23 crossings each, and 22 over the north arm east of the notch
+uses them as its supply sources. In the present box there are about 660 per
+net: 21 block straps over the west half, which spans the full 2240 um
+height, with 22 crossings each, and 22 over the north arm east of the notch
 with 9 each.
 
 The block holds its static drop to 3% of the supply per rail, measured from

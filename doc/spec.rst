@@ -765,12 +765,13 @@ edge and a 10 um halo along the notch's two inner edges, which together take
 about 48 H um2 (H in um), so the core area is 0.98 H^2 - 48 H.
 
 The first estimate assumed about 0.6 mm2 of cells and gave a 2460 x 1760 um
-box. The first synthesis in the flow gave 1.51 mm2 of cells and 0.21 mm2 of
-growth from scan flops, so the core must hold (1.51 + 0.21 + 0.995) / 0.53 =
-5.12 mm2. That gives H = 2.31 mm, and the box is 3248 x 2320 um with a
-1624 x 1392 um notch. The core L is 5.159 mm2, and the starting utilization
-is about 52%. The box will shrink when the cell count comes down toward the
-estimate.
+box. The synthesis of the 12-channel design in the flow gives 1.342 mm2 of
+cells without the synthesis buffers and 0.201 mm2 of growth from scan flops,
+so the core must hold (1.342 + 0.201 + 0.995) / 0.53 = 4.79 mm2. That gives
+H = 2.24 mm, and the box is 3136 x 2240 um with a 1568 x 1344 um notch. The
+core L is 4.791 mm2, and the starting utilization is 53.0% (*Run 08: placed
+timing met at 12 channels*). The box will shrink when the cell count comes
+down toward the estimate.
 
 SRAM read and hold
 ~~~~~~~~~~~~~~~~~~
@@ -921,7 +922,7 @@ platform's clock wire (2.49 ohm/um and 0.145 fF/um) repeated every 500 um by
    * - Total against 2.7 ns
      - 2.65 ns
 
-The margin is only 0.05 ns in the present 3248 x 2320 um box, and it grows
+The margin is only about 0.05 ns in a 3248 x 2320 um box, a little more in the present 3136 x 2240 um box, and it grows
 back to about 0.2 ns when the box shrinks toward the first estimate. The
 trunk therefore runs on Metal4 and Metal5, and the root gate sits right below
 the pin. The other clocks serve small regions
