@@ -47,24 +47,25 @@ place-report:
 	$(ORFS) RECORD_DIR=$(FLOW_RECORDS) RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place run
 
 # CI placement
-# CI stops after global placement and places without the timing and
-# routability passes, which cost most of the stage and change none of what the
-# checks look at. It works in its own folder so that it never reuses a
-# database placed with the full settings.
+# CI places without the timing and routability passes of global placement,
+# which cost most of the stage and change none of what the checks look at, and
+# then legalizes, so that the notch and halo checks see legal cells. It works in
+# its own folder so that it never reuses a database placed with the full
+# settings.
 CI_WORK ?= $(CURDIR)/build/ci-place
 CI_RESULTS = $(CI_WORK)/results/ihp-sg13g2/l2corr/base
-CI_ODB ?= $(CI_RESULTS)/3_3_place_gp.odb
+CI_ODB ?= $(CI_RESULTS)/3_5_place_dp.odb
 CI_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(CI_WORK) NUM_CORES=$(FLOW_CORES) \
     GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
-CI_CHECK_ENV = CHECK_ODB=$(CI_ODB) CHECK_STAGE=global PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORE_AREA="$$(python3 flow/outline.py core)"
+CI_CHECK_ENV = CHECK_ODB=$(CI_ODB) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORE_AREA="$$(python3 flow/outline.py core)"
 
 ci-place-db:
 	@echo "ci-place: synthesis"
 	$(CI_ORFS) synth
 	python3 flow/cell_count.py $(CI_WORK)/reports/ihp-sg13g2/l2corr/base/synth_stat.txt
 	python3 scripts/utilization.py $(CI_WORK)/reports/ihp-sg13g2/l2corr/base/synth_stat.txt
-	@echo "ci-place: floorplan and global placement"
-	$(CI_ORFS) $(CI_RESULTS)/3_3_place_gp.odb
+	@echo "ci-place: floorplan, global and detailed placement"
+	$(CI_ORFS) $(CI_RESULTS)/3_5_place_dp.odb
 
 ci-checks:
 	@echo "ci-place: constraint, macro and supply checks on $(CI_ODB)"
