@@ -20,9 +20,11 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 07   beebd77      placement and repair      -0.248      -0.6       +0.001, +0.010   35.22%, 2,806     none   87,971 cells, 55.0%
 08   72a878f      placement and repair      +0.179      0.000      +0.015, +0.015   not summed        none   87,838 cells, 55.0%
 09   beebd77      placement and repair      -0.633      -3.6       +0.016, +0.018   34.78%, 453       none   88,235 cells, 55.0%
+10   72a878f      placement and repair      -0.168      -0.168     +0.015, +0.006   180 cells [2]_    none   88,243 cells, 55.0%
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
+.. [2] Routing cells listed in the global route's congestion report; the total overflow was not summed.
 
 "first" is the RTL of the first integration, at ``SAMPLES_PER_CYCLE`` = 4. Area is
 the placed standard cells and their share of the L-shaped core, SRAMs included.
@@ -42,4 +44,5 @@ Record                          Decision
                                 channels
 ``r08_placed_timing_met.rst``   Gray conversion in two halves, placement timing target met
 ``r09_channel_blockage.rst``    channels between product SRAMs blocked except a capture strip
+``r10_head_placement.rst``      channel blockage and the two-half conversion together
 ==============================  ==========================================================

@@ -7,9 +7,9 @@ loops from stored products every 5 ms, and answers the CPU over a byte-wide regi
 asynchronous clocks (core_clk, smp_clk, ref_clk, ring_clk), seven kit SRAMs and an L-shaped outline
 that wraps the front end's ADC and synthesizer in its south-east notch.
 
-<img src="runs/r08_placement.png" alt="Placed design, run 08" width="420">
+<img src="runs/r10_placement.png" alt="Placed design, run 10" width="420">
 
-Placed design of run 08: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch (red) in the south-east.
+Placed design of run 10: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch (red) in the south-east.
 
 The specification is `doc/spec.rst`, the ports, registers and ring protocol are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the notes for the chip top are
@@ -18,8 +18,9 @@ testbench in `tb/README.rst`, and the flow in `flow/README.rst`. `runs/runs.rst`
 
 ## Targets and results
 
-The figures come from commit 36e4462 (bench and mutants) and from run 08 (RTL of commit 72a878f,
-flow of commit bb1af67), which is the last placement. Timing is at the slow corner (1.08 V, 125 C) with
+The figures come from commit 36e4462 (bench and mutants; the RTL and bench have not changed since)
+and from run 10 (RTL of commit 72a878f, flow of commit 9bf543b), which places the repository as it
+stands. Run 08 placed the same RTL without the product channel blockage at +0.179 ns. Timing is at the slow corner (1.08 V, 125 C) with
 ideal clocks, placement parasitics, 5% derates and the specification's uncertainties.
 
 | Target | Limit | Measured | Source |
@@ -29,16 +30,17 @@ ideal clocks, placement parasitics, 5% derates and the specification's uncertain
 | Longest swap | at most 4 cycles | 2 cycles | bench run `+test=workload` |
 | Mutants, all modules | 26 of 30 | 25 of 30 (open) | `signoff --only mutants` |
 | Mutants, control logic | 14 of 20 | 19 of 20 | `signoff --only mutants` |
-| core_clk setup WNS at placement | no worse than -0.43 ns | +0.179 ns, TNS 0 | run 08 |
-| SRAM read paths at placement | met | +1.179 ns | run 08 |
-| Hold at placement, slow and fast | met | +0.015 ns, +0.015 ns | run 08 |
-| Cells | about 31,000 placed | 87,838 placed, 75,508 logic cells (open) | run 08 |
+| core_clk setup WNS at placement | no worse than -0.43 ns | -0.168 ns, TNS -0.168 ns | run 10 |
+| SRAM read paths at placement | met | +0.783 ns | run 10 |
+| Hold at placement, slow and fast | met | +0.015 ns, +0.006 ns | run 10 |
+| Cells | about 31,000 placed | 88,243 placed, 75,508 logic cells (open) | run 10, run 08 |
 | SAMPLES_PER_CYCLE | 3 to 6, nearest the cell estimate | 3 (12 channels) | run 01 |
-| Outline | L in a 1.4:1 box, notch 30% plus 10 um halo | 3136 x 2240 um, notch 30.0%, halo kept free | run 08 |
-| Starting utilization | 53% | 53.0% (55.0% after placement) | run 08 |
-| Scan chains | at most about 700 flops, none across a domain | 24 chains, longest 614 | run 08 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | run 08, `check_floorplan` |
-| Early sign-off on the placed database | lock, sdc, constrained, exceptions pass | all pass | run 08, `signoff run --early` |
+| Outline | L in a 1.4:1 box, notch 30% plus 10 um halo | 3136 x 2240 um, notch 30.0%, halo kept free | run 10 |
+| Starting utilization | 53% | 53.0% (55.0% after placement) | run 10 |
+| Scan chains | at most about 700 flops, none across a domain | 24 chains, longest 614 | run 10 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required (Metal5 straps over the SRAMs only) | run 10, `check_floorplan` |
+| Early sign-off on the placed database | lock, sdc, constrained, exceptions pass | all pass | run 08, and CI's placement of commit 9bf543b |
+| Global route congestion at placement | none | 180 congested routing cells | run 10 |
 | Insertion delay, skew, recovery and removal, gating | see the specification | not run yet | |
 | Static IR drop | at most 3% per rail | not run yet | |
 | DRC, LVS, antennas | clean | not run yet | |
@@ -64,6 +66,9 @@ Open:
   in `tb/README.rst` to reach no port, without proof, and stand in `signoff/pending`.
 - A block that holds both a C/A epoch and the measurement epoch writes ten context words, not eight
   (weakness W2).
+- The power grid has Metal5 straps over the SRAMs only, because the grid generator could not join
+  the cell rails under parallel Metal5 straps; the cell area is fed from the TopMetal1 straps.
+- The global route of the placement still lists 180 congested routing cells.
 - Not yet built or run: clock trees, routing, GDS, extraction, the whole sign-off in both modes, the
   scan flush, the four-state Icarus run, coverage, the clock measurement script and the hand-off views.
   The design is not signed off.
