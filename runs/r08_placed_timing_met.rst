@@ -3,7 +3,7 @@ Run 08: placed timing met at 12 channels
 
 The RTL of commit 72a878f was taken through synthesis, floorplan, placement and
 timing repair with the flow scripts of commit bb1af67 (``make place-only`` and
-``make place-report``, 6 threads, in ``build/lead/run08``). It differs from the RTL
+``make place-report``, 6 threads, in a work folder of its own). It differs from the RTL
 of the runs before it in one module: the write count is converted from Gray in two
 registered halves.
 

@@ -3,8 +3,8 @@ Run 10: the channel blockage with the two-half Gray conversion
 
 Run 10 places the RTL of commit 72a878f with the flow of commit 9bf543b, which adds
 the placement blockage over the product SRAM channels of run 09 to the settings of
-run 08 (``make place-only`` and ``make place-report``, 6 threads, in
-``build/lead/run10``). It is the placement of the present state of the repository.
+run 08 (``make place-only`` and ``make place-report``, 6 threads, in a work
+folder of its own). It is the placement of the present state of the repository.
 
 ===================================  ====================  ================  ================
 Figure                               Target                Run 08            Run 10

@@ -39,7 +39,7 @@ ideal clocks, placement parasitics, 5% derates and the specification's uncertain
 | Starting utilization | 53% | 53.0% (55.0% after placement) | run 10 |
 | Scan chains | at most about 700 flops, none across a domain | 24 chains, longest 614 | run 10 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required (Metal5 straps over the SRAMs only) | run 10, `check_floorplan` |
-| Early sign-off on the placed database | lock, sdc, constrained, exceptions pass | all pass | run 08, and CI's placement of commit 9bf543b |
+| Early sign-off on the placed database | lock, sdc, constrained, exceptions pass | all pass | run 08, and the CI placement of commit 4c03112 |
 | Global route congestion at placement | none | 180 congested routing cells | run 10 |
 | Insertion delay, skew, recovery and removal, gating | see the specification | not run yet | |
 | Static IR drop | at most 3% per rail | not run yet | |
