@@ -9,15 +9,14 @@ module gray_sync #(
   output logic [WIDTH-1:0] count
 );
 
-  localparam int LOW = WIDTH / 2;
-  localparam int HIGH = WIDTH - LOW;
+  localparam int PART = 8;
+  localparam int PARTS = (WIDTH + PART - 1) / PART;
 
   logic [WIDTH-1:0] gray;
-  logic [HIGH-1:0]  high_binary;
-  logic [HIGH-1:0]  high_held;
-  logic             high_parity;
-  logic [LOW-1:0]   low_gray;
-  logic [LOW-1:0]   low_binary;
+  logic [WIDTH-1:0] part_binary;
+  logic [WIDTH-1:0] part_held;
+  logic [WIDTH-1:0] binary;
+  logic             upper_parity;
 
   sync_cell #(
     .WIDTH (WIDTH)
@@ -28,42 +27,45 @@ module gray_sync #(
     .q     (gray)
   );
 
-  // Convert the upper half and keep its parity
-  // The conversion takes two cycles. Synthesis maps a one-cycle 32-bit conversion for area
-  // into a single chain of about 40 levels, which missed the core period after placement.
+  // Convert each 8-bit part on its own
+  // The conversion takes two cycles. Synthesis maps a prefix XOR for area into one chain
+  // of gates, so a 16-bit half still missed the core period after placement; an 8-bit
+  // part is a chain of at most eight gates.
   always_comb begin
-    high_binary = gray[WIDTH-1:LOW];
-    for (int shift = 1; shift < HIGH; shift = shift * 2) begin
-      high_binary = high_binary ^ (high_binary >> shift);
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      part_binary[bit_index] = 1'b0;
+      for (int upper = bit_index; upper < WIDTH && upper < (bit_index / PART + 1) * PART; upper++) begin
+        part_binary[bit_index] = part_binary[bit_index] ^ gray[upper];
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_held <= '0;
-      high_parity <= 1'b0;
-      low_gray <= '0;
+      part_held <= '0;
     end else begin
-      high_held <= high_binary;
-      high_parity <= high_binary[0];
-      low_gray <= gray[LOW-1:0];
+      part_held <= part_binary;
     end
   end
 
-  // Convert the lower half under the upper parity
+  // Correct each part by the parity of the parts above it
+  // The parity of a part is its lowest converted bit.
   always_comb begin
-    low_binary = low_gray;
-    for (int shift = 1; shift < LOW; shift = shift * 2) begin
-      low_binary = low_binary ^ (low_binary >> shift);
+    upper_parity = 1'b0;
+    binary = part_held;
+    for (int part = PARTS - 1; part >= 0; part--) begin
+      for (int bit_index = part * PART; bit_index < WIDTH && bit_index < (part + 1) * PART; bit_index++) begin
+        binary[bit_index] = part_held[bit_index] ^ upper_parity;
+      end
+      upper_parity = upper_parity ^ part_held[part * PART];
     end
-    low_binary = low_binary ^ {LOW{high_parity}};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= {high_held, low_binary};
+      count <= binary;
     end
   end
 
