@@ -44,6 +44,8 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 include flow/flow.mk
+-include tb/bench.mk
+-include scripts/scan.mk
 
 ci: model-test function-checks ci-place
 	@echo "CI checks finished"

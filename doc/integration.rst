@@ -52,7 +52,10 @@ The top's plan is to run TopMetal2 straps east to west across the block, one
 ``VDD`` and one ``VSS`` strap every 100 um. You place a TopVia2 array over the
 full overlap wherever a top strap crosses a block strap of the same net.
 These crossings are the block's supply feed points, and the block's sign-off
-uses them as its supply sources. In the present box there are about 660 per
+uses them as its supply sources. The sign-off takes the top's ``VDD`` straps
+on y = 25 + 100k um and its ``VSS`` straps on y = 75 + 100k um, and
+``signoff/power_sources.toml`` lists the resulting points (``make
+power-sources`` writes it from the floorplan). In the present box there are about 660 per
 net: 21 block straps over the west half, which spans the full 2240 um
 height, with 22 crossings each, and 22 over the north arm east of the notch
 with 9 each.

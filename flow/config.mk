@@ -73,3 +73,24 @@ export SKIP_LAST_GASP = 1
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+
+# Routing tracks on the cells' grid (flow/tracks.tcl)
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+
+# Clock trees
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most
+# eight sinks, and the trunk gets a buffer every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# Timing is repaired after the tree in flow/cts_post.tcl, once the SDC has been
+# read again with the tree built, so that the port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export L2CORR_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# Global routing
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Fill cells without decap cells, which break rule M1.b next to some cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -12,7 +12,8 @@ SIGNOFF_CONFIG ?= signoff/l2corr.toml
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 CHECK_ENV = CHECK_ODB=$(PLACED_ODB) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORE_AREA="$$(python3 flow/outline.py core)"
 
-.PHONY: synth floorplan place place-only early check-floorplan place-report ci-place ci-place-db ci-checks flow-clean
+.PHONY: synth floorplan place place-only early check-floorplan place-report ci-place ci-place-db ci-checks flow-clean \
+    cts route final clock-report power-sources signoff
 
 synth:
 	$(ORFS) synth
@@ -22,8 +23,12 @@ synth:
 floorplan: synth
 	$(ORFS) floorplan
 
+# The clock tree step reads 3_place.odb, which the stock flow copies from the
+# database before timing repair, so the repaired database takes its place.
 place-only: floorplan
 	$(ORFS) place place_repair_timing
+	cmp -s $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb || \
+	    cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 
 # The placed design fails here on an unconstrained endpoint, a query that
 # matches nothing, an illegal macro or an unconnected supply.
@@ -82,6 +87,44 @@ ci-checks:
 
 ci-place: ci-place-db
 	$(MAKE) --no-print-directory ci-checks
+
+# Clock trees, routing and the final layout
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# Clock insertion and skew at both corners, on the final database with its
+# extracted parasitics
+CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+clock-report:
+	mkdir -p $(FLOW_WORK)/checks
+	for corner in slow fast; do \
+	    CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_SDC=$(CURDIR)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_WORK)/checks/clocks_$$corner.tsv \
+	    openroad -no_init -threads 1 -exit scripts/clock_report.tcl || exit 1; \
+	done
+
+# Supply feed points for sign-off, from the floorplan's TopMetal1 straps
+power-sources:
+	CHECK_ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_FILE=$(CURDIR)/signoff/power_sources.toml \
+	    openroad -no_init -threads 1 -exit scripts/power_sources.tcl
+
+# Everything from the sources to the GDS, then the whole sign-off and the
+# project's own checks. Each step runs even if an earlier check failed, and the
+# target fails at the end if any did.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory icarus || status=1; \
+	exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

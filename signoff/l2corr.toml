@@ -1,10 +1,18 @@
-include = "signoff/l2corr.limits.toml"
+include = ["signoff/l2corr.limits.toml", "signoff/crossings.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The flat netlist of about 90,000 cells needs longer than the default time-outs
+patience = 4
+
+# The flow's results; -D final=3_place judges the placed database with --only
+[vars]
+results = "build/flow/results/ihp-sg13g2/l2corr/base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/l2corr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/l2corr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/l2corr/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/$final.gds"
 
 [[mode]]
 name = "func"
