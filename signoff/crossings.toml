@@ -67,3 +67,10 @@ scheme = "reset"
 from = ["por_n"]
 modes = ["func"]
 reason = "por_n asserts every domain reset asynchronously and is released through the reset_sync of each domain (power-on and domain resets) and the core reset stages"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The RTL declares the scan ports with scan_out tied low, and the flow replaces every flop by its scan twin after the floorplan and stitches the chains after global placement, so scan_en, scan_in and scan_out are wired by layout"
