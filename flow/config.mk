@@ -68,6 +68,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # Repair every failing endpoint, which are few once the engine paths are cut
 export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
+# Never clone a gate in timing repair, because a clone of a root clock gate
+# left the FIRM gate at its pin and put its copy far from it.
+export SKIP_GATE_CLONING = 1
 # Skip the stock per-stage timing reports, which take minutes at this size.
 # The placed design is reported by flow/report_place.tcl instead.
 export SKIP_REPORT_METRICS = 1
@@ -79,9 +82,11 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 
 # Clock trees
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most
-# eight sinks, and the trunk gets a buffer every 100 um.
+# eight sinks. A trunk buffer every 100 um made the core_clk tree 4.1 ns deep at
+# the slow corner, and every 400 um 3.0 ns, with the wire delay between buffers
+# still small.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
 # Timing is repaired after the tree in flow/cts_post.tcl, once the SDC has been
 # read again with the tree built, so that the port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -90,6 +95,7 @@ export L2CORR_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # Global routing
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Fill cells without decap cells, which break rule M1.b next to some cells

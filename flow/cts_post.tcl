@@ -1,4 +1,9 @@
-# After the clock trees: read the constraints with the trees built, then repair
+# After the clock trees: drive the core root, read the constraints again, repair
+
+# Drive the core_clk tree from a strong buffer at its root gate
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/clock_drive.tcl
+detailed_placement
 
 # The port budgets count from the mean clock arrival at the registers, which
 # the signoff SDC helper computes only once the tree exists.
@@ -9,6 +14,18 @@ source $::env(L2CORR_SDC)
 # to the next get their hold repair too. The sign-off modes hold it by case
 # analysis.
 unset_case_analysis [get_ports scan_en]
+
+# Take the non-default rules off the clock nets, because the incremental global
+# route of the repair after global routing stopped on a negative edge usage
+# (GRT-0228) with them in place.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "cts_post: non-default rule taken off $ndr_nets nets"
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

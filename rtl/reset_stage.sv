@@ -14,6 +14,9 @@ module reset_stage (
 
   assign clear_n = test_mode ? test_rst_n : arst_n;
 
+  // Keep every region's stage, because synthesis merged the three core stages,
+  // which share their inputs, into one register that drove the whole die.
+  (* keep *)
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
       stage <= 1'b0;

@@ -5,20 +5,20 @@
 # for a routed database. One corner is loaded per session, because with both
 # loaded the fast latencies took slow delays in places.
 set corner $::env(CLOCK_CORNER)
-set views {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
-if {![dict exists $views $corner]} {
+set cell_views {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+if {![dict exists $cell_views $corner]} {
   puts "clock_report: FAIL unknown corner $corner"
   exit 1
 }
-set suffix [dict get $views $corner]
 set insertion_limit 2.7
 set skew_limits {core_clk 0.6 smp_clk 0.8 ref_clk 0.8 ring_clk 0.8}
 set neighbour_distance 150.0
 
 # Load the database with this corner's views
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$suffix.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib
 foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_$suffix.lib
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_[dict get $sram_views $corner].lib
 }
 read_db $::env(CHECK_ODB)
 set ::clock_tree_built 1
@@ -50,12 +50,16 @@ foreach clock [all_clocks] {
   set arrivals {}
   set srams {}
   foreach pin [all_registers -clock $name -clock_pins] {
-    set cell [get_property [get_property $pin lib_pin] lib_cell]
-    if {[string match *lgcp* [get_name $cell]]} continue
+    # Take a macro's pin only under the clock that reaches it
+    set pin_clocks {}
+    foreach pin_clock [get_property $pin clocks] {
+      lappend pin_clocks [get_name $pin_clock]
+    }
+    if {$name ni $pin_clocks} continue
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match *lgcp* [[$db_inst getMaster] getName]]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} continue
-    set instance [$pin instance]
-    set db_inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     if {[[$db_inst getMaster] isBlock]} {
       lappend srams [list [get_full_name $pin] $arrival $db_inst]
     }
@@ -84,7 +88,6 @@ foreach clock [all_clocks] {
   # Compare each SRAM with the flops around it
   foreach sram $srams {
     lassign $sram sram_pin sram_arrival sram_inst
-    lassign [[$sram_inst getBBox] xMin] sram_x
     set box [$sram_inst getBBox]
     set sum 0.0
     set count 0

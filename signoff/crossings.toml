@@ -20,7 +20,7 @@ reason = "The core drain toggle and core-ready level go to ring_clk through u_sy
 # Domain reset levels seen by another domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.u_core_rst_north.stage", "u_clock_reset.u_smp_rst_sync.stage2"]
+from = ["u_clock_reset.u_core_rst_west.stage", "u_clock_reset.u_smp_rst_sync.stage2"]
 reason = "The ring slice reads the core reset and the scheduler the sample-side reset as levels, through u_sync_core_reset on ring_clk and u_sync_smp_reset on core_clk"
 
 # Gray pointers
