@@ -101,3 +101,45 @@ while {[llength $chain]} {
   lassign [core_arrivals $gated] free_mean gated_mean free_count gated_count
 }
 puts "clock drive: $removed delay buffers taken out of the free-running core_clk branch"
+
+# Split clock nets over the fanout limit
+# The tree builder drives 16 loads from some of its branch buffers, against the
+# kit's limit of 8. A copy of the buffer on the same input takes the eastern half
+# of the loads, which adds no level to the tree.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $moved {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $copy_net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  incr split
+}
+global_connect
+puts "clock drive: $split clock nets split to at most 8 loads"

@@ -10,10 +10,15 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(L2CORR_SDC)
 
-# Leave the scan enable free here, so that the shift paths from each scan flop
-# to the next get their hold repair too. The sign-off modes hold it by case
-# analysis.
+# Leave the test controls free here, so that the scan enable and test mode nets
+# get their buffer trees (placement saw them as constants and left 13,834 and
+# 18 loads on the ports) and the shift paths from each scan flop to the next get
+# their hold repair. The sign-off modes hold both by case analysis.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 # Take the non-default rules off the clock nets, because the incremental global
 # route of the repair after global routing stopped on a negative edge usage
