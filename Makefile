@@ -16,6 +16,11 @@ help:
 	@echo "make early       signoff --early on the placed database"
 	@echo "make check-floorplan  hold the placed design to the floorplan and scan targets"
 	@echo "make ci-place    flow through global placement with its checks and signoff --early"
+	@echo "make cts, route, final  clock trees, routing, final database and GDS"
+	@echo "make clock-report  clock insertion and skew at both corners"
+	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"
+	@echo "make icarus      four-state bench runs in Icarus"
+	@echo "make signoff     everything to the GDS, then signoff and the own checks"
 	@echo "make ci          what continuous integration runs"
 
 # Reference model and cases

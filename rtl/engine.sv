@@ -561,14 +561,14 @@ module engine
     lane_l1_top = s1_l1_top;
     lane_l2_top = s1_l2_top;
     for (int lane = 0; lane <= S; lane++) begin
-      lane_chips[lane] = s1_code_top[lane][3:1];
+      lane_chips[lane] = 3'(s1_code_top[lane] >> 1);
     end
     for (int lane = 0; lane < S; lane++) begin
-      lane_early[lane] = s1_code_top[lane][0];
+      lane_early[lane] = 1'(s1_code_top[lane]);
       if (lane == 0) begin
         lane_fresh[lane] = s1_fresh;
       end else begin
-        lane_fresh[lane] = (s1_code_top[lane][3:1] != s1_code_top[lane - 1][3:1]);
+        lane_fresh[lane] = (3'(s1_code_top[lane] >> 1) != 3'(s1_code_top[lane - 1] >> 1));
       end
     end
     lane_snap_l1 = s1_l1_phase + s1_snap_l1_offset;

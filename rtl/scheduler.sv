@@ -411,20 +411,26 @@ module scheduler
   end
 
   // Apply the result to a channel that is still free to run
-  assign s4_active = s4_valid
-                  && !moved(s4_chan)
-                  && chan_enable[s4_chan]
-                  && placed[s4_chan]
-                  && !engine_busy[s4_chan]
-                  && !offered[s4_chan]
-                  && !held[s4_chan];
+  // The functions read module signals besides their arguments, so these terms are
+  // procedural. A continuous assignment would be re-evaluated on its arguments only.
+  always_comb begin
+    s4_active = s4_valid
+             && !moved(s4_chan)
+             && chan_enable[s4_chan]
+             && placed[s4_chan]
+             && !engine_busy[s4_chan]
+             && !offered[s4_chan]
+             && !held[s4_chan];
+  end
   assign s4_overrun = s4_over1 || s4_over2;
 
   assign s4_gap_done = s4_active && s4_gap_ok && !gap_arrival && s4_resolved;
   assign s4_gap_hit = s4_gap_done && s4_hit;
 
   // Report the newest gap that a channel ran into, since slots are resolved in sweep order
-  assign s4_newer = !gap_length_kept[s4_chan] || (slot_age(s4_slot) < slot_age(gap_length_slot[s4_chan]));
+  always_comb begin
+    s4_newer = !gap_length_kept[s4_chan] || (slot_age(s4_slot) < slot_age(gap_length_slot[s4_chan]));
+  end
 
   // Offer candidates
   assign candidates = ready & chan_enable & ~chan_pos_load;

@@ -1,10 +1,10 @@
 // l2corr top-level testbench
 
 module l2corr_tb;
-  import l2corr_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import l2corr_pkg::*;
 
   // Clock periods
   localparam real SMP_PERIOD = 25.0;
@@ -118,7 +118,14 @@ module l2corr_tb;
   // Run state
   string test_name = "workload";
   int failures = 0;
+
+  // Unknown-value check state, cycles checked per clock
   bit x_check_on = 1'b0;
+  int x_checked_core = 0;
+  int x_checked_smp = 0;
+  int x_checked_ref = 0;
+  int x_checked_ring = 0;
+  int x_exempt_bytes = 0;
 
   `include "tb_report.svh"
   `include "tb_clocks.svh"
@@ -131,17 +138,79 @@ module l2corr_tb;
   `include "tb_runs_review.svh"
 
   // Unknown values on control outputs
-  always @(negedge core_clk)
-    if (x_check_on && $isunknown(irq))
-      fail("irq is unknown");
+  // Every output is sampled in the middle of each cycle of the clock that times it, scan_out chain by chain
+  // as in the shift constraints. Verilator has two states, so only a four-state simulator can fail these.
+  localparam int SCAN_SMP = SCAN_CHAINS - 3;
+  localparam int SCAN_RING = SCAN_CHAINS - 2;
+  localparam int SCAN_REF = SCAN_CHAINS - 1;
 
-  always @(negedge ring_clk)
-    if (x_check_on && $isunknown({ring_out_frame, ring_out_data}))
-      fail("ring_out is unknown");
+  always @(negedge core_clk)
+    if (x_check_on) begin
+      x_checked_core++;
+      if ($isunknown(irq))
+        fail($sformatf("irq is %b", irq));
+      if ($isunknown(scan_out[SCAN_SMP-1:0]))
+        fail($sformatf("scan_out[%0d:0] is %b", SCAN_SMP - 1, scan_out[SCAN_SMP-1:0]));
+    end
+
+  always @(negedge smp_clk)
+    if (x_check_on) begin
+      x_checked_smp++;
+      if ($isunknown(scan_out[SCAN_SMP]))
+        fail($sformatf("scan_out[%0d] is %b", SCAN_SMP, scan_out[SCAN_SMP]));
+    end
+
+  // Fetched product data
+  // A product word is read whole, and a slot that no product has reached yet holds whatever the SRAM powered
+  // up with. Fetch data bytes of a product address are therefore counted instead of failed when they are X.
+  // The scoreboard still fails every compared slot that reads X.
+  int out_position = 0;
+  bit out_was_frame = 1'b0;
+  logic [7:0] out_destination = '0;
+  logic [3:0] out_op = '0;
+  logic [23:0] out_address = '0;
+
+  function automatic bit product_fetch_byte();
+    if (!out_was_frame || out_destination != RING_ID || out_op != 4'd3 || out_position < 5 || out_position > 12)
+      return 1'b0;
+    return out_address >= REG_PROD && out_address < REG_PROD + 24'd2048;
+  endfunction
+
+  always @(negedge ring_clk) begin
+    if (ring_out_frame === 1'b1) begin
+      out_position = out_was_frame ? out_position + 1 : 0;
+      if (out_position == 0)
+        out_destination = ring_out_data;
+      if (out_position == 1)
+        out_op = ring_out_data[3:0];
+      if (out_position >= 2 && out_position <= 4)
+        out_address[(4 - out_position)*8 +: 8] = ring_out_data;
+    end
+    out_was_frame = (ring_out_frame === 1'b1);
+
+    if (x_check_on) begin
+      x_checked_ring++;
+      if ($isunknown(ring_out_frame))
+        fail($sformatf("ring_out_frame is %b", ring_out_frame));
+      if ($isunknown(ring_out_data)) begin
+        if (product_fetch_byte())
+          x_exempt_bytes++;
+        else
+          fail($sformatf("ring_out_data is %b", ring_out_data));
+      end
+      if ($isunknown(scan_out[SCAN_RING]))
+        fail($sformatf("scan_out[%0d] is %b", SCAN_RING, scan_out[SCAN_RING]));
+    end
+  end
 
   always @(negedge ref_clk)
-    if (x_check_on && $isunknown(pm_stop_ack))
-      fail("pm_stop_ack is unknown");
+    if (x_check_on) begin
+      x_checked_ref++;
+      if ($isunknown(pm_stop_ack))
+        fail($sformatf("pm_stop_ack is %b", pm_stop_ack));
+      if ($isunknown(scan_out[SCAN_REF]))
+        fail($sformatf("scan_out[%0d] is %b", SCAN_REF, scan_out[SCAN_REF]));
+    end
 
   // Select and start the run
   initial begin
@@ -151,15 +220,19 @@ module l2corr_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     $display("%s: core_clk period %0.3f ns", test_name, core_period);
 
-    case (test_name)
-      "workload":     watchdog_us = 9000.0;
-      "stop_restart": watchdog_us = 3500.0;
-      "epoch_replay": watchdog_us = 2500.0;
-      "delay_range":  watchdog_us = 2500.0;
-      "review":       watchdog_us = 3000.0;
-      "gaps":         watchdog_us = 2000.0;
-      default:        watchdog_us = 1200.0;
-    endcase
+    // Select the watchdog
+    // The runs are chosen with if chains because Icarus cannot compare strings in a case statement.
+    watchdog_us = 1200.0;
+    if (test_name == "workload")
+      watchdog_us = 9000.0;
+    else if (test_name == "stop_restart")
+      watchdog_us = 3500.0;
+    else if (test_name == "epoch_replay" || test_name == "delay_range")
+      watchdog_us = 2500.0;
+    else if (test_name == "review")
+      watchdog_us = 3000.0;
+    else if (test_name == "gaps")
+      watchdog_us = 2000.0;
 
     fork
       begin
@@ -168,19 +241,28 @@ module l2corr_tb;
         $finish;
       end
       begin
-        case (test_name)
-          "workload":     run_workload();
-          "stop_restart": run_stop_restart();
-          "reset_core":   run_reset_core();
-          "reset_smp":    run_reset_smp();
-          "reset_ring":   run_reset_ring();
-          "ring_access":  run_ring_access();
-          "epoch_replay": run_epoch_replay();
-          "review":       run_review();
-          "gaps":         run_gaps();
-          "delay_range":  run_delay_range();
-          default:        fail($sformatf("unknown test %s", test_name));
-        endcase
+        if (test_name == "workload")
+          run_workload();
+        else if (test_name == "stop_restart")
+          run_stop_restart();
+        else if (test_name == "reset_core")
+          run_reset_core();
+        else if (test_name == "reset_smp")
+          run_reset_smp();
+        else if (test_name == "reset_ring")
+          run_reset_ring();
+        else if (test_name == "ring_access")
+          run_ring_access();
+        else if (test_name == "epoch_replay")
+          run_epoch_replay();
+        else if (test_name == "review")
+          run_review();
+        else if (test_name == "gaps")
+          run_gaps();
+        else if (test_name == "delay_range")
+          run_delay_range();
+        else
+          fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     join_none

@@ -25,6 +25,7 @@ logic [63:0] case_ctx_mask [0:15];
 int sample_count = 0;
 bit replay_on = 1'b0;
 bit replay_vectors_loaded = 1'b0;
+logic [15:0] replay_mask = '0;
 logic [15:0] enable_mask = '0;
 logic [63:0] setup_ctx [0:16*CHANNELS-1];
 logic [63:0] setup_irq_mask = '0;
@@ -66,6 +67,8 @@ end
 task automatic load_case(input string name);
   string folder;
   int end_line;
+  logic [23:0] address;
+  logic [63:0] data;
 
   case_name = name;
   folder = {"tests/cases/", name, "/"};
@@ -112,9 +115,6 @@ task automatic load_case(input string name);
   // Parse the setup writes
   end_line = -1;
   for (int i = 0; i + 1 < MAX_SETUP; i += 2) begin
-    logic [23:0] address;
-    logic [63:0] data;
-
     address = case_setup[i][23:0];
     data = case_setup[i + 1];
     if (address == 24'hFFFFFF) begin
@@ -205,12 +205,11 @@ endfunction
 // and enabled. The enable is left out when hold_enable is set.
 task automatic apply_setup(input int position_shift, input logic [15:0] channel_mask, input bit hold_enable);
   int writes;
+  logic [23:0] address;
+  logic [63:0] data;
 
   writes = 0;
   for (int i = 0; i + 1 < MAX_SETUP; i += 2) begin
-    logic [23:0] address;
-    logic [63:0] data;
-
     address = case_setup[i][23:0];
     data = case_setup[i + 1];
     if (address == 24'hFFFFFF)

@@ -58,7 +58,6 @@ endtask
 task automatic power_on();
   logic [63:0] id;
 
-  x_check_on = 1'b0;
   ring_check_on = 1'b0;
   smp_clock_on = 1'b0;
   smp_edge_limit = 32'h7FFF_FFFF;
@@ -75,12 +74,12 @@ task automatic power_on();
   smp_edges = 0;
   #(3.3);
   por_n = 1'b1;
+  x_check_on = 1'b1;
 
   // Let every free-running synchronizer release
   repeat (6) @(posedge ring_clk);
   rx_packets = tx_packets;
   ring_check_on = 1'b1;
-  x_check_on = 1'b1;
   note("power-on reset released");
 
   cpu_read(REG_ID, id);

@@ -14,6 +14,7 @@ bit finished = 1'b0;
 task automatic finish_run();
   if (!finished) begin
     finished = 1'b1;
+    report_unknown_check();
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -21,6 +22,19 @@ task automatic finish_run();
     $finish;
   end
   wait (1'b0);
+endtask
+
+// Report the unknown-value check, which must have sampled every clock
+// It counts its own failure, because fail() is closed once the run has finished.
+task automatic report_unknown_check();
+  note($sformatf("control outputs checked for X and Z on %0d core_clk, %0d smp_clk, %0d ref_clk, %0d ring_clk cycles",
+                 x_checked_core, x_checked_smp, x_checked_ref, x_checked_ring));
+  if (x_exempt_bytes > 0)
+    note($sformatf("%0d unknown fetch data bytes from product slots not yet written", x_exempt_bytes));
+  if (x_checked_core == 0 || x_checked_smp == 0 || x_checked_ref == 0 || x_checked_ring == 0) begin
+    $display("[%9.2f us] BENCH FAIL the unknown-value check did not sample every clock", now_us());
+    failures++;
+  end
 endtask
 
 // Stop after a burst of failures, because later checks only repeat the first cause

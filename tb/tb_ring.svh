@@ -1,6 +1,9 @@
 // Register ring driver and monitor
 
-typedef logic [7:0] byte_queue_t[$];
+// Packet bytes, byte i in bits 8i + 7 to 8i
+// A packed vector is used because Icarus cannot pass a queue or an unpacked array to a task.
+localparam int PACKET_BYTES = 32;
+typedef logic [8*PACKET_BYTES-1:0] packet_t;
 
 localparam int RING_LATENCY = 2;
 localparam int RING_GAP = 2;
@@ -126,59 +129,62 @@ task automatic ring_release();
 endtask
 
 // Send raw bytes and return what came back
-task automatic ring_packet(input byte_queue_t bytes, output byte_queue_t reply);
+task automatic ring_packet(input packet_t bytes, input int length, output packet_t reply, output int reply_length);
   int index;
   int waited;
 
   index = tx_packets;
   tx_packets++;
-  foreach (bytes[i])
-    tx_queue.push_back({1'b1, bytes[i]});
+  for (int i = 0; i < length; i++)
+    tx_queue.push_back({1'b1, bytes[i*8 +: 8]});
   repeat (RING_GAP)
     tx_queue.push_back(9'h000);
 
   waited = 0;
-  while (rx_packets <= index && waited < RING_REPLY_TIMEOUT + bytes.size()) begin
+  while (rx_packets <= index && waited < RING_REPLY_TIMEOUT + length) begin
     @(negedge ring_clk);
     waited++;
   end
-  reply = {};
+  reply = '0;
+  reply_length = 0;
   if (rx_packets <= index) begin
     fail($sformatf("ring packet %0d never came back", index));
     return;
   end
-  for (int i = 0; i < rx_length[index % RX_SLOTS] && i < 32; i++)
-    reply.push_back(rx_bytes[index % RX_SLOTS][i]);
-  if (reply.size() != bytes.size())
-    fail($sformatf("ring packet %0d came back with %0d bytes, sent %0d", index, reply.size(), bytes.size()));
+  for (int i = 0; i < rx_length[index % RX_SLOTS] && i < PACKET_BYTES; i++)
+    reply[i*8 +: 8] = rx_bytes[index % RX_SLOTS][i];
+  reply_length = rx_length[index % RX_SLOTS];
+  if (reply_length != length)
+    fail($sformatf("ring packet %0d came back with %0d bytes, sent %0d", index, reply_length, length));
 endtask
 
 // Build a 14-byte request
-function automatic byte_queue_t request_bytes(input logic [7:0] destination, input logic [3:0] op,
-                                              input logic [23:0] address, input logic [63:0] data);
-  byte_queue_t bytes;
-  logic [7:0] command;
+function automatic packet_t request_bytes(input logic [7:0] destination, input logic [3:0] op,
+                                          input logic [23:0] address, input logic [63:0] data);
+  packet_t bytes;
 
-  command = {4'h0, op};
-  bytes = {destination, command, address[23:16], address[15:8], address[7:0]};
-  for (int i = 7; i >= 0; i--)
-    bytes.push_back(data[i*8 +: 8]);
-  bytes.push_back(8'h00);
+  bytes = '0;
+  bytes[0 +: 8] = destination;
+  bytes[8 +: 8] = {4'h0, op};
+  bytes[16 +: 24] = {address[7:0], address[15:8], address[23:16]};
+  for (int i = 0; i < 8; i++)
+    bytes[(5 + i)*8 +: 8] = data[(7 - i)*8 +: 8];
   return bytes;
 endfunction
 
 // One request packet, no retry
 task automatic ring_request(input logic [3:0] op, input logic [23:0] address, input logic [63:0] data,
                             output logic [7:0] status, output logic [63:0] read_data);
-  byte_queue_t reply;
+  packet_t reply;
+  int reply_length;
 
-  ring_packet(request_bytes(RING_ID, op, address, data), reply);
+  ring_packet(request_bytes(RING_ID, op, address, data), 14, reply, reply_length);
   status = ST_LOST;
   read_data = '0;
-  if (reply.size() == 14) begin
-    status = reply[13];
+  if (reply_length == 14) begin
+    status = reply[13*8 +: 8];
     for (int i = 0; i < 8; i++)
-      read_data[(7 - i)*8 +: 8] = reply[5 + i];
+      read_data[(7 - i)*8 +: 8] = reply[(5 + i)*8 +: 8];
   end
   if (status == ST_ACCEPTED)
     requests_taken++;
@@ -260,11 +266,13 @@ endfunction
 
 // Packet for another slice, which must come back unchanged
 task automatic send_foreign(input logic [7:0] destination, input int length);
-  byte_queue_t bytes;
-  byte_queue_t reply;
+  packet_t bytes;
+  packet_t reply;
+  int reply_length;
 
-  bytes = {destination};
+  bytes = '0;
+  bytes[7:0] = destination;
   for (int i = 1; i < length; i++)
-    bytes.push_back(8'($urandom));
-  ring_packet(bytes, reply);
+    bytes[i*8 +: 8] = 8'($urandom);
+  ring_packet(bytes, length, reply, reply_length);
 endtask

@@ -395,6 +395,14 @@ task automatic run_stop_restart();
   logic [63:0] saved_pos [0:CHANNELS-1];
   logic [63:0] epoch_before;
   real phase_stop;
+  int stop_order;
+  int start_order;
+  bit with_reset;
+  int reset_domain;
+  int smp_stop_first;
+  int smp_stop_last;
+  string reset_text;
+  logic [63:0] read_value;
 
   load_case("short");
   power_on();
@@ -420,13 +428,6 @@ task automatic run_stop_restart();
   matrix_start = now_us();
   combos = 0;
   for (int sequence_number = 0; sequence_number < 36; sequence_number++) begin
-    int stop_order;
-    int start_order;
-    bit with_reset;
-    int reset_domain;
-    int smp_stop_first;
-    int smp_stop_last;
-
     stop_order = sequence_number % 6;
     start_order = (sequence_number / 6 + stop_order) % 6;
     with_reset = sequence_number % 2;
@@ -451,10 +452,13 @@ task automatic run_stop_restart();
                        start_request_edge[SMP], start_ack_edge[SMP]);
     end
     combos++;
+    reset_text = "no reset";
+    if (with_reset)
+      reset_text = {domain_names[reset_domain], " soft reset"};
     note($sformatf("sequence %0d: stop %0d%0d%0d, restart %0d%0d%0d, %s, %0d/36 done",
                    sequence_number, perm_order[stop_order][0], perm_order[stop_order][1], perm_order[stop_order][2],
                    perm_order[start_order][0], perm_order[start_order][1], perm_order[start_order][2],
-                   with_reset ? {domain_names[reset_domain], " soft reset"} : "no reset", combos));
+                   reset_text, combos));
     if ((now_us() - matrix_start) * 1000.0 / core_period > 0.85 * STOP_BUDGET_CYCLES)
       break;
   end
@@ -502,9 +506,12 @@ task automatic run_stop_restart();
       note("case run: ring stop with soft reset done");
 
       // Reset the core during a stop, then resume every channel at its kept position
+      // Read through a scalar, because Icarus stores a task output to an array element at the wrong index
       for (int c = 0; c < CHANNELS; c++)
-        if (case_mask[c])
-          cpu_read(REG_CHAN_STATUS + 24'(c), saved_pos[c]);
+        if (case_mask[c]) begin
+          cpu_read(REG_CHAN_STATUS + 24'(c), read_value);
+          saved_pos[c] = read_value;
+        end
       cpu_read(REG_EPOCH_INDEX, epoch_before);
       phase_stop = now_us();
       pm_stop(CORE);

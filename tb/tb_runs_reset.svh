@@ -118,13 +118,17 @@ task automatic run_reset_core();
   logic [63:0] start_pos [0:CHANNELS-1];
   logic [63:0] before_pos [0:CHANNELS-1];
   logic [63:0] epoch_before;
+  logic [63:0] read_value;
 
   start_short_case();
   spare = spare_channel();
   wait_index(first_start() + 2400);
+  // Read through a scalar, because Icarus stores a task output to an array element at the wrong index
   for (int c = 0; c < CHANNELS; c++)
-    if (enable_mask[c])
-      cpu_read(REG_CHAN_STATUS + 24'(c), before_pos[c]);
+    if (enable_mask[c]) begin
+      cpu_read(REG_CHAN_STATUS + 24'(c), read_value);
+      before_pos[c] = read_value;
+    end
   cpu_read(REG_EPOCH_INDEX, epoch_before);
   note("channels running, core soft reset follows");
 
@@ -282,6 +286,7 @@ task automatic held_channel_gaps(input logic [15:0] first_length);
   logic [15:0] newest [0:CHANNELS-1];
   logic [15:0] previous_length;
   int round;
+  logic [63:0] status;
 
   for (int c = 0; c < CHANNELS; c++)
     newest[c] = enable_mask[c] ? first_length : 16'h0;
@@ -319,8 +324,6 @@ task automatic held_channel_gaps(input logic [15:0] first_length);
 
     // Resume the disabled channel at its kept position and let it catch up across the new gap
     for (int i = 0; i < 20; i++) begin
-      logic [63:0] status;
-
       cpu_read(REG_CHAN_STATUS + 24'(held), status);
       if (status[60:58] == 3'b000) begin
         cpu_write(ctx_address(held, W_POS), {16'h0, status[47:0]});
@@ -371,14 +374,17 @@ task automatic run_reset_ring();
   real clear_time;
   logic [63:0] status;
   logic [63:0] start_status [0:CHANNELS-1];
+  logic [63:0] read_value;
 
   start_short_case();
   spare = spare_channel();
   wait_index(first_start() + 2400);
   odd_requests_then_clear(clear_time);
+  // Read through a scalar, because Icarus stores a task output to an array element at the wrong index
   for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
-      cpu_read(REG_CHAN_STATUS + 24'(c), start_status[c]);
+      cpu_read(REG_CHAN_STATUS + 24'(c), read_value);
+      start_status[c] = read_value;
     end
   #(10000.0);
 
@@ -444,11 +450,12 @@ task automatic run_ring_access();
   logic [63:0] data;
   logic [63:0] errors_before;
   logic [7:0] status;
-  byte_queue_t bytes;
-  byte_queue_t reply;
+  packet_t reply;
+  int reply_length;
   real saved_period;
   bit busy_done;
   bit pending_done;
+  logic [63:0] state;
 
   start_short_case();
   spare = spare_channel();
@@ -477,8 +484,6 @@ task automatic run_ring_access();
   // An enabled channel takes command and configuration writes only
   for (int c = 0; c < CHANNELS; c++)
     if (enable_mask[c]) begin
-      logic [63:0] state;
-
       cpu_write(ctx_address(c, W_CFG_CPU), setup_ctx[c * 16 + W_CFG_CPU]);
       cpu_check(ctx_address(c, W_CFG_CPU), setup_ctx[c * 16 + W_CFG_CPU], "CFG_CPU of an enabled channel");
       cpu_read(ctx_address(c, W_POS), state);
@@ -507,15 +512,9 @@ task automatic run_ring_access();
   // Malformed packets are forwarded, counted and ignored
   cpu_read(REG_RING_ERRORS, errors_before);
   ring_acquire();
-  bytes = request_bytes(RING_ID, 4'd1, REG_IRQ_MASK, 64'h0);
-  bytes = bytes[0:9];
-  ring_packet(bytes, reply);
-  bytes = request_bytes(RING_ID, 4'd1, REG_IRQ_MASK, 64'h0);
-  bytes.push_back(8'h00);
-  bytes.push_back(8'h00);
-  ring_packet(bytes, reply);
-  bytes = {RING_ID};
-  ring_packet(bytes, reply);
+  ring_packet(request_bytes(RING_ID, 4'd1, REG_IRQ_MASK, 64'h0), 10, reply, reply_length);
+  ring_packet(request_bytes(RING_ID, 4'd1, REG_IRQ_MASK, 64'h0), 16, reply, reply_length);
+  ring_packet({248'h0, RING_ID}, 1, reply, reply_length);
   ring_release();
   error_packets_sent += 3;
   cpu_check(REG_IRQ_MASK, (setup_irq_mask | 64'h1FFFF) & IRQ_BITS, "IRQ_MASK after malformed writes");

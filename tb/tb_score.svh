@@ -8,7 +8,6 @@ bit product_word_ok [0:2047];
 int product_next_word [0:CHANNELS-1];
 bit replay_seen [0:CHANNELS-1];
 logic [15:0] checked_mask = '0;
-logic [15:0] replay_mask = '0;
 bit epoch_irq_seen = 1'b0;
 bit epoch_count_on = 1'b0;
 int epochs_checked = 0;
@@ -195,6 +194,7 @@ task automatic check_snapshots(input logic [15:0] mask, input int tweak_channel,
   bit found;
   int first;
   bit model_snapshot;
+  logic [63:0] read_value;
 
   // Channels that the model never snapshots keep their setup words
   model_snapshot = 1'b0;
@@ -219,8 +219,11 @@ task automatic check_snapshots(input logic [15:0] mask, input int tweak_channel,
       continue;
     if (first < 0)
       first = c;
-    cpu_read(ctx_address(c, W_SNAP0), snap0[c]);
-    cpu_read(ctx_address(c, W_SNAP1), snap1[c]);
+    // Read through a scalar, because Icarus stores a task output to an array element at the wrong index
+    cpu_read(ctx_address(c, W_SNAP0), read_value);
+    snap0[c] = read_value;
+    cpu_read(ctx_address(c, W_SNAP1), read_value);
+    snap1[c] = read_value;
     if (snap0[c][7:0] != epoch[55:48])
       fail($sformatf("channel %0d snapshot seq %0d, EPOCH_INDEX seq %0d", c, snap0[c][7:0], epoch[55:48]));
     if (snap0[c][7:0] != case_ctx[c * 16 + W_SNAP0][7:0])
