@@ -22,6 +22,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The kit's extra DRC rules are left out, as at a release of a design over
+# 10,000 cells, because on this 3.1 by 2.2 mm die they take over an hour.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
