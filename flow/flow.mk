@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 CHECK_ENV = CHECK_ODB=$(PLACED_ODB) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORE_AREA="$$(python3 flow/outline.py core)"
 
 .PHONY: synth floorplan place place-only early check-floorplan place-report ci-place ci-place-db ci-checks flow-clean \
-    cts route final clock-report power-sources signoff
+    cts route final clock-report layout-picture power-sources signoff
 
 synth:
 	$(ORFS) synth
@@ -109,6 +109,12 @@ clock-report:
 	    CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_WORK)/checks/clocks_$$corner.tsv \
 	    openroad -no_init -threads 1 -exit scripts/clock_report.tcl || exit 1; \
 	done
+
+# Layout picture of the final GDS
+LAYOUT_PNG ?= build/flow/layout.png
+layout-picture:
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/layout_picture.py \
+	    -rd gds_file=$(FLOW_RESULTS)/6_final.gds -rd png_file=$(LAYOUT_PNG)
 
 # Supply feed points for sign-off, from the floorplan's TopMetal1 straps
 power-sources:
