@@ -100,3 +100,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Fill cells without decap cells, which break rule M1.b next to some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
