@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 CHECK_ENV = CHECK_ODB=$(PLACED_ODB) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORE_AREA="$$(python3 flow/outline.py core)"
 
 .PHONY: synth floorplan place place-only early check-floorplan place-report ci-place ci-place-db ci-checks flow-clean \
-    cts route final clock-report layout-picture power-sources signoff
+    cts route final eco clock-report layout-picture power-sources signoff
 
 synth:
 	$(ORFS) synth
@@ -98,10 +98,27 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# Post-route repair with the sign-off parasitics
+# The stage works in a flow variant of its own. It copies the final database,
+# repairs and reroutes it, and makes the final report and the GDS again there.
+ECO_SIGNOFF ?= build/signoff/base-run
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/l2corr/eco
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+    NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(ECO_ORFS) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$(CURDIR)/$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    ECO_SIGNOFF_REPORT=$(CURDIR)/$(ECO_SIGNOFF)/report.json \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+
 # Clock insertion and skew at both corners, on the final database with its
 # extracted parasitics
-CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(ECO_RESULTS)/6_final.spef
 clock-report:
 	mkdir -p $(FLOW_WORK)/checks
 	for corner in slow fast; do \
@@ -112,9 +129,10 @@ clock-report:
 
 # Layout picture of the final GDS
 LAYOUT_PNG ?= build/flow/layout.png
+LAYOUT_GDS ?= $(ECO_RESULTS)/6_final.gds
 layout-picture:
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/layout_picture.py \
-	    -rd gds_file=$(FLOW_RESULTS)/6_final.gds -rd png_file=$(LAYOUT_PNG)
+	    -rd gds_file=$(LAYOUT_GDS) -rd png_file=$(LAYOUT_PNG)
 
 # Supply feed points for sign-off, from the floorplan's TopMetal1 straps
 power-sources:
@@ -122,11 +140,16 @@ power-sources:
 	    openroad -no_init -threads 1 -exit scripts/power_sources.tcl
 
 # Everything from the sources to the GDS, then the whole sign-off and the
-# project's own checks. Each step runs even if an earlier check failed, and the
+# project's own checks. The first sign-off run judges the routed database and
+# gives the post-route repair its parasitics and DRC markers; the second judges
+# the repaired one. Each step runs even if an earlier check failed, and the
 # target fails at the end if any did.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 12 -D results=build/flow/results/ihp-sg13g2/l2corr/base \
+	    --out build/signoff/base-run || status=1; \
+	$(MAKE) --no-print-directory eco ECO_SIGNOFF=build/signoff/base-run || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 12 --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory icarus || status=1; \

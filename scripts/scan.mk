@@ -1,6 +1,6 @@
 # Scan flush
 
-SCAN_DATABASE ?= build/flow/results/ihp-sg13g2/l2corr/base/6_final.odb
+SCAN_DATABASE ?= build/flow/results/ihp-sg13g2/l2corr/eco/6_final.odb
 SCAN_WORK ?= build/scan/flush
 
 .PHONY: scan-flush

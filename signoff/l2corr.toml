@@ -4,13 +4,14 @@ design = "design.json"
 # The flat netlist of about 90,000 cells needs longer than the default time-outs
 patience = 4
 
-# The flow's results; -D final=3_place judges the placed database with --only
+# The layout after the post-route repair; -D results=.../base judges the
+# routed database before it, and -D final=3_place the placed one with --only
 [vars]
-results = "build/flow/results/ihp-sg13g2/l2corr/base"
+results = "build/flow/results/ihp-sg13g2/l2corr/eco"
 final = "6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/l2corr/base/1_2_yosys.v"
 odb = "$results/$final.odb"
 gds = "$results/$final.gds"
 
