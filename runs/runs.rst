@@ -6,7 +6,8 @@ core_clk setup at the slow corner (1.08 V, 125 C) with ideal clocks, placement
 parasitics, 5% derates and the 0.26 ns uncertainty, after timing repair. Hold is the
 worst hold slack at the slow and fast corners. Overflow is the share of routing tiles
 that global placement reports as overflowed, then the total overflow of a global
-route of the placed database. No run has been routed, so no DRC count exists yet.
+route of the placed database. From run 11 on, the figures are those of the stage named,
+and DRC is the detailed router's count.
 
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)        Overflow          DRC    Area
@@ -21,10 +22,20 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 08   72a878f      placement and repair      +0.179      0.000      +0.015, +0.015   not summed        none   87,838 cells, 55.0%
 09   beebd77      placement and repair      -0.633      -3.6       +0.016, +0.018   34.78%, 453       none   88,235 cells, 55.0%
 10   72a878f      placement and repair      -0.168      -0.168     +0.015, +0.006   180 cells [2]_    none   88,243 cells, 55.0%
+11   f38af46      clock trees, global rt    +0.011      not summ.  +0.038           0 [3]_            none   92,903 cells
+12   606be49      routed, whole sign-off    -0.694      -1.017     -0.092           0                 0      95,711 cells, 40.8%
+13   606be49      post-route repair         +0.016      0.000      -0.073           0                 0      96,023 cells, 40.8%
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
 .. [2] Routing cells listed in the global route's congestion report; the total overflow was not summed.
+.. [3] After 12 extra iterations of the global router.
+
+Run 11 gives timing after the clock trees and their repair, with placement parasitics
+and propagated clocks. Runs 12 and 13 give sign-off's whole run before and after the
+post-route repair:
+setup at the slow corner, hold the worst of the three corners, and the area as cells
+and macros over the core box.
 
 "first" is the RTL of the first integration, at ``SAMPLES_PER_CYCLE`` = 4. Area is
 the placed standard cells and their share of the L-shaped core, SRAMs included.
@@ -45,4 +56,8 @@ Record                          Decision
 ``r08_placed_timing_met.rst``   Gray conversion in two halves, placement timing target met
 ``r09_channel_blockage.rst``    channels between product SRAMs blocked except a capture strip
 ``r10_head_placement.rst``      channel blockage and the two-half conversion together
+``r11_first_tree.rst``          root gates at their pins, trunk buffers every 400 um, reserves of
+                                0.50 and 0.40 on Metal2 and Metal3 for global routing
+``r12_routed.rst``              routed to a GDS, first whole sign-off
+``r13_eco.rst``                 post-route repair with the sign-off parasitics, second whole sign-off
 ==============================  ==========================================================
