@@ -277,8 +277,8 @@ design are listed below and stay open.
      - The core_clk trunk to the lower product SRAM channel is about 2.6 mm
        in the present box.
      - The insertion estimate is 2.65 ns against 2.7 ns.
-     - Clock measurement script on the routed design. No routed run is
-       recorded yet
+     - ``make clock-report`` on the routed layout: 2.500 ns in run 12 and
+       2.664 ns in run 13 at the slow corner
    * - W6
      - The core drain waits for a replay in progress.
      - A core stop can take up to about 25 us to be acknowledged.
@@ -310,3 +310,28 @@ design are listed below and stay open.
        restarts the product slots.
      - Product loss across a stop is checked only in other runs.
      - ``+test=workload``, ``+test=delay_range``
+   * - W12
+     - Synthesis merged the three core reset stages, which share their
+       inputs, into one register. A keep attribute now holds them apart.
+     - Without it one register drove the reset of the whole core.
+     - Sign-off ``crossings`` and ``structure`` on the placed and routed
+       databases
+   * - W13
+     - The scheduler's ``s4_active`` and ``s4_newer`` were continuous
+       assignments that called functions reading other module signals. They
+       are ``always_comb`` blocks now.
+     - An event-driven simulator did not re-evaluate them, and
+       ``+test=reset_smp`` failed under Icarus.
+     - ``make icarus ICARUS_RUNS=reset_smp``
+   * - W14
+     - The post-route repair buffers SRAM clock pins whose slew is over the
+       limit, outside the tree's balancing.
+     - The product SRAMs are clocked up to 0.43 ns after the flops around
+       them, and core_clk skew is 0.681 ns at the slow corner.
+     - ``make clock-report`` on the repaired layout (*Run 13*)
+   * - W15
+     - The four-state check samples the control outputs once per cycle and
+       counts X bytes of unwritten product slots in fetch data without
+       failing.
+     - A glitch between two samples is not seen.
+     - ``make icarus`` (testbench notes, Limits)
