@@ -34,7 +34,7 @@ derates and the specification's uncertainties.
 | Mutants, all modules | 26 of 30 | 25 of 30 (open) | sign-off `mutants` |
 | Mutants, control logic | 14 of 20 | 19 of 20 | sign-off `mutants` |
 | Gate-level runs, synthesized and final netlist | all pass | 20 of 20 | sign-off `gatesim` |
-| Four-state runs, no unknown control output | clean | workload, stop_restart, reset_smp clean (see below) | `make icarus` |
+| Four-state runs, no unknown control output | clean | workload, stop_restart, reset_smp clean | `make icarus` |
 | Setup, both modes, three corners | met | met, worst +0.016 ns (func, slow) | sign-off `slack` |
 | Hold, both modes, three corners | met | -0.073 ns at fast, 9 endpoints at most (open) | sign-off `slack` |
 | Recovery, removal, clock gating, pulse width | met | met | sign-off `slack` |
@@ -110,9 +110,8 @@ Closed:
 - The full-size RTL of every unit at `SAMPLES_PER_CYCLE` = 3 (12 channels), frozen at commit 79102a2,
   passes its ten bench runs, reaches 98.1% of lines and 96.6% of branches, and passes the gate-level
   runs on the synthesized and the final netlist from random and all-ones starts.
-- The four-state Icarus runs end with no unknown control output after reset (`make icarus`): workload and
-  stop_restart on the RTL before the logic-neutral edit of commit 79102a2, reset_smp after it. The
-  first two were not run again on the frozen RTL.
+- The four-state Icarus runs workload, stop_restart and reset_smp end with no unknown control output
+  after reset on the frozen RTL (`make icarus`, and `ICARUS_RUNS=reset_smp`).
 - The reference model and its cases, committed with their generator.
 - The constraints for `func` and `shift`, and the flow from the sources to the GDS: outline, pins, SRAMs,
   power grid, scan chains, root clock gates at their pins, clock trees, routing on Metal2 to Metal5 with
