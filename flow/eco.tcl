@@ -14,6 +14,14 @@ set ::clock_tree_built 1
 source $::env(L2CORR_SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# Time the scan ports too
+# The functional constraints cut them, so a trial repair left a shift-mode hold
+# miss on scan_in[17] (-0.020 ns at the fast corner). With the cut removed they
+# are timed against the clocks of their chains, as in shift.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_worst_slack -max -digits 3
@@ -26,28 +34,194 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-remove_fillers
-global_route -start_incremental
+# Plan the SRAM clock taps
+# The tree builder hung the SRAMs on a macro tree of their own, which reaches
+# the product SRAMs far from the root, after the flops around them. Each SRAM
+# clock pin that is not at least 0.05 ns ahead of the mean of the flops within
+# 150 um of it is moved to a buffer of its own, fed from the net of the tree
+# behind the same root gate whose arrival plus the buffer's estimated delay
+# comes nearest to the mean less a lead of 0.1 ns (at most 0.3 ns is allowed).
+# Taps are sought within 600 um of the pin. Times are read at the slow corner
+# on the sign-off parasitics. The estimate, 0.08 ns and 0.4 ps a micron, comes
+# from run 13, where a buffer 1,230 um from its tap arrived 0.58 ns after it.
+set sram_lead 0.10
+set sram_lead_min 0.05
+set sram_tap_delay 0.08
+set sram_tap_per_um 0.0004
+set sram_tap_reach [ord::microns_to_dbu 600.0]
+set neighbour_distance [ord::microns_to_dbu 150.0]
 
-# Buffer each SRAM clock pin whose slew is over its limit at the fast corner
-# The repair below leaves clock nets alone.
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc eco_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+}
+# The root of a clock net: the root gate or port above it through buffers
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : "none"}]
+    }
+    set inst [$driver getInst]
+    if {![eco_tree_cell $inst]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "none" }
+  }
+  return "none"
+}
+proc eco_distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# The nets of the tree below a root gate, through buffers and inverters
+proc eco_tree_nets {gate} {
+  set found {}
+  if {$gate eq "NULL"} { return $found }
+  set nets {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![eco_tree_cell [$iterm getInst]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+set tree_nets [dict create]
+set tap_loads [dict create]
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  set db_inst [sta::sta_to_db_inst [$pin instance]]
+  set master [$db_inst getMaster]
+  if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
+  lappend register_pins [list $db_inst [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]]
+}
+set roots [dict create]
+set sram_taps {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach name {A_CLK B_CLK} {
     set iterm [$inst findITerm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins [$inst getName]/$name]
-    set slew [get_property $pin slew_max]
-    if {$slew < 0.30} continue
-    lassign [$iterm getAvgXY] found x y
+    set sram_net [$iterm getNet]
+    set sram_arrival [get_property [get_pins [$inst getName]/$name] arrival_max_rise]
+    set root [eco_clock_root $sram_net]
     set box [$inst getBBox]
-    set outside [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 20000 : [$box yMax] + 20000}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list [get_full_name $pin]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $outside]] \
-      -buffer_name [string map {. _} [$inst getName]]_${name}_drive -net_name [string map {. _} [$inst getName]]_${name}
-    puts [format "eco: buffer at %s/%s, slew %.3f ns" [$inst getName] $name $slew]
+    # The flops around the SRAM behind the same root
+    set sum 0.0
+    set neighbours {}
+    foreach entry $register_pins {
+      lassign $entry flop clock_pin arrival
+      lassign [$flop getLocation] x y
+      set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+      set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+      if {max($dx, $dy) > $neighbour_distance} continue
+      set net [$clock_pin getNet]
+      if {![dict exists $roots [$net getId]]} {
+        dict set roots [$net getId] [eco_clock_root $net]
+      }
+      if {[dict get $roots [$net getId]] ne $root} continue
+      set sum [expr {$sum + $arrival}]
+      lappend neighbours $net
+    }
+    if {[llength $neighbours] == 0} {
+      puts "eco: SRAM [$inst getName]/$name has no flop behind $root within 150 um, left alone"
+      continue
+    }
+    set mean [expr {$sum / [llength $neighbours]}]
+    set lead [expr {$mean - $sram_arrival}]
+    puts [format "eco: SRAM %s/%s at %.3f ns, %.3f ns ahead of the mean of %d flops behind %s" \
+      [$inst getName] $name $sram_arrival $lead [llength $neighbours] $root]
+    if {$lead >= $sram_lead_min} continue
+    # Candidate taps: every net of the tree behind the same root
+    set target [expr {$mean - $sram_lead}]
+    if {![dict exists $tree_nets $root]} {
+      dict set tree_nets $root [eco_tree_nets [$block findInst $root]]
+    }
+    set candidates [dict get $tree_nets $root]
+    set best ""
+    set best_error 1e9
+    foreach net $candidates {
+      if {$net eq $sram_net} continue
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {[dict exists $tap_loads [$net getId]]} {
+        incr loads [dict get $tap_loads [$net getId]]
+      }
+      if {$loads >= 8} continue
+      # The load on the net nearest to the SRAM pin
+      set nearest ""
+      set nearest_distance 1e12
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set distance [eco_distance $load $iterm]
+        if {$distance < $nearest_distance} {
+          set nearest $load
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq "" || $nearest_distance > $sram_tap_reach} continue
+      set arrival [get_property [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]] arrival_max_rise]
+      set estimate [expr {$arrival + $sram_tap_delay + $sram_tap_per_um * [ord::dbu_to_microns $nearest_distance]}]
+      set error [expr {abs($estimate - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best [list $net $nearest $arrival $estimate]
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: SRAM [$inst getName]/$name found no tap with a free load, left alone"
+      continue
+    }
+    lassign $best net nearest arrival estimate
+    puts [format "eco:   tap %s (%d loads) at %.3f ns beside %s, estimated %.3f ns, target %.3f ns" \
+      [$net getName] [expr {[llength [$net getITerms]] - 1}] $arrival [[$nearest getInst] getName] $estimate $target]
+    lappend sram_taps [list $inst $name $net $nearest]
+    dict incr tap_loads [$net getId]
   }
 }
+
+remove_fillers
+global_route -start_incremental
+
+# Move the SRAM clock pins to their taps
+# A buffer of their own is made beside the tap's nearest load, with the tap as
+# its input and the SRAM pin as its load. It is made in the database, because
+# insert_buffer crashed here (a floating point exception in its legalization),
+# and the detailed placement below puts it on a legal site.
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach tap $sram_taps {
+  lassign $tap inst name net nearest
+  set base [string map {. _} [$inst getName]]_${name}
+  lassign [$nearest getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $tap_master ${base}_lead]
+  $buffer setLocation $x [expr {$y + 3780}]
+  $buffer setPlacementStatus PLACED
+  set lead_net [odb::dbNet_create $block ${base}_clock]
+  $lead_net setSigType CLOCK
+  set iterm [$inst findITerm $name]
+  $iterm disconnect
+  $iterm connect $lead_net
+  [$buffer findITerm X] connect $lead_net
+  [$buffer findITerm A] connect $net
+  puts "eco: [$inst getName]/$name clocked from [$net getName] through ${base}_lead"
+}
+global_connect
 
 # Buffer the ports that meet logic directly
 # The chains were stitched after the flow buffered the ports, so the scan ports
@@ -92,12 +266,133 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $clock_pin_buffers register clock pins buffered"
 
-# Repair slew, capacitance, setup and hold
-repair_design -verbose
+# Repair slew and capacitance on the sign-off parasitics
+# repair_design did not mend these in run 13: the product SRAMs' data inputs
+# kept up to 1.0 ns of slew (limit 0.6 ns) and their data outputs drove up to
+# 99 fF (limit 64). Each net with a pin over its limit is mended here once: an
+# SRAM output or a driver that cannot grow gets a buffer beside it, a buffer
+# or inverter is made stronger, and a load that is still over the limit behind
+# the strongest buffer gets a buffer of its own beside it.
+proc eco_violators {file} {
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  set pins {}
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match pin]} {
+      lappend pins $pin
+    }
+  }
+  close $report
+  return [lsort -unique $pins]
+}
+# A place beside a pin, outside the macro or cell that holds it
+proc eco_beside {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set gaps [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+    set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+    set step 8000
+    switch $side {
+      0 { set y [expr {[$box yMin] - $step}] }
+      1 { set y [expr {[$box yMax] + $step}] }
+      2 { set x [expr {[$box xMin] - $step}] }
+      3 { set x [expr {[$box xMax] + $step}] }
+    }
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+# A stronger buffer loads the net before it more, so the check is repeated
+# until no net is over its limit, for at most three rounds.
+set serial 0
+set buffered_drivers [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set electrical_nets [dict create]
+  set unresolved 0
+  foreach name [eco_violators $::env(REPORTS_DIR)/eco_electrical_$round.rpt] {
+    # The report prints instance names without their escapes
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set slash [string last / $name]
+      set escaped [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]][string range $name $slash end]
+      set pin [get_pins -quiet $escaped]
+    }
+    if {$pin eq ""} {
+      puts "eco: pin $name of the report not found"
+      incr unresolved
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    # Skip a driver that feeds only its new buffer, whose net keeps the old wire's parasitics
+    if {[dict exists $buffered_drivers [$net getName]]} continue
+    dict lappend electrical_nets [$net getName] [list $iterm [get_full_name $pin]]
+  }
+  if {$unresolved} {
+    utl::error FLW 932 "eco: $unresolved pins of the electrical report not found"
+  }
+  set sized 0
+  set driver_buffers 0
+  set load_buffers 0
+  foreach net_name [dict keys $electrical_nets] {
+    set net [$block findNet $net_name]
+    set driver [eco_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    incr serial
+    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master match kind size] && $size < 16} {
+      set bigger [expr {$size <= 4 ? 8 : 16}]
+      replace_cell [$inst getName] sg13g2_${kind}_$bigger
+      incr sized
+    } elseif {[regexp {^sg13g2_(buf|inv)_16$} $master]} {
+      foreach entry [dict get $electrical_nets $net_name] {
+        lassign $entry iterm pin_name
+        if {![$iterm isInputSignal]} continue
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin_name] \
+          -location [eco_beside $iterm] -buffer_name eco_load_$serial -net_name eco_load_${serial}_net
+        incr load_buffers
+        incr serial
+      }
+    } else {
+      set cell [expr {[[$inst getMaster] isBlock] ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      insert_buffer -buffer_cell $cell -net $net_name -location [eco_beside $driver] \
+        -buffer_name eco_drive_$serial -net_name eco_drive_${serial}_net
+      dict set buffered_drivers [[$driver getNet] getName] 1
+      incr driver_buffers
+    }
+  }
+  puts "eco: round $round, [dict size $electrical_nets] nets over a slew or capacitance limit: $sized drivers sized up,\
+    $driver_buffers buffered at the driver, $load_buffers loads buffered"
+  if {[dict size $electrical_nets] == 0} break
+}
+
+# Repair setup and hold on the sign-off parasitics
 repair_timing_helper -setup
 repair_timing_helper -hold
+# Repair slew, capacitance and fanout last, on parasitics estimated from the
+# placement for every net: with the sign-off parasitics, the nets that the
+# repair makes have no wires, and the fanout buffers of the first repair drove
+# up to 457 fF against a limit of 300. The margins of 20% cover what the
+# placement estimate misses (a fanout buffer of a trial repair drove 330 fF). The
+# global route's estimate needs a full global route, which the incremental
+# one is not.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 detailed_placement
 check_placement -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach tap $sram_taps {
+  lassign $tap inst name
+  set pin [get_pins [$inst getName]/$name]
+  puts [format "eco: %s/%s now at %.3f ns, slew %.3f ns (estimated wires)" [$inst getName] $name \
+    [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+}
 
 # Take the wires off every net whose cells are new, moved or resized
 set touched [dict create]

@@ -101,17 +101,20 @@ final: route
 # Post-route repair with the sign-off parasitics
 # The stage works in a flow variant of its own. It copies the final database,
 # repairs and reroutes it, and makes the final report and the GDS again there.
+# It runs a copy of its script, since OpenROAD reads a script as it goes.
 ECO_SIGNOFF ?= build/signoff/base-run
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/l2corr/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/l2corr/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
-    NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=eco
+    NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(ECO_VARIANT)
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	cp flow/eco.tcl $(ECO_RESULTS)/eco.tcl
 	$(ECO_ORFS) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 	    ECO_SIGNOFF_REPORT=$(CURDIR)/$(ECO_SIGNOFF)/report.json \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run
+	    RUN_SCRIPT=$(ECO_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
 
