@@ -277,8 +277,8 @@ design are listed below and stay open.
      - The core_clk trunk to the lower product SRAM channel is about 2.6 mm
        in the present box.
      - The insertion estimate is 2.65 ns against 2.7 ns.
-     - ``make clock-report`` on the routed layout: 2.500 ns in run 12 and
-       2.664 ns in run 13 at the slow corner
+     - ``make clock-report`` on the routed layout: 2.500 ns in run 12,
+       2.664 ns in run 13 and 2.605 ns in run 15 at the slow corner
    * - W6
      - The core drain waits for a replay in progress.
      - A core stop can take up to about 25 us to be acknowledged.
@@ -324,11 +324,15 @@ design are listed below and stay open.
        ``+test=reset_smp`` failed under Icarus.
      - ``make icarus ICARUS_RUNS=reset_smp``
    * - W14
-     - The post-route repair buffers SRAM clock pins whose slew is over the
-       limit, outside the tree's balancing.
-     - The product SRAMs are clocked up to 0.43 ns after the flops around
-       them, and core_clk skew is 0.681 ns at the slow corner.
-     - ``make clock-report`` on the repaired layout (*Run 13*)
+     - The post-route repair of run 13 buffered SRAM clock pins from the
+       macro tree's last buffer, outside the tree's balancing. The repair
+       now feeds each trailing SRAM pin from a nearby net of the register
+       tree.
+     - In run 13 the product SRAMs were clocked up to 0.43 ns after the
+       flops around them. In run 15 ``u_prod0`` and ``u_prod1`` are still
+       0.06 to 0.07 ns behind, and core_clk skew is 0.612 ns at the slow
+       corner, set by the free-running branch.
+     - ``make clock-report`` on the repaired layouts (*Run 13*, *Run 15*)
    * - W15
      - The four-state check samples the control outputs once per cycle and
        counts X bytes of unwritten product slots in fetch data without

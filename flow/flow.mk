@@ -122,13 +122,16 @@ eco:
 # extracted parasitics
 CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(ECO_RESULTS)/6_final.spef
+# Both corners are reported before the target fails.
 clock-report:
 	mkdir -p $(FLOW_WORK)/checks
+	status=0; \
 	for corner in slow fast; do \
 	    CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_SDC=$(CURDIR)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
 	    CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_WORK)/checks/clocks_$$corner.tsv \
-	    openroad -no_init -threads 1 -exit scripts/clock_report.tcl || exit 1; \
-	done
+	    openroad -no_init -threads 1 -exit scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Layout picture of the final GDS
 LAYOUT_PNG ?= build/flow/layout.png

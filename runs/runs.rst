@@ -25,14 +25,17 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 11   f38af46      clock trees, global rt    +0.011      not summ.  +0.038           0 [3]_            none   92,903 cells
 12   606be49      routed, whole sign-off    -0.694      -1.017     -0.092           0                 0      95,711 cells, 40.8%
 13   606be49      post-route repair         +0.016      0.000      -0.073           0                 0      96,023 cells, 40.8%
+14   606be49      second post-route repair  -0.021      -0.057     +0.035           0                 [4]_   96,057 cells
+15   79102a2      clean make signoff        +0.085      0.000      +0.015           0                 0      95,796 cells, 40.8%
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
 .. [2] Routing cells listed in the global route's congestion report; the total overflow was not summed.
 .. [3] After 12 extra iterations of the global router.
+.. [4] The detailed router left none; sign-off's DRC was not run on this layout.
 
 Run 11 gives timing after the clock trees and their repair, with placement parasitics
-and propagated clocks. Runs 12 and 13 give sign-off's whole run before and after the
+and propagated clocks. Runs 12 to 15 give sign-off's whole run, before or after a
 post-route repair:
 setup at the slow corner, hold the worst of the three corners, and the area as cells
 and macros over the core box.
@@ -60,4 +63,6 @@ Record                          Decision
                                 0.50 and 0.40 on Metal2 and Metal3 for global routing
 ``r12_routed.rst``              routed to a GDS, first whole sign-off
 ``r13_eco.rst``                 post-route repair with the sign-off parasitics, second whole sign-off
+``r14_sram_taps.rst``           SRAM clock taps, slew and capacitance mended on sign-off parasitics
+``r15_clean_signoff.rst``       ``make signoff`` from a clean clone, setup and hold met
 ==============================  ==========================================================

@@ -7,9 +7,9 @@ loops from stored products every 5 ms, and answers the CPU over a byte-wide regi
 asynchronous clocks (core_clk, smp_clk, ref_clk, ring_clk), seven kit SRAMs and an L-shaped outline
 that wraps the front end's ADC and synthesizer in its south-east notch.
 
-<img src="runs/r13_layout.png" alt="Routed layout, run 13" width="480">
+<img src="runs/r15_layout.png" alt="Routed layout, run 15" width="480">
 
-Routed layout of run 13: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch, empty, in the south-east.
+Routed layout of run 15: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch, empty, in the south-east.
 
 The specification is `doc/spec.rst`, the ports, registers and ring protocol are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the notes for the chip top are
@@ -18,11 +18,11 @@ testbench in `tb/README.rst`, and the flow in `flow/README.rst`. `runs/runs.rst`
 
 ## Targets and results
 
-The figures come from the whole sign-off run of run 13 (`signoff run signoff/l2corr.toml`, both modes,
-slow, typical and fast corners) on the routed and repaired GDS, and from the project's own checks on the
-same database. The layout was built from the RTL of commit 606be49 with the flow of commit fe00fe9 and
-repaired by `flow/eco.tcl` of commit c970262; the RTL frozen at commit 79102a2 differs only in form and
-was proved equal to the layout. Timing is sign-off's: extracted parasitics, propagated clocks, 5%
+The figures come from run 15, in which `make signoff` rebuilt the block from a clean clone. Its
+stages up to the first sign-off run were made from commit 10655d7, and the post-route repair
+(`flow/eco.tcl`), the whole sign-off run and the own checks after it were run from commit 0d24dd5,
+which changed only the repair stage (`runs/r15_clean_signoff.rst`). The whole run covers both modes at the
+slow, typical and fast corners. Timing is sign-off's: extracted parasitics, propagated clocks, 5%
 derates and the specification's uncertainties.
 
 | Target | Limit | Measured | Source |
@@ -34,25 +34,26 @@ derates and the specification's uncertainties.
 | Mutants, all modules | 26 of 30 | 25 of 30 (open) | sign-off `mutants` |
 | Mutants, control logic | 14 of 20 | 19 of 20 | sign-off `mutants` |
 | Gate-level runs, synthesized and final netlist | all pass | 20 of 20 | sign-off `gatesim` |
-| Four-state runs, no unknown control output | clean | workload, stop_restart, reset_smp clean | `make icarus` |
-| Setup, both modes, three corners | met | met, worst +0.016 ns (func, slow) | sign-off `slack` |
-| Hold, both modes, three corners | met | -0.073 ns at fast, 9 endpoints at most (open) | sign-off `slack` |
+| Four-state runs, no unknown control output | clean | workload and stop_restart clean (run 15), reset_smp clean on the frozen RTL | `make icarus` |
+| Setup, both modes, three corners | met | met, worst +0.085 ns (func, slow) | sign-off `slack` |
+| Hold, both modes, three corners | met | met, worst +0.015 ns (fast) | sign-off `slack` |
 | Recovery, removal, clock gating, pulse width | met | met | sign-off `slack` |
-| Slew and capacitance | met | 49 pins over slew and 43 over capacitance at slow (open) | sign-off `electrical` |
+| Slew and capacitance | met | 9 pins over slew and 3 over capacitance at slow (open) | sign-off `electrical` |
 | Fanout, port buffers | met | met | sign-off `electrical` |
-| Clock pin slew, port-register arrival | 150 ps at typical | met | sign-off `clocks` |
-| Insertion delay | at most 2.7 ns | 2.664 ns core_clk, 1.881 ns at most elsewhere (slow) | `make clock-report` |
-| Skew | 0.6 ns on core_clk, 0.8 ns elsewhere | 0.681 ns core_clk (open), 0.368 ns at most elsewhere (slow) | `make clock-report` |
-| SRAM clock lead | up to 0.3 ns ahead | not built; -0.43 to +0.07 ns | `make clock-report` |
-| Static IR drop | at most 3% per rail | 0.11% (1.31 mV), fed at the 1,260 TopMetal1 crossings | sign-off `ir` |
-| Power on the workload | reported | 148.9 mW, 72.4 mW of it in the clock network | sign-off `power` |
+| Clock pin slew at typical | 150 ps | 167.6 ps on one register (open) | sign-off `clocks` |
+| Port-register arrival | within sign-off's bounds | met | sign-off `clocks` |
+| Insertion delay | at most 2.7 ns | 2.605 ns core_clk, 1.960 ns at most elsewhere (slow) | `make clock-report` |
+| Skew | 0.6 ns on core_clk, 0.8 ns elsewhere | 0.612 ns core_clk (open), 0.417 ns at most elsewhere (slow) | `make clock-report` |
+| SRAM clock lead | up to 0.3 ns ahead | +0.03 to +0.20 ns on seven pins, -0.06 and -0.07 ns on `u_prod0` and `u_prod1` (open) | `make clock-report` |
+| Static IR drop | at most 3% per rail | 0.08% (0.92 mV), fed at the 1,260 TopMetal1 crossings | sign-off `ir` |
+| Power on the workload | reported | 148.4 mW, 72.1 mW of it in the clock network | sign-off `power` |
 | DRC | clean | clean (main rules; extra and density rules not run) | sign-off `drc` |
 | LVS | clean | clean, 12 of 12 items | sign-off `lvs` |
 | Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
 | Equivalence with the synthesized netlist and the RTL | proved | proved in functional mode (scan_en = 0) | sign-off `equiv`, `rtl` |
 | Crossings | every crossing listed | 19,070 crossings, 14 of 14 items | sign-off `crossings` |
 | Scan chains | at most about 700 flops, none across a domain | 24 chains, longest 614, flushed bit-exact | `make scan-flush` |
-| Cells | about 31,000 placed | 96,023 placed, 75,061 logic cells (open) | sign-off `placement`, `size` |
+| Cells | about 31,000 placed | 95,796 placed, 75,288 logic cells (open) | sign-off `placement`, `size` |
 | SAMPLES_PER_CYCLE | 3 to 6, nearest the cell estimate | 3 (12 channels) | run 01 |
 | Outline | L in a 1.4:1 box, notch 30% plus 10 um halo | 3136 x 2240 um, notch 30.0%, halo kept free | `check_floorplan` |
 | Starting utilization | 53% | 52.9% | `make synth` |
@@ -60,36 +61,44 @@ derates and the specification's uncertainties.
 
 ## Sign-off state
 
-The last whole run (`signoff run signoff/l2corr.toml -j 12 --record`) judged the repaired layout of run 13
-(flow variant `eco`) in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF FAIL, with 26 checks passed, `slack` (hold) and `electrical` failed and `mutants` open. Both failures were added to `signoff/pending` after the run, so the same layout would now read SIGNOFF OPEN; that run has not been repeated.
-Every check that fails stands in `signoff/pending` with its figure. The causes are these.
+The last whole run (`signoff run signoff/l2corr.toml -j 10`, run 15) judged the repaired layout in both
+modes at the slow, typical and fast corners. Its verdict is SIGNOFF FAIL, with 25 checks passed,
+`mutants` and `electrical` open, `clocks` failed on one clock pin, and `slack` failed only because
+`signoff/pending` still held a row for hold misses that the run no longer found. That row was then
+removed and the clock pin was added, so the same layout would now read SIGNOFF OPEN; the run has not
+been repeated. Every open item stands in `signoff/pending` with its figure. The causes are these.
 
-- Hold (`slack`): up to nine SRAM data, mask and address inputs miss hold by at most 0.073 ns at the
-  fast corner, and one by 0.050 ns at the typical one. The repair added hold buffers at the slow and
-  fast corners with a 0.05 ns margin, but its slow and fast parasitics were read once, and the
-  buffers that it added were timed on estimates.
-- Slew and capacitance (`electrical`): the repair's fanout buffers and the long nets to the product
-  SRAMs' data inputs (up to 1.0 ns of slew at the slow corner, limit 0.6 ns) were sized on estimated
-  parasitics, because the nets that the repair created have none until the next extraction.
-- Skew (own check, `make clock-report`): the repair put a buffer at the clock pins of `u_prod0` to
-  `u_prod2`, whose slew was over the SRAM limit at the fast corner. That fixed the slew, but it clocks
-  those SRAMs up to 0.43 ns after the flops around them, and core_clk skew rose from 0.517 to 0.681 ns
-  at the slow corner (limit 0.6 ns). Run 12, before the repair, met every clock limit.
+- Slew and capacitance (`electrical`): nine pins over slew at the slow corner, most behind weak logic
+  gates whose nets the repair's new buffers now load (worst 3.23 ns, limit 2.51 ns), and three over
+  capacitance (a product read register at 314 fF, limit 300 fF, and two SRAM data outputs at up to
+  69.7 fF, limit 64 fF). The repair mends each net once on the sign-off parasitics, and the buffers that
+  it adds are sized on estimated wires.
+- Clock pin slew (`clocks`): `u_smp_capture.epoch_index[8]` sees 167.6 ps at the typical corner (limit
+  150 ps). The repair buffers register clock pins only above 0.22 ns at the slow corner, and this pin
+  stays below that there. A threshold near 0.19 ns would take it.
+- Skew (own check, `make clock-report`): core_clk skew is 0.612 ns at the slow corner (limit 0.6 ns).
+  The latest sink is the power-on reset synchronizer `u_clock_reset.u_core_por_sync.stage2` on the
+  free-running branch (2.605 ns), and the earliest an engine register (1.993 ns). The SRAMs are no
+  longer the latest sinks.
+- SRAM clock lead (own check): `u_prod0` and `u_prod1` are clocked 0.06 and 0.07 ns after the flops
+  around them. Their clock pins lie about 300 um beyond those flops, and no net of the tree within reach
+  of the repair arrives early enough.
 - Mutants: 25 of 30 in the all-modules draw (bar 26). The five survivors are argued in `tb/README.rst`
-  to reach no port, without proof.
+  to reach no port, without proof, and no run at the ports has been found that catches them.
 
-Before the repair, run 12's whole run failed setup by 0.694 ns (three SRAM address inputs), hold by up to
-0.092 ns, slew and capacitance on 41 pins, one clock pin's slew at the typical corner, 39 unbuffered
-scan ports, and one M2.b spacing marker (`runs/r13_eco.rst`). The repair closed setup, the clock pin
-slew, the port buffers and the marker.
+Run 15's first sign-off run, before the repair, failed setup by 1.176 ns on nine SRAM address inputs
+and hold by 0.105 ns, with 62 slew and 39 capacitance pins over their limits. The repair of commit
+0d24dd5 met setup and hold in both modes at every corner. It gives each SRAM clock pin that trails its
+flops a buffer of its own on a nearby net of the tree, mends slew and capacitance on the sign-off
+parasitics, and times the scan ports as in shift (`runs/r14_sram_taps.rst`).
 
-DRC (main rules), LVS, routing, antennas, static drop (0.11% per rail) and power pass on the repaired
-layout.
+DRC (main rules), LVS, routing, antennas, static drop (0.08% per rail), power, gate-level runs,
+equivalence and crossings pass on the repaired layout. The kit's extra DRC rules and the density rules
+were not run (`[decks]` in `signoff/l2corr.toml`, as at a release of a design over 10,000 cells).
 
-The next step is a second repair round on the repaired layout with its own extraction, which sizes the
-new buffers on real wires, and a clock-pin buffer for the product SRAMs that is balanced against the
-rest of the tree instead of added to it. The kit's extra DRC rules and the density rules were not run
-(`[decks]` in `signoff/l2corr.toml`, as at a release of a design over 10,000 cells).
+The next step is a second repair round on this layout with its own parasitics, for the nine slew and
+three capacitance pins, with the clock-pin threshold lowered, and a look at the free-running branch of
+core_clk for the skew.
 
 ## RTL freeze
 
@@ -116,40 +125,35 @@ Closed:
 - The constraints for `func` and `shift`, and the flow from the sources to the GDS: outline, pins, SRAMs,
   power grid, scan chains, root clock gates at their pins, clock trees, routing on Metal2 to Metal5 with
   antenna repair, fill cells without decap, the GDS, and a scripted post-route repair (`make eco`).
-- Insertion delay within 2.7 ns on every clock at both corners, and skew within its limit on every clock
-  at the fast corner and on smp_clk, ref_clk and ring_clk at the slow one (`make clock-report`). Run 12,
-  before the post-route repair, met every clock limit at both corners.
+- `make signoff` from a clean clone: every stage ran to its end from the sources, and the repair and the
+  steps after it were run again from the commit that changed the repair (run 15).
+- Setup and hold in both modes at the slow, typical and fast corners, recovery, removal, clock gating
+  and pulse width (run 15).
+- Insertion delay within 2.7 ns on every clock at both corners, and skew within its limit on smp_clk,
+  ref_clk and ring_clk (`make clock-report`, run 15).
 - The scan flush through all 24 chains of the final netlist (`make scan-flush`).
 - Sign-off's lock, design, size, structure, bench, coverage, gate-level, equivalence, crossings,
-  placement, macros, grid, routing, antenna, power, corners, parasitics, clocks, constraints and
-  exceptions checks pass on the repaired layout, and setup is met in both modes at every corner
-  (run 13).
-- DRC with the kit's main rules, LVS, and a static drop of 0.11% per rail with the block fed at the
-  TopMetal2 crossings (run 13).
+  placement, macros, grid, routing, antenna, power, corners, parasitics, constraints, exceptions, DRC
+  (main rules), LVS and static drop checks pass on the repaired layout of run 15.
 - The review findings R1 to R11 and S1 to S6, each with the run that covers it (`doc/design_review.rst`).
 
 Open:
-- The block is not signed off. The misses of the whole sign-off run and their causes are listed under
-  Sign-off state and in `signoff/pending`.
-- The cell count: 95,711 placed cells and 75,061 logic cells against an estimate of about 31,000. The
+- The block is not signed off. The open items of the whole sign-off run and their causes are listed
+  under Sign-off state and in `signoff/pending`: nine slew and three capacitance pins, one clock pin's
+  slew at the typical corner, and the mutants.
+- core_clk skew is 0.612 ns at the slow corner (limit 0.6 ns), and the product SRAMs `u_prod0` and
+  `u_prod1` are clocked 0.06 to 0.07 ns after the flops around them instead of ahead, see Sign-off state.
+- The cell count: 95,796 placed cells and 75,288 logic cells against an estimate of about 31,000. The
   engines and the scheduler need a leaner implementation (*Run 01: first synthesis and the choice of
   SAMPLES_PER_CYCLE*, and weakness W1 of the review table).
 - Mutants: 25 of 30 caught in the all-modules draw against a bar of 26. The five survivors are argued
   in `tb/README.rst` to reach no port, without proof.
-- core_clk skew is 0.681 ns at the slow corner after the post-route repair (limit 0.6 ns), see Sign-off
-  state. The SRAM clock lead of up to 0.3 ns in the plan is not built: the product SRAMs are now clocked
-  up to 0.43 ns after the flops around them.
-- Hold misses of up to 0.073 ns on SRAM inputs and slew and capacitance misses after the repair, see
-  Sign-off state.
 - A block that holds both a C/A epoch and the measurement epoch writes ten context words, not eight
   (weakness W2).
 - The power grid has Metal5 straps over the SRAMs only; the cell area is fed from the TopMetal1 straps.
-- `make signoff` has not yet been run from a clean checkout. In this pass its stages were run one at a
-  time in the working copy: `make place`, `make cts`, `make route`, the final report and GDS as the
-  flow's `do-finish` and `do-gds` targets (after the RTL edit of commit 79102a2, which changes no
-  logic, `make final` would have rebuilt everything), `signoff run`, `make eco` and the own checks.
-  Two names in the repaired database were corrected by hand (`runs/r13_eco.rst`); the script has
-  been fixed since and not run again.
+- `make signoff` at commit 0d24dd5 has not run in one piece from a clean clone: its stages before the
+  repair were made at commit 10655d7, which differs only in the repair. The whole run at commit 10655d7
+  took 272 minutes on this machine, with other jobs beside it.
 - The kit's extra DRC rules and the density rules were not run (see Sign-off state).
 
 ## Using the repository
@@ -171,7 +175,7 @@ taken from `$PDK_ROOT/ihp-sg13g2`, and nothing of the kit is copied into the rep
 | `make coverage` | `signoff run --only coverage` |
 | `make icarus` | the four-state Icarus runs (workload and stop_restart), failing on an unknown control output |
 | `make cts`, `make route`, `make final` | clock trees, routing, and the final database with its GDS |
-| `make eco` | the post-route repair with the sign-off parasitics, in the flow variant `eco` |
+| `make eco` | the post-route repair with the sign-off parasitics, in the flow variant `eco` (`ECO_VARIANT`) |
 | `make clock-report` | insertion delay and skew of every clock at both corners (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `make scan-flush` | a pattern through every scan chain of a database (`SCAN_DATABASE`) |
 | `make layout-picture` | the picture of the final GDS |
