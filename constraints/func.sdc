@@ -87,32 +87,30 @@ foreach {clock chains} {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
-# Crossings into core_clk pass through synchronizers or Gray and toggle
-# handshakes, so each is bounded by one core period and has no hold check.
-foreach launch {smp_clk ref_clk ring_clk} {
-  set_max_delay 8.695 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks $launch] -to [get_clocks core_clk]
+# Clock domain crossings
+# Every crossing passes through a synchronizer, a Gray-coded pointer or a
+# toggle handshake, so it has no hold check. Its bound is the shorter of the
+# launch and capture periods. A Gray pointer or a toggle can move once every
+# launch cycle, and the bits of one word must arrive within one such cycle of
+# each other, so the gap FIFO read pointer on core_clk (u_gap_fifo.rd_gray)
+# gets 8.695 ns into smp_clk, not the 25.0 ns sample period. A crossing from a
+# slower clock is bounded by the capture period, so that the synchronizer's
+# first stage sees each change within one of its own cycles.
+set crossings {
+  smp_clk  core_clk  8.695
+  ref_clk  core_clk  8.695
+  ring_clk core_clk  8.695
+  core_clk smp_clk   8.695
+  ref_clk  smp_clk  25.0
+  core_clk ref_clk   8.695
+  smp_clk  ref_clk  25.0
+  ring_clk ref_clk  38.461
+  core_clk ring_clk  8.695
+  ref_clk  ring_clk 38.461
 }
-
-# Crossings into smp_clk (gap FIFO read pointer, epoch toggle and stop request)
-# are synchronized, so they are bounded by one sample period without hold.
-foreach launch {core_clk ref_clk} {
-  set_max_delay 25.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks smp_clk]
-  set_false_path -hold -from [get_clocks $launch] -to [get_clocks smp_clk]
-}
-
-# Crossings into ref_clk (stopped flags and epoch period) are synchronized,
-# so they are bounded by one TCXO period without hold.
-foreach launch {core_clk smp_clk ring_clk} {
-  set_max_delay 38.461 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks ref_clk]
-  set_false_path -hold -from [get_clocks $launch] -to [get_clocks ref_clk]
-}
-
-# Crossings into ring_clk (served toggle, response data and stop request)
-# are synchronized, so they are bounded by one ring period without hold.
-foreach launch {core_clk ref_clk} {
-  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks ring_clk]
-  set_false_path -hold -from [get_clocks $launch] -to [get_clocks ring_clk]
+foreach {launch capture bound} $crossings {
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
 # The power-on reset is asynchronous and reaches every domain's reset

@@ -78,7 +78,9 @@ foreach {clock chains} {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18
 }
 
 # The domains stay asynchronous in shift because the tester may skew their
-# clocks, so every functional crossing keeps a one-period bound without hold.
+# clocks, so every functional crossing keeps a bound without hold. Every clock
+# runs at 40 ns here, so the shorter of the launch and capture periods, the
+# rule of the functional mode, is 40 ns for each pair.
 foreach {launch capture} {smp_clk core_clk ref_clk core_clk ring_clk core_clk
                           core_clk smp_clk ref_clk smp_clk
                           core_clk ref_clk smp_clk ref_clk ring_clk ref_clk

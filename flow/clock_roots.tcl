@@ -63,37 +63,53 @@ foreach {clock name} $gates {
     [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]] $clock]
 }
 
-# Place the sample domain's free-running control
-# The registers go in rows above the smp_clk gate, 120 um wide.
-set patterns {
-  u_clock_reset.u_smp_stop.* u_clock_reset.u_smp_por_sync.* u_clock_reset.u_smp_rst_sync.*
-  u_clock_reset.u_sync_soft_smp.* u_clock_reset.u_sync_stop_smp.*
-}
-set registers {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  foreach pattern $patterns {
-    if {[string match $pattern $name] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
-      lappend registers $inst
-      break
+# Place each domain's free-running control beside its root gate
+# The stop controller and the synchronizers of a domain run on the clock ahead
+# of its gate. Left to the placer, the core_clk ones sat next to the power
+# manager ports, 900 um from the core_clk gate, and the por_n synchronizer
+# 1,000 um from both, so the tree builder gave that branch its own long leaf
+# wires and 30 delay buffers, and it became the latest part of core_clk (2.605 ns
+# against 1.993 ns, run 15). Beside the gate, the branch is a short chain of
+# buffers that the clock drive step can balance. The registers go in rows
+# 120 um wide, above a gate at the bottom of the core and below one at the top.
+proc place_control {gate_name patterns direction} {
+  set block [ord::get_db_block]
+  set site_width [ord::microns_to_dbu 0.48]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        lappend registers $inst
+        break
+      }
     }
   }
-}
-if {[llength $registers] == 0} {
-  utl::error FLW 922 "clock roots: no sample-domain control register found"
-}
-set gate [find_inst u_clock_reset.u_smp_gate.u_icg]
-lassign [$gate getLocation] gate_x gate_y
-set left [expr {$gate_x - [ord::microns_to_dbu 60.0]}]
-set right [expr {$gate_x + [ord::microns_to_dbu 60.0]}]
-set row_height [ord::microns_to_dbu 3.78]
-set x $left
-set y [expr {$gate_y + $row_height}]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
-  if {$x + [[$inst getMaster] getWidth] > $right} {
-    set x $left
-    set y [expr {$y + $row_height}]
+  if {[llength $registers] == 0} {
+    utl::error FLW 922 "clock roots: no control register found beside $gate_name"
   }
-  set x [expr {[place_in_row $inst $x $y] + 2 * $site_width}]
+  set gate [find_inst $gate_name]
+  lassign [$gate getLocation] gate_x gate_y
+  set left [expr {$gate_x - [ord::microns_to_dbu 60.0]}]
+  set right [expr {$gate_x + [ord::microns_to_dbu 60.0]}]
+  set row_step [expr {$direction * [ord::microns_to_dbu 3.78]}]
+  set x $left
+  set y [expr {$gate_y + $row_step}]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+    if {$x + [[$inst getMaster] getWidth] > $right} {
+      set x $left
+      set y [expr {$y + $row_step}]
+    }
+    set x [expr {[place_in_row $inst $x $y] + 2 * $site_width}]
+  }
+  puts "clock roots: [llength $registers] control registers placed beside $gate_name"
 }
-puts "clock roots: [llength $registers] sample-domain control registers placed beside the smp_clk gate"
+
+place_control u_clock_reset.u_smp_gate.u_icg {
+  u_clock_reset.u_smp_stop.* u_clock_reset.u_smp_por_sync.* u_clock_reset.u_smp_rst_sync.*
+  u_clock_reset.u_sync_soft_smp.* u_clock_reset.u_sync_stop_smp.*
+} 1
+place_control u_clock_reset.u_core_gate.u_icg {
+  u_clock_reset.u_core_stop.* u_clock_reset.u_core_por_sync.* u_clock_reset.u_sync_drain_echo.*
+  u_clock_reset.u_sync_soft_core.* u_clock_reset.u_sync_stop_core.*
+} -1

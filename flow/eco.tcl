@@ -35,193 +35,17 @@ foreach inst [$block getInsts] {
 }
 
 # Plan the SRAM clock taps
-# The tree builder hung the SRAMs on a macro tree of their own, which reaches
-# the product SRAMs far from the root, after the flops around them. Each SRAM
-# clock pin that is not at least 0.05 ns ahead of the mean of the flops within
-# 150 um of it is moved to a buffer of its own, fed from the net of the tree
-# behind the same root gate whose arrival plus the buffer's estimated delay
-# comes nearest to the mean less a lead of 0.1 ns (at most 0.3 ns is allowed).
-# Taps are sought within 600 um of the pin. Times are read at the slow corner
-# on the sign-off parasitics. The estimate, 0.08 ns and 0.4 ps a micron, comes
-# from run 13, where a buffer 1,230 um from its tap arrived 0.58 ns after it.
-set sram_lead 0.10
-set sram_lead_min 0.05
-set sram_tap_delay 0.08
-set sram_tap_per_um 0.0004
-set sram_tap_reach [ord::microns_to_dbu 600.0]
-set neighbour_distance [ord::microns_to_dbu 150.0]
-
-proc eco_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-proc eco_tree_cell {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
-}
-# The root of a clock net: the root gate or port above it through buffers
-proc eco_clock_root {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set driver [eco_driver $net]
-    if {$driver eq ""} {
-      set bterms [$net getBTerms]
-      return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : "none"}]
-    }
-    set inst [$driver getInst]
-    if {![eco_tree_cell $inst]} { return [$inst getName] }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} { return "none" }
-  }
-  return "none"
-}
-proc eco_distance {a b} {
-  lassign [$a getAvgXY] found ax ay
-  lassign [$b getAvgXY] found bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
-# The nets of the tree below a root gate, through buffers and inverters
-proc eco_tree_nets {gate} {
-  set found {}
-  if {$gate eq "NULL"} { return $found }
-  set nets {}
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-  }
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![eco_tree_cell [$iterm getInst]]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-      }
-    }
-  }
-  return $found
-}
-set tree_nets [dict create]
-set tap_loads [dict create]
-set register_pins {}
-foreach pin [all_registers -clock_pins] {
-  set db_inst [sta::sta_to_db_inst [$pin instance]]
-  set master [$db_inst getMaster]
-  if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
-  lappend register_pins [list $db_inst [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]]
-}
-set roots [dict create]
-set sram_taps {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach name {A_CLK B_CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set sram_net [$iterm getNet]
-    set sram_arrival [get_property [get_pins [$inst getName]/$name] arrival_max_rise]
-    set root [eco_clock_root $sram_net]
-    set box [$inst getBBox]
-    # The flops around the SRAM behind the same root
-    set sum 0.0
-    set neighbours {}
-    foreach entry $register_pins {
-      lassign $entry flop clock_pin arrival
-      lassign [$flop getLocation] x y
-      set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
-      set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
-      if {max($dx, $dy) > $neighbour_distance} continue
-      set net [$clock_pin getNet]
-      if {![dict exists $roots [$net getId]]} {
-        dict set roots [$net getId] [eco_clock_root $net]
-      }
-      if {[dict get $roots [$net getId]] ne $root} continue
-      set sum [expr {$sum + $arrival}]
-      lappend neighbours $net
-    }
-    if {[llength $neighbours] == 0} {
-      puts "eco: SRAM [$inst getName]/$name has no flop behind $root within 150 um, left alone"
-      continue
-    }
-    set mean [expr {$sum / [llength $neighbours]}]
-    set lead [expr {$mean - $sram_arrival}]
-    puts [format "eco: SRAM %s/%s at %.3f ns, %.3f ns ahead of the mean of %d flops behind %s" \
-      [$inst getName] $name $sram_arrival $lead [llength $neighbours] $root]
-    if {$lead >= $sram_lead_min} continue
-    # Candidate taps: every net of the tree behind the same root
-    set target [expr {$mean - $sram_lead}]
-    if {![dict exists $tree_nets $root]} {
-      dict set tree_nets $root [eco_tree_nets [$block findInst $root]]
-    }
-    set candidates [dict get $tree_nets $root]
-    set best ""
-    set best_error 1e9
-    foreach net $candidates {
-      if {$net eq $sram_net} continue
-      set loads [expr {[llength [$net getITerms]] - 1}]
-      if {[dict exists $tap_loads [$net getId]]} {
-        incr loads [dict get $tap_loads [$net getId]]
-      }
-      if {$loads >= 8} continue
-      # The load on the net nearest to the SRAM pin
-      set nearest ""
-      set nearest_distance 1e12
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set distance [eco_distance $load $iterm]
-        if {$distance < $nearest_distance} {
-          set nearest $load
-          set nearest_distance $distance
-        }
-      }
-      if {$nearest eq "" || $nearest_distance > $sram_tap_reach} continue
-      set arrival [get_property [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]] arrival_max_rise]
-      set estimate [expr {$arrival + $sram_tap_delay + $sram_tap_per_um * [ord::dbu_to_microns $nearest_distance]}]
-      set error [expr {abs($estimate - $target)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best [list $net $nearest $arrival $estimate]
-      }
-    }
-    if {$best eq ""} {
-      puts "eco: SRAM [$inst getName]/$name found no tap with a free load, left alone"
-      continue
-    }
-    lassign $best net nearest arrival estimate
-    puts [format "eco:   tap %s (%d loads) at %.3f ns beside %s, estimated %.3f ns, target %.3f ns" \
-      [$net getName] [expr {[llength [$net getITerms]] - 1}] $arrival [[$nearest getInst] getName] $estimate $target]
-    lappend sram_taps [list $inst $name $net $nearest]
-    dict incr tap_loads [$net getId]
-  }
-}
+# The tree stage gave every SRAM clock pin a lead of 0.05 to 0.30 ns on the
+# estimated wires. A pin that the sign-off parasitics put under 0.05 ns is moved
+# again, to a target lead of 0.10 ns.
+source $::env(FLOW_DIR)/sram_taps.tcl
+set sram_taps [plan_sram_taps eco 0.10 0.05 1e9]
 
 remove_fillers
 global_route -start_incremental
 
 # Move the SRAM clock pins to their taps
-# A buffer of their own is made beside the tap's nearest load, with the tap as
-# its input and the SRAM pin as its load. It is made in the database, because
-# insert_buffer crashed here (a floating point exception in its legalization),
-# and the detailed placement below puts it on a legal site.
-set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
-foreach tap $sram_taps {
-  lassign $tap inst name net nearest
-  set base [string map {. _} [$inst getName]]_${name}
-  lassign [$nearest getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $tap_master ${base}_lead]
-  $buffer setLocation $x [expr {$y + 3780}]
-  $buffer setPlacementStatus PLACED
-  set lead_net [odb::dbNet_create $block ${base}_clock]
-  $lead_net setSigType CLOCK
-  set iterm [$inst findITerm $name]
-  $iterm disconnect
-  $iterm connect $lead_net
-  [$buffer findITerm X] connect $lead_net
-  [$buffer findITerm A] connect $net
-  puts "eco: [$inst getName]/$name clocked from [$net getName] through ${base}_lead"
-}
-global_connect
+make_sram_taps eco $sram_taps
 
 # Buffer the ports that meet logic directly
 # The chains were stitched after the flow buffered the ports, so the scan ports
@@ -304,6 +128,12 @@ proc eco_beside {iterm} {
   }
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+# Mend every net within 20% of the cells' slew limit and 10% of a 300 fF
+# capacitance limit. In run 15 the rounds mended every net over a limit on the
+# sign-off parasitics, and after the reroute nine pins were still over slew and
+# three over capacitance.
+set_max_transition [expr {0.8 * 2.507}] [current_design]
+set_max_capacitance 0.27 [current_design]
 # A stronger buffer loads the net before it more, so the check is repeated
 # until no net is over its limit, for at most three rounds.
 set serial 0

@@ -127,3 +127,9 @@ max = 76.0
 [[goal]]
 figure = "bench_swap_cycles"
 max = 4
+
+# Outline at RTL freeze
+# The L's bounding box of 3136 by 2240 um gives the 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 7025000
