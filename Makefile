@@ -21,6 +21,7 @@ help:
 	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"
 	@echo "make icarus      four-state bench runs in Icarus"
 	@echo "make signoff     everything to the GDS, then signoff and the own checks"
+	@echo "make views       hand-off views in build/views, then make views-check to read them back"
 	@echo "make ci          what continuous integration runs"
 
 # Reference model and cases
@@ -49,6 +50,7 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 include flow/flow.mk
+-include flow/views.mk
 -include tb/bench.mk
 -include scripts/scan.mk
 

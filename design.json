@@ -57,7 +57,9 @@
       "+test=epoch_replay",
       "+test=review",
       "+test=gaps",
-      "+test=delay_range"
+      "+test=delay_range",
+      "+test=stop_restart_reset",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -90,6 +90,7 @@ export CTS_BUF_DISTANCE = 400
 # Timing is repaired after the tree in flow/cts_post.tcl, once the SDC has been
 # read again with the tree built, so that the port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export L2CORR_SDC = $(PROJECT_DIR)/constraints/func.sdc
 

@@ -146,19 +146,28 @@ power-sources:
 	    openroad -no_init -threads 1 -exit scripts/power_sources.tcl
 
 # Everything from the sources to the GDS, then the whole sign-off and the
-# project's own checks. The first sign-off run judges the routed database and
-# gives the post-route repair its parasitics and DRC markers; the second judges
-# the repaired one. Each step runs even if an earlier check failed, and the
-# target fails at the end if any did.
+# project's own checks. The first sign-off run only extracts and times the
+# routed database, to give the post-route repair its parasitics; the second
+# judges the repaired one in full, the hand-off views that the repair's
+# database gives among them. The four-state bench runs alongside the
+# first run and the repair, since it reads only the RTL. Each step runs even
+# if an earlier check failed, and the target fails at the end if any did.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 12 -D results=build/flow/results/ihp-sg13g2/l2corr/base \
+	mkdir -p build/icarus; \
+	( $(MAKE) --no-print-directory icarus > build/icarus/make_icarus.log 2>&1; echo $$? > build/icarus/make_icarus.status ) & \
+	icarus_job=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j 10 --only parasitics,slack,electrical -D results=build/flow/results/ihp-sg13g2/l2corr/base \
 	    --out build/signoff/base-run || status=1; \
 	$(MAKE) --no-print-directory eco ECO_SIGNOFF=build/signoff/base-run || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 12 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	wait $$icarus_job; \
+	cat build/icarus/make_icarus.log; \
+	test "$$(cat build/icarus/make_icarus.status)" = 0 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 10 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory views-spef views-check || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
-	$(MAKE) --no-print-directory icarus || status=1; \
 	exit $$status
 
 flow-clean:

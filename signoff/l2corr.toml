@@ -36,3 +36,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Hand-off views, committed in views/ and rebuilt by make views
+[[rebuilt]]
+committed = "views/l2corr.lef"
+built = "build/views/l2corr.lef"
+
+[[rebuilt]]
+committed = "views/l2corr_*.lib"
+built = "build/views/l2corr_*.lib"

@@ -1,7 +1,7 @@
 # Four-state bench runs
 
 ICARUS_OUT ?= build/icarus
-ICARUS_RUNS ?= workload stop_restart
+ICARUS_RUNS ?= workload stop_restart stop_restart_reset
 ICARUS_BENCH ?= tb/l2corr_tb.sv
 
 .PHONY: icarus

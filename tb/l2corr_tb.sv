@@ -225,8 +225,10 @@ module l2corr_tb;
     watchdog_us = 1200.0;
     if (test_name == "workload")
       watchdog_us = 9000.0;
-    else if (test_name == "stop_restart")
+    else if (test_name == "stop_restart" || test_name == "stop_restart_reset")
       watchdog_us = 3500.0;
+    else if (test_name == "test_mode")
+      watchdog_us = 2500.0;
     else if (test_name == "epoch_replay" || test_name == "delay_range")
       watchdog_us = 2500.0;
     else if (test_name == "review")
@@ -245,6 +247,10 @@ module l2corr_tb;
           run_workload();
         else if (test_name == "stop_restart")
           run_stop_restart();
+        else if (test_name == "stop_restart_reset")
+          run_stop_restart_reset();
+        else if (test_name == "test_mode")
+          run_test_mode();
         else if (test_name == "reset_core")
           run_reset_core();
         else if (test_name == "reset_smp")

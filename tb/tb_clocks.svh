@@ -9,6 +9,9 @@ bit smp_valid_low = 1'b0;
 bit stream_done = 1'b0;
 int ring_cycle = 0;
 
+// Edges that release the reset synchronizers before sample 0, none in test mode
+int smp_origin = 2;
+
 // Generate the four clocks
 // The start offsets are irrational fractions of a period, so no two clocks share an edge for long.
 initial begin
@@ -48,10 +51,10 @@ end
 
 // Sample index of the value driven after edge smp_edges - 1, which edge smp_edges + 1 captures
 function automatic int driven_index();
-  return smp_edges - 2;
+  return smp_edges - smp_origin;
 endfunction
 
 // Sample index captured at the last edge
 function automatic int captured_index();
-  return smp_edges - 3;
+  return smp_edges - smp_origin - 1;
 endfunction

@@ -72,6 +72,7 @@ task automatic power_on();
   repeat (8) @(posedge ref_clk);
   wait (smp_clk == 1'b0);
   smp_edges = 0;
+  smp_origin = 2;
   #(3.3);
   por_n = 1'b1;
   x_check_on = 1'b1;

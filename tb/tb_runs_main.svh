@@ -282,10 +282,22 @@ endtask
 
 // Stop and restart matrix
 localparam int STOP_BUDGET_CYCLES = 50000;
+localparam int TWIN_PAIRS_MAX = CHANNELS / 2;
 int perm_order [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
 bit background_on = 1'b0;
+bit background_pause = 1'b0;
+bit background_idle = 1'b0;
 logic [31:0] last_wr_count = '0;
 logic [15:0] spare_mask = '0;
+logic [47:0] spare_last_pos = '0;
+real stop_cycles = 0.0;
+logic [63:0] kept_pos [0:CHANNELS-1];
+logic [63:0] kept_epoch = '0;
+logic [15:0] twin_mask = '0;
+int twin_pairs = 0;
+int twin_first [0:TWIN_PAIRS_MAX-1];
+int twin_second [0:TWIN_PAIRS_MAX-1];
+logic [47:0] twin_start [0:TWIN_PAIRS_MAX-1];
 
 // Check WR_COUNT against the stream: never back, never ahead of the captured samples
 task automatic check_wr_count(input logic [63:0] data, input int edges_before);
@@ -302,6 +314,7 @@ task automatic check_wr_count(input logic [63:0] data, input int edges_before);
 endtask
 
 // Ring traffic while domains stop: register reads and packets for other slices
+// The traffic holds still while background_pause is set, so that the run can look at the fetch state.
 task automatic background_traffic();
   int count;
 
@@ -311,21 +324,37 @@ task automatic background_traffic();
     logic [7:0] status;
     int edges_before;
 
-    ring_acquire();
-    edges_before = smp_edges;
-    ring_read_status(REG_WR_COUNT, 1'b0, data, status);
-    ring_release();
-    if (status == ST_DONE)
-      check_wr_count(data, edges_before);
-    else if (status != ST_STOPPED && status != ST_RESET && status != ST_NONE && status != ST_ACCEPTED)
-      fail($sformatf("WR_COUNT read during stops returned status %02h", status));
-    ring_acquire();
-    send_foreign(8'h2D, 14);
-    send_foreign(8'h00, 5 + count % 12);
-    ring_release();
-    count++;
-    #(300.0);
+    background_idle = background_pause;
+    if (background_pause)
+      #(200.0);
+    else begin
+      ring_acquire();
+      edges_before = smp_edges;
+      ring_read_status(REG_WR_COUNT, 1'b0, data, status);
+      ring_release();
+      if (status == ST_DONE)
+        check_wr_count(data, edges_before);
+      else if (status != ST_STOPPED && status != ST_RESET && status != ST_NONE && status != ST_ACCEPTED)
+        fail($sformatf("WR_COUNT read during stops returned status %02h", status));
+      ring_acquire();
+      send_foreign(8'h2D, 14);
+      send_foreign(8'h00, 5 + count % 12);
+      ring_release();
+      count++;
+      #(300.0);
+    end
   end
+  background_idle = 1'b1;
+endtask
+
+task automatic pause_background();
+  background_idle = 1'b0;
+  background_pause = 1'b1;
+  wait (background_idle);
+endtask
+
+task automatic resume_background();
+  background_pause = 1'b0;
 endtask
 
 // Copy the case channels into spare channels that run during the pre-roll
@@ -335,6 +364,7 @@ task automatic start_spares(input int count);
   logic [63:0] wr_count;
 
   spare_mask = '0;
+  spare_last_pos = '0;
   used = 0;
   source = 0;
   cpu_read(REG_WR_COUNT, wr_count);
@@ -369,6 +399,29 @@ task automatic restart_spares();
   cpu_write(REG_CHAN_ENABLE, {48'h0, spare_mask});
 endtask
 
+// The first spare channel must move on after every restart
+// A sequence with a sample-side stop can pass in less time than a block takes, so the look is repeated.
+task automatic check_spares_moving(input string what);
+  int watched;
+  int looks;
+  logic [63:0] status;
+
+  watched = 0;
+  while (!spare_mask[watched])
+    watched++;
+  looks = 0;
+  cpu_read(REG_CHAN_STATUS + 24'(watched), status);
+  while (status[47:0] <= spare_last_pos && looks < 20) begin
+    #(2000.0);
+    cpu_read(REG_CHAN_STATUS + 24'(watched), status);
+    looks++;
+  end
+  if (status[47:0] <= spare_last_pos)
+    fail($sformatf("%s: spare channel %0d stands at %0d after the restart, %0d before", what, watched,
+                   status[47:0], spare_last_pos));
+  spare_last_pos = status[47:0];
+endtask
+
 // The last gap must cover exactly the stopped stretch
 task automatic check_gap_record(input string what, input int first_edge, input int last_edge,
                                 input int end_first_edge, input int end_last_edge);
@@ -386,24 +439,118 @@ task automatic check_gap_record(input string what, input int first_edge, input i
                    (end_first_edge - 2) / 16, (end_last_edge - 2) / 16));
 endtask
 
-task automatic run_stop_restart();
-  real matrix_start;
-  real stop_cycles;
-  int combos;
-  int preroll;
-  logic [15:0] case_mask;
-  logic [63:0] saved_pos [0:CHANNELS-1];
-  logic [63:0] epoch_before;
-  real phase_stop;
-  int stop_order;
-  int start_order;
-  bit with_reset;
-  int reset_domain;
+// Pulse a soft reset into a stopped domain, which must stay stopped
+task automatic reset_while_stopped(input int domain);
+  if (pm_stop_ack[domain] !== 1'b1)
+    fail($sformatf("%s soft reset was due in a stop, but the domain is not stopped", domain_names[domain]));
+  pm_reset_pulse(domain, 6);
+  repeat (8) @(posedge ref_clk);
+  if (pm_stop_ack[domain] !== 1'b1)
+    fail($sformatf("%s stop ack fell after a soft reset in the stop", domain_names[domain]));
+endtask
+
+// Send a fetch before any new read, which must find ERROR after a ring reset and DONE otherwise
+task automatic check_fetch_state(input string what, input bit ring_was_reset);
+  logic [7:0] status;
+  logic [63:0] data;
+
+  ring_acquire();
+  ring_request(4'd3, REG_WR_COUNT, 64'h0, status, data);
+  ring_release();
+  if (ring_was_reset && status != ST_ERROR)
+    fail($sformatf("%s: fetch after a ring reset in the stop returned %02h, not ERROR", what, status));
+  if (!ring_was_reset && status != ST_DONE)
+    fail($sformatf("%s: fetch after the restart returned %02h, not DONE", what, status));
+endtask
+
+// Stop in one order, reset one domain (or none) in its own stop, restart in another order
+// A reset_domain of -1 runs the sequence without a reset.
+task automatic stop_sequence(input int number, input int total, input int stop_order, input int start_order,
+                             input int reset_domain);
   int smp_stop_first;
   int smp_stop_last;
+  string what;
   string reset_text;
-  logic [63:0] read_value;
 
+  what = $sformatf("sequence %0d", number);
+  for (int i = 0; i < 3; i++) begin
+    pm_stop(perm_order[stop_order][i]);
+    if (perm_order[stop_order][i] == reset_domain)
+      reset_while_stopped(reset_domain);
+  end
+  smp_stop_first = stop_request_edge[SMP];
+  smp_stop_last = stop_ack_edge[SMP];
+  #(400.0);
+
+  // Restart with our own traffic held back where the fetch state is checked
+  if (reset_domain >= 0)
+    pause_background();
+  for (int i = 0; i < 3; i++)
+    pm_start(perm_order[start_order][i]);
+  if (reset_domain >= 0) begin
+    check_fetch_state(what, reset_domain == RING);
+    resume_background();
+  end
+
+  // Set the core up again after its reset, else check the gap that the sample-side stop left
+  if (reset_domain == CORE) begin
+    cpu_check(REG_CHAN_ENABLE, 64'h0, {what, ": CHAN_ENABLE after a core reset in the stop"});
+    restore_registers();
+    restart_spares();
+  end else begin
+    #(1500.0);
+    check_gap_record(what, smp_stop_first, smp_stop_last, start_request_edge[SMP], start_ack_edge[SMP]);
+  end
+  check_spares_moving(what);
+
+  reset_text = "no reset";
+  if (reset_domain >= 0)
+    reset_text = {domain_names[reset_domain], " soft reset"};
+  note($sformatf("sequence %0d: stop %0d%0d%0d, restart %0d%0d%0d, %s, %0d/%0d done", number,
+                 perm_order[stop_order][0], perm_order[stop_order][1], perm_order[stop_order][2],
+                 perm_order[start_order][0], perm_order[start_order][1], perm_order[start_order][2],
+                 reset_text, number + 1, total));
+endtask
+
+// Walk the matrix under ring traffic
+// Without resets every stop order meets every restart order. With resets every stop order runs once with
+// each domain's reset, which lands right after that domain's own ack, and each domain meets every restart
+// order.
+task automatic stop_matrix(input bit with_reset);
+  int total;
+  int stop_order;
+  int start_order;
+  int reset_domain;
+  real matrix_start;
+
+  total = with_reset ? 18 : 36;
+  background_on = 1'b1;
+  background_pause = 1'b0;
+  fork
+    background_traffic();
+  join_none
+  // Leave a served read behind, as every sequence does, for the fetch check of the first one
+  cpu_check(REG_ID, ID_VALUE, "ID before the matrix");
+  matrix_start = now_us();
+  for (int number = 0; number < total; number++) begin
+    if (with_reset) begin
+      reset_domain = number % 3;
+      stop_order = number / 3;
+      start_order = (stop_order + 2 * reset_domain + 1) % 6;
+    end else begin
+      reset_domain = -1;
+      stop_order = number % 6;
+      start_order = (number / 6 + stop_order) % 6;
+    end
+    stop_sequence(number, total, stop_order, start_order, reset_domain);
+  end
+  stop_cycles = (now_us() - matrix_start) * 1000.0 / core_period;
+  background_on = 1'b0;
+  note($sformatf("matrix: %0d sequences in %0.0f core cycles", total, stop_cycles));
+endtask
+
+// Load the short case and run spare channels on a pre-roll of its samples
+task automatic stop_run_setup(output logic [15:0] case_mask);
   load_case("short");
   power_on();
   case_mask = enable_mask;
@@ -411,64 +558,57 @@ task automatic run_stop_restart();
   reset_scoreboard(case_mask);
   for (int c = 0; c < CHANNELS; c++)
     dump_check_on[c] = 1'b0;
-
-  // Run spare channels on a pre-roll of the case samples
   sample_offset = 32'h4000_0000;
   start_stream(32'h4000_0000);
   #(2000.0);
   start_spares(4);
   #(30000.0);
   note($sformatf("spare channels %04h running", spare_mask));
+endtask
 
-  // Walk every stop order, each with a different restart order, half of them with a soft reset
-  background_on = 1'b1;
-  fork
-    background_traffic();
-  join_none
-  matrix_start = now_us();
-  combos = 0;
-  for (int sequence_number = 0; sequence_number < 36; sequence_number++) begin
-    stop_order = sequence_number % 6;
-    start_order = (sequence_number / 6 + stop_order) % 6;
-    with_reset = sequence_number % 2;
-    reset_domain = (sequence_number / 2) % 3;
+// Pair up the free channels as twins of the case channels
+// Both twins of a pair run one case context from one position, two or three samples past the case start.
+// A block then starts at a sample offset of 14 or 15 within its first word at every fourth block, which
+// needs two ring words before the first group. Whichever engine runs each twin, the pair must agree.
+task automatic start_twins(input logic [15:0] case_mask, input int preroll);
+  int free;
+  int source;
 
-    for (int i = 0; i < 3; i++)
-      pm_stop(perm_order[stop_order][i]);
-    smp_stop_first = stop_request_edge[SMP];
-    smp_stop_last = stop_ack_edge[SMP];
-    if (with_reset)
-      pm_reset_pulse(reset_domain, 6);
-    #(400.0);
-    for (int i = 0; i < 3; i++)
-      pm_start(perm_order[start_order][i]);
+  twin_mask = '0;
+  twin_pairs = 0;
+  free = 0;
+  for (source = 0; source < CHANNELS; source++) begin
+    if (!case_mask[source])
+      continue;
+    while (free < CHANNELS && case_mask[free])
+      free++;
+    twin_first[twin_pairs] = free;
+    free++;
+    while (free < CHANNELS && case_mask[free])
+      free++;
+    if (free >= CHANNELS)
+      continue;
+    twin_second[twin_pairs] = free;
+    free++;
+    twin_start[twin_pairs] = case_start(source) + 48'(preroll) + 48'(2 + twin_pairs % 2);
+    for (int w = 0; w < 15; w++) begin
+      logic [63:0] value;
 
-    if (with_reset && reset_domain == CORE) begin
-      restore_registers();
-      restart_spares();
-    end else begin
-      #(1500.0);
-      check_gap_record($sformatf("sequence %0d", sequence_number), smp_stop_first, smp_stop_last,
-                       start_request_edge[SMP], start_ack_edge[SMP]);
+      value = setup_ctx[source * 16 + w];
+      if (w == W_POS)
+        value = {16'h0, twin_start[twin_pairs]};
+      cpu_write(ctx_address(twin_first[twin_pairs], w), value);
+      cpu_write(ctx_address(twin_second[twin_pairs], w), value);
     end
-    combos++;
-    reset_text = "no reset";
-    if (with_reset)
-      reset_text = {domain_names[reset_domain], " soft reset"};
-    note($sformatf("sequence %0d: stop %0d%0d%0d, restart %0d%0d%0d, %s, %0d/36 done",
-                   sequence_number, perm_order[stop_order][0], perm_order[stop_order][1], perm_order[stop_order][2],
-                   perm_order[start_order][0], perm_order[start_order][1], perm_order[start_order][2],
-                   reset_text, combos));
-    if ((now_us() - matrix_start) * 1000.0 / core_period > 0.85 * STOP_BUDGET_CYCLES)
-      break;
+    twin_mask[twin_first[twin_pairs]] = 1'b1;
+    twin_mask[twin_second[twin_pairs]] = 1'b1;
+    twin_pairs++;
   end
-  stop_cycles = (now_us() - matrix_start) * 1000.0 / core_period;
-  background_on = 1'b0;
-  if (combos < 6)
-    fail($sformatf("only %0d stop orders fitted in the cycle budget", combos));
-  note($sformatf("matrix: %0d sequences in %0.0f core cycles", combos, stop_cycles));
+  note($sformatf("twin channels %04h in %0d pairs", twin_mask, twin_pairs));
+endtask
 
-  // Hand over to the case channels behind the pre-roll
+// Hand over to the case channels behind the pre-roll
+task automatic start_case_channels(input logic [15:0] case_mask, input bit with_twins, output int preroll);
   cpu_write(REG_CHAN_ENABLE, 64'h0);
   #(3000.0);
   preroll = ((stream_index() + 1024) / 16 + 1) * 16;
@@ -478,10 +618,53 @@ task automatic run_stop_restart();
       pos_word[c] = case_start(c) + 48'(preroll);
       cpu_write(ctx_address(c, W_POS), {16'h0, pos_word[c]});
     end
-  cpu_write(REG_CHAN_ENABLE, {48'h0, case_mask});
+  twin_mask = '0;
+  twin_pairs = 0;
+  if (with_twins)
+    start_twins(case_mask, preroll);
+  cpu_write(REG_CHAN_ENABLE, {48'h0, case_mask | twin_mask});
   note($sformatf("case channels %04h enabled behind a pre-roll of %0d samples", case_mask, preroll));
+endtask
 
-  // Stop the core and the ring while the case channels run
+// Keep every running channel's position and the epoch ahead of a core reset
+// Read through a scalar, because Icarus stores a task output to an array element at the wrong index
+task automatic keep_positions(input logic [15:0] mask);
+  logic [63:0] read_value;
+
+  for (int c = 0; c < CHANNELS; c++)
+    if (mask[c]) begin
+      cpu_read(REG_CHAN_STATUS + 24'(c), read_value);
+      kept_pos[c] = read_value;
+    end
+  cpu_read(REG_EPOCH_INDEX, kept_epoch);
+endtask
+
+// Resume every channel at its kept position after a core reset in a stop
+task automatic resume_channels(input logic [15:0] mask, input string what);
+  cpu_check(REG_CHAN_ENABLE, 64'h0, {"CHAN_ENABLE after ", what});
+  check_epoch_kept(kept_epoch, what);
+  restore_registers();
+  for (int c = 0; c < CHANNELS; c++)
+    if (mask[c]) begin
+      logic [63:0] status;
+
+      cpu_read(REG_CHAN_STATUS + 24'(c), status);
+      if (status[47:0] < kept_pos[c][47:0] || status[FLAG_BUSY])
+        fail($sformatf("channel %0d after %s: position %0d, %0d before the stop, flags %02h", c, what,
+                       status[47:0], kept_pos[c][47:0], status[63:56]));
+      cpu_write(ctx_address(c, W_POS), {16'h0, status[47:0]});
+      pos_word[c] = status[47:0];
+    end
+  cpu_write(REG_CHAN_ENABLE, {48'h0, mask});
+  note($sformatf("case run: %s done, channels resumed", what));
+endtask
+
+// Stop the core and the ring while the case channels run
+task automatic stop_case_run(input logic [15:0] case_mask, input int preroll, input bit with_reset);
+  real phase_stop;
+  logic [15:0] run_mask;
+
+  run_mask = case_mask | twin_mask;
   stream_done = 1'b0;
   fork
     begin
@@ -489,58 +672,122 @@ task automatic run_stop_restart();
       stream_done = 1'b1;
     end
     begin
-      wait_index(preroll + sample_count / 4);
-      phase_stop = now_us();
-      pm_stop(CORE);
-      #(3000.0);
-      pm_start(CORE);
-      stop_cycles += (now_us() - phase_stop) * 1000.0 / core_period;
-      note("case run: core stop without reset done");
+      if (!with_reset) begin
+        wait_index(preroll + sample_count / 4);
+        phase_stop = now_us();
+        pm_stop(CORE);
+        #(3000.0);
+        pm_start(CORE);
+        stop_cycles += (now_us() - phase_stop) * 1000.0 / core_period;
+        note("case run: core stop without reset done");
 
-      wait_index(preroll + sample_count / 2);
-      phase_stop = now_us();
-      pm_stop(RING);
-      pm_reset_pulse(RING, 6);
-      pm_start(RING);
-      stop_cycles += (now_us() - phase_stop) * 1000.0 / core_period;
-      note("case run: ring stop with soft reset done");
+        wait_index(preroll + sample_count / 2);
+        phase_stop = now_us();
+        pm_stop(RING);
+        reset_while_stopped(RING);
+        pm_start(RING);
+        stop_cycles += (now_us() - phase_stop) * 1000.0 / core_period;
+        note("case run: ring stop with soft reset done");
 
-      // Reset the core during a stop, then resume every channel at its kept position
-      // Read through a scalar, because Icarus stores a task output to an array element at the wrong index
-      for (int c = 0; c < CHANNELS; c++)
-        if (case_mask[c]) begin
-          cpu_read(REG_CHAN_STATUS + 24'(c), read_value);
-          saved_pos[c] = read_value;
-        end
-      cpu_read(REG_EPOCH_INDEX, epoch_before);
-      phase_stop = now_us();
-      pm_stop(CORE);
-      pm_reset_pulse(CORE, 6);
-      pm_start(CORE);
-      stop_cycles += (now_us() - phase_stop) * 1000.0 / core_period;
-      cpu_check(REG_CHAN_ENABLE, 64'h0, "CHAN_ENABLE after core reset in a stop");
-      check_epoch_kept(epoch_before, "core reset in a stop");
-      restore_registers();
-      for (int c = 0; c < CHANNELS; c++)
-        if (case_mask[c]) begin
-          logic [63:0] status;
+        keep_positions(run_mask);
+        phase_stop = now_us();
+        pm_stop(CORE);
+        reset_while_stopped(CORE);
+        pm_start(CORE);
+        stop_cycles += (now_us() - phase_stop) * 1000.0 / core_period;
+        resume_channels(run_mask, "core stop with soft reset");
+      end else begin
+        wait_index(preroll + sample_count / 4);
+        keep_positions(run_mask);
+        phase_stop = now_us();
+        pm_stop(CORE);
+        pm_stop(RING);
+        reset_while_stopped(RING);
+        reset_while_stopped(CORE);
+        pm_start(RING);
+        pm_start(CORE);
+        stop_cycles += (now_us() - phase_stop) * 1000.0 / core_period;
+        resume_channels(run_mask, "core and ring stop with ring and core soft resets");
 
-          cpu_read(REG_CHAN_STATUS + 24'(c), status);
-          if (status[47:0] < saved_pos[c][47:0] || status[FLAG_BUSY])
-            fail($sformatf("channel %0d after core reset in a stop: position %0d, %0d before the stop, flags %02h",
-                           c, status[47:0], saved_pos[c][47:0], status[63:56]));
-          cpu_write(ctx_address(c, W_POS), {16'h0, status[47:0]});
-          pos_word[c] = status[47:0];
-        end
-      cpu_write(REG_CHAN_ENABLE, {48'h0, case_mask});
-      note("case run: core stop with soft reset done, channels resumed");
+        wait_index(preroll + sample_count / 2);
+        keep_positions(run_mask);
+        phase_stop = now_us();
+        pm_stop(RING);
+        pm_stop(CORE);
+        reset_while_stopped(CORE);
+        reset_while_stopped(RING);
+        pm_start(CORE);
+        pm_start(RING);
+        stop_cycles += (now_us() - phase_stop) * 1000.0 / core_period;
+        resume_channels(run_mask, "ring and core stop with core and ring soft resets");
+      end
     end
   join
+endtask
 
+// Both twins of every pair must end at one position with one context
+task automatic check_twins();
+  int compared;
+
+  compared = 0;
+  for (int p = 0; p < twin_pairs; p++) begin
+    logic [63:0] first_status;
+    logic [63:0] second_status;
+    logic [63:0] first_word;
+    logic [63:0] second_word;
+
+    // Wait for both to finish their last block
+    for (int i = 0; i < 20; i++) begin
+      cpu_read(REG_CHAN_STATUS + 24'(twin_first[p]), first_status);
+      cpu_read(REG_CHAN_STATUS + 24'(twin_second[p]), second_status);
+      if (first_status[47:0] == second_status[47:0] && !first_status[FLAG_BUSY] && !second_status[FLAG_BUSY])
+        i = 20;
+      else
+        #(3000.0);
+    end
+    if (first_status[47:0] != second_status[47:0] || first_status[47:0] < twin_start[p] + 48'(20 * BLOCK_SAMPLES))
+      fail($sformatf("twins %0d and %0d end at %0d and %0d, started at %0d", twin_first[p], twin_second[p],
+                     first_status[47:0], second_status[47:0], twin_start[p]));
+    for (int w = 0; w < 16; w++) begin
+      cpu_read(ctx_address(twin_first[p], w), first_word);
+      cpu_read(ctx_address(twin_second[p], w), second_word);
+      check_equal($sformatf("twin %0d against twin %0d, context word %0d", twin_second[p], twin_first[p], w),
+                  second_word, first_word);
+      compared++;
+    end
+  end
+  note($sformatf("twins: %0d context words compared in %0d pairs", compared, twin_pairs));
+endtask
+
+// Final checks of a stop run
+task automatic finish_stop_run(input logic [15:0] case_mask, input int preroll);
   note($sformatf("stops took %0.0f core cycles in total", stop_cycles));
   if (stop_cycles > STOP_BUDGET_CYCLES)
     fail($sformatf("stop and restart took %0.0f core cycles, over %0d", stop_cycles, STOP_BUDGET_CYCLES));
   check_case_end(preroll, case_mask, 1'b0, 1'b0);
+endtask
+
+task automatic run_stop_restart();
+  logic [15:0] case_mask;
+  int preroll;
+
+  stop_run_setup(case_mask);
+  stop_matrix(1'b0);
+  start_case_channels(case_mask, 1'b0, preroll);
+  stop_case_run(case_mask, preroll, 1'b0);
+  finish_stop_run(case_mask, preroll);
+endtask
+
+task automatic run_stop_restart_reset();
+  logic [15:0] case_mask;
+  int preroll;
+
+  stop_run_setup(case_mask);
+  stop_matrix(1'b1);
+  start_case_channels(case_mask, 1'b1, preroll);
+  stop_case_run(case_mask, preroll, 1'b1);
+  finish_stop_run(case_mask, preroll);
+  check_twins();
 endtask
 
 task automatic run_epoch_replay();

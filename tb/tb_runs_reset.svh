@@ -445,6 +445,91 @@ task automatic expect_read_error(input string what, input logic [23:0] address);
     fail($sformatf("%s: status %02h, expected ERROR", what, status));
 endtask
 
+// Queue one packet and one idle byte without waiting for the reply
+task automatic ring_push(input packet_t bytes, input int length);
+  for (int i = 0; i < length; i++)
+    tx_queue.push_back({1'b1, bytes[i*8 +: 8]});
+  tx_queue.push_back(9'h000);
+  tx_packets++;
+endtask
+
+// Sweep the response arrival across a train of fetches
+// Each round reads the register that the previous round did not, then sends fetches back to back. The core
+// period grows by 5 ns a round, which moves the returning response toggle by about a ring_clk cycle, so it
+// lands on each byte of a fetch in turn. A fetch answered PENDING must carry its data bytes as sent, and
+// every fetch answered DONE must carry the new value. Registers are read because a context read waits
+// for the engines, which take the context port for many cycles with the core slowed.
+task automatic fetch_train_sweep();
+  int train;
+  int first;
+  int waited;
+  int first_done;
+  int pending_total;
+  logic [23:0] addresses [0:1];
+  logic [63:0] words [0:1];
+  logic [31:0] done_places;
+
+  train = 8;
+  addresses[0] = REG_ID;
+  addresses[1] = REG_IRQ_MASK;
+  words[0] = ID_VALUE;
+  words[1] = (setup_irq_mask | 64'h1FFFF) & IRQ_BITS;
+  cpu_check(REG_IRQ_MASK, words[1], "IRQ_MASK before the fetch sweep");
+  done_places = '0;
+  pending_total = 0;
+  for (int round = 0; round < 16; round++) begin
+    core_period = 150.0 + 5.0 * real'(round);
+    ring_acquire();
+    first = tx_packets;
+    ring_push(request_bytes(RING_ID, 4'd2, addresses[round % 2], 64'h0), 14);
+    for (int k = 0; k < train; k++)
+      ring_push(request_bytes(RING_ID, 4'd3, addresses[round % 2], 64'h0), 14);
+    waited = 0;
+    while (rx_packets < first + train + 1 && waited < RING_REPLY_TIMEOUT * 2) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    ring_release();
+    if (rx_packets < first + train + 1) begin
+      fail($sformatf("fetch sweep round %0d: %0d of %0d packets came back", round, rx_packets - first, train + 1));
+      return;
+    end
+
+    // Check the answers in order
+    if (rx_bytes[first % RX_SLOTS][13] != ST_ACCEPTED)
+      fail($sformatf("fetch sweep round %0d: read request status %02h", round, rx_bytes[first % RX_SLOTS][13]));
+    first_done = -1;
+    for (int k = 0; k < train; k++) begin
+      int slot;
+      logic [7:0] status;
+      logic [63:0] data;
+
+      slot = (first + 1 + k) % RX_SLOTS;
+      status = rx_bytes[slot][13];
+      for (int i = 0; i < 8; i++)
+        data[(7 - i)*8 +: 8] = rx_bytes[slot][5 + i];
+      if (status == ST_DONE) begin
+        if (first_done < 0)
+          first_done = k;
+        check_equal($sformatf("fetch sweep round %0d fetch %0d", round, k), data, words[round % 2]);
+      end else if (status == ST_PENDING) begin
+        pending_total++;
+        if (first_done >= 0)
+          fail($sformatf("fetch sweep round %0d: fetch %0d PENDING after a DONE", round, k));
+        check_equal($sformatf("fetch sweep round %0d fetch %0d data bytes of a PENDING answer", round, k), data,
+                    64'h0);
+      end else
+        fail($sformatf("fetch sweep round %0d: fetch %0d status %02h", round, k, status));
+    end
+    if (first_done < 0)
+      fail($sformatf("fetch sweep round %0d: no fetch of %0d answered DONE", round, train));
+    else
+      done_places[first_done] = 1'b1;
+  end
+  note($sformatf("fetch sweep: 16 rounds, %0d PENDING answers, first DONE at fetches %b", pending_total,
+                 done_places[7:0]));
+endtask
+
 task automatic run_ring_access();
   int spare;
   logic [63:0] data;
@@ -565,6 +650,7 @@ task automatic run_ring_access();
     end
     ring_release();
   end
+  fetch_train_sweep();
   core_period = saved_period;
   if (!busy_done)
     fail("BUSY never seen with the core at 1 MHz");
@@ -740,4 +826,134 @@ task automatic run_gaps();
         fail($sformatf("channel %0d crossed the stop without the gap flag", c));
     end
   note("R6: every channel snapshotted the epoch inside the stop and reported the gap");
+endtask
+
+// Raise por_n in test mode with a read request already on its way
+// In test mode the ring and core resets follow por_n with no synchronizer, so the slice must answer a packet
+// whose first byte arrives at the first ring_clk edge after por_n rises.
+task automatic power_on_test_mode();
+  logic [7:0] status;
+  logic [63:0] data;
+
+  ring_check_on = 1'b0;
+  smp_clock_on = 1'b0;
+  smp_edge_limit = 32'h7FFF_FFFF;
+  por_n = 1'b1;
+  #(5.0);
+  por_n = 1'b0;
+  test_mode = 1'b1;
+  pm_stop_req = '0;
+  pm_soft_rst = '0;
+  tx_queue = {};
+  repeat (8) @(posedge ref_clk);
+  smp_edges = 0;
+  smp_origin = 0;
+
+  // Release por_n between a ring_clk edge and the byte driven after it
+  @(posedge ring_clk);
+  #(RING_PERIOD / 8.0);
+  rx_packets = tx_packets;
+  ring_check_on = 1'b1;
+  por_n = 1'b1;
+  x_check_on = 1'b1;
+  ring_acquire();
+  ring_request(4'd2, REG_ID, 64'h0, status, data);
+  if (status != ST_ACCEPTED)
+    fail($sformatf("test mode: read sent as por_n rose returned status %02h", status));
+  ring_read_status(REG_ID, 1'b0, data, status);
+  ring_release();
+  if (status != ST_DONE || data != ID_VALUE)
+    fail($sformatf("test mode: first read after por_n gave status %02h data %016h", status, data));
+  note("power-on reset released in test mode, first packet answered");
+endtask
+
+// Pulse one soft reset in test mode under ring traffic, which must see no refusal
+task automatic test_mode_soft_reset(input int domain, input int spare);
+  traffic_on = 1'b1;
+  fork
+    write_read_traffic(ctx_address(spare, W_CFG_CPU), {8'hA0 + 8'(domain), 56'h0}, 1'b0);
+    begin
+      #(4000.0);
+      pm_reset_pulse(domain, 100);
+      #(6000.0);
+      traffic_on = 1'b0;
+    end
+  join
+  if (traffic_first_refusal != 0.0)
+    fail($sformatf("test mode: a packet was refused around the %s soft reset, first at %0.2f us",
+                   domain_names[domain], traffic_first_refusal));
+  cpu_check(ctx_address(spare, W_CFG_CPU), traffic_last_written, "test mode: last accepted write");
+endtask
+
+// Serve interrupts until the stream reaches a sample index
+task automatic serve_until_index(input longint target);
+  while (longint'(stream_index()) < target && !stream_done) begin
+    if (irq)
+      service_irq();
+    else
+      #(1000.0);
+  end
+endtask
+
+task automatic run_test_mode();
+  int spare;
+  logic [63:0] gap_before;
+  logic [63:0] gap_after;
+  logic [7:0] status;
+  logic [63:0] data;
+
+  load_case("short");
+  power_on_test_mode();
+  apply_setup(0, 16'hFFFF, 1'b0);
+  reset_scoreboard(enable_mask);
+  spare = spare_channel();
+  stream_done = 1'b0;
+  start_stream(0);
+  fork
+    begin
+      end_stream_at_case_end();
+      stream_done = 1'b1;
+    end
+    begin
+      // Reset the core, whose registers and channels must run on
+      serve_until_index(longint'(sample_count) / 4);
+      test_mode_soft_reset(CORE, spare);
+      cpu_check(REG_CHAN_ENABLE, {48'h0, enable_mask}, "test mode: CHAN_ENABLE after a core soft reset");
+      cpu_check(REG_IRQ_MASK, (setup_irq_mask | 64'h1FFFF) & IRQ_BITS, "test mode: IRQ_MASK after a core soft reset");
+      cpu_check(REG_L2_IF_RATE, setup_l2_if, "test mode: L2_IF_RATE after a core soft reset");
+      note("test mode: core soft reset left the core running");
+
+      // Reset the sample side, which must leave no gap
+      serve_until_index(longint'(sample_count) / 2);
+      cpu_read(REG_GAP_LAST, gap_before);
+      test_mode_soft_reset(SMP, spare);
+      cpu_read(REG_GAP_LAST, gap_after);
+      check_equal("test mode: GAP_LAST after a sample-side soft reset", gap_after, gap_before);
+      note("test mode: sample-side soft reset left no gap");
+
+      // Reset the ring side, after which a fetch without a new read must still be answered
+      serve_until_index(longint'(sample_count) * 3 / 4);
+      test_mode_soft_reset(RING, spare);
+      ring_acquire();
+      ring_request(4'd3, ctx_address(spare, W_CFG_CPU), 64'h0, status, data);
+      ring_release();
+      if (status != ST_DONE || data != traffic_last_written)
+        fail($sformatf("test mode: fetch after a ring soft reset gave status %02h data %016h", status, data));
+      note("test mode: ring soft reset kept the fetch state");
+      serve_until_index(longint'(sample_count) + 64'd1000);
+    end
+  join
+
+  // Every channel ends bit-exact, as if no soft reset had come
+  check_case_end(0, enable_mask, 1'b1, 1'b1);
+  check_snapshots(enable_mask, -1, '0, '0);
+
+  // Leave test mode through a power-on reset, after which a ring soft reset clears the fetch state again
+  test_mode = 1'b0;
+  power_on();
+  cpu_check(REG_ID, ID_VALUE, "ID after leaving test mode");
+  pm_reset_pulse(RING, 6);
+  repeat (10) @(posedge ring_clk);
+  expect_status("fetch after a ring soft reset in the functional mode", 4'd3, REG_ID, 64'h0, ST_ERROR);
+  note("functional mode: ring soft reset cleared the fetch state");
 endtask

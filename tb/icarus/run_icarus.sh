@@ -5,7 +5,7 @@ set -uo pipefail
 
 out=${ICARUS_OUT:-build/icarus}
 bench=${ICARUS_BENCH:-tb/l2corr_tb.sv}
-read -r -a runs <<< "${ICARUS_RUNS:-workload stop_restart}"
+read -r -a runs <<< "${ICARUS_RUNS:-workload stop_restart stop_restart_reset}"
 
 stop() {
   echo "icarus: FAIL $*"
