@@ -54,8 +54,18 @@ include flow/flow.mk
 -include tb/bench.mk
 -include scripts/scan.mk
 
-ci: model-test function-checks ci-place
-	@echo "CI checks finished"
+# The placement runs beside the function checks, since neither reads the other
+ci: model-test
+	mkdir -p build
+	status=0; \
+	( $(MAKE) --no-print-directory ci-place > build/ci-place.log 2>&1; echo $$? > build/ci-place.status ) & \
+	place_job=$$!; \
+	$(MAKE) --no-print-directory function-checks || status=1; \
+	wait $$place_job; \
+	cat build/ci-place.log; \
+	test "$$(cat build/ci-place.status)" = 0 || status=1; \
+	test $$status = 0 && echo "CI checks finished"; \
+	exit $$status
 
 clean:
 	rm -rf build/*

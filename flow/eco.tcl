@@ -142,6 +142,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set electrical_nets [dict create]
   set unresolved 0
   foreach name [eco_violators $::env(REPORTS_DIR)/eco_electrical_$round.rpt] {
+    # Leave the ports to their new buffers, whose nets still carry the old
+    # wire's parasitics
+    if {[get_ports -quiet $name] ne ""} continue
     # The report prints instance names without their escapes
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
