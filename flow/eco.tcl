@@ -172,7 +172,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set load_buffers 0
   foreach net_name [dict keys $electrical_nets] {
     set net [$block findNet $net_name]
-    set driver [eco_driver $net]
+    set driver [tap_driver $net]
     if {$driver eq ""} continue
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
