@@ -105,11 +105,14 @@ final: route
 ECO_SIGNOFF ?= build/signoff/base-run
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/l2corr/$(ECO_VARIANT)
+# A second round starts from the first round's database (ECO_SOURCE) with the
+# parasitics of its own sign-off run.
+ECO_SOURCE ?= $(FLOW_RESULTS)
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
     NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(ECO_VARIANT)
 eco:
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	cp $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/
 	cp flow/eco.tcl $(ECO_RESULTS)/eco.tcl
 	$(ECO_ORFS) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
