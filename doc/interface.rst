@@ -702,6 +702,12 @@ Where requests meet
    * - Ring request outstanding at a core soft reset
      - Executed exactly once after the reset ends, unless it had already
        been executed. Its result is held through the reset.
+   * - Core stop taken in reset with a ring request outstanding, then a
+       second core stop
+     - The request is executed once after the reset ends. The second stop
+       waits, as every core stop does, until the ring side reports no
+       request outstanding, so a request that the slice took before it saw
+       core-ready fall is executed before the core stops.
    * - Ring request outstanding at a ring soft reset
      - Executed exactly once by the core. Its result is discarded and a
        fetch gets ERROR, and new requests get BUSY until it is served.

@@ -476,7 +476,10 @@ stopped flag clears and the ack falls.
        block of each engine with its writeback, pending context and product
        writes and a replay in progress. It then waits until the ring side
        echoes the drain toggle, which the ring side does once it has seen
-       core-ready low with no request outstanding.
+       core-ready low with no request outstanding. The toggle flips only when
+       the last drain was echoed. A drain ended by a reset can leave a
+       request outstanding and its toggle unechoed, and the next drain then
+       waits for that echo.
    * - smp
      - Stops at the next word boundary, or at once while ``smp_valid`` is
        low. A partial word is discarded and counted as a gap.
@@ -993,10 +996,10 @@ Verification
 The reference model, the test cases it generates and the self-checking
 testbench follow this specification. The testbench runs are ``workload``,
 ``stop_restart``, ``reset_core``, ``reset_smp``, ``reset_ring``,
-``ring_access``, ``epoch_replay``, ``review``, ``gaps`` and ``delay_range``,
-and all ten pass on the 12-channel design. The project's own scripts add the
-four-state Icarus run, the scan flush through each chain, the clock
-measurement and the floorplan check. The design review table names the run
+``ring_access``, ``epoch_replay``, ``review``, ``gaps``, ``delay_range`` and
+``faults``, and all eleven pass on the 12-channel design. The project's own
+scripts add the four-state Icarus run, the scan flush through each chain, the
+clock measurement and the floorplan check. The design review table names the run
 that covers each finding.
 
 Two results depend on clock-domain timing that the model does not simulate.

@@ -39,11 +39,16 @@ module stop_ctrl #(
       stopped        <= 1'b0;
     end else begin
       case (state)
+        // Flip the toggle only once the last drain was echoed
+        // A drain cut short by a reset can leave its toggle unechoed. Flipping it again would make it equal
+        // the old echo, and this drain would pass without the far side, so the old toggle is kept instead.
         RUN: begin
           if (stop_req) begin
-            state          <= DRAIN;
-            drain_req      <= 1'b1;
-            confirm_toggle <= !confirm_toggle;
+            state     <= DRAIN;
+            drain_req <= 1'b1;
+            if (confirmed) begin
+              confirm_toggle <= !confirm_toggle;
+            end
           end
         end
 

@@ -136,6 +136,7 @@ module l2corr_tb;
   `include "tb_runs_main.svh"
   `include "tb_runs_reset.svh"
   `include "tb_runs_review.svh"
+  `include "tb_runs_faults.svh"
 
   // Unknown values on control outputs
   // Every output is sampled in the middle of each cycle of the clock that times it, scan_out chain by chain
@@ -233,6 +234,8 @@ module l2corr_tb;
       watchdog_us = 3000.0;
     else if (test_name == "gaps")
       watchdog_us = 2000.0;
+    else if (test_name.substr(0, 4) == "fault")
+      watchdog_us = 9000.0;
 
     fork
       begin
@@ -261,6 +264,8 @@ module l2corr_tb;
           run_gaps();
         else if (test_name == "delay_range")
           run_delay_range();
+        else if (test_name.substr(0, 4) == "fault")
+          run_fault(test_name);
         else
           fail($sformatf("unknown test %s", test_name));
         finish_run();

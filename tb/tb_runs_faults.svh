@@ -1,0 +1,147 @@
+// RTL review fault runs
+
+// Fetch the last read result
+task automatic fetch_result(output logic [7:0] status, output logic [63:0] data);
+  ring_acquire();
+  ring_request(4'd3, REG_ID, 64'h0, status, data);
+  ring_release();
+endtask
+
+// Stop the core while a read request arrives, then restart it
+// A read that was ACCEPTED must already be served when the core reports stopped.
+task automatic stop_during_read(input real delay_ns, output logic [7:0] request_status,
+                                output logic [7:0] stopped_fetch);
+  logic [7:0] late_fetch;
+  logic [63:0] unused;
+  logic [63:0] data;
+
+  fork
+    begin
+      #(delay_ns);
+      pm_stop(CORE);
+    end
+    begin
+      ring_acquire();
+      ring_request(4'd2, REG_ID, 64'h0, request_status, unused);
+      ring_release();
+    end
+  join
+
+  stopped_fetch = ST_NONE;
+  if (request_status == ST_ACCEPTED) begin
+    #(2000.0);
+    fetch_result(stopped_fetch, data);
+  end
+  pm_start(CORE);
+
+  // Collect the result after the restart
+  if (request_status == ST_ACCEPTED) begin
+    for (int i = 0; i < 50; i++) begin
+      fetch_result(late_fetch, data);
+      if (late_fetch != ST_PENDING)
+        break;
+    end
+    if (late_fetch != ST_DONE || data != ID_VALUE)
+      fail($sformatf("F1: read never completed after the restart, status %02h data %016h", late_fetch, data));
+  end
+endtask
+
+// Take a core stop in soft reset with a write still outstanding
+// The write sets IRQ_MASK bit 0, which the reset clears, so the bit shows that the core ran the write after
+// the reset ended. Only then is the drain toggle of the stop left without its echo.
+task automatic stop_in_reset_with_write(input real delay_ns, output bit kept);
+  logic [7:0] status;
+  logic [63:0] unused;
+  logic [63:0] mask;
+
+  fork
+    begin
+      #(delay_ns);
+      @(posedge ref_clk);
+      #(2.0);
+      pm_soft_rst[CORE] = 1'b1;
+    end
+    begin
+      ring_acquire();
+      ring_request(4'd1, REG_IRQ_MASK, 64'h1, status, unused);
+      ring_release();
+    end
+  join
+
+  // Stop while in reset, then release the reset and restart
+  repeat (4) @(posedge ref_clk);
+  pm_stop(CORE);
+  @(posedge ref_clk);
+  #(2.0);
+  pm_soft_rst[CORE] = 1'b0;
+  pm_start(CORE);
+  #(3000.0);
+  cpu_read(REG_IRQ_MASK, mask);
+  kept = (status == ST_ACCEPTED) && mask[0];
+  cpu_write(REG_IRQ_MASK, 64'h0);
+endtask
+
+// F1: drain handshake after a core stop taken in reset
+task automatic run_fault_drain_after_reset();
+  logic [7:0] request_status;
+  logic [7:0] stopped_fetch;
+  int accepted;
+  int prepared;
+
+  load_case("short");
+  power_on();
+  start_stream(0);
+
+  // Check reads in the drain window on a fresh handshake
+  accepted = 0;
+  for (int k = 0; k < 12; k++) begin
+    stop_during_read(400.0 + real'(k) * 12.0, request_status, stopped_fetch);
+    if (request_status == ST_ACCEPTED) begin
+      accepted++;
+      if (stopped_fetch != ST_DONE)
+        fail($sformatf("F1: fresh handshake, read at offset %0d left for after the stop, fetch %02h", k, stopped_fetch));
+    end
+  end
+  note($sformatf("F1: %0d reads taken in the drain window before any reset stop", accepted));
+
+  // Repeat each time after a reset stop that kept a write outstanding
+  accepted = 0;
+  prepared = 0;
+  for (int k = 0; k < 30 && accepted < 4; k++) begin
+    bit kept;
+
+    kept = 1'b0;
+    for (int a = 0; a < 40 && !kept; a++)
+      stop_in_reset_with_write(420.0 + real'((a * 7) % 40) * 8.0, kept);
+    if (!kept)
+      continue;
+    prepared++;
+
+    stop_during_read(400.0 + real'(k) * 12.0, request_status, stopped_fetch);
+    if (request_status == ST_ACCEPTED) begin
+      accepted++;
+      if (stopped_fetch != ST_DONE)
+        fail($sformatf("F1: read at offset %0d after a reset stop was left for after the stop, fetch while stopped %02h",
+                       k, stopped_fetch));
+      else
+        note($sformatf("F1: read at offset %0d after a reset stop served before the stop", k));
+    end
+  end
+  note($sformatf("F1: %0d reset stops with a write outstanding, %0d reads taken in the next drain window",
+                 prepared, accepted));
+  if (prepared == 0 || accepted == 0)
+    fail("F1: no read was taken in a drain window after a reset stop");
+endtask
+
+// Run one fault case, or all of them
+task automatic run_fault(input string name);
+  bit all;
+
+  all = (name == "faults");
+  if (!all && name != "fault_drain_after_reset") begin
+    fail($sformatf("unknown test %s", name));
+    return;
+  end
+  if (all || name == "fault_drain_after_reset")
+    run_fault_drain_after_reset();
+endtask
