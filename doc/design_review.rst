@@ -263,6 +263,21 @@ be run alone by the name in the last column.
      - ``+test=fault_drain_after_reset``: reads in the drain window after
        nine reset stops that kept a write outstanding, each served before
        the stop
+   * - F2
+     - A replay post raises a running channel's L2 offset from 0 to +32
+       samples. The scheduler still checks the channel's next block with the
+       offset of its last writeback, while the engine takes the new offset
+       at swap-in, so the first block after the post reads two L2 words that
+       are not written yet and gets the words of 512 slots earlier.
+     - high
+     - The scheduler checks every block on the L1 span widened by two words
+       on each side, which holds the L2 span for any offset up to 32
+       samples. The specification's rule that the L2 span uses the offset of
+       the last writeback is withdrawn. The ring reader asserts that each
+       block starts with its newest word written.
+     - ``+test=fault_replay_offset``: the assertion inside the block is the
+       check, because the stale words do not reach a port in a form that
+       the model can predict after a post
 
 Open weaknesses
 ---------------

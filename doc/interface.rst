@@ -435,7 +435,7 @@ words 0 and 13 are writable at any time. Signed fields are two's complement.
      - ``CMD_REPLAY``
      - replay
      - [63:60] sequence count, [59:32] ``l2_rate``, [31:16] ``l2_offset``
-       (signed samples), [15:0] ``l2_phase_step``
+       (signed samples, at most 32 in size), [15:0] ``l2_phase_step``
    * - 2 to 7
      - ``STATE0`` to ``STATE5``
      - engine
@@ -686,7 +686,9 @@ Where requests meet
    * - Ring port A write and port B read of one sample word
      - Cannot happen. A block reads only slots below ``wr_count`` as the core
        sees it, and its oldest slot is at least 6 slots from being
-       overwritten when it is checked.
+       overwritten when it is checked. This holds for the first block after
+       a replay post that changes the L2 offset, because every block is
+       checked on its L1 span widened by 32 samples on each side.
    * - Write 1 to clear and a new event on one ``IRQ_STATUS`` bit
      - The bit stays set.
    * - Write to ``LOAD_TOTAL`` and counting in the same cycle

@@ -588,18 +588,23 @@ slot is a gap, is not written, and the ring keeps the word of 512 slots
 earlier there.
 
 The scheduler works on unwrapped 32-bit word counts, in which a lag of more
-than one lap stays visible. For a block at L1 position P the first word is P
->> 4 and the last is (P + 60 S - 1) >> 4. The L2 span uses the L2 offset of
-the channel's last writeback exactly. Until the channel's first writeback
-after a position load the offset is not known to the scheduler, and the L2
-span is then the L1 span widened by two words on each side. That covers any
-L2 offset up to 32 samples (0.8 us, about 240 m of ionospheric delay). The lag
-of a band is ``wr_count`` minus the first word of its span.
+than one lap stays visible. For a block at L1 position P the L1 span runs
+from word P >> 4 to word (P + 60 S - 1) >> 4. The L2 offset in force is read
+by the engine at swap-in, after the scheduler has checked the block, and a
+replay post can change it between two blocks. The scheduler therefore checks
+every block on the L1 span widened by two words on each side, which holds the
+L2 span for any L2 offset up to 32 samples (0.8 us, about 240 m of
+ionospheric delay). The lag is ``wr_count`` minus the first word of this
+span.
 
-A block may be offered when both rules hold on both bands:
+A block may be offered when both rules hold on the widened span:
 
 * Its newest word is written, that is last word < ``wr_count``.
 * Its oldest word lags the writer by at most 506 words.
+
+The ring reader asserts at the start of each prefetch that the newest word of
+both bands is below ``wr_count``, so a simulation stops on any read of a slot
+that is not written yet.
 
 The limit of 506 is the 512-word ring less a guard of 2 words and a dispatch
 allowance of 4 words. The guard covers the word being packed and the
@@ -608,11 +613,10 @@ from the check to the read of the oldest word, which is at most about 130
 cycles (the evaluation sweep, an offer held until the engine accepts it, the
 shadow fill and the prefetch queue), while 4 words are 184 cycles.
 
-A channel whose lag exceeds 506 words on either band at an evaluation is in
-overrun. It is held, its overrun flag is set, and its lost length is
-reported as the larger excess over 506 of the two bands, in words,
-saturating at 0xFFFF. It runs again only after you realign it by disabling
-it, writing ``POS`` and enabling it.
+A channel whose lag exceeds 506 words at an evaluation is in overrun. It is
+held, its overrun flag is set, and its lost length is reported as the excess
+over 506 of the widened span, in words, saturating at 0xFFFF. It runs again
+only after you realign it by disabling it, writing ``POS`` and enabling it.
 
 .. list-table:: Window derivation at S = 3
    :header-rows: 1
@@ -624,7 +628,7 @@ it, writing ``POS`` and enabling it.
    * - Ring
      - 512
      - 204.8 us
-   * - Largest L1 lag at an evaluation (506 less 2 for the L2 span)
+   * - Largest L1 lag at an evaluation (506 less 2 for the widened span)
      - 504
      - 201.6 us
    * - Block span, unaligned

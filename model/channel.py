@@ -50,11 +50,6 @@ def run_channel(context, state, samples_l1, samples_l2, written_words, block_sam
     new_products = 0
     pending = None
 
-    # The first block is checked on a widened L2 span that must cover the real one
-    _, _, l2_offset, _ = engine.split_cmd_replay(words[1])
-    if abs(l2_offset) > ring.L2_MARGIN_SAMPLES:
-        raise ValueError(f"L2 offset {l2_offset} lies outside the widened span of the first block")
-
     while True:
         # Apply a replay post that has landed
         if pending is not None and result.blocks >= pending[0]:
@@ -62,11 +57,12 @@ def run_channel(context, state, samples_l1, samples_l2, written_words, block_sam
             pending = None
 
         # Stop at the first block that is not fully written
+        # Every block is checked on a widened L2 span, which must cover the real one
         _, _, l2_offset, _ = engine.split_cmd_replay(words[1])
-        span = ring.block_span(position, l2_offset, block_samples, result.blocks > 0)
-        real_span = ring.block_span(position, l2_offset, block_samples)
-        if not (ring.span_written(span, written_words)
-                and ring.span_written(real_span, written_words)):
+        if abs(l2_offset) > ring.L2_MARGIN_SAMPLES:
+            raise ValueError(f"L2 offset {l2_offset} lies outside the widened span of a block")
+        span = ring.checked_span(position, block_samples)
+        if not ring.span_written(span, written_words):
             break
         result.worst_lag = max(result.worst_lag, ring.dispatch_lag(span))
 

@@ -13,18 +13,22 @@ def word_of(sample_index):
     return sample_index >> 4
 
 
-def block_span(position, l2_offset, block_samples, offset_known=True):
-    """First and last word of a block on each band, as ((l1_first, l1_last), (l2_first, l2_last)).
-
-    Until a channel has written back once, the scheduler does not know its L2 offset and
-    takes the L1 span widened by two words on each side instead.
-    """
+def block_span(position, l2_offset, block_samples):
+    """First and last word of a block on each band, as ((l1_first, l1_last), (l2_first, l2_last))."""
     last = block_samples - 1
-    l1_span = (word_of(position), word_of(position + last))
-    if not offset_known:
-        return l1_span, (l1_span[0] - L2_MARGIN_WORDS, l1_span[1] + L2_MARGIN_WORDS)
     l2_position = position + l2_offset
-    return l1_span, (word_of(l2_position), word_of(l2_position + last))
+    return ((word_of(position), word_of(position + last)),
+            (word_of(l2_position), word_of(l2_position + last)))
+
+
+def checked_span(position, block_samples):
+    """The span that the scheduler checks for a block.
+
+    The L2 offset in force is read by the engine at swap-in, after the check, so the
+    scheduler takes the L1 span widened by two words on each side for L2.
+    """
+    l1_span = (word_of(position), word_of(position + block_samples - 1))
+    return l1_span, (l1_span[0] - L2_MARGIN_WORDS, l1_span[1] + L2_MARGIN_WORDS)
 
 
 def span_written(span, written_words):

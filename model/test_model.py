@@ -329,8 +329,8 @@ def test_window_limits():
     span = ring.block_span(16 * 100, -16 * 480, 240)
     assert ring.dispatch_lag(span) == 495
 
-    # Before the first writeback the L2 span is the L1 span widened by two words
-    assert ring.block_span(16 * 100 + 3, 500, 180, False) == ((100, 111), (98, 113))
+    # The scheduler checks the L1 span widened by two words for L2
+    assert ring.checked_span(16 * 100 + 3, 180) == ((100, 111), (98, 113))
 
 
 def make_replay_channel(replay_lag_blocks):

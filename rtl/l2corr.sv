@@ -141,7 +141,6 @@ module l2corr
   logic        wb_done_0;
   logic [3:0]  wb_chan_0;
   logic [47:0] wb_pos_0;
-  logic [15:0] wb_l2_offset_0;
   logic [7:0]  wb_seqs_0;
   logic        blk_valid_1;
   logic [3:0]  blk_chan_1;
@@ -150,7 +149,6 @@ module l2corr
   logic        wb_done_1;
   logic [3:0]  wb_chan_1;
   logic [47:0] wb_pos_1;
-  logic [15:0] wb_l2_offset_1;
   logic [7:0]  wb_seqs_1;
   logic [1:0]  eng_busy;
   logic [1:0]  eng_swap_idle;
@@ -495,7 +493,7 @@ module l2corr
     .wb_done_0       (wb_done_0),
     .wb_chan_0       (wb_chan_0),
     .wb_pos_0        (wb_pos_0),
-    .wb_l2_offset_0  (wb_l2_offset_0),
+    .wb_l2_offset_0  (),
     .wb_dump_0       (),
     .wb_snap_0       (),
     .wb_seqs_0       (wb_seqs_0),
@@ -506,7 +504,7 @@ module l2corr
     .wb_done_1       (wb_done_1),
     .wb_chan_1       (wb_chan_1),
     .wb_pos_1        (wb_pos_1),
-    .wb_l2_offset_1  (wb_l2_offset_1),
+    .wb_l2_offset_1  (),
     .wb_dump_1       (),
     .wb_snap_1       (),
     .wb_seqs_1       (wb_seqs_1),
@@ -578,7 +576,6 @@ module l2corr
     .wb_done_0      (wb_done_0),
     .wb_chan_0      (wb_chan_0),
     .wb_pos_0       (wb_pos_0),
-    .wb_l2_offset_0 (wb_l2_offset_0),
     .wb_seqs_0      (wb_seqs_0),
     .blk_valid_1    (blk_valid_1),
     .blk_chan_1     (blk_chan_1),
@@ -587,7 +584,6 @@ module l2corr
     .wb_done_1      (wb_done_1),
     .wb_chan_1      (wb_chan_1),
     .wb_pos_1       (wb_pos_1),
-    .wb_l2_offset_1 (wb_l2_offset_1),
     .wb_seqs_1      (wb_seqs_1),
     .drain_req      (core_drain_req),
     .sched_idle     (sched_idle),

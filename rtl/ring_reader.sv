@@ -83,6 +83,21 @@ module ring_reader
     .rd_data        (l2_rd_data)
   );
 
+  // Check that every block starts on written slots
+  // A read at or past the write count returns the word written 512 slots earlier, which no port shows.
+  function automatic logic written(input logic [35:0] position);
+    return $signed(wr_count - 32'((position + 36'(BLOCK_SAMPLES - 1)) >> 4)) > 0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (pf_start_0) begin
+      assert (written(pf_pos_l1_0[35:0]) && written(pf_pos_l2_0[35:0]));
+    end
+    if (pf_start_1) begin
+      assert (written(pf_pos_l1_1[35:0]) && written(pf_pos_l2_1[35:0]));
+    end
+  end
+
   assign smp_ready_0 = l1_ready[0] && l2_ready[0];
   assign smp_ready_1 = l1_ready[1] && l2_ready[1];
   assign smp_l1_sign_0 = l1_sign[0];

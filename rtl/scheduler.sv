@@ -35,7 +35,6 @@ module scheduler
   input  logic                wb_done_0,
   input  logic [3:0]          wb_chan_0,
   input  logic [47:0]         wb_pos_0,
-  input  logic [15:0]         wb_l2_offset_0,
   input  logic [7:0]          wb_seqs_0,
 
   // engine 1
@@ -46,7 +45,6 @@ module scheduler
   input  logic                wb_done_1,
   input  logic [3:0]          wb_chan_1,
   input  logic [47:0]         wb_pos_1,
-  input  logic [15:0]         wb_l2_offset_1,
   input  logic [7:0]          wb_seqs_1,
 
   input  logic                drain_req,
@@ -75,22 +73,20 @@ module scheduler
   localparam int DISPATCH_WAIT_WORDS = 4;
   localparam logic [31:0] LAG_LIMIT = 32'(RING_WORDS - RING_GUARD_WORDS - DISPATCH_WAIT_WORDS);
 
-  // Until a channel has written back once its L2 offset is not known here. The L2 span is then taken as
-  // the L1 span widened by two words each side, which covers offsets up to 32 samples.
-  localparam int L2_MARGIN_WORDS = 2;
-  localparam int UNKNOWN_HIGH = BLOCK_SAMPLES - 1 + L2_MARGIN_WORDS * 16;
-  localparam logic [35:0] BLOCK_LAST = 36'(BLOCK_SAMPLES - 1);
+  // The L2 offset in force is read by the engine at swap-in, so a replay post can change it after the
+  // evaluation. Every block is therefore checked over the L1 span widened by two words each side, which
+  // holds the L2 span for any offset up to 32 samples.
+  localparam int L2_MARGIN = 32;
+  localparam int SPAN_LAST = BLOCK_SAMPLES - 1 + L2_MARGIN;
   localparam logic [3:0] LAST_CHANNEL = 4'(CHANNELS - 1);
 
   // Channel state
   logic [47:0]         position [CHANNELS];
-  logic [15:0]         l2_offset [CHANNELS];
   logic [7:0]          applied_seqs [CHANNELS];
   logic [15:0]         gap_length [CHANNELS];
   logic [15:0]         lost_length [CHANNELS];
   logic [1:0]          gap_length_slot [CHANNELS];
   logic [CHANNELS-1:0] gap_length_kept;
-  logic [CHANNELS-1:0] offset_known;
   logic [CHANNELS-1:0] engine_busy;
   logic [CHANNELS-1:0] offered;
   logic [CHANNELS-1:0] held;
@@ -119,32 +115,19 @@ module scheduler
   logic [3:0]  s0_chan;
   logic [1:0]  s0_slot;
   logic [35:0] s0_position;
-  logic [15:0] s0_offset;
-  logic        s0_known;
 
   logic        s1_valid;
   logic [3:0]  s1_chan;
   logic [1:0]  s1_slot;
-  logic [35:0] s1_position;
-  logic [17:0] s1_low_offset;
-  logic [17:0] s1_high_offset;
-  logic [35:0] s1_last1_sum;
-  logic [35:0] s1_low_sum;
-  logic [35:0] s1_high_sum;
+  logic [35:0] s1_first;
+  logic [35:0] s1_last;
 
   logic        s2_valid;
   logic [3:0]  s2_chan;
   logic [1:0]  s2_slot;
-  logic [31:0] s2_first1;
-  logic [31:0] s2_last1;
-  logic [31:0] s2_first2;
-  logic [31:0] s2_last2;
-  logic        s2_l2_earlier;
-  logic        s2_l2_later;
-  logic [31:0] s2_span_first;
-  logic [31:0] s2_span_last;
-  logic [31:0] s2_spare1;
-  logic [31:0] s2_spare2;
+  logic [31:0] s2_first;
+  logic [31:0] s2_last;
+  logic [31:0] s2_spare;
   logic [31:0] s2_before;
   logic [31:0] s2_after;
 
@@ -155,12 +138,9 @@ module scheduler
   logic [1:0]  s3_slot;
   logic        s3_started;
   logic [31:0] wr_limit;
-  logic        s3_short1;
-  logic        s3_short2;
+  logic        s3_short;
   logic        s3_before;
   logic        s3_after;
-  logic [31:0] s3_excess1;
-  logic [31:0] s3_excess2;
   logic [31:0] s3_excess;
   logic        s3_pending;
   logic [3:0]  quiet_count;
@@ -170,8 +150,7 @@ module scheduler
   logic        s4_fresh;
   logic [3:0]  s4_chan;
   logic [1:0]  s4_slot;
-  logic        s4_over1;
-  logic        s4_over2;
+  logic        s4_over;
   logic [15:0] s4_lost;
   logic        s4_available;
   logic        s4_hit;
@@ -271,81 +250,54 @@ module scheduler
       s0_chan <= 4'd0;
       s0_slot <= 2'd0;
       s0_position <= 36'd0;
-      s0_offset <= 16'd0;
-      s0_known <= 1'b0;
     end else begin
       s0_valid <= !moved(eval_chan);
       s0_chan <= eval_chan;
       s0_slot <= eval_slot;
       s0_position <= eval_position[35:0];
-      s0_offset <= l2_offset[eval_chan];
-      s0_known <= offset_known[eval_chan];
     end
   end
 
-  // Stage 1: L2 offsets
+  // Stage 1: span of both bands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_chan <= 4'd0;
       s1_slot <= 2'd0;
-      s1_position <= 36'd0;
-      s1_low_offset <= 18'd0;
-      s1_high_offset <= 18'd0;
+      s1_first <= 36'd0;
+      s1_last <= 36'd0;
     end else begin
       s1_valid <= s0_valid && !moved(s0_chan);
       s1_chan <= s0_chan;
       s1_slot <= s0_slot;
-      s1_position <= s0_position;
-      if (s0_known) begin
-        s1_low_offset <= 18'(signed'(s0_offset));
-        s1_high_offset <= 18'(signed'(s0_offset)) + 18'(BLOCK_SAMPLES - 1);
-      end else begin
-        s1_low_offset <= -18'(L2_MARGIN_WORDS * 16);
-        s1_high_offset <= 18'(UNKNOWN_HIGH);
-      end
+      s1_first <= s0_position - 36'(L2_MARGIN);
+      s1_last <= s0_position + 36'(SPAN_LAST);
     end
   end
 
-  // Stage 2: both spans
-  assign s1_last1_sum = s1_position + BLOCK_LAST;
-  assign s1_low_sum = s1_position + 36'(signed'(s1_low_offset));
-  assign s1_high_sum = s1_position + 36'(signed'(s1_high_offset));
-
+  // Stage 2: span words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_chan <= 4'd0;
       s2_slot <= 2'd0;
-      s2_first1 <= 32'd0;
-      s2_last1 <= 32'd0;
-      s2_first2 <= 32'd0;
-      s2_last2 <= 32'd0;
-      s2_l2_earlier <= 1'b0;
-      s2_l2_later <= 1'b0;
+      s2_first <= 32'd0;
+      s2_last <= 32'd0;
     end else begin
       s2_valid <= s1_valid && !moved(s1_chan);
       s2_chan <= s1_chan;
       s2_slot <= s1_slot;
-      s2_first1 <= s1_position[35:4];
-      s2_last1 <= s1_last1_sum[35:4];
-      s2_first2 <= s1_low_sum[35:4];
-      s2_last2 <= s1_high_sum[35:4];
-      s2_l2_earlier <= s1_low_offset[17];
-      s2_l2_later <= !s1_high_offset[17] && (s1_high_offset > 18'(BLOCK_SAMPLES - 1));
+      s2_first <= s1_first[35:4];
+      s2_last <= s1_last[35:4];
     end
   end
 
   // Stage 3: compare with the writer and one gap record
   // Every difference is taken on unwrapped word counts, so a lag of more than a ring lap stays visible.
-  // The lag limit is taken off the writer count once, so each band needs one subtraction for its excess.
   assign wr_limit = wr_count - LAG_LIMIT;
-  assign s2_spare1 = wr_count + ~s2_last1;
-  assign s2_spare2 = wr_count + ~s2_last2;
-  assign s2_span_first = s2_l2_earlier ? s2_first2 : s2_first1;
-  assign s2_span_last = s2_l2_later ? s2_last2 : s2_last1;
-  assign s2_before = gap_last[s2_slot] - s2_span_first;
-  assign s2_after = s2_span_last - gap_first[s2_slot];
+  assign s2_spare = wr_count + ~s2_last;
+  assign s2_before = gap_last[s2_slot] - s2_first;
+  assign s2_after = s2_last - gap_first[s2_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,10 +307,8 @@ module scheduler
       s3_chan <= 4'd0;
       s3_slot <= 2'd0;
       s3_started <= 1'b0;
-      s3_excess1 <= 32'd0;
-      s3_excess2 <= 32'd0;
-      s3_short1 <= 1'b1;
-      s3_short2 <= 1'b1;
+      s3_excess <= 32'd0;
+      s3_short <= 1'b1;
       s3_before <= 1'b0;
       s3_after <= 1'b0;
     end else begin
@@ -368,20 +318,17 @@ module scheduler
       s3_chan <= s2_chan;
       s3_slot <= s2_slot;
       s3_started <= started[s2_chan];
-      s3_excess1 <= wr_limit - s2_first1;
-      s3_excess2 <= wr_limit - s2_first2;
-      s3_short1 <= s2_spare1[31];
-      s3_short2 <= s2_spare2[31];
+      s3_excess <= wr_limit - s2_first;
+      s3_short <= s2_spare[31];
       s3_before <= s2_before[31];
       s3_after <= s2_after[31];
     end
   end
 
   // Stage 4: decide
-  assign s3_excess = ($signed(s3_excess1) > $signed(s3_excess2)) ? s3_excess1 : s3_excess2;
   assign s3_pending = gap_pending[s3_slot][s3_chan];
 
-  // Keep the larger excess of the two bands, saturated to 16 bits (26 ms of samples)
+  // Keep the excess saturated to 16 bits (26 ms of samples)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
@@ -389,8 +336,7 @@ module scheduler
       s4_fresh <= 1'b0;
       s4_chan <= 4'd0;
       s4_slot <= 2'd0;
-      s4_over1 <= 1'b0;
-      s4_over2 <= 1'b0;
+      s4_over <= 1'b0;
       s4_lost <= 16'd0;
       s4_available <= 1'b0;
       s4_hit <= 1'b0;
@@ -401,10 +347,9 @@ module scheduler
       s4_fresh <= s3_fresh;
       s4_chan <= s3_chan;
       s4_slot <= s3_slot;
-      s4_over1 <= !s3_excess1[31] && (s3_excess1 != 32'd0);
-      s4_over2 <= !s3_excess2[31] && (s3_excess2 != 32'd0);
+      s4_over <= !s3_excess[31] && (s3_excess != 32'd0);
       s4_lost <= (s3_excess[31:16] != 16'd0) ? 16'hFFFF : s3_excess[15:0];
-      s4_available <= !s3_short1 && !s3_short2;
+      s4_available <= !s3_short;
       s4_hit <= s3_pending && !s3_after && !(s3_before && !s3_started);
       s4_resolved <= s3_pending && !s3_after;
     end
@@ -422,7 +367,7 @@ module scheduler
              && !offered[s4_chan]
              && !held[s4_chan];
   end
-  assign s4_overrun = s4_over1 || s4_over2;
+  assign s4_overrun = s4_over;
 
   assign s4_gap_done = s4_active && s4_gap_ok && !gap_arrival && s4_resolved;
   assign s4_gap_hit = s4_gap_done && s4_hit;
@@ -484,7 +429,6 @@ module scheduler
   // Update channel flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_known <= '0;
       engine_busy <= '0;
       offered <= '0;
       held <= '0;
@@ -532,12 +476,10 @@ module scheduler
       end
       if (wb_done_0) begin
         engine_busy[wb_chan_0] <= 1'b0;
-        offset_known[wb_chan_0] <= 1'b1;
         reloaded[wb_chan_0] <= 1'b0;
       end
       if (wb_done_1) begin
         engine_busy[wb_chan_1] <= 1'b0;
-        offset_known[wb_chan_1] <= 1'b1;
         reloaded[wb_chan_1] <= 1'b0;
       end
 
@@ -572,7 +514,6 @@ module scheduler
           started[c] <= 1'b0;
           held[c] <= 1'b0;
           ready[c] <= 1'b0;
-          offset_known[c] <= 1'b0;
           gap_flag[c] <= 1'b0;
           overrun_flag[c] <= 1'b0;
           reloaded[c] <= offered[c]
@@ -607,7 +548,6 @@ module scheduler
     if (!rst_n) begin
       gap_length_kept <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
-        l2_offset[c] <= 16'd0;
         applied_seqs[c] <= 8'd0;
         gap_length[c] <= 16'd0;
         gap_length_slot[c] <= 2'd0;
@@ -624,11 +564,9 @@ module scheduler
           lost_length[c] <= 16'd0;
         end else begin
           if (wb_done_0 && (wb_chan_0 == 4'(c))) begin
-            l2_offset[c] <= wb_l2_offset_0;
             applied_seqs[c] <= wb_seqs_0;
           end
           if (wb_done_1 && (wb_chan_1 == 4'(c))) begin
-            l2_offset[c] <= wb_l2_offset_1;
             applied_seqs[c] <= wb_seqs_1;
           end
           if (s4_gap_hit && s4_newer && (s4_chan == 4'(c))) begin

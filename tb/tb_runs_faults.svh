@@ -133,15 +133,75 @@ task automatic run_fault_drain_after_reset();
     fail("F1: no read was taken in a drain window after a reset stop");
 endtask
 
+// F2: replay post that raises the L2 offset of a channel at the front of the ring
+// The design asserts that no block reads a slot at or beyond the write count as the core sees it. That
+// assertion is the check here, because the stale word that such a read returns is not visible at the ports.
+task automatic run_fault_replay_offset();
+  int channel;
+  logic [63:0] command;
+  logic [63:0] config_word;
+  logic [63:0] status;
+  logic [3:0] applied_before;
+  bit posted;
+
+  load_case("single");
+  power_on();
+  apply_setup(0, 16'hFFFF, 1'b1);
+  channel = 0;
+  while (!enable_mask[channel])
+    channel++;
+
+  // Start at L2 offset 0 with replay on and the CPU offset at +32 samples
+  command = setup_ctx[channel * 16 + W_CMD_REPLAY];
+  command[31:16] = 16'd0;
+  cpu_write(ctx_address(channel, W_CMD_REPLAY), command);
+  config_word = setup_ctx[channel * 16 + W_CFG_CPU];
+  config_word[63] = 1'b1;
+  config_word[55:40] = 16'd32;
+  cpu_write(ctx_address(channel, W_CFG_CPU), config_word);
+  cpu_write(REG_CHAN_ENABLE, 64'(1) << channel);
+  note($sformatf("F2: channel %0d enabled at L2 offset 0, l2_offset_cpu +32, replay on", channel));
+
+  start_stream(32'h4000_0000);
+  #(20000.0);
+  cpu_read(REG_CHAN_STATUS + 24'(channel), status);
+  applied_before = status[51:48];
+
+  // Wait for the first replay post to be applied
+  posted = 1'b0;
+  for (int i = 0; i < 60 && !posted; i++) begin
+    #(100000.0);
+    cpu_read(REG_CHAN_STATUS + 24'(channel), status);
+    posted = (status[51:48] != applied_before);
+  end
+  if (!posted) begin
+    fail("F2: no replay post was applied");
+    return;
+  end
+  cpu_read(ctx_address(channel, W_CMD_REPLAY), command);
+  note($sformatf("F2: replay post applied, CMD_REPLAY %016h", command));
+  if ($signed(command[31:16]) != 32)
+    fail($sformatf("F2: the post set L2 offset %0d, expected 32", $signed(command[31:16])));
+
+  // Run on at the new offset
+  #(100000.0);
+  cpu_read(REG_CHAN_STATUS + 24'(channel), status);
+  if (status[FLAG_OVERRUN] || status[FLAG_GAP] || !status[60])
+    fail($sformatf("F2: channel flags %02h after the post", status[63:56]));
+  note("F2: 100 us at the raised offset without a read past the write count");
+endtask
+
 // Run one fault case, or all of them
 task automatic run_fault(input string name);
   bit all;
 
   all = (name == "faults");
-  if (!all && name != "fault_drain_after_reset") begin
+  if (!all && name != "fault_drain_after_reset" && name != "fault_replay_offset") begin
     fail($sformatf("unknown test %s", name));
     return;
   end
   if (all || name == "fault_drain_after_reset")
     run_fault_drain_after_reset();
+  if (all || name == "fault_replay_offset")
+    run_fault_replay_offset();
 endtask
