@@ -278,6 +278,18 @@ be run alone by the name in the last column.
      - ``+test=fault_replay_offset``: the assertion inside the block is the
        check, because the stale words do not reach a port in a form that
        the model can predict after a post
+   * - F3
+     - A stop request is held for one ``ref_clk`` cycle. The core drains,
+       halts and restarts within three core_clk cycles, shorter than a
+       ``ref_clk`` period, so ``pm_stop_ack[0]`` can miss the stop (6 of 24
+       trials). The ring_clk synchronizer can miss the 38.5 ns request
+       altogether, and the ring domain then never stops.
+     - high
+     - The time base holds each stop request until its domain's stopped
+       flag has returned, so the domain stays halted until the ack has been
+       raised.
+     - ``+test=fault_stop_withdrawn``: 24 one-cycle requests on each domain,
+       each acknowledged and released
 
 Open weaknesses
 ---------------

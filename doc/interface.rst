@@ -164,8 +164,9 @@ passed.
        packets of at most 14 bytes.
 
 The ack falls within 0.5 us of the request falling, in all domains. A request
-lowered before its ack rose is not lost. The domain completes the stop,
-raises the ack and then restarts. A request that is high when ``por_n`` rises
+lowered before its ack rose is not lost, even when it was high for a single
+``ref_clk`` cycle. The domain completes the stop, raises the ack and then
+restarts. A request that is high when ``por_n`` rises
 stops the domain as soon as its synchronizers release it.
 
 ``pm_soft_rst[d]`` is a level. Hold it high for at least four ``ref_clk``

@@ -461,7 +461,10 @@ domain synchronizes it into its free-running clock. The domain then drains,
 lowers its gate enable and reports stopped, and the flag returns through a
 synchronizer to ``pm_stop_ack[d]``. Restart is the reverse. When
 ``pm_stop_req[d]`` falls, the gate opens, two gated edges pass, and then the
-stopped flag clears and the ack falls.
+stopped flag clears and the ack falls. The time base holds the registered
+request until the stopped flag has returned, so a request that falls before
+its ack still completes the stop, and the ack rises before the domain
+restarts.
 
 .. list-table::
    :header-rows: 1

@@ -22,13 +22,15 @@ module timebase (
   logic        epoch_on;
 
   // Register the power-manager handshake at the pins
+  // A stop request is held until its domain reports stopped. A request lowered earlier could be missed by
+  // the slower ring_clk, or the domain could stop and restart before its stopped flag reached ref_clk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_req_ref <= '0;
       soft_rst_ref <= '0;
       pm_stop_ack  <= '0;
     end else begin
-      stop_req_ref <= pm_stop_req;
+      stop_req_ref <= pm_stop_req | (stop_req_ref & ~stopped_ref);
       soft_rst_ref <= pm_soft_rst;
       pm_stop_ack  <= stopped_ref;
     end

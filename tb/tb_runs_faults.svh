@@ -133,6 +133,100 @@ task automatic run_fault_drain_after_reset();
     fail("F1: no read was taken in a drain window after a reset stop");
 endtask
 
+// Count the rising edges of each ack
+int ack_rises [3] = '{0, 0, 0};
+
+always @(posedge pm_stop_ack[0])
+  ack_rises[0]++;
+
+always @(posedge pm_stop_ack[1])
+  ack_rises[1]++;
+
+always @(posedge pm_stop_ack[2])
+  ack_rises[2]++;
+
+// Time the last ring_clk rise
+realtime ring_rise_time = 0.0;
+
+always @(posedge ring_clk)
+  ring_rise_time = $realtime;
+
+// Wait for a ref_clk rise after which the next one is just past a ring_clk rise
+// A one-cycle request registered on that next rise then ends before ring_clk samples it.
+task automatic wait_ring_blind_phase();
+  realtime registered;
+  realtime since_ring;
+
+  for (int i = 0; i < 60; i++) begin
+    @(posedge ref_clk);
+    registered = $realtime + REF_PERIOD;
+    since_ring = registered - ring_rise_time;
+    while (since_ring >= RING_PERIOD)
+      since_ring -= RING_PERIOD;
+    if (since_ring > 0.2 && since_ring < RING_PERIOD - REF_PERIOD - 0.2)
+      return;
+  end
+  fail("F3: no ref_clk phase found that ring_clk cannot see");
+endtask
+
+// Raise a stop request for one ref_clk cycle and check that the stop completes
+task automatic withdrawn_stop(input int domain, input int trial, input real delay_ns, input bit blind,
+                              inout int missed);
+  int rises_before;
+
+  rises_before = ack_rises[domain];
+  if (blind)
+    wait_ring_blind_phase();
+  else
+    @(posedge ref_clk);
+  #(delay_ns);
+  pm_stop_req[domain] = 1'b1;
+  @(posedge ref_clk);
+  #(2.0);
+  pm_stop_req[domain] = 1'b0;
+
+  #(3000.0);
+  if (ack_rises[domain] == rises_before) begin
+    missed++;
+    fail($sformatf("F3: %s request %0d withdrawn before its ack, pm_stop_ack[%0d] never rose",
+                   domain_names[domain], trial, domain));
+  end
+  if (pm_stop_ack[domain] !== 1'b0)
+    fail($sformatf("F3: %s request %0d withdrawn, ack still high after 3 us", domain_names[domain], trial));
+endtask
+
+// Sweep the request over one ref_clk period
+task automatic withdrawn_stops(input int domain, input real step_ns);
+  int missed;
+
+  missed = 0;
+  for (int k = 0; k < 24; k++)
+    withdrawn_stop(domain, k, 2.0 + real'(k) * step_ns, 1'b0, missed);
+  note($sformatf("F3: 24 withdrawn %s stop requests, %0d acks missed", domain_names[domain], missed));
+endtask
+
+// F3: stop requests lowered before their ack
+task automatic run_fault_stop_withdrawn();
+  int missed;
+
+  load_case("short");
+  power_on();
+  start_stream(0);
+  #(5000.0);
+
+  withdrawn_stops(CORE, 1.3);
+  cpu_check(REG_ID, ID_VALUE, "F3: ID after the withdrawn core stops");
+  withdrawn_stops(SMP, 1.1);
+  withdrawn_stops(RING, 1.7);
+
+  // Place ring requests where ring_clk cannot sample them
+  missed = 0;
+  for (int k = 0; k < 4; k++)
+    withdrawn_stop(RING, 24 + k, 2.0, 1'b1, missed);
+  note($sformatf("F3: 4 ring stop requests between two ring_clk samples, %0d acks missed", missed));
+  cpu_check(REG_ID, ID_VALUE, "F3: ID after the withdrawn ring stops");
+endtask
+
 // F2: replay post that raises the L2 offset of a channel at the front of the ring
 // The design asserts that no block reads a slot at or beyond the write count as the core sees it. That
 // assertion is the check here, because the stale word that such a read returns is not visible at the ports.
@@ -196,12 +290,14 @@ task automatic run_fault(input string name);
   bit all;
 
   all = (name == "faults");
-  if (!all && name != "fault_drain_after_reset" && name != "fault_replay_offset") begin
+  if (!all && name != "fault_drain_after_reset" && name != "fault_stop_withdrawn" && name != "fault_replay_offset") begin
     fail($sformatf("unknown test %s", name));
     return;
   end
   if (all || name == "fault_drain_after_reset")
     run_fault_drain_after_reset();
+  if (all || name == "fault_stop_withdrawn")
+    run_fault_stop_withdrawn();
   if (all || name == "fault_replay_offset")
     run_fault_replay_offset();
 endtask
