@@ -237,7 +237,8 @@ Review of the frozen RTL
 ------------------------
 
 Each failing case below is a part of ``+test=faults``, and each part can also
-be run alone by the name in the last column.
+be run alone by the name in the last column. All four failed on the frozen
+RTL and pass with the fix.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +291,18 @@ be run alone by the name in the last column.
        raised.
      - ``+test=fault_stop_withdrawn``: 24 one-cycle requests on each domain,
        each acknowledged and released
+   * - F4
+     - Six stretches of one unwritten slot each arrive while the core is
+       stopped. The four-entry gap FIFO is full after four, and the fifth
+       record keeps growing over every written slot until the core restarts
+       (50 slots reported for one).
+     - high
+     - A waiting record keeps its end at its last unwritten slot. A further
+       stretch is merged into it, and the merged record is specified to
+       include the written slots between the stretches, because one record
+       cannot hold two stretches apart.
+     - ``+test=fault_gap_full``: five stretches give GAP_LAST {slot, 1}, and
+       six give the merged record {fifth slot, 26}
 
 Open weaknesses
 ---------------

@@ -134,6 +134,14 @@ gap. It is not written, and it is reported in a gap record (``GAP_LAST``) and
 in the flags of each channel whose block overlaps it. ``WR_COUNT`` advances
 through gaps, and written slots and gaps together account for each slot once.
 
+The exception is a core stop or core reset with more than four gap
+stretches. The first four keep exact records, and the fifth and all later
+stretches are merged into one record that runs from the first slot of the fifth to the
+last slot of the latest, including the written slots between them. For
+example, stretches at slots 100, 125, 150, 175, 200 and 225, one slot each,
+give the records {100, 1} to {175, 1} and then {200, 26}. The merging is
+described in *L2 correlator specification*, section Gaps.
+
 Power-manager handshake
 -----------------------
 

@@ -676,6 +676,18 @@ that lies wholly before the channel's first block after an enable is not
 flagged. The channel keeps the length of the newest gap that it crossed. A
 channel that crosses a gap older than the last four records is not flagged.
 
+The records cross through a four-entry FIFO, which the core does not read
+while its clock is stopped or it is in reset. A record that finds the FIFO
+full waits in sample capture with its end at its last unwritten slot, and it
+is pushed once the FIFO has room. A further stretch that ends while a record
+waits is merged into it, and the record then runs from the first slot of the
+waiting stretch to the last slot of the new one, up to 65,535 words. During
+one core stop or reset the first four stretches therefore keep exact records,
+and all later ones share a fifth. Every unwritten slot lies in a record, and
+a written slot lies in one only when it falls between merged stretches. The
+merged record cannot hold two stretches apart, so it reports the written
+slots between them as a gap.
+
 The epoch capture also runs on the free-running smp_clk. An epoch that
 falls inside a stop or a sample-side reset is captured at its true index,
 which is the index of the first sample captured after the epoch reaches

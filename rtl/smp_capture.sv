@@ -47,8 +47,10 @@ module smp_capture (
   logic        closed_next;
 
   logic        gap_open;
+  logic        gap_closed;
   logic [31:0] gap_start;
   logic [15:0] gap_len;
+  logic [31:0] gap_span;
   logic        gap_end;
 
   logic        epoch_seen;
@@ -126,23 +128,29 @@ module smp_capture (
   end
 
   // Track stretches of unwritten slots
-  assign gap_end    = gap_open && (ring_wr_en || (gap_len == 16'hFFFF));
+  // A record that meets a full FIFO waits with its end at its last unwritten slot. Another stretch that
+  // ends before the FIFO has room is merged into it, so the record then also spans the written slots between.
+  assign gap_span   = close_slot - gap_start + 32'd1;
+  assign gap_end    = gap_open && (gap_closed || ring_wr_en || (gap_len == 16'hFFFF));
   assign gap_push   = close && gap_end && !gap_full;
   assign gap_record = {gap_start, gap_len};
 
   always_ff @(posedge clk_free or negedge por_rst_n) begin
     if (!por_rst_n) begin
-      gap_open  <= 1'b0;
-      gap_start <= '0;
-      gap_len   <= '0;
+      gap_open   <= 1'b0;
+      gap_closed <= 1'b0;
+      gap_start  <= '0;
+      gap_len    <= '0;
     end else if (close) begin
       if (gap_push) begin
-        gap_open  <= !ring_wr_en;
-        gap_start <= close_slot;
-        gap_len   <= 16'd1;
+        gap_open   <= !ring_wr_en;
+        gap_closed <= 1'b0;
+        gap_start  <= close_slot;
+        gap_len    <= 16'd1;
       end else if (gap_open) begin
-        if (gap_len != 16'hFFFF) begin
-          gap_len <= gap_len + 16'd1;
+        gap_closed <= ring_wr_en;
+        if (!ring_wr_en) begin
+          gap_len <= (gap_span[31:16] != 16'd0) ? 16'hFFFF : gap_span[15:0];
         end
       end else if (!ring_wr_en) begin
         gap_open  <= 1'b1;

@@ -227,6 +227,66 @@ task automatic run_fault_stop_withdrawn();
   cpu_check(REG_ID, ID_VALUE, "F3: ID after the withdrawn ring stops");
 endtask
 
+// Drop smp_valid for samples first to first + count - 1
+task automatic invalid_samples(input int first, input int count);
+  do begin
+    @(posedge smp_clk);
+    #(1.0);
+  end while (driven_index() != first);
+  smp_valid_low = 1'b1;
+  repeat (count) begin
+    @(posedge smp_clk);
+    #(1.0);
+  end
+  smp_valid_low = 1'b0;
+endtask
+
+// Leave one unwritten slot in each of several stretches while the core is stopped
+// Every stretch drops lanes 4 to 6 of a slot 25 slots after the last one.
+task automatic stopped_core_gaps(input int stretches, output int first_slot [6]);
+  int slot;
+
+  pm_stop(CORE);
+  slot = driven_index() / 16 + 2;
+  for (int i = 0; i < stretches; i++) begin
+    first_slot[i] = slot;
+    invalid_samples(slot * 16 + 4, 3);
+    slot += 25;
+  end
+  #(20000.0);
+  pm_start(CORE);
+  #(10000.0);
+endtask
+
+// Read GAP_LAST and compare it with the expected record
+task automatic check_gap_last(input string what, input int first_slot, input int length);
+  logic [63:0] gap;
+
+  cpu_read(REG_GAP_LAST, gap);
+  note($sformatf("F4: %s, GAP_LAST first slot %0d, length %0d", what, gap[47:16], gap[15:0]));
+  if (gap[47:16] != 32'(first_slot) || gap[15:0] != 16'(length))
+    fail($sformatf("F4: %s, GAP_LAST reads slot %0d length %0d, expected slot %0d length %0d",
+                   what, gap[47:16], gap[15:0], first_slot, length));
+endtask
+
+// F4: gap records that meet a full gap FIFO while the core is stopped
+task automatic run_fault_gap_full();
+  int first_slot [6];
+
+  load_case("short");
+  power_on();
+  start_stream(32'h4000_0000);
+  #(20000.0);
+
+  // Fill the FIFO and hold a fifth record behind it
+  stopped_core_gaps(5, first_slot);
+  check_gap_last("five stretches in a stop", first_slot[4], 1);
+
+  // Merge a sixth stretch into the held record
+  stopped_core_gaps(6, first_slot);
+  check_gap_last("six stretches in a stop", first_slot[4], first_slot[5] - first_slot[4] + 1);
+endtask
+
 // F2: replay post that raises the L2 offset of a channel at the front of the ring
 // The design asserts that no block reads a slot at or beyond the write count as the core sees it. That
 // assertion is the check here, because the stale word that such a read returns is not visible at the ports.
@@ -290,7 +350,8 @@ task automatic run_fault(input string name);
   bit all;
 
   all = (name == "faults");
-  if (!all && name != "fault_drain_after_reset" && name != "fault_stop_withdrawn" && name != "fault_replay_offset") begin
+  if (!all && name != "fault_drain_after_reset" && name != "fault_stop_withdrawn" && name != "fault_gap_full"
+      && name != "fault_replay_offset") begin
     fail($sformatf("unknown test %s", name));
     return;
   end
@@ -298,6 +359,8 @@ task automatic run_fault(input string name);
     run_fault_drain_after_reset();
   if (all || name == "fault_stop_withdrawn")
     run_fault_stop_withdrawn();
+  if (all || name == "fault_gap_full")
+    run_fault_gap_full();
   if (all || name == "fault_replay_offset")
     run_fault_replay_offset();
 endtask
