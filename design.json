@@ -59,7 +59,8 @@
       "+test=gaps",
       "+test=delay_range",
       "+test=stop_restart_reset",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=faults"
     ]
   },
   "spec": "doc/spec.rst",

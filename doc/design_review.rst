@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed twice against the requirements before design work. The
 first review gave findings R1 to R11 and the second gave six further cases,
-S1 to S6. Each row gives the failing case, its severity, the fix that the
-specification now contains or the reason for none, and the run that covers
-it. Testbench runs are named by their ``+test`` argument, and all ten pass on
-the 12-channel design.
+S1 to S6. An independent review of the frozen RTL then gave F1 to F4, which
+were fixed after the freeze. Each row gives the failing case, its severity,
+the fix that the specification now contains or the reason for none, and the
+run that covers it. Testbench runs are named by their ``+test`` argument, and
+all eleven pass on the 12-channel design.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +232,77 @@ the 12-channel design.
        dumps, takes its commands and becomes free when disabled.
        ``+test=stop_restart``: core soft reset during a stop, channels
        resumed at their kept positions and compared with the model
+
+Review of the frozen RTL
+------------------------
+
+Each failing case below is a part of ``+test=faults``, and each part can also
+be run alone by the name in the last column. All four failed on the frozen
+RTL and pass with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - A core stop is taken while the core is in soft reset and a ring write
+       is outstanding. The stop controller flips the drain toggle and halts
+       at once, and the ring side never echoes the toggle, because the write
+       is served only after the reset. At the next core stop the toggle
+       flips back to the stale echo and the core halts without waiting for
+       the ring side. A read that the slice took in the drain window is left
+       for after the stop (fetch while stopped gives PENDING), which reopens
+       S2.
+     - high
+     - The drain toggle flips only when the last drain was echoed. Otherwise
+       the stop keeps the old toggle and waits for the ring side to echo it.
+     - ``+test=fault_drain_after_reset``: reads in the drain window after
+       nine reset stops that kept a write outstanding, each served before
+       the stop
+   * - F2
+     - A replay post raises a running channel's L2 offset from 0 to +32
+       samples. The scheduler still checks the channel's next block with the
+       offset of its last writeback, while the engine takes the new offset
+       at swap-in, so the first block after the post reads two L2 words that
+       are not written yet and gets the words of 512 slots earlier.
+     - high
+     - The scheduler checks every block on the L1 span widened by two words
+       on each side, which holds the L2 span for any offset up to 32
+       samples. The specification's rule that the L2 span uses the offset of
+       the last writeback is withdrawn. The ring reader asserts that each
+       block starts with its newest word written.
+     - ``+test=fault_replay_offset``: the assertion inside the block is the
+       check, because the stale words do not reach a port in a form that
+       the model can predict after a post
+   * - F3
+     - A stop request is held for one ``ref_clk`` cycle. The core drains,
+       halts and restarts within three core_clk cycles, shorter than a
+       ``ref_clk`` period, so ``pm_stop_ack[0]`` can miss the stop (6 of 24
+       trials). The ring_clk synchronizer can miss the 38.5 ns request
+       altogether, and the ring domain then never stops.
+     - high
+     - The time base holds each stop request until its domain's stopped
+       flag has returned, so the domain stays halted until the ack has been
+       raised.
+     - ``+test=fault_stop_withdrawn``: 24 one-cycle requests on each domain,
+       each acknowledged and released
+   * - F4
+     - Six stretches of one unwritten slot each arrive while the core is
+       stopped. The four-entry gap FIFO is full after four, and the fifth
+       record keeps growing over every written slot until the core restarts
+       (50 slots reported for one).
+     - high
+     - A waiting record keeps its end at its last unwritten slot. A further
+       stretch is merged into it, and the merged record is specified to
+       include the written slots between the stretches, because one record
+       cannot hold two stretches apart.
+     - ``+test=fault_gap_full``: five stretches give GAP_LAST {slot, 1}, and
+       six give the merged record {fifth slot, 26}
 
 Open weaknesses
 ---------------

@@ -461,7 +461,10 @@ domain synchronizes it into its free-running clock. The domain then drains,
 lowers its gate enable and reports stopped, and the flag returns through a
 synchronizer to ``pm_stop_ack[d]``. Restart is the reverse. When
 ``pm_stop_req[d]`` falls, the gate opens, two gated edges pass, and then the
-stopped flag clears and the ack falls.
+stopped flag clears and the ack falls. The time base holds the registered
+request until the stopped flag has returned, so a request that falls before
+its ack still completes the stop, and the ack rises before the domain
+restarts.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +479,10 @@ stopped flag clears and the ack falls.
        block of each engine with its writeback, pending context and product
        writes and a replay in progress. It then waits until the ring side
        echoes the drain toggle, which the ring side does once it has seen
-       core-ready low with no request outstanding.
+       core-ready low with no request outstanding. The toggle flips only when
+       the last drain was echoed. A drain ended by a reset can leave a
+       request outstanding and its toggle unechoed, and the next drain then
+       waits for that echo.
    * - smp
      - Stops at the next word boundary, or at once while ``smp_valid`` is
        low. A partial word is discarded and counted as a gap.
@@ -585,18 +591,23 @@ slot is a gap, is not written, and the ring keeps the word of 512 slots
 earlier there.
 
 The scheduler works on unwrapped 32-bit word counts, in which a lag of more
-than one lap stays visible. For a block at L1 position P the first word is P
->> 4 and the last is (P + 60 S - 1) >> 4. The L2 span uses the L2 offset of
-the channel's last writeback exactly. Until the channel's first writeback
-after a position load the offset is not known to the scheduler, and the L2
-span is then the L1 span widened by two words on each side. That covers any
-L2 offset up to 32 samples (0.8 us, about 240 m of ionospheric delay). The lag
-of a band is ``wr_count`` minus the first word of its span.
+than one lap stays visible. For a block at L1 position P the L1 span runs
+from word P >> 4 to word (P + 60 S - 1) >> 4. The L2 offset in force is read
+by the engine at swap-in, after the scheduler has checked the block, and a
+replay post can change it between two blocks. The scheduler therefore checks
+every block on the L1 span widened by two words on each side, which holds the
+L2 span for any L2 offset up to 32 samples (0.8 us, about 240 m of
+ionospheric delay). The lag is ``wr_count`` minus the first word of this
+span.
 
-A block may be offered when both rules hold on both bands:
+A block may be offered when both rules hold on the widened span:
 
 * Its newest word is written, that is last word < ``wr_count``.
 * Its oldest word lags the writer by at most 506 words.
+
+The ring reader asserts at the start of each prefetch that the newest word of
+both bands is below ``wr_count``, so a simulation stops on any read of a slot
+that is not written yet.
 
 The limit of 506 is the 512-word ring less a guard of 2 words and a dispatch
 allowance of 4 words. The guard covers the word being packed and the
@@ -605,11 +616,10 @@ from the check to the read of the oldest word, which is at most about 130
 cycles (the evaluation sweep, an offer held until the engine accepts it, the
 shadow fill and the prefetch queue), while 4 words are 184 cycles.
 
-A channel whose lag exceeds 506 words on either band at an evaluation is in
-overrun. It is held, its overrun flag is set, and its lost length is
-reported as the larger excess over 506 of the two bands, in words,
-saturating at 0xFFFF. It runs again only after you realign it by disabling
-it, writing ``POS`` and enabling it.
+A channel whose lag exceeds 506 words at an evaluation is in overrun. It is
+held, its overrun flag is set, and its lost length is reported as the excess
+over 506 of the widened span, in words, saturating at 0xFFFF. It runs again
+only after you realign it by disabling it, writing ``POS`` and enabling it.
 
 .. list-table:: Window derivation at S = 3
    :header-rows: 1
@@ -621,7 +631,7 @@ it, writing ``POS`` and enabling it.
    * - Ring
      - 512
      - 204.8 us
-   * - Largest L1 lag at an evaluation (506 less 2 for the L2 span)
+   * - Largest L1 lag at an evaluation (506 less 2 for the widened span)
      - 504
      - 201.6 us
    * - Block span, unaligned
@@ -665,6 +675,18 @@ finds that a block's span reaches a record, and the block still runs. A gap
 that lies wholly before the channel's first block after an enable is not
 flagged. The channel keeps the length of the newest gap that it crossed. A
 channel that crosses a gap older than the last four records is not flagged.
+
+The records cross through a four-entry FIFO, which the core does not read
+while its clock is stopped or it is in reset. A record that finds the FIFO
+full waits in sample capture with its end at its last unwritten slot, and it
+is pushed once the FIFO has room. A further stretch that ends while a record
+waits is merged into it, and the record then runs from the first slot of the
+waiting stretch to the last slot of the new one, up to 65,535 words. During
+one core stop or reset the first four stretches therefore keep exact records,
+and all later ones share a fifth. Every unwritten slot lies in a record, and
+a written slot lies in one only when it falls between merged stretches. The
+merged record cannot hold two stretches apart, so it reports the written
+slots between them as a gap.
 
 The epoch capture also runs on the free-running smp_clk. An epoch that
 falls inside a stop or a sample-side reset is captured at its true index,
@@ -993,10 +1015,10 @@ Verification
 The reference model, the test cases it generates and the self-checking
 testbench follow this specification. The testbench runs are ``workload``,
 ``stop_restart``, ``reset_core``, ``reset_smp``, ``reset_ring``,
-``ring_access``, ``epoch_replay``, ``review``, ``gaps`` and ``delay_range``,
-and all ten pass on the 12-channel design. The project's own scripts add the
-four-state Icarus run, the scan flush through each chain, the clock
-measurement and the floorplan check. The design review table names the run
+``ring_access``, ``epoch_replay``, ``review``, ``gaps``, ``delay_range`` and
+``faults``, and all eleven pass on the 12-channel design. The project's own
+scripts add the four-state Icarus run, the scan flush through each chain, the
+clock measurement and the floorplan check. The design review table names the run
 that covers each finding.
 
 Two results depend on clock-domain timing that the model does not simulate.
