@@ -57,7 +57,8 @@
       "+test=epoch_replay",
       "+test=review",
       "+test=gaps",
-      "+test=delay_range"
+      "+test=delay_range",
+      "+test=epoch_dump"
     ]
   },
   "spec": "doc/spec.rst",

@@ -76,11 +76,12 @@ class ChannelPlan:
 
     cn0 replaces the drawn C/N0. l1_turn moves the replica's L1 phase by that many quarter cycles, so a
     strong C/A signal can be put into the I taps. code_rate replaces the tracking code rate, so the
-    channel runs off the signal but steps its P generator up to two chips per engine cycle.
+    channel runs off the signal but steps its P generator up to two chips per engine cycle. ca_epoch
+    puts a C/A epoch of the signal on that sample index instead of clearing the measurement epochs.
     """
 
     def __init__(self, number, prn, start, l2_offset, l2_delay=None, cn0=None, l1_turn=0,
-                 code_rate=None):
+                 code_rate=None, ca_epoch=None):
         self.number = number
         self.prn = prn
         self.start = start
@@ -89,6 +90,7 @@ class ChannelPlan:
         self.cn0 = cn0
         self.l1_turn = l1_turn
         self.code_rate = code_rate
+        self.ca_epoch = ca_epoch
 
 
 def make_satellite(plan, rng, epochs):
@@ -105,6 +107,14 @@ def make_satellite(plan, rng, epochs):
     if plan.cn0 is not None:
         satellite.cn0_dbhz = plan.cn0
     period = codes.CA_LENGTH * codes.P_CHIPS_PER_CA
+
+    # Put the C/A period boundary half a sample before the planned sample, so the replica starts its
+    # period on that sample whatever the rounding of its rates
+    if plan.ca_epoch is not None:
+        lead = (plan.ca_epoch - 0.5) * satellite.chips_per_sample
+        satellite.first_chip = math.ceil((satellite.first_chip + lead) / period) * period - lead
+        return satellite
+
     for _ in range(64):
         first_ca = math.ceil(satellite.first_chip / period)
         chips = np.arange(first_ca, first_ca + 8) * period
@@ -171,12 +181,16 @@ def build(case, plans, lanes, replay_lag_blocks):
                                      signal.L2_IF_RATE, replay_lag_blocks)
         if result.worst_lag > ring.MAX_LAG_WORDS:
             raise SystemExit(f"{case.name}: channel {plan.number} lags {result.worst_lag} words")
+        if plan.ca_epoch is not None and result.both_results != 1:
+            raise SystemExit(f"{case.name}: channel {plan.number} has {result.both_results} blocks "
+                             f"with a dump and a snapshot, 1 planned")
         if case.replay_enable and result.replay_marks is None:
             raise SystemExit(f"{case.name}: channel {plan.number} never reaches its first replay")
         results[plan.number] = result
         print(f"{case.name}: channel {plan.number} PRN {plan.prn}: {result.blocks} blocks, "
               f"{len(result.dumps)} dumps, {len(result.products)} products, "
-              f"{len(result.snapshots)} snapshots, {len(result.replays)} replays, "
+              f"{len(result.snapshots)} snapshots, {result.both_results} with a dump, "
+              f"{len(result.replays)} replays, "
               f"lag up to {result.worst_lag} words ({time.time() - started:.1f} s)")
 
     write_case(case, plans, contexts, results, samples_l1, samples_l2, block_samples,
@@ -252,6 +266,10 @@ def write_case(case, plans, contexts, results, samples_l1, samples_l2, block_sam
     write_lines(folder / "product_counts.hex", product_counts, 8)
     write_lines(folder / "expect_ctx.hex", context_image, 16)
     write_lines(folder / "expect_pos.hex", positions, 12)
+    if any(plan.ca_epoch is not None for plan in plans):
+        planned = {plan.number: plan.ca_epoch for plan in plans if plan.ca_epoch is not None}
+        write_lines(folder / "ca_epochs.hex",
+                    [planned.get(number, NO_MARK) for number in range(channels)], 12)
     if case.replay_enable:
         write_lines(folder / "replay_vectors.hex", replay_lines, 16)
         write_lines(folder / "replay_marks.hex", marks, 12)
@@ -334,6 +352,24 @@ def delay_range_plans():
     ]
 
 
+def epoch_dump_plans(lanes):
+    # Every channel starts on the block grid that puts the model's epoch on sample 60 of a block, and its
+    # C/A epoch lies in that block: on its first sample, on its last, and in between. The bench's epoch
+    # lands 4 samples after the model's, where channel 7 takes both on one sample. Any latency below 60
+    # samples keeps the epoch in the same block.
+    block_samples = 60 * lanes
+    epoch = EPOCH_SPACING
+    grid = epoch - 60
+    offsets = (-60, -21, 0, 4, 37, block_samples - 61)
+    numbers = (1, 2, 4, 7, 9, 11)
+    prns = (6, 13, 18, 23, 26, 30)
+    plans = []
+    for k, (number, prn, offset) in enumerate(zip(numbers, prns, offsets)):
+        start = grid - block_samples * ((grid - 1024) // block_samples) + 3 * block_samples * k
+        plans.append(ChannelPlan(number, prn, start, 2, ca_epoch=epoch + offset))
+    return plans
+
+
 def generate(name, replay_lag_blocks=1):
     lanes = samples_per_cycle()
     channels = channel_count(lanes)
@@ -346,6 +382,9 @@ def generate(name, replay_lag_blocks=1):
     if name == "delay_range":
         return build(Case("delay_range", 0.8, False, False, seed=13), delay_range_plans(), lanes,
                      replay_lag_blocks)
+    if name == "epoch_dump":
+        return build(Case("epoch_dump", 1.1, False, True, seed=15), epoch_dump_plans(lanes), lanes,
+                     replay_lag_blocks)
     if name == "workload":
         return build(Case("workload", 5.5, True, True, seed=14), workload_plans(channels), lanes,
                      replay_lag_blocks)
@@ -354,7 +393,7 @@ def generate(name, replay_lag_blocks=1):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the l2corr test cases")
-    parser.add_argument("cases", nargs="*", default=["short", "single", "delay_range", "workload"])
+    parser.add_argument("cases", nargs="*", default=["short", "single", "delay_range", "epoch_dump", "workload"])
     parser.add_argument("--replay-lag-blocks", type=int, default=1,
                         help="blocks after the kicking block at which the model applies a replay post")
     arguments = parser.parse_args()

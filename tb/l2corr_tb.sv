@@ -227,7 +227,7 @@ module l2corr_tb;
       watchdog_us = 9000.0;
     else if (test_name == "stop_restart")
       watchdog_us = 3500.0;
-    else if (test_name == "epoch_replay" || test_name == "delay_range")
+    else if (test_name == "epoch_replay" || test_name == "delay_range" || test_name == "epoch_dump")
       watchdog_us = 2500.0;
     else if (test_name == "review")
       watchdog_us = 3000.0;
@@ -261,6 +261,8 @@ module l2corr_tb;
           run_gaps();
         else if (test_name == "delay_range")
           run_delay_range();
+        else if (test_name == "epoch_dump")
+          run_epoch_dump();
         else
           fail($sformatf("unknown test %s", test_name));
         finish_run();

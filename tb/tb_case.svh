@@ -20,6 +20,7 @@ logic [31:0] case_meta [0:31];
 logic [63:0] case_replay [0:CHANNELS*REPLAY_LINES-1];
 logic [47:0] case_marks [0:3*CHANNELS-1];
 logic [63:0] case_ctx_mask [0:15];
+logic [47:0] case_ca_epochs [0:CHANNELS-1];
 
 // Facts taken from the case
 int sample_count = 0;
@@ -164,6 +165,13 @@ task automatic load_replay_vectors();
   if (case_ctx_mask[0] != '1 || case_ctx_mask[W_CMD_REPLAY] != '1 || case_ctx_mask[W_REPLAY0] != '1)
     fail($sformatf("case %s: ctx_mask.hex hides a command or replay word", case_name));
   replay_vectors_loaded = 1'b1;
+endtask
+
+// Planned C/A epochs exist only where a case puts one next to the measurement epoch
+task automatic load_ca_epochs();
+  for (int c = 0; c < CHANNELS; c++)
+    case_ca_epochs[c] = '1;
+  $readmemh({"tests/cases/", case_name, "/ca_epochs.hex"}, case_ca_epochs);
 endtask
 
 // Marks of the first replay post: what it can reach, from the model

@@ -195,3 +195,60 @@ task automatic run_review();
 
   note("R3 and R9 and case 3 run in workload, R5 and R6 in gaps, R7 in delay_range");
 endtask
+
+// W2: the measurement epoch in a block with a C/A epoch
+// Every case channel has a C/A epoch in the block that holds the model's epoch. The design's epoch lands a
+// few samples after the model's, so the run first checks from EPOCH_INDEX that each block still holds both.
+task automatic run_epoch_dump();
+  logic [63:0] epoch;
+  logic [63:0] swap_max;
+  longint block_samples;
+  int shared;
+
+  load_case("epoch_dump");
+  load_ca_epochs();
+  power_on();
+  apply_setup(0, 16'hFFFF, 1'b0);
+  reset_scoreboard(enable_mask);
+  stream_done = 1'b0;
+  start_stream(0);
+  fork
+    begin
+      end_stream_at_case_end();
+      stream_done = 1'b1;
+    end
+    serve_until_stream_end();
+  join
+  check_case_end(0, enable_mask, 1'b1, 1'b1);
+  if (!epoch_irq_seen)
+    fail("W2: no epoch interrupt during the case");
+
+  // Check that the epoch shares a block with every planned C/A epoch
+  cpu_read(REG_EPOCH_INDEX, epoch);
+  block_samples = 60 * SAMPLES_PER_CYCLE;
+  shared = 0;
+  for (int c = 0; c < CHANNELS; c++) begin
+    longint epoch_block;
+    longint dump_block;
+
+    if (!enable_mask[c] || case_ca_epochs[c] == '1)
+      continue;
+    epoch_block = (longint'(epoch[47:0]) - longint'(case_start(c))) / block_samples;
+    dump_block = (longint'(case_ca_epochs[c]) - longint'(case_start(c))) / block_samples;
+    if (epoch_block != dump_block)
+      fail($sformatf("W2: channel %0d has its C/A epoch at %0d in block %0d, the epoch at %0d in block %0d",
+                     c, case_ca_epochs[c], dump_block, epoch[47:0], epoch_block));
+    else
+      shared++;
+  end
+  if (shared == 0)
+    fail("W2: the case plans no C/A epoch next to the measurement epoch");
+  note($sformatf("W2: %0d channels took a dump and a snapshot in one block, epoch index %0d", shared, epoch[47:0]));
+  check_snapshots(enable_mask, -1, '0, '0);
+
+  // Read the longest swap of the run
+  cpu_read(REG_SWAP_MAX, swap_max);
+  if (swap_max[7:0] > 8'd4)
+    fail($sformatf("W2: SWAP_MAX %0d is over the 4 cycles allowed for a swap", swap_max[7:0]));
+  note($sformatf("W2: SWAP_MAX %0d cycles", swap_max[7:0]));
+endtask
