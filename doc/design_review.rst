@@ -5,8 +5,8 @@ The plan was reviewed twice against the requirements before design work. The
 first review gave findings R1 to R11 and the second gave six further cases,
 S1 to S6. Each row gives the failing case, its severity, the fix that the
 specification now contains or the reason for none, and the run that covers
-it. Testbench runs are named by their ``+test`` argument, and all ten pass on
-the 12-channel design.
+it. Testbench runs are named by their ``+test`` argument, and all eleven pass
+on the 12-channel design.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ the 12-channel design.
      - Every context word has one writer. The register bridge and replay
        each own a command word with a sequence count. The engine records
        the counts it applied in its state and never writes a command word.
-       A swap reads eight words and writes 6, 8 or 10 (see W2 below).
+       A swap reads eight words and writes 6 or 8 (see W2 below).
      - ``+test=review``: sixteen ``CMD_CPU`` posts at stepped phases of the
        block, each read back and applied, final context compared with the
        model. ``+test=epoch_replay``: a replay command posted
@@ -236,10 +236,10 @@ Open weaknesses
 ---------------
 
 Three changes were made after the first integration: ``SAMPLES_PER_CYCLE``
-is 3, every block runs its full length with a writeback of up to 10 words,
-and replay posts land while the channel keeps running. They have not had a
-review of their own. The weaknesses known from building and testing the
-design are listed below and stay open.
+is 3, every block runs its full length, and replay posts land while the
+channel keeps running. They have not had a review of their own. The
+weaknesses known from building and testing the design are listed below. W2
+has been fixed in the RTL since, and the others stay open.
 
 .. list-table::
    :header-rows: 1
@@ -257,12 +257,18 @@ design are listed below and stay open.
        leaner implementation.
      - *Run 01: first synthesis and the choice of SAMPLES_PER_CYCLE*
    * - W2
-     - A block that holds both a C/A epoch and the measurement epoch writes
-       back 10 words, more than the eight per swap of the requirements. It
-       keeps the swap within four cycles and the snapshot exact.
-     - Two extra context writes in about one block per channel and epoch.
-     - No run aims at it. The cases keep the model's epochs at least 600
-       samples from every C/A epoch.
+     - A block that held both a C/A epoch and the measurement epoch wrote
+       back 10 words, more than the eight per swap of the requirements.
+     - Fixed. The engine writes the snapshot pair from a separate buffer
+       before the writeback starts, and a writeback is 6 or 8 words. Such a
+       block still takes ten context writes, two of them outside the swap.
+       The swap stays within four cycles and the snapshot exact.
+     - ``+test=epoch_dump``: six channels have a C/A epoch in the block of
+       the measurement epoch, on its first and last sample and on the epoch
+       sample itself. Dumps, snapshots and contexts are compared with the
+       model. An assertion in the engine, not a port check, allows at most
+       eight writes from ``STATE0`` to the writeback report, and it fails
+       this run on the RTL before the fix
    * - W3
      - A swap cycle is counted only once the accepted next block is at
        least 21 cycles old.

@@ -120,25 +120,31 @@ aligned, else 13. A C/A period (40,000 samples) and the shortest epoch period
 one snapshot.
 
 At every block boundary the engine writes back the channel's state and the
-block's results and rereads the two command words, even when the next block
-is for the same channel on the same engine. A swap therefore always reads
-eight words (``CMD_CPU``, ``CMD_REPLAY``, ``STATE0`` to ``STATE5``). It writes
-``STATE0`` to ``STATE5``, then ``DUMP0`` and ``DUMP1`` when the block latched a
-dump, then ``SNAP0`` and ``SNAP1`` when it latched a snapshot, which is 6, 8 or
-10 words.
+block's dump and rereads the two command words, even when the next block is
+for the same channel on the same engine. A swap therefore always reads eight
+words (``CMD_CPU``, ``CMD_REPLAY``, ``STATE0`` to ``STATE5``). Its writeback
+writes ``STATE0`` to ``STATE5``, then ``DUMP0`` and ``DUMP1`` when the block
+latched a dump, which is 6 or 8 words. No swap moves more than eight words
+each way.
 
-Note that the rare block that holds both a C/A epoch and the measurement
-epoch writes 10 words, which exceeds the eight words per swap in the
-requirements. This is accepted because it keeps every swap within four
-cycles and the snapshot exact. Ending a block early at the second result
-instead made blocks as short as a few cycles, the next fill could not
-complete in time, and a swap then idled the engine for up to 37 cycles. The
-two extra writes go to the context port behind the next block's fill reads
-and take no NCO cycle.
+A snapshot is written outside the swap. When the block's last group leaves
+the code-generator stage, the engine loads the snapshot pair into a separate
+buffer and writes ``SNAP0`` and then ``SNAP1``. On the engine's context port
+these writes come after fill reads and before writeback writes. The
+writeback cannot start until the last group has left the pipeline, so the
+pair always lands before ``STATE0``, while the channel is still busy. The
+buffer is loaded again at the next block end, at least 61 cycles later.
+
+In the rare block that holds both a C/A epoch and the measurement epoch, the
+context port therefore still takes ten writes, but only the eight of the
+writeback belong to the swap. The swap stays within four cycles and the
+snapshot is exact. Ending a block early at the second result is not an
+option, because blocks then became as short as a few cycles, the next fill
+could not complete in time, and a swap idled the engine for up to 37 cycles.
 
 The next block's eight words are read into a shadow bank from the cycle in
 which the engine accepts the offer, and the engine's fill reads go ahead of
-its own writeback writes on its context port. The ring prefetch of the next
+its snapshot and writeback writes on its context port. The ring prefetch of the next
 block starts when the fourth word has returned. The bank select travels down
 the pipeline with the data, and each stage switches when the new channel's
 first group reaches it.
@@ -542,7 +548,7 @@ interface*, section Context words.
      - engine, at the writeback of a block with a dump
    * - 10, 11
      - ``SNAP0``, ``SNAP1``
-     - engine, at the writeback of a block with a snapshot
+     - engine, after a block with a snapshot and ahead of its writeback
    * - 12
      - ``REPLAY0``
      - replay
@@ -990,8 +996,8 @@ Verification
 The reference model, the test cases it generates and the self-checking
 testbench follow this specification. The testbench runs are ``workload``,
 ``stop_restart``, ``reset_core``, ``reset_smp``, ``reset_ring``,
-``ring_access``, ``epoch_replay``, ``review``, ``gaps`` and ``delay_range``,
-and all ten pass on the 12-channel design. The project's own scripts add the
+``ring_access``, ``epoch_replay``, ``review``, ``gaps``, ``delay_range`` and
+``epoch_dump``, and all eleven pass on the 12-channel design. The project's own scripts add the
 four-state Icarus run, the scan flush through each chain, the clock
 measurement and the floorplan check. The design review table names the run
 that covers each finding.

@@ -1527,10 +1527,12 @@ module engine
   logic [3:0]   wb_granted;
   logic [3:0]   wb_total;
   logic         wb_last_grant;
+  logic         ctx_snap;
 
   assign wb_free = (wb_state == WB_FREE);
-  assign wb_total = 4'd6 + (wb_dump_reg ? 4'd2 : 4'd0) + (wb_snap_reg ? 4'd2 : 4'd0);
-  assign wb_last_grant = (wb_state == WB_WRITE) && ctx_gnt && ctx_we && (wb_granted == wb_total - 4'd1);
+  assign wb_total = wb_dump_reg ? 4'd8 : 4'd6;
+  assign wb_last_grant = (wb_state == WB_WRITE) && ctx_gnt && ctx_we && !ctx_snap
+                         && (wb_granted == wb_total - 4'd1);
 
   // The writeback buffer takes every field from a register one cycle after the stage that last wrote it,
   // so no stage logic reaches the buffer. Each register holds its end value in that cycle because the next
@@ -1645,22 +1647,13 @@ module engine
     end
   end
 
-  // Writeback words: six state words, then the dump pair, then the snapshot pair
+  // Writeback words: six state words, then the dump pair
   logic [63:0]     wb_word;
   logic [7:0]      wb_word_addr;
   logic [3:0][3:0] wb_slice_issued;
   logic            wb_take_word;
 
-  always_comb begin
-    wb_word_addr = {wb_chan_reg, wb_issued + 4'd2};
-    if (wb_issued >= 4'd6) begin
-      if (wb_dump_reg && !wb_issued[3]) begin
-        wb_word_addr = {wb_chan_reg, 3'b100, wb_issued[0]};
-      end else begin
-        wb_word_addr = {wb_chan_reg, 3'b101, wb_issued[0]};
-      end
-    end
-  end
+  assign wb_word_addr = {wb_chan_reg, wb_issued + 4'd2};
 
   // Select each 16-bit slice of the word with its own copy of the word count to split the select fanout
   for (genvar slice = 0; slice < 4; slice++) begin : g_wb_slice
@@ -1689,27 +1682,27 @@ module engine
     always_comb begin
       wb_word[16 * slice +: 16] = wb_st[64 * index[2:0] + 16 * slice +: 16];
       if (index >= 4'd6) begin
-        if (wb_dump_reg && !index[3]) begin
-          wb_word[16 * slice +: 16] = index[0] ? wb_dump1[16 * slice +: 16] : wb_dump0[16 * slice +: 16];
-        end else begin
-          wb_word[16 * slice +: 16] = index[0] ? wb_snap1[16 * slice +: 16] : wb_snap0[16 * slice +: 16];
-        end
+        wb_word[16 * slice +: 16] = index[0] ? wb_dump1[16 * slice +: 16] : wb_dump0[16 * slice +: 16];
       end
     end
   end
 
-  // Context port, shadow fill reads ahead of writeback writes
+  // Context port, shadow fill reads, then snapshot writes, then writeback writes
   // The scheduler offers a channel only after its writeback is accepted, so a fill never reads a word that
   // the pending writeback still has to write.
+  // The snapshot pair is written on its own while the writeback waits for the pipeline to drain, so it
+  // always precedes STATE0 and the channel is still busy when it lands.
 
   logic request_free;
   logic fill_request;
+  logic snap_request;
+  logic snap_second;
   logic wb_request;
 
   assign request_free = !ctx_req || ctx_gnt;
   assign fill_request = (fill_state == FILL_READ) && (fill_issued < 4'd8);
   assign wb_request = (wb_state == WB_WRITE) && (wb_pos_phase == 2'd0) && (wb_issued < wb_total);
-  assign wb_take_word = request_free && !fill_request && wb_request;
+  assign wb_take_word = request_free && !fill_request && !snap_request && wb_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1720,11 +1713,18 @@ module engine
       wb_issued <= '0;
       wb_granted <= '0;
       fill_issued <= '0;
+      snap_request <= 1'b0;
+      snap_second <= 1'b0;
+      ctx_snap <= 1'b0;
     end else begin
       if (blk_accept) begin
         fill_issued <= '0;
       end
-      if (ctx_gnt && ctx_we) begin
+      if (wb_take_block && blk_has_snap) begin
+        snap_request <= 1'b1;
+        snap_second <= 1'b0;
+      end
+      if (ctx_gnt && ctx_we && !ctx_snap) begin
         wb_granted <= wb_granted + 4'd1;
       end
       if (wb_last_grant) begin
@@ -1734,11 +1734,20 @@ module engine
       if (request_free) begin
         ctx_req <= 1'b0;
         ctx_we <= 1'b0;
+        ctx_snap <= 1'b0;
         if (fill_request) begin
           ctx_req <= 1'b1;
           ctx_addr <= {fill_chan, fill_issued};
           ctx_wdata <= '0;
           fill_issued <= fill_issued + 4'd1;
+        end else if (snap_request) begin
+          ctx_req <= 1'b1;
+          ctx_we <= 1'b1;
+          ctx_addr <= {wb_chan_reg, 3'b101, snap_second};
+          ctx_wdata <= snap_second ? wb_snap1 : wb_snap0;
+          ctx_snap <= 1'b1;
+          snap_second <= 1'b1;
+          snap_request <= !snap_second;
         end else if (wb_request) begin
           ctx_req <= 1'b1;
           ctx_we <= 1'b1;
@@ -1750,6 +1759,13 @@ module engine
     end
   end
 
+  // The last snapshot pair is out before the next block end reloads its buffer
+  always_ff @(posedge clk) begin
+    if (wb_take_block) begin
+      assert (!snap_request);
+    end
+  end
+
   // Report the finished writeback, the fields hold until the next block ends
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1758,6 +1774,29 @@ module engine
     end else begin
       wb_done <= wb_last_grant;
       dump_event <= wb_last_grant && wb_dump_reg;
+    end
+  end
+
+  // Count the writes of each writeback at the context port
+  // A writeback opens with its STATE0 write and closes with wb_done, and a swap moves at most eight words
+  // each way. Only the assertion reads the count, so synthesis removes it.
+  logic [3:0] wb_port_writes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_port_writes <= '0;
+    end else if (ctx_gnt && ctx_we) begin
+      if (ctx_addr[3:0] == 4'd2) begin
+        wb_port_writes <= 4'd1;
+      end else if (wb_port_writes != 4'd15) begin
+        wb_port_writes <= wb_port_writes + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_done) begin
+      assert (wb_port_writes <= 4'd8);
     end
   end
 
