@@ -60,7 +60,8 @@
       "+test=delay_range",
       "+test=stop_restart_reset",
       "+test=test_mode",
-      "+test=faults"
+      "+test=faults",
+      "+test=epoch_dump"
     ]
   },
   "spec": "doc/spec.rst",
