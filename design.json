@@ -59,9 +59,7 @@
       "+test=gaps",
       "+test=delay_range",
       "+test=stop_restart_reset",
-      "+test=test_mode",
-      "+test=faults",
-      "+test=epoch_dump"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -228,14 +228,12 @@ module l2corr_tb;
       watchdog_us = 9000.0;
     else if (test_name == "stop_restart" || test_name == "stop_restart_reset")
       watchdog_us = 3500.0;
-    else if (test_name == "test_mode")
+    else if (test_name == "test_mode" || test_name == "delay_range" || test_name == "epoch_dump" || test_name == "gaps")
       watchdog_us = 2500.0;
-    else if (test_name == "epoch_replay" || test_name == "delay_range" || test_name == "epoch_dump")
-      watchdog_us = 2500.0;
+    else if (test_name == "epoch_replay")
+      watchdog_us = 5000.0;
     else if (test_name == "review")
-      watchdog_us = 3000.0;
-    else if (test_name == "gaps")
-      watchdog_us = 2000.0;
+      watchdog_us = 11000.0;
     else if (test_name.substr(0, 4) == "fault")
       watchdog_us = 9000.0;
 
@@ -262,11 +260,13 @@ module l2corr_tb;
           run_reset_ring();
         else if (test_name == "ring_access")
           run_ring_access();
-        else if (test_name == "epoch_replay")
+        else if (test_name == "epoch_replay") begin
           run_epoch_replay();
-        else if (test_name == "review")
+          run_epoch_dump();
+        end else if (test_name == "review") begin
           run_review();
-        else if (test_name == "gaps")
+          run_fault("faults");
+        end else if (test_name == "gaps")
           run_gaps();
         else if (test_name == "delay_range")
           run_delay_range();

@@ -709,6 +709,86 @@ task automatic check_origin(input int lane);
     note($sformatf("origin: invalid sample %0d recorded as a gap at word %0d", word * 16 + lane, word));
 endtask
 
+// Place channels a few blocks short of the latest epoch, round after round
+// Every other channel keeps running past the epoch. The others are moved back before it with SNAP0 cleared,
+// so that each of their epoch blocks can follow a block that has passed the epoch on the same engine.
+task automatic epoch_after_move(input logic [63:0] epoch);
+  int rank;
+  int rounds;
+  int missed;
+  bit passed;
+  logic [15:0] moved;
+  logic [63:0] wr_count;
+  logic [63:0] status;
+  logic [63:0] snap0;
+  logic [47:0] target;
+
+  // Keep valid samples coming past the end of the case
+  sample_offset = 32'h4000_0000;
+
+  rank = 0;
+  moved = '0;
+  for (int c = 0; c < CHANNELS; c++)
+    if (enable_mask[c]) begin
+      moved[c] = rank[0];
+      rank++;
+    end
+
+  rounds = 0;
+  missed = 0;
+  for (int r = 0; r < 8; r++) begin
+    // Stop before the moved channels would start beyond the ring
+    cpu_read(REG_WR_COUNT, wr_count);
+    if (longint'(wr_count[31:0]) - (longint'(epoch[47:0]) - 1200) / 16 > 470)
+      break;
+
+    // Move the channels back, each at its own distance from the epoch
+    cpu_write(REG_CHAN_ENABLE, {48'h0, enable_mask & ~moved});
+    #(2000.0);
+    rank = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (moved[c]) begin
+        cpu_write(ctx_address(c, W_SNAP0), 64'h0);
+        cpu_write(ctx_address(c, W_POS), {16'h0, epoch[47:0] - 48'(300 + 37 * r + 500 * rank)});
+        rank++;
+      end
+    cpu_write(REG_CHAN_ENABLE, {48'h0, enable_mask});
+    target = epoch[47:0] + 48'(60 * SAMPLES_PER_CYCLE);
+
+    // Wait until they have passed the epoch block
+    passed = 1'b0;
+    for (int i = 0; i < 20 && !passed; i++) begin
+      #(2000.0);
+      passed = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (moved[c]) begin
+          cpu_read(REG_CHAN_STATUS + 24'(c), status);
+          if (status[FLAG_OVERRUN])
+            fail($sformatf("epoch after move: channel %0d overran in round %0d", c, r));
+          if (status[47:0] < target)
+            passed = 1'b0;
+        end
+    end
+    if (!passed)
+      fail($sformatf("epoch after move: round %0d, channels still short of the epoch block after 40 us", r));
+
+    // Each moved channel must hold this epoch's snapshot again
+    for (int c = 0; c < CHANNELS; c++)
+      if (moved[c]) begin
+        cpu_read(ctx_address(c, W_SNAP0), snap0);
+        if (snap0[7:0] != epoch[55:48]) begin
+          missed++;
+          fail($sformatf("epoch after move: round %0d, channel %0d has snapshot seq %0d, epoch seq %0d",
+                         r, c, snap0[7:0], epoch[55:48]));
+        end
+      end
+    rounds++;
+  end
+  note($sformatf("epoch after move: %0d rounds, %0d snapshots missed", rounds, missed));
+  if (rounds < 4)
+    fail($sformatf("epoch after move: only %0d rounds before the ring limit", rounds));
+endtask
+
 task automatic run_gaps();
   real epoch_write;
   real epoch_due;
@@ -826,6 +906,8 @@ task automatic run_gaps();
         fail($sformatf("channel %0d crossed the stop without the gap flag", c));
     end
   note("R6: every channel snapshotted the epoch inside the stop and reported the gap");
+
+  epoch_after_move(epoch_after);
 endtask
 
 // Raise por_n in test mode with a read request already on its way
