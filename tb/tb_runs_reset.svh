@@ -799,6 +799,8 @@ task automatic run_gaps();
   logic [63:0] wr_count;
   int stop_edge;
   int mid_edge;
+  int stop_slot;
+  logic [63:0] gap;
 
   start_short_case();
   reset_scoreboard(16'h0);
@@ -837,6 +839,23 @@ task automatic run_gaps();
   check_gap_record("R6 stop with smp_valid low", mid_edge - 1, mid_edge + 1, start_request_edge[SMP],
                    start_ack_edge[SMP] + 16);
   note("R6: stop with smp_valid low in mid-word acknowledged and recorded");
+
+  // A stop in mid-word with smp_valid high first completes the word
+  // The request is raised at lane 1 to 3 and reaches the capture some 5 edges later, well before lane 15.
+  #(4000.0);
+  while (captured_index() % 16 != 1)
+    @(posedge smp_clk);
+  stop_slot = captured_index() / 16;
+  pm_stop(SMP);
+  #(2000.0);
+  pm_start(SMP);
+  #(4000.0);
+  cpu_read(REG_GAP_LAST, gap);
+  if (gap[47:16] != 32'(stop_slot + 1))
+    fail($sformatf("stop with smp_valid high requested in slot %0d, GAP_LAST starts at slot %0d, expected %0d",
+                   stop_slot, gap[47:16], stop_slot + 1));
+  else
+    note($sformatf("stop in slot %0d completed the word, gap from slot %0d", stop_slot, gap[47:16]));
 
   // Park the core until shortly before the epoch, which also overruns every channel
   // The stop ends 80 us early, because the status reads and the realignment below take about 40 us.
