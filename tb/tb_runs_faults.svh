@@ -241,15 +241,18 @@ task automatic invalid_samples(input int first, input int count);
   smp_valid_low = 1'b0;
 endtask
 
+// First slot of each stretch, kept outside the task because Icarus takes no unpacked array as a task port
+int stretch_slot [6];
+
 // Leave one unwritten slot in each of several stretches while the core is stopped
 // Every stretch drops lanes 4 to 6 of a slot 25 slots after the last one.
-task automatic stopped_core_gaps(input int stretches, output int first_slot [6]);
+task automatic stopped_core_gaps(input int stretches);
   int slot;
 
   pm_stop(CORE);
   slot = driven_index() / 16 + 2;
   for (int i = 0; i < stretches; i++) begin
-    first_slot[i] = slot;
+    stretch_slot[i] = slot;
     invalid_samples(slot * 16 + 4, 3);
     slot += 25;
   end
@@ -271,20 +274,18 @@ endtask
 
 // F4: gap records that meet a full gap FIFO while the core is stopped
 task automatic run_fault_gap_full();
-  int first_slot [6];
-
   load_case("short");
   power_on();
   start_stream(32'h4000_0000);
   #(20000.0);
 
   // Fill the FIFO and hold a fifth record behind it
-  stopped_core_gaps(5, first_slot);
-  check_gap_last("five stretches in a stop", first_slot[4], 1);
+  stopped_core_gaps(5);
+  check_gap_last("five stretches in a stop", stretch_slot[4], 1);
 
   // Merge a sixth stretch into the held record
-  stopped_core_gaps(6, first_slot);
-  check_gap_last("six stretches in a stop", first_slot[4], first_slot[5] - first_slot[4] + 1);
+  stopped_core_gaps(6);
+  check_gap_last("six stretches in a stop", stretch_slot[4], stretch_slot[5] - stretch_slot[4] + 1);
 endtask
 
 // F2: replay post that raises the L2 offset of a channel at the front of the ring
