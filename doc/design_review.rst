@@ -4,10 +4,11 @@ Design review
 The plan was reviewed twice against the requirements before design work. The
 first review gave findings R1 to R11 and the second gave six further cases,
 S1 to S6. An independent review of the frozen RTL then gave F1 to F4, which
-were fixed after the freeze. Each row gives the failing case, its severity,
-the fix that the specification now contains or the reason for none, and the
-run that covers it. Testbench runs are named by their ``+test`` argument, and
-all eleven pass on the 12-channel design.
+were fixed after the freeze, and the weakness W2 found in testing was fixed
+with them. Each row gives the failing case, its severity, the fix that the
+specification now contains or the reason for none, and the run that covers
+it. Testbench runs are named by their ``+test`` argument, and all twelve runs
+of the bench pass on the 12-channel design.
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +237,10 @@ all eleven pass on the 12-channel design.
 Review of the frozen RTL
 ------------------------
 
-Each failing case below is a part of ``+test=faults``, and each part can also
-be run alone by the name in the last column. All four failed on the frozen
-RTL and pass with the fix.
+Each failing case below runs as a part of ``+test=review``, after the plan
+review cases, and can also be run alone by the name in the last column
+(``+test=faults`` runs all four). All four failed on the frozen RTL and pass
+with the fix.
 
 .. list-table::
    :header-rows: 1
@@ -335,12 +337,13 @@ has been fixed in the RTL since, and the others stay open.
        before the writeback starts, and a writeback is 6 or 8 words. Such a
        block still takes ten context writes, two of them outside the swap.
        The swap stays within four cycles and the snapshot exact.
-     - ``+test=epoch_dump``: six channels have a C/A epoch in the block of
-       the measurement epoch, on its first and last sample and on the epoch
-       sample itself. Dumps, snapshots and contexts are compared with the
-       model. An assertion in the engine, not a port check, allows at most
-       eight writes from ``STATE0`` to the writeback report, and it fails
-       this run on the RTL before the fix
+     - ``+test=epoch_replay`` in its second part, or ``+test=epoch_dump``
+       alone: six channels have a C/A epoch in the block of the measurement
+       epoch, on its first and last sample and on the epoch sample itself.
+       Dumps, snapshots and contexts are compared with the model. An
+       assertion in the engine, not a port check, allows at most eight
+       writes from ``STATE0`` to the writeback report, and it fails this run
+       on the RTL before the fix
    * - W3
      - A swap cycle is counted only once the accepted next block is at
        least 21 cycles old.

@@ -1020,11 +1020,14 @@ Verification
 
 The reference model, the test cases it generates and the self-checking
 testbench follow this specification. The testbench runs are ``workload``,
-``stop_restart``, ``reset_core``, ``reset_smp``, ``reset_ring``,
-``ring_access``, ``epoch_replay``, ``review``, ``gaps``, ``delay_range`` and
-``faults``, and all eleven pass on the 12-channel design. The project's own
-scripts add the four-state Icarus run, the scan flush through each chain, the
-clock measurement and the floorplan check. The design review table names the run
+``stop_restart``, ``stop_restart_reset``, ``reset_core``, ``reset_smp``,
+``reset_ring``, ``ring_access``, ``test_mode``, ``epoch_replay``, ``review``,
+``gaps`` and ``delay_range``, and all twelve pass on the 12-channel design.
+The cases of the RTL review (F1 to F4) run as the last part of ``review``, and
+the ``epoch_dump`` case as the last part of ``epoch_replay``. Each of them can
+also be run alone by its own name. The project's own scripts add the
+four-state Icarus run, the scan flush through each chain, the clock
+measurement and the floorplan check. The design review table names the run
 that covers each finding.
 
 Two results depend on clock-domain timing that the model does not simulate.
