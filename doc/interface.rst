@@ -134,6 +134,14 @@ gap. It is not written, and it is reported in a gap record (``GAP_LAST``) and
 in the flags of each channel whose block overlaps it. ``WR_COUNT`` advances
 through gaps, and written slots and gaps together account for each slot once.
 
+The exception is a core stop or core reset with more than four gap
+stretches. The first four keep exact records, and the fifth and all later
+stretches are merged into one record that runs from the first slot of the fifth to the
+last slot of the latest, including the written slots between them. For
+example, stretches at slots 100, 125, 150, 175, 200 and 225, one slot each,
+give the records {100, 1} to {175, 1} and then {200, 26}. The merging is
+described in *L2 correlator specification*, section Gaps.
+
 Power-manager handshake
 -----------------------
 
@@ -164,8 +172,9 @@ passed.
        packets of at most 14 bytes.
 
 The ack falls within 0.5 us of the request falling, in all domains. A request
-lowered before its ack rose is not lost. The domain completes the stop,
-raises the ack and then restarts. A request that is high when ``por_n`` rises
+lowered before its ack rose is not lost, even when it was high for a single
+``ref_clk`` cycle. The domain completes the stop, raises the ack and then
+restarts. A request that is high when ``por_n`` rises
 stops the domain as soon as its synchronizers release it.
 
 ``pm_soft_rst[d]`` is a level. Hold it high for at least four ``ref_clk``
@@ -435,7 +444,7 @@ words 0 and 13 are writable at any time. Signed fields are two's complement.
      - ``CMD_REPLAY``
      - replay
      - [63:60] sequence count, [59:32] ``l2_rate``, [31:16] ``l2_offset``
-       (signed samples), [15:0] ``l2_phase_step``
+       (signed samples, at most 32 in size), [15:0] ``l2_phase_step``
    * - 2 to 7
      - ``STATE0`` to ``STATE5``
      - engine
@@ -686,7 +695,9 @@ Where requests meet
    * - Ring port A write and port B read of one sample word
      - Cannot happen. A block reads only slots below ``wr_count`` as the core
        sees it, and its oldest slot is at least 6 slots from being
-       overwritten when it is checked.
+       overwritten when it is checked. This holds for the first block after
+       a replay post that changes the L2 offset, because every block is
+       checked on its L1 span widened by 32 samples on each side.
    * - Write 1 to clear and a new event on one ``IRQ_STATUS`` bit
      - The bit stays set.
    * - Write to ``LOAD_TOTAL`` and counting in the same cycle
@@ -702,6 +713,12 @@ Where requests meet
    * - Ring request outstanding at a core soft reset
      - Executed exactly once after the reset ends, unless it had already
        been executed. Its result is held through the reset.
+   * - Core stop taken in reset with a ring request outstanding, then a
+       second core stop
+     - The request is executed once after the reset ends. The second stop
+       waits, as every core stop does, until the ring side reports no
+       request outstanding, so a request that the slice took before it saw
+       core-ready fall is executed before the core stops.
    * - Ring request outstanding at a ring soft reset
      - Executed exactly once by the core. Its result is discarded and a
        fetch gets ERROR, and new requests get BUSY until it is served.
