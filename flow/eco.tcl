@@ -66,11 +66,26 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000)}]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name [string map {[ _ ] _} [$bterm getName]]_port -net_name [string map {[ _ ] _} [$bterm getName]]_port
+  set name [string map {[ _ ] _} [$bterm getName]]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    # Put the buffer between the net and the port alone. A scan output shares
+    # its net with the logic behind the last flop of its chain, and in run 16 a
+    # buffer on the whole net sent that logic to the die edge and back
+    # (-0.391 ns from u_l1.offset[7] through scan_out[13]).
+    set port_net [odb::dbNet_create $block ${name}_port]
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_port]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_port -net_name ${name}_port
+  }
   incr port_buffers
 }
+global_connect
 puts "eco: $port_buffers ports buffered"
 
 # Buffer register clock pins with a slow edge

@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 CHECK_ENV = CHECK_ODB=$(PLACED_ODB) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORE_AREA="$$(python3 flow/outline.py core)"
 
 .PHONY: synth floorplan place place-only early check-floorplan place-report ci-place ci-place-db ci-checks flow-clean \
-    cts route final eco clock-report layout-picture power-sources signoff
+    cts route final eco eco-ports clock-report layout-picture power-sources signoff
 
 synth:
 	$(ORFS) synth
@@ -120,6 +120,21 @@ eco:
 	    RUN_SCRIPT=$(ECO_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
+
+# Port buffer repair on the repaired database (flow/eco_ports.tcl), in a flow
+# variant of its own
+ECO_PORTS_VARIANT ?= eco_ports
+ECO_PORTS_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/l2corr/$(ECO_PORTS_VARIANT)
+eco-ports:
+	mkdir -p $(ECO_PORTS_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_PORTS_RESULTS)/
+	cp flow/eco_ports.tcl $(ECO_PORTS_RESULTS)/eco_ports.tcl
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+	    FLOW_VARIANT=$(ECO_PORTS_VARIANT) RUN_SCRIPT=$(ECO_PORTS_RESULTS)/eco_ports.tcl RUN_LOG_NAME_STEM=eco_ports run
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+	    FLOW_VARIANT=$(ECO_PORTS_VARIANT) do-6_report
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+	    FLOW_VARIANT=$(ECO_PORTS_VARIANT) do-gds
 
 # Clock insertion and skew at both corners, on the final database with its
 # extracted parasitics
