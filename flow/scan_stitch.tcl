@@ -32,7 +32,7 @@ proc output_net {block inst} {
   return $net
 }
 
-# Tell whether a flop samples another domain straight from its D pin
+# Tell whether a flop is the first stage of a synchronizer
 proc first_sync_stage {inst domain_of} {
   set net [[iterm_of $inst D] getNet]
   if {$net eq "NULL"} {
@@ -41,6 +41,11 @@ proc first_sync_stage {inst domain_of} {
   set name [$inst getName]
   foreach driver [$net getITerms] {
     if {[$driver isOutputSignal]} {
+      # A constant D is the first stage of a reset synchronizer, whose
+      # crossing is its asynchronous reset
+      if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        return 1
+      }
       set source [[$driver getInst] getName]
       if {[dict exists $domain_of $source] && [dict get $domain_of $source] ne [dict get $domain_of $name]} {
         return 1
