@@ -359,7 +359,8 @@ has been fixed in the RTL since, and the others stay open.
        in the present box.
      - The insertion estimate is 2.65 ns against 2.7 ns.
      - ``make clock-report`` on the routed layout: 2.500 ns in run 12,
-       2.664 ns in run 13 and 2.605 ns in run 15 at the slow corner
+       2.664 ns in run 13, 2.605 ns in run 15 and 2.422 ns in run 16 at
+       the slow corner
    * - W6
      - The core drain waits for a replay in progress.
      - A core stop can take up to about 25 us to be acknowledged.
@@ -410,10 +411,13 @@ has been fixed in the RTL since, and the others stay open.
        now feeds each trailing SRAM pin from a nearby net of the register
        tree.
      - In run 13 the product SRAMs were clocked up to 0.43 ns after the
-       flops around them. In run 15 ``u_prod0`` and ``u_prod1`` are still
-       0.06 to 0.07 ns behind, and core_clk skew is 0.612 ns at the slow
-       corner, set by the free-running branch.
-     - ``make clock-report`` on the repaired layouts (*Run 13*, *Run 15*)
+       flops around them, and in run 15 ``u_prod0`` and ``u_prod1`` still
+       0.06 to 0.07 ns behind. From run 16 the tree stage gives each SRAM
+       clock pin its own tap, and every pin leads its flops by 0.12 to
+       0.18 ns at the slow corner. core_clk skew fell from 0.612 ns to
+       0.325 ns once the free-running branch sat beside its root gate.
+     - ``make clock-report`` on the repaired layouts (*Run 13*, *Run 15*,
+       *Run 16*)
    * - W15
      - The four-state check samples the control outputs once per cycle and
        counts X bytes of unwritten product slots in fetch data without

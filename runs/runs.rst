@@ -27,6 +27,8 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 13   606be49      post-route repair         +0.016      0.000      -0.073           0                 0      96,023 cells, 40.8%
 14   606be49      second post-route repair  -0.021      -0.057     +0.035           0                 [4]_   96,057 cells
 15   79102a2      clean make signoff        +0.085      0.000      +0.015           0                 0      95,796 cells, 40.8%
+16a  79102a2      stage fixes, repair       -0.391      -24.5      +0.031           0                 0      96,247 cells, 41.0%
+16b  79102a2      port buffer repair        -0.018      -0.021     +0.031           0                 0      96,248 cells, 41.0%
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -35,8 +37,8 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 .. [4] The detailed router left none; sign-off's DRC was not run on this layout.
 
 Run 11 gives timing after the clock trees and their repair, with placement parasitics
-and propagated clocks. Runs 12 to 15 give sign-off's whole run, before or after a
-post-route repair:
+and propagated clocks. Runs 12 to 16 give sign-off's whole run, before or after a
+post-route repair (16a and 16b are the two whole runs of run 16):
 setup at the slow corner, hold the worst of the three corners, and the area as cells
 and macros over the core box.
 
@@ -65,4 +67,6 @@ Record                          Decision
 ``r13_eco.rst``                 post-route repair with the sign-off parasitics, second whole sign-off
 ``r14_sram_taps.rst``           SRAM clock taps, slew and capacitance mended on sign-off parasitics
 ``r15_clean_signoff.rst``       ``make signoff`` from a clean clone, setup and hold met
+``r16_stage_fixes.rst``        clock, SRAM and electrical fixes in the stages that cause them,
+                                port buffers apart from the logic, release 1.0
 ==============================  ==========================================================
