@@ -27,7 +27,8 @@ hand-off views in `views/` and `build/views/` come from that database.
 SIGNOFF FAIL with 26 checks passed, `slack` failed and `mutants`, `crossings` and `electrical` open. `slack`
 failed because its row was added to `signoff/pending` only while the run went on; with that row the same
 database would read SIGNOFF OPEN, which has not been observed. The open items are listed under Sign-off
-state below.
+state below. That run was made in a checkout of commit cf7bd17, the layout's RTL, with the views and
+`signoff/pending` of this commit, since the RTL on main is newer than the layout.
 `signoff run --release` was not run on this database; it admits no open item, so its verdict would be
 FAIL.
 
