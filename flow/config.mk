@@ -63,6 +63,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Repair slew and capacitance with a margin at every stage. The placement
+# estimate read the product SRAM data inputs under their 0.595 ns limit and the
+# read registers under 300 fF, and run 16 routed them at up to 1.07 ns and
+# 324 fF, more than the post-route repair could mend.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 # Repair every failing endpoint, which are few once the engine paths are cut

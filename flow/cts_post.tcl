@@ -26,7 +26,7 @@ source $::env(L2CORR_SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-repair_design
+repair_design_helper
 detailed_placement
 
 # Take the non-default rules off the clock nets, because the incremental global
