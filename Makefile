@@ -10,6 +10,7 @@ help:
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model-test  run the reference model's self tests"
 	@echo "make lint        lint the RTL with Verilator"
+	@echo "make unit        build and run the unit benches of tests/unit"
 	@echo "make bench       signoff: lock, design and bench"
 	@echo "make mutants     signoff: mutants"
 	@echo "make place       flow through detailed placement"
@@ -53,9 +54,10 @@ include flow/flow.mk
 -include flow/views.mk
 -include tb/bench.mk
 -include scripts/scan.mk
+-include scripts/unit.mk
 
 # The placement runs beside the function checks, since neither reads the other
-ci: model-test
+ci: model-test unit
 	mkdir -p build
 	status=0; \
 	( $(MAKE) --no-print-directory ci-place > build/ci-place.log 2>&1; echo $$? > build/ci-place.status ) & \

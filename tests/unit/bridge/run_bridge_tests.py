@@ -2,12 +2,13 @@
 """Build and run the replay and register bridge unit benches."""
 
 import pathlib
+import shutil
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "bridge"
+BUILD = ROOT / "build" / "unit" / "bridge"
 
 PACKAGE = ["rtl/l2corr_pkg.sv"]
 REPLAY_RTL = PACKAGE + ["rtl/rotate_product.sv", "rtl/atan_cordic.sv", "rtl/replay.sv"]
@@ -36,6 +37,11 @@ def verdict(result):
 
 
 def main():
+    missing = [tool for tool in ("verilator", "iverilog", "vvp") if shutil.which(tool) is None]
+    if missing:
+        print("run_bridge_tests: FAIL, not found: " + " ".join(missing))
+        return 1
+
     BUILD.mkdir(parents=True, exist_ok=True)
     good = BUILD / "vectors"
     bad = BUILD / "vectors_bad"
@@ -52,9 +58,12 @@ def main():
         print(result.stdout.strip())
 
     # Build the Verilator benches
+    # The models are compiled without optimization, because each run takes under a second and the C++
+    # compile would otherwise dominate.
     for bench, sources in BENCHES.items():
         command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal",
-                   "-Wno-INITIALDLY", "-Wno-PROCASSINIT", "-Wno-DECLFILENAME", "-j", "4",
+                   "-Wno-INITIALDLY", "-Wno-PROCASSINIT", "-Wno-DECLFILENAME", "-j", "2",
+                   "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0",
                    "--top-module", bench, "-Mdir", str(BUILD / ("obj_" + bench))]
         command += sources + [str((HERE / (bench + ".sv")).relative_to(ROOT))]
         result = run(command, "build_%s.log" % bench)

@@ -5,7 +5,11 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/clocking
-build=$root/build/clocking/unit
+build=$root/build/unit/clocking
+if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
+  echo "run.sh: FAIL, PDK_ROOT does not hold ihp-sg13g2"
+  exit 1
+fi
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 simulators=("$@")
@@ -40,7 +44,9 @@ for simulator in "${simulators[@]}"; do
   echo "run.sh: building clocking_tb with $simulator"
   case $simulator in
     verilator)
-      build_command=(verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
+      # Compile the model without optimization, since the build takes far longer than the run
+      build_command=(verilator --binary --timing -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
+                     -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
                      -I"$here" --top-module clocking_tb --Mdir "$build/$simulator" -o clocking_tb "${sources[@]}")
       run_command=("$build/$simulator/clocking_tb") ;;
     icarus)
@@ -63,6 +69,8 @@ for simulator in "${simulators[@]}"; do
   if [ "$(grep "^clocking: " "$build/$simulator/run.log" | tail -n 1)" != "clocking: PASS" ]; then
     echo "run.sh: clocking_tb FAIL ($simulator)"
     status=1
+  else
+    echo "run.sh: clocking_tb PASS ($simulator)"
   fi
 done
 exit $status

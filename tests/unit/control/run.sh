@@ -4,7 +4,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/control
-build=$root/build/control/unit
+build=$root/build/unit/control
 if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
   echo "run.sh: FAIL, PDK_ROOT does not hold ihp-sg13g2"
   exit 1
@@ -37,10 +37,11 @@ for bench in "${benches[@]}"; do
       exit 2 ;;
   esac
 
+  # Compile the model without optimization, since the build takes far longer than the run
   echo "run.sh: building $bench"
   mkdir -p "$build/$bench"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-      --top-module ${bench}_tb --Mdir "$build/$bench" -o ${bench}_tb \
+  if ! verilator --binary --timing -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+      -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module ${bench}_tb --Mdir "$build/$bench" -o ${bench}_tb \
       "$root/rtl/l2corr_pkg.sv" "$root/rtl/$bench.sv" "${sources[@]}" "$here/${bench}_tb.sv" \
       > "$build/$bench/build.log" 2>&1; then
     tail -20 "$build/$bench/build.log"
@@ -54,6 +55,8 @@ for bench in "${benches[@]}"; do
   if [ "$(grep "^$bench: " "$build/$bench/run.log" | tail -n 1)" != "$bench: PASS" ]; then
     echo "run.sh: $bench FAIL"
     status=1
+  else
+    echo "run.sh: $bench PASS"
   fi
 done
 exit $status

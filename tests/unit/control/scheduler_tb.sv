@@ -11,6 +11,7 @@ module scheduler_tb;
   localparam int RUN_CYCLES = 62;
   localparam int GUARD_LAG = 510;
   localparam int HOLD_LAG = 506;
+  localparam int SPAN_MARGIN = 32;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -39,7 +40,6 @@ module scheduler_tb;
   logic        wb_done [2] = '{1'b0, 1'b0};
   logic [3:0]  wb_chan [2] = '{4'd0, 4'd0};
   logic [47:0] wb_pos [2] = '{48'd0, 48'd0};
-  logic [15:0] wb_l2_offset [2] = '{16'd0, 16'd0};
   logic [7:0]  wb_seqs [2] = '{8'd0, 8'd0};
   logic        drain_req = 1'b0;
   logic        sched_idle;
@@ -57,7 +57,6 @@ module scheduler_tb;
 
   // Bench model of each channel
   longint position [CHANNELS];
-  int     offset [CHANNELS];
   bit     model_busy [CHANNELS];
   int     blocks [CHANNELS];
   int     accepted [CHANNELS];
@@ -108,11 +107,11 @@ module scheduler_tb;
     .blk_valid_0(blk_valid[0]), .blk_chan_0(blk_chan[0]), .blk_pos_0(blk_pos[0]),
     .blk_accept_0(blk_accept[0]),
     .wb_done_0(wb_done[0]), .wb_chan_0(wb_chan[0]), .wb_pos_0(wb_pos[0]),
-    .wb_l2_offset_0(wb_l2_offset[0]), .wb_seqs_0(wb_seqs[0]),
+    .wb_seqs_0(wb_seqs[0]),
     .blk_valid_1(blk_valid[1]), .blk_chan_1(blk_chan[1]), .blk_pos_1(blk_pos[1]),
     .blk_accept_1(blk_accept[1]),
     .wb_done_1(wb_done[1]), .wb_chan_1(wb_chan[1]), .wb_pos_1(wb_pos[1]),
-    .wb_l2_offset_1(wb_l2_offset[1]), .wb_seqs_1(wb_seqs[1]),
+    .wb_seqs_1(wb_seqs[1]),
     .drain_req(drain_req),
     .sched_idle(sched_idle),
     .stat_req(stat_req),
@@ -139,16 +138,25 @@ module scheduler_tb;
     return sample >>> 4;
   endfunction
 
+  // L1 span widened by two words each side
+  function automatic longint first_word(input longint pos);
+    return word_of(pos - SPAN_MARGIN);
+  endfunction
+
+  function automatic longint last_word(input longint pos);
+    return word_of(pos + BLOCK_SAMPLES - 1 + SPAN_MARGIN);
+  endfunction
+
+  function automatic longint lost_words(input longint pos);
+    return writer - first_word(pos) - HOLD_LAG;
+  endfunction
+
   // Check a block at the moment an engine takes it
   task automatic check_block(input int engine, input int chan, input longint pos);
-    longint wr;
-    longint lag [2];
-    longint newest [2];
-    wr = writer;
-    lag[0] = wr - word_of(pos);
-    lag[1] = wr - word_of(pos + offset[chan]);
-    newest[0] = word_of(pos + BLOCK_SAMPLES - 1);
-    newest[1] = word_of(pos + offset[chan] + BLOCK_SAMPLES - 1);
+    longint lag;
+    longint newest;
+    lag = writer - first_word(pos);
+    newest = last_word(pos);
     if (model_busy[chan]) begin
       fail($sformatf("channel %0d handed to engine %0d while busy", chan, engine));
     end
@@ -158,13 +166,11 @@ module scheduler_tb;
     if (pos != position[chan]) begin
       fail($sformatf("channel %0d block at %0d, expected %0d", chan, pos, position[chan]));
     end
-    for (int band = 0; band < 2; band++) begin
-      if (newest[band] >= wr) begin
-        fail($sformatf("channel %0d band %0d newest word %0d not written (count %0d)", chan, band, newest[band], wr));
-      end
-      if (lag[band] > GUARD_LAG) begin
-        fail($sformatf("channel %0d band %0d lag %0d outside the window", chan, band, lag[band]));
-      end
+    if (newest >= writer) begin
+      fail($sformatf("channel %0d newest word %0d not written (count %0d)", chan, newest, writer));
+    end
+    if (lag > GUARD_LAG) begin
+      fail($sformatf("channel %0d lag %0d outside the window", chan, lag));
     end
   endtask
 
@@ -221,7 +227,6 @@ module scheduler_tb;
           if (writebacks == break_at) begin
             wb_pos[e] = wb_pos[e] - 48'd1;
           end
-          wb_l2_offset[e] = 16'(offset[run_chan[e]]);
           wb_seqs[e] = 8'(run_chan[e] * 17);
           if (chan_pos_load[run_chan[e]] || reload_pending[run_chan[e]]) begin
             reload_pending[run_chan[e]] = 0;
@@ -275,7 +280,7 @@ module scheduler_tb;
     chan_pos_load[chan] = 1'b0;
   endtask
 
-  // Restart one channel near the writer and let it write back once, so its offset is known
+  // Restart one channel near the writer and let it write back once
   task automatic pin_channel(input int chan);
     int count;
     chan_enable[chan] = 1'b0;
@@ -317,8 +322,6 @@ module scheduler_tb;
     int minimum;
     int earlier [CHANNELS];
     longint expected_lost;
-    longint lost_l1;
-    longint lost_l2;
     longint lost_at_stop [CHANNELS];
 
     if (!$value$plusargs("break=%d", break_at)) begin
@@ -326,7 +329,6 @@ module scheduler_tb;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       position[c] = 0;
-      offset[c] = (c % 5) * 12 - 24;
       model_busy[c] = 0;
       blocks[c] = 0;
       accepted[c] = 0;
@@ -402,9 +404,7 @@ module scheduler_tb;
       earlier[c] = blocks[c];
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      lost_l1 = writer - word_of(position[c]) - HOLD_LAG;
-      lost_l2 = writer - word_of(position[c] + offset[c]) - HOLD_LAG;
-      lost_at_stop[c] = (lost_l1 > lost_l2) ? lost_l1 : lost_l2;
+      lost_at_stop[c] = lost_words(position[c]);
     end
     run(2000);
     for (int c = 0; c < CHANNELS; c++) begin
@@ -565,50 +565,51 @@ module scheduler_tb;
       step();
     end
 
-    // Overrun seen on the L2 band alone
-    $display("scheduler: overrun on the L2 band alone");
+    // Widened span exactly at the lag limit
+    $display("scheduler: widened span at the lag limit");
     pin_channel(0);
     drain_req = 1'b1;
     run(200);
-    writer = word_of(position[0]) + HOLD_LAG;
+    writer = first_word(position[0]) + HOLD_LAG;
     freeze_writer = 1;
     overrun_events = 0;
+    earlier[0] = accepted[0];
     drain_req = 1'b0;
-    run(40);
+    run(100);
     read_status(0);
-    lost_l2 = writer - word_of(position[0] + offset[0]) - HOLD_LAG;
-    if (!stat_flags[1] || !stat_flags[4] || (longint'(stat_lost_len) != lost_l2)) begin
-      fail($sformatf("channel 0 flags %b lost %0d, expected overrun with %0d", stat_flags, stat_lost_len, lost_l2));
+    if (stat_flags[1] || stat_flags[4]) begin
+      fail($sformatf("channel 0 flags %b at the lag limit", stat_flags));
     end
-    $display("scheduler: channel 0 held with L1 lag %0d, lost %0d", writer - word_of(position[0]), stat_lost_len);
+    if (accepted[0] == earlier[0]) begin
+      fail("channel 0 did not run at the lag limit");
+    end
     freeze_writer = 0;
 
-    // Overrun seen on the L1 band alone
-    $display("scheduler: overrun on the L1 band alone");
-    freeze_writer = 0;
+    // Widened span one word past the limit while the L1 span is inside it
+    $display("scheduler: widened span one word past the lag limit");
     pin_channel(4);
     drain_req = 1'b1;
     run(200);
-    writer = word_of(position[4]) + HOLD_LAG + 1;
+    writer = first_word(position[4]) + HOLD_LAG + 1;
     freeze_writer = 1;
     drain_req = 1'b0;
     run(40);
     read_status(4);
-    lost_l1 = writer - word_of(position[4]) - HOLD_LAG;
-    if (!stat_flags[1] || (longint'(stat_lost_len) != lost_l1)) begin
-      fail($sformatf("channel 4 flags %b lost %0d, expected overrun with %0d", stat_flags, stat_lost_len, lost_l1));
+    if (!stat_flags[1] || !stat_flags[4] || (longint'(stat_lost_len) != lost_words(position[4]))) begin
+      fail($sformatf("channel 4 flags %b lost %0d, expected overrun with %0d", stat_flags, stat_lost_len,
+                     lost_words(position[4])));
     end
-    $display("scheduler: channel 4 held with L2 lag %0d, lost %0d", writer - word_of(position[4] + offset[4]), stat_lost_len);
+    $display("scheduler: channel 4 held with L1 lag %0d, lost %0d", writer - word_of(position[4]), stat_lost_len);
 
-    // First block after a new position, whose L2 words are not all written yet
-    $display("scheduler: first block with an unknown offset");
+    // A block whose L1 words are written but whose widened span is not
+    $display("scheduler: block waiting for its widened span");
     chan_enable[9] = 1'b0;
     run(200);
     earlier[9] = accepted[9];
     place(9, writer * 16 - BLOCK_SAMPLES - 16);
     run(300);
     if (accepted[9] != earlier[9]) begin
-      fail("channel 9 ran before its L2 words were written");
+      fail("channel 9 ran before its widened span was written");
     end
     freeze_writer = 0;
     run(300);

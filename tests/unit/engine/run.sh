@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/unit/engine}
 package=${PACKAGE:-rtl/l2corr_pkg.sv}
-jobs=${JOBS:-4}
+jobs=${JOBS:-2}
 mkdir -p "$out"
 cd "$root"
 
@@ -19,8 +19,12 @@ build() {
   local top=$1
   shift
   echo "building $top"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$jobs" -I$bench \
-    -Mdir "$out/$top" --top-module "$top" "$@" > "$out/$top.build.log" 2>&1
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$jobs" -I$bench \
+      -Mdir "$out/$top" --top-module "$top" "$@" > "$out/$top.build.log" 2>&1; then
+    tail -n 20 "$out/$top.build.log"
+    echo "  FAIL, build of $top, log in $out/$top.build.log"
+    exit 1
+  fi
 }
 
 run() {
