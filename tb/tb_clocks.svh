@@ -2,6 +2,7 @@
 
 // Stream state
 bit smp_clock_on = 1'b0;
+bit core_clock_held = 1'b0;
 int smp_edge_limit = 32'h7FFF_FFFF;
 int smp_edges = 0;
 int sample_offset = 0;
@@ -18,7 +19,10 @@ initial begin
   #(1.41421);
   forever begin
     #(core_period / 2.0);
-    core_clk = ~core_clk;
+    if (core_clk)
+      core_clk = 1'b0;
+    else if (!core_clock_held)
+      core_clk = 1'b1;
   end
 end
 

@@ -297,6 +297,7 @@ task automatic run_fault_replay_offset();
   logic [63:0] config_word;
   logic [63:0] status;
   logic [3:0] applied_before;
+  logic [63:0] wr_count;
   bit posted;
 
   load_case("single");
@@ -344,6 +345,29 @@ task automatic run_fault_replay_offset();
   if (status[FLAG_OVERRUN] || status[FLAG_GAP] || !status[60])
     fail($sformatf("F2: channel flags %02h after the post", status[63:56]));
   note("F2: 100 us at the raised offset without a read past the write count");
+
+  // Reset the core after the post and start the channel again near the writer
+  // The replay queue is cleared, so no replay may start before the channel's next kick, 125 products on.
+  pm_reset_pulse(CORE, 6);
+  #(2000.0);
+  restore_registers();
+  for (int w = 0; w < W_POS; w++)
+    cpu_write(ctx_address(channel, w), (w == W_CFG_CPU) ? config_word : setup_ctx[channel * 16 + w]);
+  cpu_read(REG_WR_COUNT, wr_count);
+  cpu_write(ctx_address(channel, W_POS), {16'h0, 48'(wr_count[31:0] - 32'd20) << 4});
+  cpu_write(REG_CHAN_ENABLE, 64'(1) << channel);
+  for (int i = 0; i < 10; i++) begin
+    #(3000.0);
+    cpu_read(REG_CHAN_STATUS + 24'(channel), status);
+    if (i == 0)
+      applied_before = status[51:48];
+    if (status[FLAG_REPLAY_BUSY] || status[51:48] != applied_before)
+      fail($sformatf("F2: channel %0d after a core reset: flags %02h, applied replay count %0d, first %0d", channel,
+                     status[63:56], status[51:48], applied_before));
+  end
+  cpu_check(ctx_address(channel, W_CMD_REPLAY), setup_ctx[channel * 16 + W_CMD_REPLAY],
+            "F2: CMD_REPLAY with no kick after a core reset");
+  note("F2: no replay in 30 us after a core reset");
 endtask
 
 // Run one fault case, or all of them

@@ -196,6 +196,134 @@ task automatic run_reset_core();
                        start_pos[c][47:0], status[63:56]));
     end
   note("channels run again after the core reset");
+
+  first_access_after_core_reset(enable_mask);
+  twins_near_writer();
+endtask
+
+// Re-enable channels with the first request that the core can take after a core soft reset
+// The enable is sent while the reset is still high, so that its byte 13 arrives 340 to 380 ns after
+// pm_soft_rst[0] falls. It must be accepted, and the channels, whose POS words lag the writer, read the
+// sample rings a few core cycles later.
+task automatic first_access_after_core_reset(input logic [15:0] mask);
+  logic [7:0] status;
+  logic [63:0] data;
+  logic [63:0] start;
+
+  ring_acquire();
+  @(posedge ref_clk);
+  #(2.0);
+  pm_soft_rst[CORE] = 1'b1;
+  repeat (20) @(posedge ref_clk);
+  fork
+    begin
+      #(10.0 * REF_PERIOD);
+      pm_soft_rst[CORE] = 1'b0;
+    end
+    begin
+      #(10.0 * REF_PERIOD - 190.0);
+      ring_request(4'd1, REG_CHAN_ENABLE, {48'h0, mask}, status, data);
+    end
+  join
+  ring_release();
+  if (status != ST_ACCEPTED)
+    fail($sformatf("enable 340 to 380 ns after a core soft reset ended: status %02h", status));
+  cpu_check(REG_CHAN_ENABLE, {48'h0, mask}, "CHAN_ENABLE written first after a core soft reset");
+
+  // Check that every channel runs from its POS word again
+  #(20000.0);
+  for (int c = 0; c < CHANNELS; c++)
+    if (mask[c]) begin
+      cpu_read(ctx_address(c, W_POS), start);
+      cpu_read(REG_CHAN_STATUS + 24'(c), data);
+      if (data[47:0] <= start[47:0] || data[FLAG_OVERRUN])
+        fail($sformatf("channel %0d enabled first after a core reset: position %0d from %0d, flags %02h", c,
+                       data[47:0], start[47:0], data[63:56]));
+    end
+  note($sformatf("enable accepted first after a core soft reset, channels %04h running", mask));
+endtask
+
+// X2A end state and feedback taps of the P code
+localparam logic [12:1] X2A_END_STATE = 12'b110010010010;
+localparam logic [12:1] X2A_FEEDBACK = 12'b111111011101;
+
+// Reverse one shift of a P code register, whose feedback always includes stage 12
+function automatic logic [12:1] p_register_before(input logic [12:1] value, input logic [12:1] taps);
+  logic [12:1] previous;
+
+  previous[11:1] = value[12:2];
+  previous[12] = value[1] ^ ^(previous[11:1] & taps[11:1]);
+  return previous;
+endfunction
+
+// Twin pairs near the writer at two-word block starts and at the largest code advance
+// Each pair runs one setup context from one position, 14 or 15 samples into a ring word, with the L2 offset
+// at 0, so the first group of every fourth block needs two words of each band. The pairs start three words
+// apart and only eight channels run, so most blocks start on an idle engine. Pairs 0 and 1 also take the
+// largest code rate (2^27 - 1) with a code fraction just below one chip, and their X2A register sits two
+// chips before its end state, in an ordinary X2A cycle (pair 0) and in the last one of the X2 period, which
+// then holds X2 for 37 chips (pair 1). The stream then stops, and each pair must agree.
+task automatic twins_near_writer();
+  int source;
+  logic [63:0] wr_count;
+  logic [63:0] value;
+  logic [12:1] x2a;
+  logic [11:0] x2a_count;
+  longint last_start;
+
+  cpu_write(REG_CHAN_ENABLE, 64'h0);
+  #(3000.0);
+  restore_registers();
+  x2a = p_register_before(p_register_before(X2A_END_STATE, X2A_FEEDBACK), X2A_FEEDBACK);
+
+  // Write both twins of each pair, POS last
+  twin_mask = '0;
+  twin_pairs = 0;
+  source = 0;
+  for (int p = 0; p < 4; p++) begin
+    for (int i = 0; i < CHANNELS && !enable_mask[source % CHANNELS]; i++)
+      source++;
+    twin_first[p] = 2 * p;
+    twin_second[p] = 2 * p + 1;
+    x2a_count = (p == 0) ? 12'd1000 : 12'd3749;
+    for (int w = 0; w < W_POS; w++) begin
+      value = setup_ctx[(source % CHANNELS) * 16 + w];
+      if (w == W_CMD_REPLAY)
+        value[31:16] = 16'h0;
+      if (p < 2 && w == W_CMD_CPU)
+        value[55:28] = 28'h7FF_FFFF;
+      if (p < 2 && w == 3)
+        value[27:0] = 28'hFFF_FFFF - 28'(p);
+      if (p < 2 && w == 4) begin
+        value[28:17] = x2a;
+        value[63:53] = x2a_count[10:0];
+      end
+      if (p < 2 && w == 5)
+        value[0] = x2a_count[11];
+      cpu_write(ctx_address(twin_first[p], w), value);
+      cpu_write(ctx_address(twin_second[p], w), value);
+    end
+    twin_mask[twin_first[p]] = 1'b1;
+    twin_mask[twin_second[p]] = 1'b1;
+    twin_pairs++;
+    source++;
+  end
+  cpu_read(REG_WR_COUNT, wr_count);
+  last_start = 0;
+  for (int p = 0; p < twin_pairs; p++) begin
+    twin_start[p] = 48'(wr_count[31:0] + 32'd24 + 32'(3 * p)) * 48'd16 + 48'd14 + 48'(p % 2);
+    last_start = longint'(twin_start[p]);
+    cpu_write(ctx_address(twin_first[p], W_POS), {16'h0, twin_start[p]});
+    cpu_write(ctx_address(twin_second[p], W_POS), {16'h0, twin_start[p]});
+  end
+  cpu_write(REG_CHAN_ENABLE, {48'h0, twin_mask});
+  note($sformatf("twin channels %04h in %0d pairs near the writer", twin_mask, twin_pairs));
+
+  // Run every pair 24 blocks past its start, then stop the stream so that both twins halt at one position
+  wait_index(last_start + 64'(24 * BLOCK_SAMPLES + 400));
+  smp_edge_limit = smp_edges;
+  #(10000.0);
+  check_twins();
 endtask
 
 task automatic run_reset_smp();
@@ -530,6 +658,70 @@ task automatic fetch_train_sweep();
                  done_places[7:0]));
 endtask
 
+// Step a fetch across the return of a response at the nominal core period
+// Each read is followed, without waiting for its reply, by 0 to 9 idle bytes and one fetch, so that the
+// fetch's command byte meets the synchronized response toggle in each ring_clk cycle around its change.
+// The reads alternate between two registers, so each step is taken once with the toggle rising and once
+// with it falling. A fetch must answer PENDING with its data bytes as sent until the toggle has changed,
+// and DONE with the new value after.
+task automatic fetch_step_sweep();
+  logic [23:0] addresses [0:1];
+  logic [63:0] words [0:1];
+  int pending_count;
+  int done_count;
+
+  addresses[0] = REG_ID;
+  addresses[1] = REG_IRQ_MASK;
+  words[0] = ID_VALUE;
+  words[1] = (setup_irq_mask | 64'h1FFFF) & IRQ_BITS;
+  pending_count = 0;
+  done_count = 0;
+  for (int step = 0; step < 20; step++) begin
+    logic [7:0] status;
+    logic [63:0] data;
+    int first;
+    int waited;
+
+    ring_acquire();
+    first = tx_packets;
+    ring_push(request_bytes(RING_ID, 4'd2, addresses[step % 2], 64'h0), 14);
+    repeat (step / 2)
+      tx_queue.push_back(9'h000);
+    ring_push(request_bytes(RING_ID, 4'd3, addresses[step % 2], 64'h0), 14);
+    waited = 0;
+    while (rx_packets < first + 2 && waited < RING_REPLY_TIMEOUT) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (rx_packets < first + 2) begin
+      ring_release();
+      fail($sformatf("fetch step %0d: %0d of 2 packets came back", step, rx_packets - first));
+      return;
+    end
+    if (rx_bytes[first % RX_SLOTS][13] != ST_ACCEPTED)
+      fail($sformatf("fetch step %0d: read status %02h", step, rx_bytes[first % RX_SLOTS][13]));
+    status = rx_bytes[(first + 1) % RX_SLOTS][13];
+    for (int i = 0; i < 8; i++)
+      data[(7 - i)*8 +: 8] = rx_bytes[(first + 1) % RX_SLOTS][5 + i];
+    if (status == ST_PENDING) begin
+      pending_count++;
+      check_equal($sformatf("fetch step %0d, data bytes of a PENDING answer", step), data, 64'h0);
+    end else if (status == ST_DONE)
+      done_count++;
+
+    // Fetch again without a new read until the answer is there
+    for (int i = 0; i < 20 && status == ST_PENDING; i++)
+      ring_request(4'd3, addresses[step % 2], 64'h0, status, data);
+    ring_release();
+    if (status != ST_DONE)
+      fail($sformatf("fetch step %0d: fetch status %02h", step, status));
+    check_equal($sformatf("fetch step %0d, value", step), data, words[step % 2]);
+  end
+  if (pending_count == 0 || done_count == 0)
+    fail($sformatf("fetch steps gave %0d PENDING and %0d DONE answers, expected both", pending_count, done_count));
+  note($sformatf("fetch steps: %0d PENDING and %0d DONE at the nominal core period", pending_count, done_count));
+endtask
+
 task automatic run_ring_access();
   int spare;
   logic [63:0] data;
@@ -652,6 +844,7 @@ task automatic run_ring_access();
   end
   fetch_train_sweep();
   core_period = saved_period;
+  fetch_step_sweep();
   if (!busy_done)
     fail("BUSY never seen with the core at 1 MHz");
   if (!pending_done)
@@ -968,6 +1161,76 @@ task automatic power_on_test_mode();
   note("power-on reset released in test mode, first packet answered");
 endtask
 
+// Enter test mode while a core soft reset is held and the core clock is stopped at its pin
+// In test mode the core resets follow por_n, so the core leaves reset as test_mode rises even though the
+// soft reset is still high. Each core reset stage then has no clock edge for 2 us, and a read sent once the
+// clock runs again must be served at the first attempt.
+task automatic test_mode_entry_in_core_reset();
+  logic [7:0] status;
+  logic [63:0] data;
+
+  // Hold a core soft reset in the functional mode
+  test_mode = 1'b0;
+  repeat (4) @(posedge ring_clk);
+  @(posedge ref_clk);
+  #(2.0);
+  pm_soft_rst[CORE] = 1'b1;
+  repeat (12) @(posedge ref_clk);
+  expect_status("functional mode: read with a core soft reset held", 4'd2, REG_ID, 64'h0, ST_RESET);
+
+  // Raise test_mode with the core clock stopped, then let the clock run again
+  @(negedge core_clk);
+  core_clock_held = 1'b1;
+  #(core_period);
+  test_mode = 1'b1;
+  #(2000.0);
+  core_clock_held = 1'b0;
+  repeat (6) @(posedge ring_clk);
+  ring_acquire();
+  ring_read_status(REG_ID, 1'b0, data, status);
+  ring_release();
+  if (status != ST_DONE || data != ID_VALUE)
+    fail($sformatf("test mode entered in a core soft reset: read gave status %02h data %016h", status, data));
+
+  // Release the soft reset, which test mode ignores
+  @(posedge ref_clk);
+  #(2.0);
+  pm_soft_rst[CORE] = 1'b0;
+  repeat (12) @(posedge ref_clk);
+  cpu_check(REG_ID, ID_VALUE, "test mode: ID after the core soft reset fell");
+  note("test mode entered in a core soft reset with the core clock stopped, first read answered");
+endtask
+
+// Pulse por_n in test mode with the core clock stopped across its rise
+// Nothing in the core is clocked until 2 us after por_n rises, and the first read after that is served.
+task automatic power_on_core_clock_held();
+  logic [7:0] status;
+  logic [63:0] data;
+
+  ring_check_on = 1'b0;
+  smp_clock_on = 1'b0;
+  tx_queue = {};
+  por_n = 1'b0;
+  repeat (8) @(posedge ref_clk);
+  @(negedge core_clk);
+  core_clock_held = 1'b1;
+  @(posedge ring_clk);
+  #(RING_PERIOD / 8.0);
+  rx_packets = tx_packets;
+  ring_check_on = 1'b1;
+  por_n = 1'b1;
+  #(2000.0);
+  core_clock_held = 1'b0;
+  repeat (6) @(posedge ring_clk);
+  ring_acquire();
+  ring_read_status(REG_ID, 1'b0, data, status);
+  ring_release();
+  if (status != ST_DONE || data != ID_VALUE)
+    fail($sformatf("test mode: first read after por_n with the core clock stopped gave status %02h data %016h",
+                   status, data));
+  note("test mode: por_n released with the core clock stopped, first read answered");
+endtask
+
 // Pulse one soft reset in test mode under ring traffic, which must see no refusal
 task automatic test_mode_soft_reset(input int domain, input int spare);
   traffic_on = 1'b1;
@@ -1005,6 +1268,7 @@ task automatic run_test_mode();
 
   load_case("short");
   power_on_test_mode();
+  test_mode_entry_in_core_reset();
   apply_setup(0, 16'hFFFF, 1'b0);
   reset_scoreboard(enable_mask);
   spare = spare_channel();
@@ -1048,6 +1312,8 @@ task automatic run_test_mode();
   // Every channel ends bit-exact, as if no soft reset had come
   check_case_end(0, enable_mask, 1'b1, 1'b1);
   check_snapshots(enable_mask, -1, '0, '0);
+
+  power_on_core_clock_held();
 
   // Leave test mode through a power-on reset, after which a ring soft reset clears the fetch state again
   test_mode = 1'b0;
