@@ -72,7 +72,9 @@ foreach bterm [$block getBTerms] {
     # its net with the logic behind the last flop of its chain, and in run 16 a
     # buffer on the whole net sent that logic to the die edge and back
     # (-0.391 ns from u_l1.offset[7] through scan_out[13]).
-    set port_net [odb::dbNet_create $block ${name}_port]
+    # Name the net apart from the buffer, since a netlist cannot hold an
+    # instance and a wire of one name (run 17's netlist stopped Yosys so).
+    set port_net [odb::dbNet_create $block ${name}_port_net]
     $bterm connect $port_net
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_port]
     [$buffer findITerm A] connect $net
@@ -143,6 +145,40 @@ proc eco_beside {iterm} {
   }
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+# Buffer SRAM inputs driven from afar
+# An SRAM input allows 0.595 ns of slew at the slow corner. In run 17 a
+# placement buf_2 drove u_prod1.u_mem/A_DIN[3] over 342 um, within the limit as
+# first routed and at 1.524 ns once this repair had routed the net again. A
+# buffer beside the pin leaves the long wire on a cell input, whose limit is
+# 2.5 ns. Pins of one SRAM on one net share a buffer.
+set serial 0
+set sram_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [string match *CLK* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [tap_driver $net]
+    if {$driver eq "" || [string match *tie* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) < [ord::microns_to_dbu 250.0]} continue
+    dict lappend sram_groups [list [$net getName] [$inst getName]] $iterm
+  }
+}
+foreach key [dict keys $sram_groups] {
+  set iterms [dict get $sram_groups $key]
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  }
+  incr serial
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [eco_beside [lindex $iterms 0]] \
+    -buffer_name eco_sram_$serial -net_name eco_sram_${serial}_net
+}
+puts "eco: [dict size $sram_groups] SRAM input nets driven from over 250 um buffered at their pins"
+
 # Mend every net within 20% of the cells' slew limit and 10% of a 300 fF
 # capacitance limit. In run 15 the rounds mended every net over a limit on the
 # sign-off parasitics, and after the reroute nine pins were still over slew and
@@ -151,7 +187,6 @@ set_max_transition [expr {0.8 * 2.507}] [current_design]
 set_max_capacitance 0.27 [current_design]
 # A stronger buffer loads the net before it more, so the check is repeated
 # until no net is over its limit, for at most three rounds.
-set serial 0
 set buffered_drivers [dict create]
 for {set round 1} {$round <= 3} {incr round} {
   set electrical_nets [dict create]
@@ -219,6 +254,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Repair setup and hold on the sign-off parasitics
+# Setup is repaired to 0.1 ns, because in run 17 a path repaired to +0.108 ns
+# here read -0.056 ns once its nets were routed again.
+set ::env(SETUP_SLACK_MARGIN) 0.1
 repair_timing_helper -setup
 repair_timing_helper -hold
 # Repair slew, capacitance and fanout last, on parasitics estimated from the
