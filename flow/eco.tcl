@@ -129,13 +129,12 @@ proc eco_violators {file} {
   return [lsort -unique $pins]
 }
 # A place beside a pin, outside the macro or cell that holds it
-proc eco_beside {iterm} {
+proc eco_beside {iterm {step 8000}} {
   lassign [$iterm getAvgXY] found x y
   set box [[$iterm getInst] getBBox]
   if {[[[$iterm getInst] getMaster] isBlock]} {
     set gaps [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
     set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
-    set step 8000
     switch $side {
       0 { set y [expr {[$box yMin] - $step}] }
       1 { set y [expr {[$box yMax] + $step}] }
@@ -149,8 +148,10 @@ proc eco_beside {iterm} {
 # An SRAM input allows 0.595 ns of slew at the slow corner. In run 17 a
 # placement buf_2 drove u_prod1.u_mem/A_DIN[3] over 342 um, within the limit as
 # first routed and at 1.524 ns once this repair had routed the net again. A
-# buffer beside the pin leaves the long wire on a cell input, whose limit is
-# 2.5 ns. Pins of one SRAM on one net share a buffer.
+# buffer near the pin leaves the long wire on a cell input, whose limit is
+# 2.5 ns. Pins of one SRAM on one net share a buffer. The buffers stand 30 um
+# from the SRAM, beyond the capture flops and the clock taps, because at 8 um
+# two cells found no legal site beside the u_prod0 clock tap (DPL-0036).
 set serial 0
 set sram_groups [dict create]
 foreach inst [$block getInsts] {
@@ -174,7 +175,7 @@ foreach key [dict keys $sram_groups] {
     lappend pins [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
   }
   incr serial
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [eco_beside [lindex $iterms 0]] \
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [eco_beside [lindex $iterms 0] 30000] \
     -buffer_name eco_sram_$serial -net_name eco_sram_${serial}_net
 }
 puts "eco: [dict size $sram_groups] SRAM input nets driven from over 250 um buffered at their pins"
