@@ -129,12 +129,13 @@ proc eco_violators {file} {
   return [lsort -unique $pins]
 }
 # A place beside a pin, outside the macro or cell that holds it
-proc eco_beside {iterm {step 8000}} {
+proc eco_beside {iterm} {
   lassign [$iterm getAvgXY] found x y
   set box [[$iterm getInst] getBBox]
   if {[[[$iterm getInst] getMaster] isBlock]} {
     set gaps [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
     set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+    set step 8000
     switch $side {
       0 { set y [expr {[$box yMin] - $step}] }
       1 { set y [expr {[$box yMax] + $step}] }
@@ -144,16 +145,16 @@ proc eco_beside {iterm {step 8000}} {
   }
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
-# Buffer SRAM inputs driven from afar
+# Strengthen the far drivers of SRAM inputs
 # An SRAM input allows 0.595 ns of slew at the slow corner. In run 17 a
 # placement buf_2 drove u_prod1.u_mem/A_DIN[3] over 342 um, within the limit as
-# first routed and at 1.524 ns once this repair had routed the net again. A
-# buffer near the pin leaves the long wire on a cell input, whose limit is
-# 2.5 ns. Pins of one SRAM on one net share a buffer. The buffers stand 30 um
-# from the SRAM, beyond the capture flops and the clock taps, because at 8 um
-# two cells found no legal site beside the u_prod0 clock tap (DPL-0036).
+# first routed and at 1.524 ns once this repair had routed the net again. Every
+# driver over 250 um from an SRAM input becomes a sg13g2_buf_16, or gets one
+# beside it. Buffers at the pins are not possible: the product channels are
+# blocked for placement outside the capture strip, which is full at the west
+# ends (DPL-0036 in two trials).
 set serial 0
-set sram_groups [dict create]
+set sram_drivers [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -165,20 +166,28 @@ foreach inst [$block getInsts] {
     lassign [$driver getAvgXY] found driver_x driver_y
     lassign [$iterm getAvgXY] found pin_x pin_y
     if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) < [ord::microns_to_dbu 250.0]} continue
-    dict lappend sram_groups [list [$net getName] [$inst getName]] $iterm
+    dict set sram_drivers [$net getName] $driver
   }
 }
-foreach key [dict keys $sram_groups] {
-  set iterms [dict get $sram_groups $key]
-  set pins {}
-  foreach iterm $iterms {
-    lappend pins [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+set sram_sized 0
+set sram_buffered 0
+foreach net_name [dict keys $sram_drivers] {
+  set driver [dict get $sram_drivers $net_name]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_buf_([0-9]+)$} $master match size]} {
+    if {$size < 16} {
+      replace_cell [$inst getName] sg13g2_buf_16
+      incr sram_sized
+    }
+  } else {
+    incr serial
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -location [eco_beside $driver] \
+      -buffer_name eco_sram_$serial -net_name eco_sram_${serial}_net
+    incr sram_buffered
   }
-  incr serial
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [eco_beside [lindex $iterms 0] 30000] \
-    -buffer_name eco_sram_$serial -net_name eco_sram_${serial}_net
 }
-puts "eco: [dict size $sram_groups] SRAM input nets driven from over 250 um buffered at their pins"
+puts "eco: [dict size $sram_drivers] SRAM input nets driven from over 250 um: $sram_sized drivers sized up, $sram_buffered buffered"
 
 # Mend every net within 20% of the cells' slew limit and 10% of a 300 fF
 # capacitance limit. In run 15 the rounds mended every net over a limit on the
