@@ -152,9 +152,19 @@ proc eco_beside {iterm} {
 # driver over 250 um from an SRAM input becomes a sg13g2_buf_16, or gets one
 # beside it. Buffers at the pins are not possible: the product channels are
 # blocked for placement outside the capture strip, which is full at the west
-# ends (DPL-0036 in two trials).
+# ends (DPL-0036 in two trials). A driver within 40 um of an SRAM stands in such
+# a strip, where a bigger cell found no legal site either, so it is left alone.
 set serial 0
 set sram_drivers [dict create]
+set sram_bands {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set reach [ord::microns_to_dbu 40.0]
+  lappend sram_bands [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set sram_strip_drivers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -166,6 +176,15 @@ foreach inst [$block getInsts] {
     lassign [$driver getAvgXY] found driver_x driver_y
     lassign [$iterm getAvgXY] found pin_x pin_y
     if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) < [ord::microns_to_dbu 250.0]} continue
+    set in_strip 0
+    foreach band $sram_bands {
+      lassign $band x0 y0 x1 y1
+      if {$x0 <= $driver_x && $driver_x <= $x1 && $y0 <= $driver_y && $driver_y <= $y1} { set in_strip 1 }
+    }
+    if {$in_strip} {
+      incr sram_strip_drivers
+      continue
+    }
     dict set sram_drivers [$net getName] $driver
   }
 }
@@ -187,7 +206,8 @@ foreach net_name [dict keys $sram_drivers] {
     incr sram_buffered
   }
 }
-puts "eco: [dict size $sram_drivers] SRAM input nets driven from over 250 um: $sram_sized drivers sized up, $sram_buffered buffered"
+puts "eco: [dict size $sram_drivers] SRAM input nets driven from over 250 um: $sram_sized drivers sized up, $sram_buffered buffered,\
+  $sram_strip_drivers pins left to drivers in a capture strip"
 
 # Mend every net within 20% of the cells' slew limit and 10% of a 300 fF
 # capacitance limit. In run 15 the rounds mended every net over a limit on the
