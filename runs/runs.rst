@@ -29,6 +29,8 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 15   79102a2      clean make signoff        +0.085      0.000      +0.015           0                 0      95,796 cells, 40.8%
 16a  79102a2      stage fixes, repair       -0.391      -24.5      +0.031           0                 0      96,247 cells, 41.0%
 16b  79102a2      port buffer repair        -0.018      -0.021     +0.031           0                 0      96,248 cells, 41.0%
+17a  dcc85c4      routed, first sign-off    -0.227      -0.781     -0.134           0                 0      not summed
+17b  dcc85c4      post-route repair         -0.097      -0.133     +0.017          0                 0      93,417 cells, 40.4%
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -37,8 +39,9 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 .. [4] The detailed router left none; sign-off's DRC was not run on this layout.
 
 Run 11 gives timing after the clock trees and their repair, with placement parasitics
-and propagated clocks. Runs 12 to 16 give sign-off's whole run, before or after a
-post-route repair (16a and 16b are the two whole runs of run 16):
+and propagated clocks. Runs 12 to 17 give sign-off's whole run, before or after a
+post-route repair (16a and 16b are the two whole runs of run 16, 17a the first
+sign-off run of run 17, extraction and timing only, and 17b its whole run):
 setup at the slow corner, hold the worst of the three corners, and the area as cells
 and macros over the core box.
 
@@ -69,4 +72,6 @@ Record                          Decision
 ``r15_clean_signoff.rst``       ``make signoff`` from a clean clone, setup and hold met
 ``r16_stage_fixes.rst``        clock, SRAM and electrical fixes in the stages that cause them,
                                 port buffers apart from the logic, release 1.0
+``r17_fixed_rtl.rst``           the fixed RTL laid out, slew and capacitance margins before
+                                routing, post-route repair faults mended
 ==============================  ==========================================================
