@@ -33,18 +33,30 @@ Fixes to the repair
 
 The repair now names the output port net apart from its buffer, repairs setup
 to 0.1 ns, because a path repaired to +0.108 ns read -0.056 ns once rerouted,
-and strengthens every driver that lies over 250 um from an SRAM input. A first
-trial put a ``sg13g2_buf_4`` 8 um from each such pin. Detailed placement could
-not place it (DPL-0036 on ``eco_sram_*`` and ``clkload127``), and at 30 um it
-could not place ``u_prod0.mem_rdata[1]``: the product channels are blocked for
-placement outside their capture strip, and the strip is full at the west ends,
-where the u_prod0 clock tap also stands. The repair therefore sizes each such
-driver up to ``sg13g2_buf_16`` (311 of the 316 nets; the other five already
-were). A trial of that step with detailed placement on the routed database
-placed every cell.
+and strengthens every driver that lies over 250 um from an SRAM input. It
+took four starts from the same routed database to get there, three of which
+stopped in detailed placement (DPL-0036):
+
+=====  ========  =============================================  ================================
+Start  Commit    SRAM input step                                Cells left unplaced
+=====  ========  =============================================  ================================
+1      bd46a94   ``sg13g2_buf_4`` 8 um from each far pin        ``eco_sram_*``, ``clkload127``
+2      ec5990e   the same buffers 30 um from the SRAM           ``u_prod0.mem_rdata[1]``
+3      2250a0b   each far driver sized to ``sg13g2_buf_16``     two such drivers and
+                 (311 of 316 nets)                              ``u_prod0.mem_rdata[1]``
+4      597c45d   as 3, but drivers within 40 um of an SRAM      none
+                 left alone (115 sized, 205 pins left)
+=====  ========  =============================================  ================================
+
+The product channels are blocked for placement outside their capture strips,
+and the strip of ``u_prod0`` is full at its west end, where its clock tap also
+stands. A trial of steps 1 and 3 alone, with detailed placement on the routed
+database, placed every cell, so it is the sum of the repair's new and larger
+cells in that strip that overflows. The drivers left alone are those that
+stand in a capture strip, among them the drivers of the pins that were over slew.
 
 The final repair ran from the same routed database and first sign-off run
-(commit 2250a0b, the flow otherwise as in 0f5a0f0).
+(commit 597c45d, the flow otherwise as in 0f5a0f0).
 
 Figures
 -------

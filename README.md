@@ -27,8 +27,8 @@ Run 17's flow is that of commit 0f5a0f0 up to the first sign-off run and that of
 the post-route repair. `make signoff` was started in a clean clone of 0f5a0f0 and went through
 synthesis, placement, the trees, routing and the first sign-off run in one piece. Its whole sign-off
 run then stopped on a netlist that the repair had written with an instance and a wire of one name,
-and the repair was run again (`make eco`) three times from the same routed database, twice stopping in
-detailed placement, before the fixed repair of commit 597c45d went through. The views, the whole
+and the repair was run again (`make eco`) four times from the same routed database, three times stopping
+in detailed placement, before the repair of commit 597c45d went through. The views, the whole
 sign-off run, `make clock-report` and `make scan-flush` followed on that database. The whole run was
 made in a checkout of 597c45d holding the views and `signoff/pending` of the commit that records it. So `make signoff`
 has not yet run in one piece.
@@ -140,7 +140,7 @@ Closed:
 Open:
 - The block is not signed off (see Sign-off state): setup by 0.097 ns on two endpoints, six SRAM
   data inputs over slew, and the mutants.
-- `make signoff` has not run in one piece; run 17 needed three more starts of its post-route repair.
+- `make signoff` has not run in one piece; run 17 needed four more starts of its post-route repair.
 - `signoff run --release` was not run.
 - The power grid has Metal5 straps over the SRAMs only; the cell area is fed from the TopMetal1 straps.
 - The kit's extra DRC rules were not run, and its density rules fail without the top's fill.
