@@ -30,7 +30,7 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 16a  79102a2      stage fixes, repair       -0.391      -24.5      +0.031           0                 0      96,247 cells, 41.0%
 16b  79102a2      port buffer repair        -0.018      -0.021     +0.031           0                 0      96,248 cells, 41.0%
 17a  dcc85c4      routed, first sign-off    -0.227      -0.781     -0.134           0                 0      not summed
-17b  dcc85c4      post-route repair         -0.097      -0.133     +0.017           0                0      93,417 cells, 40.4%
+17b  dcc85c4      post-route repair         -0.097      -0.133     +0.017           0                 0      93,417 cells, 40.4%
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -70,7 +70,7 @@ Record                          Decision
 ``r13_eco.rst``                 post-route repair with the sign-off parasitics, second whole sign-off
 ``r14_sram_taps.rst``           SRAM clock taps, slew and capacitance mended on sign-off parasitics
 ``r15_clean_signoff.rst``       ``make signoff`` from a clean clone, setup and hold met
-``r16_stage_fixes.rst``        clock, SRAM and electrical fixes in the stages that cause them,
+``r16_stage_fixes.rst``         clock, SRAM and electrical fixes in the stages that cause them,
                                 port buffers apart from the logic, release 1.0
 ``r17_fixed_rtl.rst``           the fixed RTL laid out, slew and capacitance margins before
                                 routing, post-route repair faults mended
