@@ -284,9 +284,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Repair setup and hold on the sign-off parasitics
-# Setup is repaired to 0.1 ns, because in run 17 a path repaired to +0.108 ns
-# here read -0.056 ns once its nets were routed again.
-set ::env(SETUP_SLACK_MARGIN) 0.1
+# Setup is repaired to 0.25 ns, because in run 17 a path repaired to +0.108 ns
+# here read -0.097 ns once its nets were routed again.
+set ::env(SETUP_SLACK_MARGIN) 0.25
 repair_timing_helper -setup
 repair_timing_helper -hold
 # Repair slew, capacitance and fanout last, on parasitics estimated from the

@@ -39,6 +39,75 @@ foreach inst [$block getInsts] {
 }
 puts "global_place_post: $captured SRAM capture flops placed at their pins"
 
+# Feed each product SRAM's inputs along its own channel
+# The product SRAMs stand in a column on the west edge, and the write data goes
+# to all four. Repair buffered such a net straight up the column, from the
+# channel of one SRAM to the next, and the router took each leg round the east
+# end of the SRAM between, which blocks Metal2 to Metal4: in run 17 a data input
+# read 1.344 ns of slew against 0.595. An input net that serves another product
+# SRAM too, or comes from a driver above or below the SRAM's channel, gets a
+# buffer for this SRAM at the east end of its channel. The legs between the
+# SRAMs then run east of the column, and each channel carries only its own
+# SRAM's nets. A driver east of the column counts too, since a trial repair
+# buffered such an address net across the SRAM above on its way to the pins.
+source $::env(FLOW_DIR)/sram_taps.tcl
+set products {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    lappend products [list [[$inst getBBox] yMin] $inst]
+  }
+}
+set products [lmap pair [lsort -integer -index 0 $products] {lindex $pair 1}]
+set column_right 0
+foreach product $products {
+  set column_right [expr {max($column_right, [[$product getBBox] xMax])}]
+}
+set core_top [[$block getCoreArea] yMax]
+set lane_groups [dict create]
+foreach product $products next [lrange $products 1 end] {
+  set lane_bottom [[$product getBBox] yMax]
+  set lane_top [expr {$next eq "" ? $core_top : [[$next getBBox] yMin]}]
+  foreach iterm [$product getITerms] {
+    if {![$iterm isInputSignal] || [string match *CLK* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [tap_driver $net]
+    if {$driver ne ""} {
+      if {[string match *tie* [[[$driver getInst] getMaster] getName]]} continue
+      lassign [$driver getAvgXY] found x driver_y
+    } else {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 0} continue
+      set box [[lindex $bterms 0] getBBox]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set shared 0
+    foreach load [$net getITerms] {
+      set other [$load getInst]
+      if {$other ne $product && [lsearch -exact $products $other] >= 0} { set shared 1 }
+    }
+    set in_lane [expr {$lane_bottom <= $driver_y && $driver_y <= $lane_top}]
+    if {!$shared && $in_lane} continue
+    dict lappend lane_groups [list [$net getName] [$product getName]] $iterm
+  }
+}
+set lane_buffers 0
+dict for {key iterms} $lane_groups {
+  lassign $key net_name product_name
+  set product [$block findInst $product_name]
+  set x [ord::dbu_to_microns [expr {$column_right + [ord::microns_to_dbu 15.0]}]]
+  set y [ord::dbu_to_microns [expr {[[$product getBBox] yMax] + [ord::microns_to_dbu 12.0]}]]
+  set names [lmap iterm $iterms {[$iterm getMTerm] getName}]
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $product_name]] {
+    if {[lsearch -exact $names [get_property $pin lib_pin_name]] >= 0} { lappend pins $pin }
+  }
+  incr lane_buffers
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+    -buffer_name lane_drive_$lane_buffers -net_name lane_drive_${lane_buffers}_net
+}
+puts "global_place_post: $lane_buffers product SRAM input nets buffered at the east end of their channels"
+
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Connect the supplies of the port and repair buffers that global placement added
