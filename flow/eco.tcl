@@ -90,6 +90,8 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "eco: $port_buffers ports buffered"
 
+source $::env(FLOW_DIR)/eco_lanes.tcl
+
 # Buffer register clock pins with a slow edge
 # Sign-off holds clock pins to 150 ps at the typical corner. A slew of 0.22 ns at
 # the slow corner is about that.
