@@ -63,6 +63,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Wire parasitics of the estimates, scaled per corner as sign-off scales its
+# extraction (flow/layer_rc.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # Repair slew and capacitance with a margin at every stage. The placement
 # estimate read the product SRAM data inputs under their 0.595 ns limit and the
 # read registers under 300 fF, and run 16 routed them at up to 1.07 ns and

@@ -130,6 +130,13 @@ proc eco_violators {file} {
   close $report
   return [lsort -unique $pins]
 }
+# Resize a cell, a lane buffer kept from repair (dont_touch) too
+proc eco_replace {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [$inst getName] $master
+  $inst setDoNotTouch $kept
+}
 # A place beside a pin, outside the macro or cell that holds it
 proc eco_beside {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -198,7 +205,7 @@ foreach net_name [dict keys $sram_drivers] {
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_buf_([0-9]+)$} $master match size]} {
     if {$size < 16} {
-      replace_cell [$inst getName] sg13g2_buf_16
+      eco_replace $inst sg13g2_buf_16
       incr sram_sized
     }
   } else {
@@ -261,7 +268,7 @@ for {set round 1} {$round <= 3} {incr round} {
     incr serial
     if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master match kind size] && $size < 16} {
       set bigger [expr {$size <= 4 ? 8 : 16}]
-      replace_cell [$inst getName] sg13g2_${kind}_$bigger
+      eco_replace $inst sg13g2_${kind}_$bigger
       incr sized
     } elseif {[regexp {^sg13g2_(buf|inv)_16$} $master]} {
       foreach entry [dict get $electrical_nets $net_name] {
