@@ -307,6 +307,9 @@ repair_timing_helper -hold
 # one is not.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+# The repairs above may string buffers from one product channel to the next
+# again, so the lane moves are made once more on what they left.
+source $::env(FLOW_DIR)/eco_lanes.tcl
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3

@@ -34,10 +34,12 @@ read_spef -corner slow $spef.slow
 read_spef -corner fast $spef.fast
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "eco: routed, setup %.3f ns, hold %.3f ns on the extracted wires" $setup $hold]
+set electrical [llength [eco_violators $::env(REPORTS_DIR)/eco_routed_electrical.rpt]]
+puts [format "eco: routed, setup %.3f ns, hold %.3f ns, %d pins over slew or capacitance on the extracted wires" \
+  $setup $hold $electrical]
 report_check_types -max_slew -max_capacitance -violators
 
-if {$setup < 0.05 || $hold < 0.01} {
+if {$setup < 0.05 || $hold < 0.01 || $electrical > 0} {
   # Note every instance's place and master before the repair
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -46,10 +48,15 @@ if {$setup < 0.05 || $hold < 0.01} {
 
   # Repair on the extracted wires, with the margins that the reroute needs
   global_route -start_incremental
+  # Slew and capacitance first, on the extracted wires of every net that has
+  # them. In run 18 the first reroute left 22 pins over slew and 122 over
+  # 300 fF, on nets that the repair before it had timed on placement estimates.
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
   set ::env(SETUP_SLACK_MARGIN) 0.15
   set ::env(HOLD_SLACK_MARGIN) 0.05
   repair_timing_helper -setup
   repair_timing_helper -hold
+  source $::env(FLOW_DIR)/eco_lanes.tcl
   detailed_placement
   check_placement -verbose
 
@@ -73,10 +80,14 @@ if {$setup < 0.05 || $hold < 0.01} {
   }
   puts "eco: routed, [dict size $touched] nets to route again"
   global_route -end_incremental
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
-  for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
-    repair_antennas
+  # A repair that changed nothing needs no detailed route, which costs about
+  # fifteen minutes however few nets it takes (run 18's routed round touched none).
+  if {[dict size $touched] > 0} {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
     detailed_route {*}$route_args
+    for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
+      repair_antennas
+      detailed_route {*}$route_args
+    }
   }
 }
