@@ -1,9 +1,9 @@
 # Supply connections of new cells
 
 # Connect the buffers that repair has added since the grid was built.
-# global_connect skips a dont_touch instance (ODB-0383), so the product SRAM
-# lane buffers, which are dont_touch from global placement on, are connected
-# with the flag cleared for the moment.
+# global_connect skips a dont_touch instance (ODB-0383), so a dont_touch cell
+# is connected with its flag cleared for the moment. In run 19 the product SRAM
+# lane buffers were dont_touch through placement and the trees.
 set kept_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} {

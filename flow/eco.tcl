@@ -130,7 +130,8 @@ proc eco_violators {file} {
   close $report
   return [lsort -unique $pins]
 }
-# Resize a cell, a lane buffer kept from repair (dont_touch) too
+# Resize a cell, a dont_touch one too (run 19's lane buffers were dont_touch
+# up to global routing)
 proc eco_replace {inst master} {
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0

@@ -106,12 +106,11 @@ dict for {key iterms} $lane_groups {
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
     -buffer_name lane_drive_$lane_buffers -net_name lane_drive_${lane_buffers}_net
 }
-# Keep the lane buffers through every later repair. In run 18 some product
-# SRAM pins had lost theirs by the post-route repair, which then buffered the
-# nets straight up the column again.
-if {$lane_buffers > 0} {
-  set_dont_touch [get_cells lane_drive_*]
-}
+# The lane buffers are not made dont_touch. Run 19 tried it: the hold repair
+# of global routing then stopped on a net whose loads were all lane buffers
+# (RSZ-3009, insertBufferBeforeLoads: no loads specified), and the CI
+# placement's repair_design stopped the same way (RSZ-3006). The post-route
+# repair moves channel-crossing buffers instead (eco_lanes.tcl).
 puts "global_place_post: $lane_buffers product SRAM input nets buffered at the east end of their channels"
 
 source $::env(FLOW_DIR)/scan_stitch.tcl

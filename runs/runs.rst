@@ -74,4 +74,6 @@ Record                          Decision
                                 port buffers apart from the logic, release 1.0
 ``r17_fixed_rtl.rst``           the fixed RTL laid out, slew and capacitance margins before
                                 routing, post-route repair faults mended
+``r18_channel_feed.rst``        product SRAMs fed from the east end of their channels, lane
+                                buffers to be kept, estimates scaled per corner as sign-off
 ==============================  ==========================================================
