@@ -31,6 +31,8 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 16b  79102a2      port buffer repair        -0.018      -0.021     +0.031           0                 0      96,248 cells, 41.0%
 17a  dcc85c4      routed, first sign-off    -0.227      -0.781     -0.134           0                 0      not summed
 17b  dcc85c4      post-route repair         -0.097      -0.133     +0.017           0                 0      93,417 cells, 40.4%
+18a  dcc85c4      routed, first sign-off    -0.070      not noted  not noted        not noted         not n. not summed
+19a  dcc85c4      routed, first sign-off    +0.283      0.000      -0.180           0                 0      not summed
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -41,7 +43,9 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 Run 11 gives timing after the clock trees and their repair, with placement parasitics
 and propagated clocks. Runs 12 to 17 give sign-off's whole run, before or after a
 post-route repair (16a and 16b are the two whole runs of run 16, 17a the first
-sign-off run of run 17, extraction and timing only, and 17b its whole run):
+sign-off run of run 17, extraction and timing only, and 17b its whole run; 18a
+and 19a are the first sign-off runs of runs 18 and 19, whose whole runs were not
+read):
 setup at the slow corner, hold the worst of the three corners, and the area as cells
 and macros over the core box.
 
@@ -76,4 +80,5 @@ Record                          Decision
                                 routing, post-route repair faults mended
 ``r18_channel_feed.rst``        product SRAMs fed from the east end of their channels, lane
                                 buffers to be kept, estimates scaled per corner as sign-off
+``r19_scaled_estimates.rst``    estimates scaled per corner, lane buffers left free of dont_touch
 ==============================  ==========================================================

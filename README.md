@@ -33,6 +33,21 @@ sign-off run, `make clock-report` and `make scan-flush` followed on that databas
 made in a checkout of 597c45d holding the views and `signoff/pending` of the commit that records it. So `make signoff`
 has not yet run in one piece.
 
+Runs 18 and 19 came after it and have not replaced it, since neither reached a whole sign-off run
+in its session. Run 18 (`runs/r18_channel_feed.rst`) fed each product SRAM from the east end of its
+own channel, which took the product SRAM data inputs off the slew list of the routed database; its
+build folder was lost with its machine. Run 19 (`runs/r19_scaled_estimates.rst`) scales the wire
+capacitance of every estimate before routing by 1.12 at the slow corner and 0.88 at the fast one, as
+sign-off scales its extraction. Its first sign-off run (extraction and timing only) read the routed
+database before the post-route repair with setup met everywhere at +0.283 ns (run 17: -0.227 ns), no
+SRAM pin over slew, two logic pins 0.018 ns over slew, 11 read register outputs of `u_prod3` up to
+398 fF against 300 fF, and hold missed by up to 0.063 ns in func and 0.180 ns at the scan inputs in
+shift before their port buffers. Its post-route repair, whole sign-off run and the project's own
+checks had not finished when this was written, and no figure of them is given here. Run 19's
+placement and trees were made with the lane buffers dont_touch (commit 11c658e), which stopped the
+global route's hold repair; the flag was cleared on the tree database, and the run went on from
+global routing with commit 8b66127, so `make signoff` did not run in one piece.
+
 Release 1.0 (tag `v1.0`) is the earlier layout of run 16, of the frozen RTL of commit 79102a2. Its
 views and figures are superseded by run 17's; `runs/r16_stage_fixes.rst` keeps them.
 
@@ -140,10 +155,16 @@ Closed:
 Open:
 - The block is not signed off (see Sign-off state): setup by 0.097 ns on two endpoints, six SRAM
   data inputs over slew, and the mutants.
-- `make signoff` has not run in one piece; run 17 needed four more starts of its post-route repair.
+- `make signoff` has not run in one piece; run 17 needed four more starts of its post-route repair,
+  run 18's repair was run again by hand, and run 19 went on from its tree database after a fault.
+- Run 19's post-route repair and whole sign-off run were not read (see State of the block).
+- The stricter antenna deck of the sign-off tool's notes finds four SRAM input gates over the ratio
+  of 200 in run 17's GDS (207 to 234.5, two over the 220 that may stand), which sign-off's own
+  `antenna` check does not see (`runs/r18_channel_feed.rst`). No fix has been tried.
 - `signoff run --release` was not run.
 - The power grid has Metal5 straps over the SRAMs only; the cell area is fed from the TopMetal1 straps.
-- The kit's extra DRC rules were not run, and its density rules fail without the top's fill.
+- The kit's extra DRC rules were not run to an end (a start on run 17's GDS was cut off after 2.5 h
+  with its machine), and its density rules fail without the top's fill.
 
 
 ## Hand-off views
