@@ -79,7 +79,7 @@ Setup, worst over modes and corners      -0.227 ns, 10 endpoints     -0.070 ns, 
 Hold, func                               not noted                   not noted                   -0.038 ns (slow, 2
                                                                                                  endpoints), -0.063 ns
                                                                                                  (fast, 4 endpoints)
-Hold, shift (before the port buffers)    not noted                   -0.212 ns at ``scan_in[0]`` -0.180 ns at ``scan_in[0]``
+Hold, shift (before the port buffers)    not noted                   -0.212 ns, scan_in[0]       -0.180 ns, scan_in[0]
                                                                                                  (fast, 10 endpoints)
 Slew over the limit, slow corner         3 pins, worst 0.692 ns      1 pin, SRAM address 0.610   2 logic pins, 2.525 ns
                                                                                                  (limit 2.507); no SRAM pin
@@ -115,4 +115,84 @@ post-route repair is small: hold by up to 0.063 ns in func, the scan port
 buffers, two logic pins 0.018 ns over slew, and the read registers of
 ``u_prod3``, whose outputs drive up to 398 fF.
 
-FIGURES_BELOW
+Clock trees of the routed database
+----------------------------------
+
+``make clock-report`` on the routed database before the repair, with the
+flow's own extraction (``6_final.spef``, unscaled, as the target reads it):
+
+==========  ==================================  ==================================
+Clock       Slow: insertion, skew               Fast: insertion, skew
+==========  ==================================  ==================================
+core_clk    2.565 ns, 0.497 ns (run 17: 2.513,  1.316 ns, 0.333 ns
+            0.448)
+smp_clk     1.769 ns, 0.496 ns                  0.900 ns, 0.347 ns
+ref_clk     2.049 ns, 0.558 ns                  0.921 ns, 0.265 ns
+ring_clk    1.957 ns, 0.263 ns                  0.885 ns, 0.117 ns
+==========  ==================================  ==================================
+
+Every clock is within its limits at both corners, core_clk with 0.135 ns to
+spare on insertion and 0.103 ns on skew at the slow corner. The latest core_clk
+sink is a read register of ``u_prod0`` (``u_prod0.mem_rdata[11]``, 2.565 ns),
+in the south-west corner, and ``u_prod0``'s clock pin arrives 0.067 ns after
+the flops around it, against the plan's lead. On sign-off's parasitics, which
+scale the capacitance by 1.12, the post-route repair read that pin at 2.771 ns
+and its flops at 2.696 ns on average, so core_clk's insertion on those wires is
+near the 2.7 ns limit. The tree was built on the scaled estimates, and run 17's
+tree read 2.513 ns. The repair feeds ``u_prod0``'s clock pin from a new tap; the
+result was not read.
+
+The post-route repair
+---------------------
+
+The repair (``make eco``) began at 18:03 and its log read so up to the reroute::
+
+   eco: 38 ports buffered
+   eco: 131 buffers whose nets crossed a product SRAM moved to the east end of their channel
+   eco: 96 SRAM input nets driven from over 250 um: 77 drivers sized up, 0 buffered, 207 pins left
+     to drivers in a capture strip
+   eco: round 1, 186 nets over a slew or capacitance limit: 148 drivers sized up, 38 buffered at the
+     driver, 0 loads buffered
+   eco: round 2, 149 nets over a slew or capacitance limit: 136 drivers sized up, ...
+   eco: round 3, 151 nets over a slew or capacitance limit: 3 drivers sized up, ...
+   eco: 11 buffers whose nets crossed a product SRAM moved to the east end of their channel
+   eco: 4050 nets to route again
+
+The electrical rounds work to 80% of the slew limit and 90% of 300 fF, so
+their counts include nets within the limits. The second lane move found 11
+buffers that the repairs had put across a channel again. Hold repair on the
+sign-off parasitics inserted 47 buffers; setup needed none. The last
+``repair_design``, on placement estimates with a 20% margin under the 270 fF
+that the rounds set, found 292 nets over capacitance, 38 over fanout and 5 over
+slew, and inserted 383 buffers in 326 nets. Most of the 4,050 rerouted nets
+come from it and from the electrical rounds.
+
+The first detailed route of the 4,050 nets ended with no DRC violation, and
+the antenna check then found 160 nets over the rules. One round of
+``repair_antennas`` and detailed routing left 5, and the second round was
+running at 19:00, when this record was written. The repair's routed round
+(``eco_routed.tcl``), its final report, the views, the whole sign-off run,
+``make clock-report``, ``make scan-flush`` and ``make icarus`` had not run or
+had not been read, and this stop could not wait for them. Run 19 gives no
+whole sign-off figure.
+
+What the run shows
+------------------
+
+* Scaling the estimates as sign-off scales its extraction closed setup on the
+  routed database before any post-route repair, with 0.283 ns to spare, and
+  left the post-route repair no setup to mend.
+* The product SRAM channel feed holds without dont_touch: all 242 lane buffers
+  were still there after global routing, and no SRAM pin is over slew.
+* The trees built on the scaled wires are slower: core_clk insertion went from
+  2.513 ns (run 17) to 2.565 ns on the flow's extraction, and sits near the
+  2.7 ns limit on sign-off's. ``u_prod0``'s clock pin arrives after its flops.
+* The post-route repair still changes much: 4,050 nets rerouted, most for
+  buffers that its last ``repair_design`` adds on placement estimates, and the
+  reroute then broke the antenna rules on 160 nets. With setup met before it,
+  the repair can be lighter.
+
+.. image:: r19_layout.png
+   :width: 600
+
+The picture is the routed database before the post-route repair.

@@ -31,7 +31,7 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 16b  79102a2      port buffer repair        -0.018      -0.021     +0.031           0                 0      96,248 cells, 41.0%
 17a  dcc85c4      routed, first sign-off    -0.227      -0.781     -0.134           0                 0      not summed
 17b  dcc85c4      post-route repair         -0.097      -0.133     +0.017           0                 0      93,417 cells, 40.4%
-18a  dcc85c4      routed, first sign-off    -0.070      not noted  not noted        not noted         not n. not summed
+18a  dcc85c4      routed, first sign-off    -0.070      not noted  not noted        not noted         [5]_   not summed
 19a  dcc85c4      routed, first sign-off    +0.283      0.000      -0.180           0                 0      not summed
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
@@ -39,6 +39,7 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 .. [2] Routing cells listed in the global route's congestion report; the total overflow was not summed.
 .. [3] After 12 extra iterations of the global router.
 .. [4] The detailed router left none; sign-off's DRC was not run on this layout.
+.. [5] Not noted; run 18's build folder was lost with its machine.
 
 Run 11 gives timing after the clock trees and their repair, with placement parasitics
 and propagated clocks. Runs 12 to 17 give sign-off's whole run, before or after a
