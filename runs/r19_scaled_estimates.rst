@@ -173,8 +173,8 @@ the antenna check then found 160 nets over the rules. One round of
 running at 19:00, when this record was written. The repair's routed round
 (``eco_routed.tcl``), its final report, the views, the whole sign-off run,
 ``make clock-report``, ``make scan-flush`` and ``make icarus`` had not run or
-had not been read, and this stop could not wait for them. Run 19 gives no
-whole sign-off figure.
+had not been read when this record was committed. Run 19 gives no whole
+sign-off figure.
 
 What the run shows
 ------------------

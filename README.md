@@ -33,8 +33,8 @@ sign-off run, `make clock-report` and `make scan-flush` followed on that databas
 made in a checkout of 597c45d holding the views and `signoff/pending` of the commit that records it. So `make signoff`
 has not yet run in one piece.
 
-Runs 18 and 19 came after it and have not replaced it, since neither reached a whole sign-off run
-in its session. Run 18 (`runs/r18_channel_feed.rst`) fed each product SRAM from the east end of its
+Runs 18 and 19 came after it and have not replaced it, since no whole sign-off run of either was
+read. Run 18 (`runs/r18_channel_feed.rst`) fed each product SRAM from the east end of its
 own channel, which took the product SRAM data inputs off the slew list of the routed database; its
 build folder was lost with its machine. Run 19 (`runs/r19_scaled_estimates.rst`) scales the wire
 capacitance of every estimate before routing by 1.12 at the slow corner and 0.88 at the fast one, as
