@@ -168,13 +168,21 @@ slew, and inserted 383 buffers in 326 nets. Most of the 4,050 rerouted nets
 come from it and from the electrical rounds.
 
 The first detailed route of the 4,050 nets ended with no DRC violation, and
-the antenna check then found 160 nets over the rules. One round of
-``repair_antennas`` and detailed routing left 5, and the second round was
-running at 19:00, when this record was written. The repair's routed round
-(``eco_routed.tcl``), its final report, the views, the whole sign-off run,
-``make clock-report``, ``make scan-flush`` and ``make icarus`` had not run or
-had not been read when this record was committed. Run 19 gives no whole
-sign-off figure.
+the antenna check then found 160 nets over the rules. Two rounds of
+``repair_antennas`` and detailed routing left 5 and then none. The repair's
+routed round (``eco_routed.tcl``) then extracted the routed database and read,
+with the capacitance scaled as sign-off scales it::
+
+   eco: routed, setup -0.266 ns, hold -0.051 ns, 147 pins over slew or capacitance on the extracted wires
+   eco: 12 buffers whose nets crossed a product SRAM moved to the east end of their channel
+   eco: routed, 785 nets to route again
+
+So the repair and its reroute took setup from +0.283 ns, which sign-off read
+before the repair, to -0.266 ns on the repair's own extraction, and left 147
+pins over slew or capacitance. The routed round was repairing and routing its
+785 nets when this record was committed; its result, the final report, the
+views, the whole sign-off run, ``make clock-report``, ``make scan-flush`` and
+``make icarus`` had not been read. Run 19 gives no whole sign-off figure.
 
 What the run shows
 ------------------
@@ -187,10 +195,13 @@ What the run shows
 * The trees built on the scaled wires are slower: core_clk insertion went from
   2.513 ns (run 17) to 2.565 ns on the flow's extraction, and sits near the
   2.7 ns limit on sign-off's. ``u_prod0``'s clock pin arrives after its flops.
-* The post-route repair still changes much: 4,050 nets rerouted, most for
-  buffers that its last ``repair_design`` adds on placement estimates, and the
-  reroute then broke the antenna rules on 160 nets. With setup met before it,
-  the repair can be lighter.
+* The post-route repair does harm here: it rerouted 4,050 nets, most for
+  buffers that its last ``repair_design`` adds on placement estimates, the
+  reroute broke the antenna rules on 160 nets, and its own extraction then read
+  setup at -0.266 ns where sign-off had read +0.283 ns before it. With setup met
+  on the routed database, the repair should mend only what sign-off found (hold,
+  port buffers, the read registers of ``u_prod3`` and two slew pins) and leave
+  the rest of the routing alone.
 
 .. image:: r19_layout.png
    :width: 600

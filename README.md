@@ -42,8 +42,11 @@ sign-off scales its extraction. Its first sign-off run (extraction and timing on
 database before the post-route repair with setup met everywhere at +0.283 ns (run 17: -0.227 ns), no
 SRAM pin over slew, two logic pins 0.018 ns over slew, 11 read register outputs of `u_prod3` up to
 398 fF against 300 fF, and hold missed by up to 0.063 ns in func and 0.180 ns at the scan inputs in
-shift before their port buffers. Its post-route repair, whole sign-off run and the project's own
-checks had not finished when this was written, and no figure of them is given here. Run 19's
+shift before their port buffers. Its post-route repair then made things worse: after rerouting
+4,050 nets, its own extraction (scaled as sign-off scales it) read setup at -0.266 ns, hold at
+-0.051 ns and 147 pins over slew or capacitance. The repair's second round, the whole sign-off run
+and the project's own checks had not finished when this was written, and no figure of them is given
+here. Run 19's
 placement and trees were made with the lane buffers dont_touch (commit 11c658e), which stopped the
 global route's hold repair; the flag was cleared on the tree database, and the run went on from
 global routing with commit 8b66127, so `make signoff` did not run in one piece.
