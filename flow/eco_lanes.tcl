@@ -38,10 +38,14 @@ proc lane_of {x y} {
   return -1
 }
 
+# The post-route repair moves only the buffers that it made itself: a buffer
+# of the routed database whose nets already meet their limits is left on its
+# wires. lane_new_since holds the instances that were there before the repair.
 set lane_moved 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} continue
+  if {[info exists ::lane_new_since] && [dict exists $::lane_new_since [$inst getName]]} continue
   if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} continue
   lassign [$inst getLocation] x y
   set lane [lane_of $x $y]

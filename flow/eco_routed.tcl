@@ -6,8 +6,6 @@
 # repaired and routed once more. A second round is left out, because each
 # costs a detailed route and an antenna repair of about 15 minutes each.
 set block [ord::get_db_block]
-set_max_transition 2.507 [current_design]
-set_max_capacitance 0.3 [current_design]
 
 # Extract the routed database in a session of its own
 # OpenRCX adds off-grid jogs at the pins to the wires that it extracts, and the
@@ -40,38 +38,22 @@ puts [format "eco: routed, setup %.3f ns, hold %.3f ns, %d pins over slew or cap
 report_check_types -max_slew -max_capacitance -violators
 
 if {$setup < 0.05 || $hold < 0.01 || $electrical > 0} {
-  # Note every instance's place and master before the repair
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  set before [eco_snapshot]
+  set ::lane_new_since $before
 
-  # Repair on the extracted wires, with the margins that the reroute needs
+  # Repair on the extracted wires what falls short, and nothing else: the pins
+  # over a limit less 5%, setup below 0.05 ns and hold below the flow's margin.
+  # In run 19 a repair_design with margins of 10% on every net took 199 nets
+  # here.
   global_route -start_incremental
-  # Slew and capacitance first, on the extracted wires of every net that has
-  # them. In run 18 the first reroute left 22 pins over slew and 122 over
-  # 300 fF, on nets that the repair before it had timed on placement estimates.
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
-  set ::env(SETUP_SLACK_MARGIN) 0.15
-  set ::env(HOLD_SLACK_MARGIN) 0.05
-  repair_timing_helper -setup
-  repair_timing_helper -hold
+  eco_mend_electrical routed 2 0.05
+  eco_repair_timing 0.05
   source $::env(FLOW_DIR)/eco_lanes.tcl
   detailed_placement
   check_placement -verbose
 
   # Route every net whose cells are new, moved or resized again
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set touched [$net getName] $net
-    }
-  }
+  set touched [eco_touched_nets $before]
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
