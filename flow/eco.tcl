@@ -26,7 +26,7 @@ read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 source $::env(FLOW_DIR)/sram_taps.tcl
 source $::env(FLOW_DIR)/eco_mend.tcl
@@ -194,7 +194,7 @@ detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Take the wires off every net whose cells are new, moved or resized
 set touched [eco_touched_nets $before]

@@ -21,6 +21,62 @@ proc eco_violators {file} {
   return [lsort -unique $pins]
 }
 
+# The driver pins over their fanout limit
+proc eco_fanout_violators {file} {
+  sta::redirect_file_begin $file
+  report_check_types -max_fanout -violators
+  sta::redirect_file_end
+  set pins {}
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match pin]} {
+      lappend pins $pin
+    }
+  }
+  close $report
+  return [lsort -unique $pins]
+}
+
+# Split the loads of each net whose driver is over its fanout limit
+# In run 20 the buffer of the port scan_out[6] became the ninth load of the
+# last flop of chain 6, whose Q already drove eight gates (limit 8). The half
+# of the loads farthest from the driver get a sg13g2_buf_4 at their centre.
+proc eco_mend_fanout {tag round} {
+  global eco_serial
+  set split 0
+  foreach name [eco_fanout_violators $::env(REPORTS_DIR)/eco_${tag}_fanout_$round.rpt] {
+    if {[get_ports -quiet $name] ne ""} continue
+    set pin [eco_report_pin $name]
+    if {$pin eq ""} {
+      utl::error FLW 933 "eco: pin $name of the fanout report not found"
+    }
+    set driver [sta::sta_to_db_pin $pin]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $load direction] ne "input"} continue
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y [get_full_name $load]]
+    }
+    set loads [lsort -real -decreasing -index 0 $loads]
+    set moved [lrange $loads 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $moved {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set count [llength $moved]
+    incr eco_serial
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $moved {lindex $load 3}] \
+      -location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]] \
+      -buffer_name eco_${tag}_fanout_$eco_serial -net_name eco_${tag}_fanout_${eco_serial}_net
+    puts "eco: $tag round $round, $name drives [llength $loads] loads: $count moved behind eco_${tag}_fanout_$eco_serial"
+    incr split
+  }
+  return $split
+}
+
 # Resize a cell, a dont_touch one too
 proc eco_replace {inst master} {
   set kept [$inst isDoNotTouch]
@@ -80,6 +136,8 @@ proc eco_mend_electrical {tag rounds margin} {
   set buffered_drivers [dict create]
   set mended 0
   for {set round 1} {$round <= $rounds} {incr round} {
+    set split [eco_mend_fanout $tag $round]
+    incr mended $split
     set electrical_nets [dict create]
     set unresolved 0
     foreach name [eco_violators $::env(REPORTS_DIR)/eco_${tag}_electrical_$round.rpt] {
@@ -135,7 +193,7 @@ proc eco_mend_electrical {tag rounds margin} {
     puts "eco: $tag round $round, [dict size $electrical_nets] nets over a capacitance limit or a slew limit less\
       [expr {round($margin * 100)}]%: $sized drivers sized up, $driver_buffers buffered at the driver, $load_buffers loads buffered"
     incr mended [dict size $electrical_nets]
-    if {[dict size $electrical_nets] == 0} break
+    if {[dict size $electrical_nets] == 0 && $split == 0} break
   }
   set_max_transition 2.507 [current_design]
   return $mended

@@ -33,9 +33,10 @@ read_spef -corner fast $spef.fast
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set electrical [llength [eco_violators $::env(REPORTS_DIR)/eco_routed_electrical.rpt]]
-puts [format "eco: routed, setup %.3f ns, hold %.3f ns, %d pins over slew or capacitance on the extracted wires" \
+incr electrical [llength [eco_fanout_violators $::env(REPORTS_DIR)/eco_routed_fanout.rpt]]
+puts [format "eco: routed, setup %.3f ns, hold %.3f ns, %d pins over slew, capacitance or fanout on the extracted wires" \
   $setup $hold $electrical]
-report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 if {$setup < 0.05 || $hold < 0.01 || $electrical > 0} {
   set before [eco_snapshot]
