@@ -167,7 +167,9 @@ power-sources:
 # project's own checks. The first sign-off run only extracts and times the
 # routed database, to give the post-route repair its parasitics; the second
 # judges the repaired one in full, the hand-off views that the repair's
-# database gives among them. The four-state bench runs alongside the
+# database gives among them, and records its main figures in runs/signoff.csv
+# (--record), which the commit of the run carries, so that the record check
+# of a later run compares with the run of record. The four-state bench runs alongside the
 # first run and the repair, since it reads only the RTL. Each step runs even
 # if an earlier check failed, and the target fails at the end if any did.
 signoff: final
@@ -182,7 +184,7 @@ signoff: final
 	wait $$icarus_job; \
 	cat build/icarus/make_icarus.log; \
 	test "$$(cat build/icarus/make_icarus.status)" = 0 || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 10 --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 10 --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory views-spef views-check || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
