@@ -21,7 +21,24 @@ proc eco_violators {file} {
   return [lsort -unique $pins]
 }
 
-# The driver pins over their fanout limit
+# The loads of a driver's net, antenna diodes left out, as {distance x y name}
+proc eco_fanout_loads {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $load direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $load]
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y [get_full_name $load]]
+  }
+  return $loads
+}
+
+# The driver pins over their fanout limit, as sign-off counts it
+# OpenSTA counts an antenna diode as a load, and sign-off does not: on run 20's
+# repaired database OpenSTA listed 24 drivers over the limit of 8, and sign-off
+# one. A driver is listed when its loads without the diodes exceed the limit.
 proc eco_fanout_violators {file} {
   sta::redirect_file_begin $file
   report_check_types -max_fanout -violators
@@ -29,8 +46,14 @@ proc eco_fanout_violators {file} {
   set pins {}
   set report [open $file]
   foreach line [split [read $report] "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match pin]} {
-      lappend pins $pin
+    if {![regexp {^(\S+)\s+([0-9]+)\s+[0-9]+\s+\S+\s+\(VIOLATED\)} $line match name limit]} continue
+    if {[get_ports -quiet $name] ne ""} continue
+    set pin [eco_report_pin $name]
+    if {$pin eq ""} {
+      utl::error FLW 933 "eco: pin $name of the fanout report not found"
+    }
+    if {[llength [eco_fanout_loads $pin]] > $limit} {
+      lappend pins $name
     }
   }
   close $report
@@ -45,20 +68,8 @@ proc eco_mend_fanout {tag round} {
   global eco_serial
   set split 0
   foreach name [eco_fanout_violators $::env(REPORTS_DIR)/eco_${tag}_fanout_$round.rpt] {
-    if {[get_ports -quiet $name] ne ""} continue
     set pin [eco_report_pin $name]
-    if {$pin eq ""} {
-      utl::error FLW 933 "eco: pin $name of the fanout report not found"
-    }
-    set driver [sta::sta_to_db_pin $pin]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set loads {}
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
-      if {[get_property $load direction] ne "input"} continue
-      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y [get_full_name $load]]
-    }
-    set loads [lsort -real -decreasing -index 0 $loads]
+    set loads [lsort -real -decreasing -index 0 [eco_fanout_loads $pin]]
     set moved [lrange $loads 0 [expr {([llength $loads] + 1) / 2 - 1}]]
     set sum_x 0.0
     set sum_y 0.0
@@ -71,7 +82,8 @@ proc eco_mend_fanout {tag round} {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $moved {lindex $load 3}] \
       -location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]] \
       -buffer_name eco_${tag}_fanout_$eco_serial -net_name eco_${tag}_fanout_${eco_serial}_net
-    puts "eco: $tag round $round, $name drives [llength $loads] loads: $count moved behind eco_${tag}_fanout_$eco_serial"
+    puts "eco: $tag round $round, $name drives [llength $loads] loads besides antenna diodes:\
+      $count moved behind eco_${tag}_fanout_$eco_serial"
     incr split
   }
   return $split
