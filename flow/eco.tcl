@@ -49,7 +49,11 @@ global_route -start_incremental
 
 # Buffer the ports that meet logic directly
 # The chains were stitched after the flow buffered the ports, so the scan ports
-# reach their first and last flops without a buffer.
+# reach their first and last flops without a buffer. A hold repair's delay
+# cell at a port counts as its buffer, as sign-off counts it: a second round on
+# run 20's repaired database, which did not count them, put 22 more buffers
+# between ports and the delay cells that the first round's hold repair had put
+# there.
 set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -58,7 +62,8 @@ foreach bterm [$block getBTerms] {
   set direct 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_antenna* [$master getName]]} {
+    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]] &&
+        ![string match sg13g2_antenna* [$master getName]]} {
       set direct 1
     }
   }
