@@ -36,6 +36,8 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 20a  dcc85c4      routed, first sign-off    +0.219      0.000      -0.115           0                 0      not summed
 20b  dcc85c4      make signoff, whole run   +0.219      0.000      +0.052           0                 0      93,419 cells, 40.3%
 20c  dcc85c4      second round, final run   +0.219      0.000      +0.052           0                 0      93,442 cells, 40.3%
+21a  dcc85c4      routed, first sign-off    +0.219      0.000      -0.115           0                 0      not summed
+21b  dcc85c4      make signoff, whole run   +0.219      0.000      +0.052           0                 0      93,412 cells, 40.3%
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -50,7 +52,8 @@ post-route repair (16a and 16b are the two whole runs of run 16, 17a the first
 sign-off run of run 17, extraction and timing only, and 17b its whole run; 18a
 and 19a are the first sign-off runs of runs 18 and 19, whose whole runs were not
 read; 20a and 20b are the first sign-off run and the whole run of run 20's
-``make signoff``, and 20c the final run after its second repair round):
+``make signoff``, and 20c the final run after its second repair round; 21a and
+21b the same two runs of run 21's ``make signoff``):
 setup at the slow corner, hold the worst of the three corners, and the area as cells
 and macros over the core box.
 
@@ -88,4 +91,6 @@ Record                          Decision
 ``r19_scaled_estimates.rst``    estimates scaled per corner, lane buffers left free of dont_touch
 ``r20_targeted_repair.rst``     post-route repair that mends only what sign-off finds; setup,
                                 hold and slew met; fanout mended in a second round
+``r21_clean_signoff.rst``       ``make signoff`` in one piece with the fanout step, the layout of
+                                record from one run
 ==============================  ==========================================================

@@ -7,9 +7,9 @@ loops from stored products every 5 ms, and answers the CPU over a byte-wide regi
 asynchronous clocks (core_clk, smp_clk, ref_clk, ring_clk), seven kit SRAMs and an L-shaped outline
 that wraps the front end's ADC and synthesizer in its south-east notch.
 
-<img src="runs/r20_layout.png" alt="Routed layout, run 20" width="480">
+<img src="runs/r21_layout.png" alt="Routed layout, run 21" width="480">
 
-Routed layout of run 20: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch, empty, in the south-east.
+Routed layout of run 21: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch, empty, in the south-east.
 
 The specification is `doc/spec.rst`, the ports, registers and ring protocol are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the notes for the chip top are
@@ -18,33 +18,36 @@ testbench in `tb/README.rst`, the unit benches in `tests/unit/README.rst`, and t
 
 ## State of the block
 
-**The block is not signed off.** The layout of record is run 20 (`runs/r20_targeted_repair.rst`),
-of the RTL on main. Its final sign-off run (`signoff run signoff/l2corr.toml -j 10 --record`,
-`build/signoff/final`) gives SIGNOFF OPEN, with 28 checks passed and only `mutants` open (`lock`, `frozen`, `levels`, `faults` and `record` do not apply: the run ran in a clone without the locked files beside it, and it wrote the record). `mutants` (24 of 30 against a bar of 26) stands in
-`signoff/pending`, as it has since run 15.
+**The block is not signed off.** The layout of record is run 21 (`runs/r21_clean_signoff.rst`), of
+the RTL on main, made by `make signoff FLOW_CORES=12` in a clean clone of commit 13a2496. The target
+ran in one piece (5 h 4 min, no file of the clone changed and no step run again by hand): synthesis,
+floorplan, placement, trees, routing, the first sign-off run, the post-route repair, the views, the
+whole sign-off run (`build/signoff/full`, with `--record`) and the project's own checks.
 
-Run 20 was made by `make signoff FLOW_CORES=12` in a clean clone, which ran in one piece from the
-sources through the post-route repair, the views, the whole sign-off run and the project's own checks
-(4 h 11 min). The clone was started at commit ad97bd4 and brought to 73b7e87 during global placement;
-the two commits differ only in the post-route repair, which ran later. That whole run read setup
-(+0.219 ns) and hold (+0.052 ns) met in both modes at every corner, no pin over slew or capacitance,
-and every clock within its limits with at least 0.14 ns to spare, and it failed on one pin over
-fanout that the repair had made (the buffer of `scan_out[6]` as a ninth load), on the pending row of
-`slack` that no longer had a failure under it, and on the committed views and record, which were run
-17's. The repair was given a fanout step (commits 4b3ea82 and 1e3d257), and a second repair round
-(`make eco` from the repaired database with the whole run's parasitics, flow variant `eco_fanout`)
-split that net and routed 57 nets again. The views were then rebuilt from that database and
-committed, and the final sign-off run judged it and recorded its figures. So `make signoff` ran in one
-piece, and the layout of record is that run plus one scripted repair round run by hand.
+That whole sign-off run gives SIGNOFF FAIL, with 27 checks passed, `mutants` open and `rebuilt`
+failed (`lock`, `frozen`, `levels`, `faults` and `record` do not apply: the run ran in a clone without
+the locked files beside it, and it wrote the record). `rebuilt` compared the committed views, which
+were run 20's, with run 21's, whose port capacitances differ where the repair buffered other ports.
+Run 21's views were then copied into `views/` (`make views-update`), and `signoff run
+signoff/l2corr.toml --only rebuilt` on the same build passed (3 of 3); a whole sign-off run with them
+committed was not run. `mutants` (24 of 30 against a bar of 26) stands in `signoff/pending`, as it
+has since run 15. Every other check passed: setup (+0.219 ns) and hold (+0.052 ns) in both modes at
+every corner, slew, capacitance, fanout and port buffers, the clocks, DRC (main rules), LVS, antennas,
+IR drop, equivalence, the RTL proof, crossings, gate-level runs, bench and coverage.
+
+The routed database before the repair is run 20's (the same netlist, byte for byte, and the same first
+sign-off figures): the flow repeats at a fixed thread count. The repair now carries the fanout step
+and the port test that counts hold delay cells, which run 20 needed a round by hand for, so run 21's
+layout comes from one run.
 
 Release 1.0 (tag `v1.0`) is the earlier layout of run 16, of the frozen RTL of commit 79102a2. Its
 views and figures are superseded; `runs/r16_stage_fixes.rst` keeps them.
 
 ## Targets and results
 
-The figures come from run 20's final sign-off run (`build/signoff/final`), in both modes at the slow,
-typical and fast corners, and from the project's own checks on the same database, unless a row names
-another source. Timing is sign-off's: extracted parasitics, propagated clocks, 5% derates and the
+The figures come from the whole sign-off run of run 21's `make signoff` (`build/signoff/full`), in
+both modes at the slow, typical and fast corners, and from the project's own checks in the same run,
+unless a row names another source. Timing is sign-off's: extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainties.
 
 | Target | Limit | Measured | Source |
@@ -58,16 +61,16 @@ specification's uncertainties.
 | Mutants, control logic | 14 of 20 | 20 of 20 | sign-off `mutants` |
 | Gate-level runs, synthesized and final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Unit benches | all pass | 4 groups pass | `make unit` (CI) |
-| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 20's `make signoff` | `make icarus` |
+| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 21's `make signoff` | `make icarus` |
 | Setup, both modes, three corners | met | met, worst +0.219 ns (func, slow) | sign-off `slack` |
 | Hold, both modes, three corners | met | met, worst +0.052 ns (fast) | sign-off `slack` |
 | Recovery, removal, clock gating, pulse width | met | met | sign-off `slack` |
 | Slew, capacitance, fanout, port buffers | met | met | sign-off `electrical` |
 | Clock pin slew at typical | 150 ps | 77.8 ps at most | sign-off `clocks` |
 | Port-register arrival | within sign-off's bounds | met | sign-off `clocks` |
-| Insertion delay | at most 2.7 ns | 2.544 ns core_clk, 2.051 ns at most elsewhere (slow); 1.297 ns core_clk, 0.922 ns at most elsewhere (fast) | `make clock-report` |
-| Skew | 0.6 ns on core_clk, 0.8 ns elsewhere | 0.459 ns core_clk, 0.560 ns at most elsewhere (slow); 0.303 and 0.377 ns (fast) | `make clock-report` |
-| SRAM clock lead | up to 0.3 ns ahead | 0.107 to 0.185 ns ahead on eight pins; `u_prod0` 0.054 ns after its flops (slow, open) | `make clock-report` |
+| Insertion delay | at most 2.7 ns | 2.549 ns core_clk, 2.049 ns at most elsewhere (slow); 1.300 ns core_clk, 0.921 ns at most elsewhere (fast) | `make clock-report` |
+| Skew | 0.6 ns on core_clk, 0.8 ns elsewhere | 0.465 ns core_clk, 0.560 ns at most elsewhere (slow); 0.306 and 0.377 ns (fast) | `make clock-report` |
+| SRAM clock lead | up to 0.3 ns ahead | 0.107 to 0.185 ns ahead on eight pins; `u_prod0` 0.054 ns after its flops (slow, open) | `make clock-report` (flow extraction) |
 | Static IR drop | at most 3% per rail | 0.098% (1.17 mV) on VDD and 0.072% on VSS, fed at the TopMetal1 crossings | sign-off `ir` |
 | Power on the workload | reported | 149.9 mW, 76.3 mW of it in the clock network | sign-off `power` |
 | DRC | clean | clean (main rules; extra rules not run) | sign-off `drc` |
@@ -75,9 +78,9 @@ specification's uncertainties.
 | Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
 | Equivalence with the synthesized netlist and the RTL | proved | proved (6 of 6 items), RTL proof passes (6 of 6 items) | sign-off `equiv`, `rtl` |
 | Crossings | every crossing listed and safe | 14 of 14 items, scan chain ends included | sign-off `crossings` |
-| Hand-off views | rebuilt equal to the committed ones | LEF and both Liberty models equal (3 of 3) | sign-off `rebuilt`, `make views-check` |
-| Scan chains | at most about 700 flops, none across a domain | 24 chains, longest 595, 13,443 flops flushed bit-exact (run 20's `make signoff`; the same on the final database) | `make scan-flush` |
-| Cells | corrected estimate of 76,357 synthesized (run 01) | 72,959 logic cells and 13,443 flops synthesized, 93,442 cells placed | sign-off `size`, `placement` |
+| Hand-off views | rebuilt equal to the committed ones | LEF and both Liberty models equal (3 of 3) once run 21's were committed; the whole run compared run 20's and failed | sign-off `rebuilt` (`--only` after the whole run), `make views-check` |
+| Scan chains | at most about 700 flops, none across a domain | 24 chains, longest 595, 13,443 flops flushed bit-exact | `make scan-flush` |
+| Cells | corrected estimate of 76,357 synthesized (run 01) | 72,959 logic cells and 13,443 flops synthesized, 93,412 cells placed | sign-off `size`, `placement` |
 | SAMPLES_PER_CYCLE | 3 to 6, nearest the cell estimate | 3 (12 channels) | run 01 |
 | Outline | L in a 1.4:1 box, notch 30% plus 10 um halo, at most 7,025,000 um2 | 3136 x 2240 um (7,024,640 um2), notch 30.0%, halo kept free | `check_floorplan`, sign-off `goals` |
 | Starting utilization | 53% | 52.0% | `make synth` |
@@ -85,25 +88,30 @@ specification's uncertainties.
 
 ## Sign-off state
 
-Run 20's final sign-off run (`build/signoff/final`, with `--record`) judged the database of the
-second repair round in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF OPEN, with 28 checks passed and only `mutants` open (`lock`, `frozen`, `levels`, `faults` and `record` do not apply: the run ran in a clone without the locked files beside it, and it wrote the record).
-The open item is this.
+The whole sign-off run of run 21's `make signoff` (`build/signoff/full`, with `--record`) judged the
+repaired database in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF FAIL,
+with 27 checks passed, `rebuilt` failed on the committed views of run 20, and `mutants` open (`lock`,
+`frozen`, `levels`, `faults` and `record` do not apply: the run ran in a clone without the locked
+files beside it, and it wrote the record). With run 21's views committed, `rebuilt` alone passes on
+the same build (`build/signoff/rebuilt`). The open item is this.
 
 - Mutants: 24 of 30 in the all-modules draw (bar 26). Each of the six survivors resisted three tests
   at the ports, listed with what each showed in `tb/README.rst`.
 
 Setup, hold, slew, capacitance and fanout, closed in run 20, were open in run 17 (setup -0.097 ns,
 six product SRAM data inputs over slew). Scaling the estimates before routing as sign-off scales its
-extraction met setup on the routed database (run 19), and a post-route repair that mends only what
-sign-off finds kept it met (run 20). The kit's extra DRC rules were not run (sign-off leaves them out
-above 10,000 cells, and a run by hand on run 17's GDS did not end). The kit's density rules were run
-on run 16's GDS and fail without fill, which the top must add (`doc/integration.rst`, Fill and
-density).
+extraction met setup on the routed database (run 19), a post-route repair that mends only what
+sign-off finds kept it met (run 20), and with its fanout step it needs no round by hand (run 21). The
+kit's extra DRC rules were not run to an end: sign-off leaves them out above 10,000 cells; a run by
+hand on run 17's GDS did not end, and sign-off's `drc` with `extra_rules = true` in a working copy,
+started on run 20's final GDS, had not ended its extra deck after 4 h 52 min (its main rules passed). The kit's density
+rules were run on run 16's GDS and fail without fill, which the top must add (`doc/integration.rst`,
+Fill and density).
 
 ## RTL freeze
 
 The RTL was frozen at commit 79102a2. The changes after it each name their finding or failing test:
-F1 to F4 of the second review and W2 (commit 1e73062, see `doc/design_review.rst`). Runs 17 to 20 lay
+F1 to F4 of the second review and W2 (commit 1e73062, see `doc/design_review.rst`). Runs 17 to 21 lay
 them out.
 
 The block is flat, so there is no hierarchy to time across and no partition script. Every timing
@@ -113,7 +121,7 @@ figure here is flat timing of the whole block.
 
 Closed:
 - The full-size RTL of every unit at `SAMPLES_PER_CYCLE` = 3 (12 channels), with the fixes of the
-  second review (F1 to F4) and of W2, laid out in run 20. It passes its twelve bench runs, which cover
+  second review (F1 to F4) and of W2, laid out in run 21. It passes its twelve bench runs, which cover
   every stop order against every restart order, each domain's reset during its own stop, and test mode.
 - The unit benches of `tests/unit`, brought up to the current ports and run by `make unit` in CI.
 - The reference model and its cases, committed with their generator.
@@ -125,34 +133,34 @@ Closed:
   capacitance margins in every repair before routing, routing on Metal2 to Metal5 with antenna
   repair, the GDS, and the scripted post-route repair (`make eco`), which mends only what the sign-off
   parasitics show.
-- `make signoff` in one piece from a clean clone (run 20, 4 h 11 min).
+- `make signoff` in one piece from a clean clone, the layout of record included, with no repair round
+  by hand (run 21, 5 h 4 min).
 - Setup, hold, recovery and removal in both modes at every corner; slew, capacitance, fanout and port
-  buffers; the crossings, scan chain ends included (run 20).
-- Insertion delay and skew within their limits with at least 0.14 ns to spare on every clock at both
-  corners (`make clock-report`, run 20).
-- The scan flush through all 24 chains, and the four-state Icarus runs (run 20).
-- The hand-off views of run 20, their read-back, the integration notes, the reset and clock stop
+  buffers; the crossings, scan chain ends included (run 21).
+- Insertion delay and skew within their limits with at least 0.13 ns to spare on every clock at both
+  corners (`make clock-report`, run 21; core_clk at slow: 0.151 ns on insertion, 0.135 ns on skew).
+- The scan flush through all 24 chains, and the four-state Icarus runs (run 21).
+- The hand-off views of run 21, their read-back, the integration notes, the reset and clock stop
   sequence, and the recovery and removal excerpt (`runs/recovery_removal.rst`, run 16).
 - The review findings R1 to R11, S1 to S6 and F1 to F4, each with its covering run, and the cell
   estimate corrected to the measured 76,357 synthesized cells (W1).
 
 Open:
 - The block is not signed off: the mutants, 24 of 30 against 26 (see Sign-off state).
-- The layout of record is `make signoff`'s result plus one repair round run by hand (`make eco` with
-  `ECO_VARIANT=eco_fanout`, see State of the block); the fanout step that this round added is in the
-  repair now, but a clean `make signoff` with it has not been run. The round also put 22 buffers
-  between ports and the first round's hold delay cells, which sign-off had already counted as port
-  buffers (commit 2b2deb6 stops that for later runs).
 - `u_prod0`'s SRAM clock pin arrives 0.054 ns after the flops around it (slow, flow extraction),
   against the plan's lead of up to 0.3 ns ahead; its read paths meet setup and its inputs hold.
-- The stricter antenna deck of the sign-off tool's notes found four SRAM input gates over the ratio of
-  200 in run 17's GDS (207 to 234.5, two over the 220 that may stand), which sign-off's own `antenna`
-  check does not see (`runs/r18_channel_feed.rst`). It was not run on run 20's GDS, and no fix has
-  been tried.
+- The stricter antenna deck of the sign-off tool's notes, which sign-off's own `antenna` check does
+  not stand for, found gates over the ratio of 200 in run 17's GDS (`runs/r18_channel_feed.rst`) and
+  in run 20's: three input gates of the ring SRAMs over the 220 that those notes say may stand
+  (223.2, 230.9 and 250.0), two more SRAM input gates at 205.3 and 205.6, and four standard cell
+  gates between 200.2 and 200.6
+  (`runs/r21_clean_signoff.rst`); run 21's GDS gives the same nine. No fix has been tried.
 - `signoff run --release` was not run.
 - The power grid has Metal5 straps over the SRAMs only; the cell area is fed from the TopMetal1 straps.
-- The kit's extra DRC rules were not run to an end (a start on run 17's GDS was cut off after 2.5 h
-  with its machine), and its density rules fail without the top's fill.
+- The kit's extra DRC rules were not run to an end (see Sign-off state), and its density rules fail
+  without the top's fill.
+- No whole sign-off run has judged run 21's database with its views committed; `rebuilt` alone was
+  run on it.
 
 ## Hand-off views
 
@@ -166,9 +174,8 @@ and Liberty are held to the rebuilt ones by sign-off's `rebuilt` check. `make si
 before its whole sign-off run and checks them after it. `doc/integration.rst` says which view serves
 what, and how the top times scan.
 
-The views in `views/` were built from run 20's database of the second repair round with `make views
-ECO_VARIANT=eco_fanout`, and read back with `make views-spef views-check` after its final sign-off
-run.
+The views in `views/` were built from run 21's repaired database by its `make signoff` and read back
+there with `make views-spef views-check` after its whole sign-off run.
 
 ## Using the repository
 
