@@ -5,7 +5,8 @@
 # SRAM clock pin whose lead on the mean of the flops within 150 um of it, behind
 # the same root gate, lies outside the window given is moved to a buffer of its
 # own. The buffer is fed from the net of that root's tree whose arrival, plus
-# the buffer's estimated delay, comes nearest to the mean less the target lead.
+# the buffer's estimated delay, comes nearest to the mean less the target lead
+# without passing it by more than 0.03 ns.
 # Taps are sought within 600 um of the pin. The estimate of 0.08 ns and 0.4 ps a
 # micron comes from run 13, where a buffer 1,230 um from its tap arrived 0.58 ns
 # after it.
@@ -72,6 +73,12 @@ proc plan_sram_taps {tag lead lead_min lead_max} {
   set block [ord::get_db_block]
   set tap_delay 0.08
   set tap_per_um 0.0004
+  # A tap estimated more than 0.03 ns after the target is taken only where no
+  # other is in reach. In run 21 the taps of eight pins came within 0.027 ns of
+  # their targets, and their pins led by 0.107 to 0.185 ns on the routed wires;
+  # u_prod0's came 0.052 ns after its target, on a leaf net of four flops, and
+  # its pin, estimated 0.048 ns ahead here, arrived 0.054 ns after its flops.
+  set late_allowance 0.03
   set reach [ord::microns_to_dbu 600.0]
   set neighbour_distance [ord::microns_to_dbu 150.0]
   set tree_nets [dict create]
@@ -129,6 +136,8 @@ proc plan_sram_taps {tag lead lead_min lead_max} {
       }
       set best ""
       set best_error 1e9
+      set late ""
+      set late_error 1e9
       foreach net [dict get $tree_nets $root] {
         if {$net eq $sram_net} continue
         set loads [expr {[llength [$net getITerms]] - 1}]
@@ -150,10 +159,22 @@ proc plan_sram_taps {tag lead lead_min lead_max} {
         set arrival [get_property [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]] arrival_max_rise]
         set estimate [expr {$arrival + $tap_delay + $tap_per_um * [ord::dbu_to_microns $nearest_distance]}]
         set error [expr {abs($estimate - $target)}]
+        if {$estimate > $target + $late_allowance} {
+          if {$error < $late_error} {
+            set late_error $error
+            set late [list $net $nearest $arrival $estimate]
+          }
+          continue
+        }
         if {$error < $best_error} {
           set best_error $error
           set best [list $net $nearest $arrival $estimate]
         }
+      }
+      if {$best eq "" && $late ne ""} {
+        puts [format "%s: SRAM %s/%s found no tap within %.2f ns after its target, takes the nearest later one" \
+          $tag [$inst getName] $name $late_allowance]
+        set best $late
       }
       if {$best eq ""} {
         puts "$tag: SRAM [$inst getName]/$name found no tap with a free load, left alone"
