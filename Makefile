@@ -21,6 +21,8 @@ help:
 	@echo "make clock-report  clock insertion and skew at both corners"
 	@echo "make scan-flush  shift a pattern through every scan chain of the final netlist"
 	@echo "make icarus      four-state bench runs in Icarus"
+	@echo "make antenna-strict  the strict antenna deck on the final GDS"
+	@echo "make antenna-strict-test  the strict antenna check on a bad and a good input"
 	@echo "make signoff     everything to the GDS, then signoff and the own checks"
 	@echo "make views       hand-off views in build/views, then make views-check to read them back"
 	@echo "make ci          what continuous integration runs"
@@ -57,7 +59,7 @@ include flow/flow.mk
 -include scripts/unit.mk
 
 # The placement runs beside the function checks, since neither reads the other
-ci: model-test unit
+ci: model-test unit antenna-strict-test
 	mkdir -p build
 	status=0; \
 	( $(MAKE) --no-print-directory ci-place > build/ci-place.log 2>&1; echo $$? > build/ci-place.status ) & \

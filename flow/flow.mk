@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 CHECK_ENV = CHECK_ODB=$(PLACED_ODB) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORE_AREA="$$(python3 flow/outline.py core)"
 
 .PHONY: synth floorplan place place-only early check-floorplan place-report ci-place ci-place-db ci-checks flow-clean \
-    cts route final eco eco-ports clock-report layout-picture power-sources signoff
+    cts route final eco eco-ports clock-report layout-picture power-sources signoff antenna-strict antenna-strict-test
 
 synth:
 	$(ORFS) synth
@@ -178,7 +178,13 @@ signoff: final
 	( $(MAKE) --no-print-directory icarus > build/icarus/make_icarus.log 2>&1; echo $$? > build/icarus/make_icarus.status ) & \
 	icarus_job=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 10 --only parasitics,slack,electrical -D results=build/flow/results/ihp-sg13g2/l2corr/base \
-	    --out build/signoff/base-run || status=1; \
+	    --out build/signoff/base-run; base_status=$$?; \
+	if [ $$base_status -gt 1 ] || [ ! -s build/signoff/base-run/report.json ] || \
+	    [ ! -s build/signoff/base-run/parasitics/slow_1p08V_125C.spef ]; then \
+	    echo "signoff: the first sign-off run could not run (exit $$base_status, or no report or parasitics)"; status=1; \
+	else \
+	    echo "signoff: the first sign-off run judged the unrepaired database (exit $$base_status); its verdict is the repair's input, not the block's"; \
+	fi; \
 	$(MAKE) --no-print-directory eco ECO_SIGNOFF=build/signoff/base-run || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	wait $$icarus_job; \
@@ -188,7 +194,28 @@ signoff: final
 	$(MAKE) --no-print-directory views-spef views-check || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	exit $$status
+
+# The strict antenna deck of the sign-off tool's closing notes (IHP antennas)
+# on the final GDS, which sign-off's own antenna check does not stand for
+# (scripts/antenna_strict.py). It fails on a gate over 220 and lists every gate
+# over 200. The deck is derived from the kit's at run time into the build
+# folder.
+ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_WORK ?= $(FLOW_WORK)/checks/antenna_strict
+antenna-strict:
+	python3 scripts/antenna_strict.py $(ANTENNA_GDS) l2corr $(ANTENNA_WORK)
+
+# The strict antenna check on an inverter with a Metal1 plate on its input,
+# which it must fail, and on the bare inverter, which it must pass
+antenna-strict-test:
+	rm -rf build/antenna-test && mkdir -p build/antenna-test
+	ANTENNA_TEST_DIR=$(CURDIR)/build/antenna-test python3 scripts/antenna_bad_gds.py
+	python3 scripts/antenna_strict.py build/antenna-test/bad.gds antenna_bad build/antenna-test/bad; \
+	    test $$? = 1 || { echo "antenna-strict-test: the bad input did not fail"; exit 1; }
+	python3 scripts/antenna_strict.py build/antenna-test/good.gds antenna_good build/antenna-test/good
+	@echo "antenna-strict-test: PASS, the plate fails and the bare inverter passes"
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
