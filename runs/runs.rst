@@ -93,4 +93,6 @@ Record                          Decision
                                 hold and slew met; fanout mended in a second round
 ``r21_clean_signoff.rst``       ``make signoff`` in one piece with the fanout step, the layout of
                                 record from one run
+``r22_sram_diodes.rst``         partial run to detailed routing: antenna diodes at 846 SRAM
+                                inputs, the u_prod0 tap's reach; no GDS, not signed off
 ==============================  ==========================================================

@@ -156,6 +156,15 @@ Open:
   gates between 200.2 and 200.6
   (`runs/r21_clean_signoff.rst`); run 21's GDS gives the same nine. No fix has been tried.
 - `signoff run --release` was not run.
+- Run 22 (`runs/r22_sram_diodes.rst`) is a partial run to detailed routing with the SRAM input
+  diodes (846 diodes; the router's antenna check reads 0 after its own repair). No GDS was written
+  and the strict deck has not judged it, nor run 21's GDS with the project's check
+  (`make antenna-strict`), which is seen to fail only on an inverter with a Metal1 plate
+  (`make antenna-strict-test`). The u_prod0 clock tap has no tree net in reach that arrives early
+  enough (run 22's tree log); it is not fixed.
+- `make signoff` now fails on its first sign-off run only where that run could not run (exit 2, or
+  no report or parasitics), and runs the strict antenna check on the final GDS; no `make signoff`
+  has run with these changes.
 - The power grid has Metal5 straps over the SRAMs only; the cell area is fed from the TopMetal1 straps.
 - The kit's extra DRC rules were not run to an end (see Sign-off state), and its density rules fail
   without the top's fill.
@@ -196,6 +205,8 @@ taken from `$PDK_ROOT/ihp-sg13g2`, and nothing of the kit is copied into the rep
 | `make place-report` | placed timing, SRAM read slack and the placement picture |
 | `make coverage` | `signoff run --only coverage` |
 | `make icarus` | the four-state Icarus runs (workload, stop_restart and stop_restart_reset), failing on an unknown control output |
+| `make antenna-strict` | the strict antenna deck of the sign-off tool's closing notes on the final GDS, which sign-off's own `antenna` check does not stand for: fails on a gate over 220, lists every gate over 200 |
+| `make antenna-strict-test` | the strict antenna check on a bad and a good input (CI) |
 | `make cts`, `make route`, `make final` | clock trees, routing, and the final database with its GDS |
 | `make eco` | the post-route repair with the sign-off parasitics, in the flow variant `eco` (`ECO_VARIANT`) |
 | `make eco-ports` | the port buffer repair of a repaired database, in the flow variant `eco_ports` (used in run 16) |
