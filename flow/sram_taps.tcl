@@ -10,6 +10,15 @@
 # Taps are sought within 600 um of the pin. The estimate of 0.08 ns and 0.4 ps a
 # micron comes from run 13, where a buffer 1,230 um from its tap arrived 0.58 ns
 # after it.
+# Where no buffered tap comes within 0.03 ns after the target, the pin is joined
+# straight to a tree net with a load within 100 um of it, estimated at that
+# load's arrival and 0.4 ps a micron, if one comes within the same allowance.
+# An SRAM clock pin is 3.8 fF, about one flop's clock pin, so the net's driver
+# and its other loads barely see it, and the pin then arrives with the leaf's
+# own flops. In run 22 the only tap in reach of u_prod0 was such a leaf net,
+# 0.147 ns ahead of the mean of the pin's flops, whose buffered estimate came
+# 0.052 ns after the target, because no trunk net early enough lay within the
+# 390 um that one buffer can reach in time.
 
 proc tap_driver {net} {
   foreach iterm [$net getITerms] {
@@ -80,6 +89,7 @@ proc plan_sram_taps {tag lead lead_min lead_max} {
   # its pin, estimated 0.048 ns ahead here, arrived 0.054 ns after its flops.
   set late_allowance 0.03
   set reach [ord::microns_to_dbu 600.0]
+  set direct_reach [ord::microns_to_dbu 100.0]
   set neighbour_distance [ord::microns_to_dbu 150.0]
   set tree_nets [dict create]
   set tap_loads [dict create]
@@ -138,6 +148,8 @@ proc plan_sram_taps {tag lead lead_min lead_max} {
       set best_error 1e9
       set late ""
       set late_error 1e9
+      set direct ""
+      set direct_error 1e9
       foreach net [dict get $tree_nets $root] {
         if {$net eq $sram_net} continue
         set loads [expr {[llength [$net getITerms]] - 1}]
@@ -157,19 +169,32 @@ proc plan_sram_taps {tag lead lead_min lead_max} {
         }
         if {$nearest eq "" || $nearest_distance > $reach} continue
         set arrival [get_property [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]] arrival_max_rise]
+        if {$nearest_distance <= $direct_reach} {
+          set direct_estimate [expr {$arrival + $tap_per_um * [ord::dbu_to_microns $nearest_distance]}]
+          set direct_miss [expr {abs($direct_estimate - $target)}]
+          if {$direct_estimate <= $target + $late_allowance && $direct_miss < $direct_error} {
+            set direct_error $direct_miss
+            set direct [list $net $nearest $arrival $direct_estimate direct]
+          }
+        }
         set estimate [expr {$arrival + $tap_delay + $tap_per_um * [ord::dbu_to_microns $nearest_distance]}]
         set error [expr {abs($estimate - $target)}]
         if {$estimate > $target + $late_allowance} {
           if {$error < $late_error} {
             set late_error $error
-            set late [list $net $nearest $arrival $estimate]
+            set late [list $net $nearest $arrival $estimate buffer]
           }
           continue
         }
         if {$error < $best_error} {
           set best_error $error
-          set best [list $net $nearest $arrival $estimate]
+          set best [list $net $nearest $arrival $estimate buffer]
         }
+      }
+      if {$best eq "" && $direct ne ""} {
+        puts [format "%s: SRAM %s/%s found no buffered tap within %.2f ns after its target, joins a tree net within %.0f um" \
+          $tag [$inst getName] $name $late_allowance [ord::dbu_to_microns $direct_reach]]
+        set best $direct
       }
       if {$best eq "" && $late ne ""} {
         puts [format "%s: SRAM %s/%s found no tap within %.2f ns after its target, takes the nearest later one" \
@@ -180,10 +205,11 @@ proc plan_sram_taps {tag lead lead_min lead_max} {
         puts "$tag: SRAM [$inst getName]/$name found no tap with a free load, left alone"
         continue
       }
-      lassign $best net nearest arrival estimate
-      puts [format "%s:   tap %s (%d loads) at %.3f ns beside %s, estimated %.3f ns, target %.3f ns" \
-        $tag [$net getName] [expr {[llength [$net getITerms]] - 1}] $arrival [[$nearest getInst] getName] $estimate $target]
-      lappend taps [list $inst $name $net $nearest]
+      lassign $best net nearest arrival estimate mode
+      puts [format "%s:   tap %s (%d loads) at %.3f ns beside %s, %s, estimated %.3f ns, target %.3f ns" \
+        $tag [$net getName] [expr {[llength [$net getITerms]] - 1}] $arrival [[$nearest getInst] getName] \
+        [expr {$mode eq "direct" ? "joined directly" : "buffered"}] $estimate $target]
+      lappend taps [list $inst $name $net $nearest $mode]
       dict incr tap_loads [$net getId]
     }
   }
@@ -191,14 +217,22 @@ proc plan_sram_taps {tag lead lead_min lead_max} {
 }
 
 # Move each planned SRAM clock pin to a buffer of its own beside the tap's
-# nearest load. The buffer is made in the database, because insert_buffer
-# crashed here (a floating point exception in its legalization), and a later
-# detailed placement puts it on a legal site.
+# nearest load, or onto the tap net itself where the plan joins it directly.
+# The buffer is made in the database, because insert_buffer crashed here (a
+# floating point exception in its legalization), and a later detailed placement
+# puts it on a legal site.
 proc make_sram_taps {tag taps} {
   set block [ord::get_db_block]
   set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
   foreach tap $taps {
-    lassign $tap inst name net nearest
+    lassign $tap inst name net nearest mode
+    if {$mode eq "direct"} {
+      set iterm [$inst findITerm $name]
+      $iterm disconnect
+      $iterm connect $net
+      puts "$tag: [$inst getName]/$name joined to [$net getName]"
+      continue
+    }
     set base [string map {. _} [$inst getName]]_${name}
     set suffix ""
     while {[$block findInst ${base}_lead$suffix] ne "NULL"} {
