@@ -13,9 +13,11 @@ proc eco_violators {file} {
   set pins {}
   set report [open $file]
   foreach line [split [read $report] "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match pin]} {
-      lappend pins $pin
+    if {[string first (VIOLATED) $line] < 0} continue
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+.*\(VIOLATED\)} $line match pin]} {
+      utl::error FLW 934 "eco: unparsed line of the slew and capacitance report: $line"
     }
+    lappend pins $pin
   }
   close $report
   return [lsort -unique $pins]
@@ -39,6 +41,9 @@ proc eco_fanout_loads {pin} {
 # OpenSTA counts an antenna diode as a load, and sign-off does not: on run 20's
 # repaired database OpenSTA listed 24 drivers over the limit of 8, and sign-off
 # one. A driver is listed when its loads without the diodes exceed the limit.
+# The slack column is blank where a driver is one load over (run 23's report,
+# "u_reg_bridge.swap_idle_held[0]$_DFF_PN0_/Q  8  9  (VIOLATED)"), so it is not
+# read, and a violator line that does not parse stops the stage.
 proc eco_fanout_violators {file} {
   sta::redirect_file_begin $file
   report_check_types -max_fanout -violators
@@ -46,7 +51,10 @@ proc eco_fanout_violators {file} {
   set pins {}
   set report [open $file]
   foreach line [split [read $report] "\n"] {
-    if {![regexp {^(\S+)\s+([0-9]+)\s+[0-9]+\s+\S+\s+\(VIOLATED\)} $line match name limit]} continue
+    if {[string first (VIOLATED) $line] < 0} continue
+    if {![regexp {^(\S+)\s+([0-9]+)\s+[0-9]+\s+.*\(VIOLATED\)} $line match name limit]} {
+      utl::error FLW 935 "eco: unparsed line of the fanout report: $line"
+    }
     if {[get_ports -quiet $name] ne ""} continue
     set pin [eco_report_pin $name]
     if {$pin eq ""} {
