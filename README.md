@@ -18,30 +18,42 @@ testbench in `tb/README.rst`, the unit benches in `tests/unit/README.rst`, and t
 
 ## State of the block
 
-**The block is not signed off.** The layout of record is run 21 (`runs/r21_clean_signoff.rst`), of
-the RTL on main, made by `make signoff FLOW_CORES=12` in a clean clone of commit 13a2496. The target
-ran in one piece (5 h 4 min, no file of the clone changed and no step run again by hand): synthesis,
-floorplan, placement, trees, routing, the first sign-off run, the post-route repair, the views, the
-whole sign-off run (`build/signoff/full`, with `--record`) and the project's own checks.
+**The block is not signed off.** Run 23 (`runs/r23_direct_tap.rst`) is the layout of the RTL on main
+that release 1.1 is to carry: the SRAM inputs with their antenna diodes, `u_prod0`'s clock pin on a
+leaf net near it, and the post-route repair's fanout fix. It was made in this repository on 12 threads
+(`FLOW_CORES=12`) with `make place` at commit 28c7310 and `make signoff` at commit bc35c12; its repair
+missed a fanout, so after the fix (commit 7aa0383) the steps after the first sign-off run were run
+again by hand in the recipe's order. Its views are committed. The confirming `make signoff` from a
+clean checkout of the commit that holds them, in one piece, has not been made, nor `signoff run
+--release`; until then release 1.1 is open.
 
-That whole sign-off run gives SIGNOFF FAIL, with 27 checks passed, `mutants` open and `rebuilt`
-failed (`lock`, `frozen`, `levels`, `faults` and `record` do not apply: the run ran in a clone without
-the locked files beside it, and it wrote the record). `rebuilt` compared the committed views, which
-were run 20's, with run 21's, whose port capacitances differ where the repair buffered other ports.
-Run 21's views were then copied into `views/` (`make views-update`), and `signoff run
-signoff/l2corr.toml --only rebuilt` on the same build passed (3 of 3); a whole sign-off run with them
-committed was not run. `mutants` (24 of 30 against a bar of 26) stands in `signoff/pending`, as it
-has since run 15. Every other check passed: setup (+0.219 ns) and hold (+0.052 ns) in both modes at
-every corner, slew, capacitance, fanout and port buffers, the clocks, DRC (main rules), LVS, antennas,
-IR drop, equivalence, the RTL proof, crossings, gate-level runs, bench and coverage.
+The whole sign-off run of run 23 (`build/signoff/full`, with `--record`) was cut off when its
+machine was shut down, as was the strict antenna check on its final GDS. Before then it had shown
+`lock`, `design`, `size`, `structure`, `equiv`, `bench`, `crossings`, `placement`, `coverage` and
+`grid` passing, and `rebuilt` failing only because it ran before run 23's views were copied into
+`views/`. Its other results were not read and its build folder is gone, so run 23 decides no figure
+of this README; the confirming run is to give them.
 
-The routed database before the repair is run 20's (the same netlist, byte for byte, and the same first
-sign-off figures): the flow repeats at a fixed thread count. The repair now carries the fanout step
-and the port test that counts hold delay cells, which run 20 needed a round by hand for, so run 21's
-layout comes from one run.
+Run 21 (`runs/r21_clean_signoff.rst`), `make signoff` in one piece from a clean clone of commit
+13a2496, was the layout of record before run 23, and the figures of the table below marked run 21 come
+from it.
 
-Release 1.0 (tag `v1.0`) is the earlier layout of run 16, of the frozen RTL of commit 79102a2. Its
-views and figures are superseded; `runs/r16_stage_fixes.rst` keeps them.
+## Releases
+
+| Release | Tag and commit | Layout | Verdict |
+|---|---|---|---|
+| 1.0 | `v1.0`, commit e324d7c | run 16 (`runs/r16_stage_fixes.rst`): the frozen RTL of commit 79102a2, repaired after routing and at its ports | whole sign-off run (`build/signoff/full2`): SIGNOFF FAIL, 26 passed, `slack` failed (its pending row was added while the run went on), `mutants`, `crossings` and `electrical` open; `signoff run --release` not run |
+| 1.1 | not tagged | run 23 (`runs/r23_direct_tap.rst`) is its first run; the confirming `make signoff` from a clean checkout, `signoff run --release` and the tag are open | not yet |
+
+Release 1.1 changes the layout, not the RTL or the testbench: every SRAM input on a net over 40 um
+gets an antenna diode before global routing, so that the strict antenna deck finds no SRAM input gate
+over 200 where run 21 had three over 220; `u_prod0`'s SRAM clock pin joins a leaf net of the tree
+near it, since no buffered tap arrives in time, and leads its flops; `make signoff`'s status follows
+its whole sign-off run and the project's checks; the strict antenna deck is a project check of
+`make signoff`; and the post-route repair reads a fanout violator whose slack column is blank.
+
+The tag `v1.0` was not in this repository's checkout; it was set again on commit e324d7c, the commit
+that release 1.0's record names.
 
 ## Targets and results
 
