@@ -38,6 +38,7 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 20c  dcc85c4      second round, final run   +0.219      0.000      +0.052           0                 0      93,442 cells, 40.3%
 21a  dcc85c4      routed, first sign-off    +0.219      0.000      -0.115           0                 0      not summed
 21b  dcc85c4      make signoff, whole run   +0.219      0.000      +0.052           0                 0      93,412 cells, 40.3%
+23a  dcc85c4      routed, first sign-off    +0.103      0.000      -0.234           0                 0      not summed
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -53,7 +54,8 @@ sign-off run of run 17, extraction and timing only, and 17b its whole run; 18a
 and 19a are the first sign-off runs of runs 18 and 19, whose whole runs were not
 read; 20a and 20b are the first sign-off run and the whole run of run 20's
 ``make signoff``, and 20c the final run after its second repair round; 21a and
-21b the same two runs of run 21's ``make signoff``):
+21b the same two runs of run 21's ``make signoff``; 23a the first sign-off run of
+run 23, whose whole run was cut off):
 setup at the slow corner, hold the worst of the three corners, and the area as cells
 and macros over the core box.
 
@@ -95,4 +97,7 @@ Record                          Decision
                                 record from one run
 ``r22_sram_diodes.rst``         partial run to detailed routing: antenna diodes at 846 SRAM
                                 inputs, the u_prod0 tap's reach; no GDS, not signed off
+``r23_direct_tap.rst``          u_prod0's SRAM clock pin joined to a leaf net, the repair's
+                                fanout report read; the first run of release 1.1, its whole
+                                sign-off run cut off
 ==============================  ==========================================================
