@@ -41,6 +41,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "cts_post: non-default rule taken off $ndr_nets nets"
 
+# Give the capture strips of the product SRAMs their own last tree buffers
+# A buffer of the tree's last levels that drives loads in a strip across the
+# SRAM above it gets a copy beside them (see clock_strips.tcl), before the SRAM
+# taps are planned on the tree.
+source $::env(FLOW_DIR)/clock_strips.tcl
+split_strip_clocks cts_post
+detailed_placement
+
 # Give each SRAM clock pin its lead on the flops around it
 source $::env(FLOW_DIR)/sram_taps.tcl
 estimate_parasitics -placement
