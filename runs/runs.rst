@@ -39,6 +39,8 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 21a  dcc85c4      routed, first sign-off    +0.219      0.000      -0.115           0                 0      not summed
 21b  dcc85c4      make signoff, whole run   +0.219      0.000      +0.052           0                 0      93,412 cells, 40.3%
 23a  dcc85c4      routed, first sign-off    +0.103      0.000      -0.234           0                 0      not summed
+24a  dcc85c4      routed, first sign-off    +0.103      0.000      -0.234           0                 0      not summed
+24b  dcc85c4      make signoff, whole run   +0.088      0.000      +0.004           0                 0      94,441 cells, 40.4%
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -55,7 +57,8 @@ and 19a are the first sign-off runs of runs 18 and 19, whose whole runs were not
 read; 20a and 20b are the first sign-off run and the whole run of run 20's
 ``make signoff``, and 20c the final run after its second repair round; 21a and
 21b the same two runs of run 21's ``make signoff``; 23a the first sign-off run of
-run 23, whose whole run was cut off):
+run 23, whose whole run was cut off; 24a and 24b the two runs of run 24's
+``make signoff``, which repeated run 23):
 setup at the slow corner, hold the worst of the three corners, and the area as cells
 and macros over the core box.
 
@@ -100,4 +103,7 @@ Record                          Decision
 ``r23_direct_tap.rst``          u_prod0's SRAM clock pin joined to a leaf net, the repair's
                                 fanout report read; the first run of release 1.1, its whole
                                 sign-off run cut off
+``r24_release_candidate.rst``   ``make signoff`` from a clean checkout on run 23's views:
+                                SIGNOFF OPEN with only the mutants, release verdict FAIL on
+                                the mutants; not tagged, core_clk skew margin 0.079 ns
 ==============================  ==========================================================

@@ -7,9 +7,9 @@ loops from stored products every 5 ms, and answers the CPU over a byte-wide regi
 asynchronous clocks (core_clk, smp_clk, ref_clk, ring_clk), seven kit SRAMs and an L-shaped outline
 that wraps the front end's ADC and synthesizer in its south-east notch.
 
-<img src="runs/r21_layout.png" alt="Routed layout, run 21" width="480">
+<img src="runs/r24_layout.png" alt="Routed layout, run 24" width="480">
 
-Routed layout of run 21: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch, empty, in the south-east.
+Routed layout of run 24: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch, empty, in the south-east.
 
 The specification is `doc/spec.rst`, the ports, registers and ring protocol are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the notes for the chip top are
@@ -18,46 +18,47 @@ testbench in `tb/README.rst`, the unit benches in `tests/unit/README.rst`, and t
 
 ## State of the block
 
-**The block is not signed off.** Run 23 (`runs/r23_direct_tap.rst`) is the layout of the RTL on main
-that release 1.1 is to carry: the SRAM inputs with their antenna diodes, `u_prod0`'s clock pin on a
-leaf net near it, and the post-route repair's fanout fix. It was made in this repository on 12 threads
-(`FLOW_CORES=12`) with `make place` at commit 28c7310 and `make signoff` at commit bc35c12; its repair
-missed a fanout, so after the fix (commit 7aa0383) the steps after the first sign-off run were run
-again by hand in the recipe's order. Its views are committed. The confirming `make signoff` from a
-clean checkout of the commit that holds them, in one piece, has not been made, nor `signoff run
---release`; until then release 1.1 is open.
+**The block is not signed off, and release 1.1 is not tagged.** The layout of record is run 24
+(`runs/r24_release_candidate.rst`): `make signoff FLOW_CORES=12` in one piece from a clean checkout
+of commit d0f5faf, which holds the views of run 23's layout, made as release 1.1's confirming run.
+It repeated run 23 (`runs/r23_direct_tap.rst`) exactly, built views equal to the committed ones, and
+ended with exit status 0 in 2 h 21 min. Its whole sign-off run (`build/signoff/full`, with
+`--record`) reads SIGNOFF OPEN: 29 checks passed, `lock` and `rebuilt` among them, and only
+`mutants` open (`frozen`, `levels`, `faults` and `record` do not apply). The project's own checks in
+the same target passed: the four-state Icarus runs, the views' read-back, the clock report, the scan
+flush and the strict antenna deck.
 
-The whole sign-off run of run 23 (`build/signoff/full`, with `--record`) was cut off when its
-machine was shut down, as was the strict antenna check on its final GDS. Before then it had shown
-`lock`, `design`, `size`, `structure`, `equiv`, `bench`, `crossings`, `placement`, `coverage` and
-`grid` passing, and `rebuilt` failing only because it ran before run 23's views were copied into
-`views/`. Its other results were not read and its build folder is gone, so run 23 decides no figure
-of this README; the confirming run is to give them.
+`signoff run --release` on the same build (`build/signoff/release`) reads SIGNOFF FAIL: 30 passed,
+and `mutants` failed (24 of 30, 80%, against the release bar of 85%).
 
-Run 21 (`runs/r21_clean_signoff.rst`), `make signoff` in one piece from a clean clone of commit
-13a2496, was the layout of record before run 23, and the figures of the table below marked run 21 come
-from it.
+Run 24 holds run 21's figures but one: core_clk's skew at the slow corner is 0.521 ns, within its
+0.6 ns limit but with 0.079 ns to spare, where release 1.1 is to keep at least 0.1 ns (run 21 kept
+0.135 ns). Its latest sinks are `u_prod0`'s read capture flops, fed from a tree net that crosses
+`u_prod1` from the strip above. So commit d0f5faf was not tagged `v1.1`. Commit 49997e5 gives each
+product SRAM's capture strip its own last tree buffers (`flow/clock_strips.tcl`); its first run,
+run 25, had not ended when this README was written, and no figure here comes from it. The committed
+views are run 24's, so a `make signoff` at this commit rebuilds views that differ from them.
 
 ## Releases
 
 | Release | Tag and commit | Layout | Verdict |
 |---|---|---|---|
 | 1.0 | `v1.0`, commit e324d7c | run 16 (`runs/r16_stage_fixes.rst`): the frozen RTL of commit 79102a2, repaired after routing and at its ports | whole sign-off run (`build/signoff/full2`): SIGNOFF FAIL, 26 passed, `slack` failed (its pending row was added while the run went on), `mutants`, `crossings` and `electrical` open; `signoff run --release` not run |
-| 1.1 | not tagged | run 23 (`runs/r23_direct_tap.rst`) is its first run; the confirming `make signoff` from a clean checkout, `signoff run --release` and the tag are open | not yet |
+| 1.1 | not tagged | candidate: run 24 (`runs/r24_release_candidate.rst`) at commit d0f5faf, not tagged because core_clk's skew keeps 0.079 ns of margin at the slow corner, short of 0.1 ns | whole sign-off run: SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release`: SIGNOFF FAIL, 30 passed, `mutants` failed |
 
 Release 1.1 changes the layout, not the RTL or the testbench: every SRAM input on a net over 40 um
 gets an antenna diode before global routing, so that the strict antenna deck finds no SRAM input gate
-over 200 where run 21 had three over 220; `u_prod0`'s SRAM clock pin joins a leaf net of the tree
-near it, since no buffered tap arrives in time, and leads its flops; `make signoff`'s status follows
-its whole sign-off run and the project's checks; the strict antenna deck is a project check of
-`make signoff`; and the post-route repair reads a fanout violator whose slack column is blank.
+over 200 where run 21 had three over 220; `u_prod0`'s SRAM clock pin joins a tree net near it, since
+no buffered tap arrives in time, and leads its flops; `make signoff`'s status follows its whole
+sign-off run and the project's checks; the strict antenna deck is a project check of `make signoff`;
+and the post-route repair reads a fanout violator whose slack column is blank.
 
-The tag `v1.0` was not in this repository's checkout; it was set again on commit e324d7c, the commit
-that release 1.0's record names.
+Release 1.0's tag `v1.0` was not in this repository's checkout; it was set again on commit e324d7c,
+the commit that release 1.0's record names.
 
 ## Targets and results
 
-The figures come from the whole sign-off run of run 21's `make signoff` (`build/signoff/full`), in
+The figures come from the whole sign-off run of run 24's `make signoff` (`build/signoff/full`), in
 both modes at the slow, typical and fast corners, and from the project's own checks in the same run,
 unless a row names another source. Timing is sign-off's: extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainties.
@@ -73,26 +74,27 @@ specification's uncertainties.
 | Mutants, control logic | 14 of 20 | 20 of 20 | sign-off `mutants` |
 | Gate-level runs, synthesized and final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Unit benches | all pass | 4 groups pass | `make unit` (CI) |
-| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 21's `make signoff` | `make icarus` |
-| Setup, both modes, three corners | met | met, worst +0.219 ns (func, slow) | sign-off `slack` |
-| Hold, both modes, three corners | met | met, worst +0.052 ns (fast) | sign-off `slack` |
+| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 24's `make signoff` | `make icarus` |
+| Setup, both modes, three corners | met | met, worst +0.088 ns (func, slow) | sign-off `slack` |
+| Hold, both modes, three corners | met | met, worst +0.004 ns (shift, fast) | sign-off `slack` |
 | Recovery, removal, clock gating, pulse width | met | met | sign-off `slack` |
 | Slew, capacitance, fanout, port buffers | met | met | sign-off `electrical` |
-| Clock pin slew at typical | 150 ps | 77.8 ps at most | sign-off `clocks` |
+| Clock pin slew at typical | 150 ps | 68.2 ps at most | sign-off `clocks` |
 | Port-register arrival | within sign-off's bounds | met | sign-off `clocks` |
-| Insertion delay | at most 2.7 ns | 2.549 ns core_clk, 2.049 ns at most elsewhere (slow); 1.300 ns core_clk, 0.921 ns at most elsewhere (fast) | `make clock-report` |
-| Skew | 0.6 ns on core_clk, 0.8 ns elsewhere | 0.465 ns core_clk, 0.560 ns at most elsewhere (slow); 0.306 and 0.377 ns (fast) | `make clock-report` |
-| SRAM clock lead | up to 0.3 ns ahead | 0.107 to 0.185 ns ahead on eight pins; `u_prod0` 0.054 ns after its flops (slow, open) | `make clock-report` (flow extraction) |
-| Static IR drop | at most 3% per rail | 0.098% (1.17 mV) on VDD and 0.072% on VSS, fed at the TopMetal1 crossings | sign-off `ir` |
-| Power on the workload | reported | 149.9 mW, 76.3 mW of it in the clock network | sign-off `power` |
+| Insertion delay | at most 2.7 ns | 2.591 ns core_clk, 2.050 ns at most elsewhere (slow); 1.356 ns core_clk, 0.922 ns at most elsewhere (fast) | `make clock-report` |
+| Skew | 0.6 ns on core_clk, 0.8 ns elsewhere | 0.521 ns core_clk, 0.434 ns at most elsewhere (slow); 0.372 and 0.290 ns (fast); core_clk at slow keeps 0.079 ns, short of release 1.1's 0.1 ns (open) | `make clock-report` |
+| SRAM clock lead | up to 0.3 ns ahead | 0.101 to 0.190 ns ahead on all nine pins, `u_prod0` 0.150 ns (slow); 0.032 to 0.121 ns (fast) | `make clock-report` (flow extraction) |
+| Static IR drop | at most 3% per rail | 0.099% (1.18 mV) on VDD and 0.085% on VSS, fed at the TopMetal1 crossings | sign-off `ir` |
+| Power on the workload | reported | 149.9 mW, 76.2 mW of it in the clock network | sign-off `power` |
 | DRC | clean | clean (main rules; extra rules not run) | sign-off `drc` |
 | LVS | clean | clean, 12 of 12 items | sign-off `lvs` |
 | Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
+| Strict antenna deck (IHP antennas), which sign-off's `antenna` does not stand for | no gate over 220; aim: none over 200 | none over 220; two standard cell gates at 201.4 and 201.2 (`sg13g2_mux2_1` `_263519_` and `_233903_`, passed by the router's LEF antenna model); no SRAM input over 200 | `make antenna-strict` |
 | Equivalence with the synthesized netlist and the RTL | proved | proved (6 of 6 items), RTL proof passes (6 of 6 items) | sign-off `equiv`, `rtl` |
 | Crossings | every crossing listed and safe | 14 of 14 items, scan chain ends included | sign-off `crossings` |
-| Hand-off views | rebuilt equal to the committed ones | LEF and both Liberty models equal (3 of 3) once run 21's were committed; the whole run compared run 20's and failed | sign-off `rebuilt` (`--only` after the whole run), `make views-check` |
+| Hand-off views | rebuilt equal to the committed ones | LEF and both Liberty models equal (3 of 3) in the whole run; read back in the same target | sign-off `rebuilt`, `make views-check` |
 | Scan chains | at most about 700 flops, none across a domain | 24 chains, longest 595, 13,443 flops flushed bit-exact | `make scan-flush` |
-| Cells | corrected estimate of 76,357 synthesized (run 01) | 72,959 logic cells and 13,443 flops synthesized, 93,412 cells placed | sign-off `size`, `placement` |
+| Cells | corrected estimate of 76,357 synthesized (run 01) | 72,959 logic cells and 13,443 flops synthesized, 94,441 cells placed | sign-off `size`, `placement` |
 | SAMPLES_PER_CYCLE | 3 to 6, nearest the cell estimate | 3 (12 channels) | run 01 |
 | Outline | L in a 1.4:1 box, notch 30% plus 10 um halo, at most 7,025,000 um2 | 3136 x 2240 um (7,024,640 um2), notch 30.0%, halo kept free | `check_floorplan`, sign-off `goals` |
 | Starting utilization | 53% | 52.0% | `make synth` |
@@ -100,15 +102,14 @@ specification's uncertainties.
 
 ## Sign-off state
 
-The whole sign-off run of run 21's `make signoff` (`build/signoff/full`, with `--record`) judged the
-repaired database in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF FAIL,
-with 27 checks passed, `rebuilt` failed on the committed views of run 20, and `mutants` open (`lock`,
-`frozen`, `levels`, `faults` and `record` do not apply: the run ran in a clone without the locked
-files beside it, and it wrote the record). With run 21's views committed, `rebuilt` alone passes on
-the same build (`build/signoff/rebuilt`). The open item is this.
+The whole sign-off run of run 24's `make signoff` (`build/signoff/full`, with `--record`) judged the
+repaired database in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF OPEN,
+with 29 checks passed and `mutants` open (`frozen`, `levels`, `faults` and `record` do not apply: the
+configuration freezes nothing, no macro is a hardened block, no fault is listed, and the run wrote the
+record). `signoff run --release` on the same build fails on `mutants` alone. The open item is this.
 
-- Mutants: 24 of 30 in the all-modules draw (bar 26). Each of the six survivors resisted three tests
-  at the ports, listed with what each showed in `tb/README.rst`.
+- Mutants: 24 of 30 in the all-modules draw (bar 26, and 85% at release). Each of the six survivors
+  resisted three tests at the ports, listed with what each showed in `tb/README.rst`.
 
 Setup, hold, slew, capacitance and fanout, closed in run 20, were open in run 17 (setup -0.097 ns,
 six product SRAM data inputs over slew). Scaling the estimates before routing as sign-off scales its
@@ -123,7 +124,7 @@ Fill and density).
 ## RTL freeze
 
 The RTL was frozen at commit 79102a2. The changes after it each name their finding or failing test:
-F1 to F4 of the second review and W2 (commit 1e73062, see `doc/design_review.rst`). Runs 17 to 21 lay
+F1 to F4 of the second review and W2 (commit 1e73062, see `doc/design_review.rst`). Runs 17 to 24 lay
 them out.
 
 The block is flat, so there is no hierarchy to time across and no partition script. Every timing
@@ -133,7 +134,7 @@ figure here is flat timing of the whole block.
 
 Closed:
 - The full-size RTL of every unit at `SAMPLES_PER_CYCLE` = 3 (12 channels), with the fixes of the
-  second review (F1 to F4) and of W2, laid out in run 21. It passes its twelve bench runs, which cover
+  second review (F1 to F4) and of W2, laid out in run 24. It passes its twelve bench runs, which cover
   every stop order against every restart order, each domain's reset during its own stop, and test mode.
 - The unit benches of `tests/unit`, brought up to the current ports and run by `make unit` in CI.
 - The reference model and its cases, committed with their generator.
@@ -141,47 +142,36 @@ Closed:
   with its reason (W16).
 - The flow from the sources to the GDS: outline, pins, SRAMs with their capture flops at the pins,
   power grid, scan chains, root clock gates and their free-running control at their pins, clock trees
-  with leaf buffers, estimates scaled per corner as sign-off scales its extraction, slew and
-  capacitance margins in every repair before routing, routing on Metal2 to Metal5 with antenna
-  repair, the GDS, and the scripted post-route repair (`make eco`), which mends only what the sign-off
-  parasitics show.
-- `make signoff` in one piece from a clean clone, the layout of record included, with no repair round
-  by hand (run 21, 5 h 4 min).
+  with leaf buffers, SRAM clock taps that lead their flops, estimates scaled per corner as sign-off
+  scales its extraction, slew and capacitance margins in every repair before routing, antenna diodes
+  at the SRAM inputs before global routing, routing on Metal2 to Metal5 with antenna repair, the GDS,
+  and the scripted post-route repair (`make eco`), which mends only what the sign-off parasitics show.
+- `make signoff` in one piece from a clean checkout at the commit that holds its views, with no round
+  by hand, its status following its whole sign-off run and the project's checks (run 24, 2 h 21 min,
+  exit status 0), and `signoff run --release` on its build.
 - Setup, hold, recovery and removal in both modes at every corner; slew, capacitance, fanout and port
-  buffers; the crossings, scan chain ends included (run 21).
-- Insertion delay and skew within their limits with at least 0.13 ns to spare on every clock at both
-  corners (`make clock-report`, run 21; core_clk at slow: 0.151 ns on insertion, 0.135 ns on skew).
-- The scan flush through all 24 chains, and the four-state Icarus runs (run 21).
-- The hand-off views of run 21, their read-back, the integration notes, the reset and clock stop
+  buffers; the crossings, scan chain ends included (run 24).
+- Every SRAM clock pin, `u_prod0`'s included, ahead of the flops around it at both corners (run 24).
+- No SRAM input gate over 200 on the strict antenna deck, which `make signoff` runs on the final GDS
+  and which fails on run 21's GDS (run 23's record); none over 220 at all (run 24).
+- The scan flush through all 24 chains, and the four-state Icarus runs (run 24).
+- The hand-off views of run 24, their read-back, the integration notes, the reset and clock stop
   sequence, and the recovery and removal excerpt (`runs/recovery_removal.rst`, run 16).
 - The review findings R1 to R11, S1 to S6 and F1 to F4, each with its covering run, and the cell
   estimate corrected to the measured 76,357 synthesized cells (W1).
 
 Open:
 - The block is not signed off: the mutants, 24 of 30 against 26 (see Sign-off state).
-- `u_prod0`'s SRAM clock pin arrives 0.054 ns after the flops around it (slow, flow extraction),
-  against the plan's lead of up to 0.3 ns ahead; its read paths meet setup and its inputs hold.
-- The stricter antenna deck of the sign-off tool's notes, which sign-off's own `antenna` check does
-  not stand for, found gates over the ratio of 200 in run 17's GDS (`runs/r18_channel_feed.rst`) and
-  in run 20's: three input gates of the ring SRAMs over the 220 that those notes say may stand
-  (223.2, 230.9 and 250.0), two more SRAM input gates at 205.3 and 205.6, and four standard cell
-  gates between 200.2 and 200.6
-  (`runs/r21_clean_signoff.rst`); run 21's GDS gives the same nine. No fix has been tried.
-- `signoff run --release` was not run.
-- Run 22 (`runs/r22_sram_diodes.rst`) is a partial run to detailed routing with the SRAM input
-  diodes (846 diodes; the router's antenna check reads 0 after its own repair). No GDS was written
-  and the strict deck has not judged it, nor run 21's GDS with the project's check
-  (`make antenna-strict`), which is seen to fail only on an inverter with a Metal1 plate
-  (`make antenna-strict-test`). The u_prod0 clock tap has no tree net in reach that arrives early
-  enough (run 22's tree log); it is not fixed.
-- `make signoff` now fails on its first sign-off run only where that run could not run (exit 2, or
-  no report or parasitics), and runs the strict antenna check on the final GDS; no `make signoff`
-  has run with these changes.
+- Release 1.1 is not tagged: core_clk's skew at the slow corner keeps 0.079 ns of margin in run 24,
+  short of the 0.1 ns that the release is to hold (`runs/r24_release_candidate.rst`). The
+  strip buffers of commit 49997e5 have not yet been laid out to the end.
+- Two standard cell gates stand at 201.4 and 201.2 on the strict antenna deck (`sg13g2_mux2_1`
+  `_263519_` on a Metal3 run and `_233903_` on a Metal4 run), between the 200 aimed at and the 220
+  that may stand; the router's antenna check, which reads the kit's LEF antenna model, passes them.
+- Hold in shift at the fast corner keeps +0.004 ns in run 24, against +0.052 ns in run 21.
 - The power grid has Metal5 straps over the SRAMs only; the cell area is fed from the TopMetal1 straps.
 - The kit's extra DRC rules were not run to an end (see Sign-off state), and its density rules fail
   without the top's fill.
-- No whole sign-off run has judged run 21's database with its views committed; `rebuilt` alone was
-  run on it.
 
 ## Hand-off views
 
@@ -195,8 +185,9 @@ and Liberty are held to the rebuilt ones by sign-off's `rebuilt` check. `make si
 before its whole sign-off run and checks them after it. `doc/integration.rst` says which view serves
 what, and how the top times scan.
 
-The views in `views/` were built from run 21's repaired database by its `make signoff` and read back
-there with `make views-spef views-check` after its whole sign-off run.
+The views in `views/` were built from run 23's repaired database, and run 24's `make signoff` built
+them again equal (`rebuilt`) and read them back with `make views-spef views-check` after its whole
+sign-off run.
 
 ## Using the repository
 
