@@ -10,6 +10,7 @@
 # Taps are sought within 600 um of the pin. The estimate of 0.08 ns and 0.4 ps a
 # micron comes from run 13, where a buffer 1,230 um from its tap arrived 0.58 ns
 # after it.
+# A tap estimated more than 0.20 ns ahead of the mean is not taken.
 # Where no buffered tap comes within 0.03 ns after the target, the pin is joined
 # straight to a tree net with a load within 100 um of it, estimated at that
 # load's arrival and 0.4 ps a micron, if one comes within the same allowance.
@@ -88,6 +89,11 @@ proc plan_sram_taps {tag lead lead_min lead_max} {
   # u_prod0's came 0.052 ns after its target, on a leaf net of four flops, and
   # its pin, estimated 0.048 ns ahead here, arrived 0.054 ns after its flops.
   set late_allowance 0.03
+  # A tap estimated further ahead than the window's end less 0.10 ns is refused
+  # too. The routed leads of run 24 came 0.00 to 0.11 ns above their estimates,
+  # and in run 25 u_prod2's tap, estimated 0.336 ns ahead, led by 0.421 ns and
+  # was core_clk's earliest sink, 0.016 ns over the skew limit.
+  set early_limit [expr {$lead_max - 0.10}]
   set reach [ord::microns_to_dbu 600.0]
   set direct_reach [ord::microns_to_dbu 100.0]
   set neighbour_distance [ord::microns_to_dbu 150.0]
@@ -172,7 +178,7 @@ proc plan_sram_taps {tag lead lead_min lead_max} {
         if {$nearest_distance <= $direct_reach} {
           set direct_estimate [expr {$arrival + $tap_per_um * [ord::dbu_to_microns $nearest_distance]}]
           set direct_miss [expr {abs($direct_estimate - $target)}]
-          if {$direct_estimate <= $target + $late_allowance && $direct_miss < $direct_error} {
+          if {$direct_estimate <= $target + $late_allowance && $mean - $direct_estimate <= $early_limit && $direct_miss < $direct_error} {
             set direct_error $direct_miss
             set direct [list $net $nearest $arrival $direct_estimate direct]
           }
@@ -186,6 +192,7 @@ proc plan_sram_taps {tag lead lead_min lead_max} {
           }
           continue
         }
+        if {$mean - $estimate > $early_limit} continue
         if {$error < $best_error} {
           set best_error $error
           set best [list $net $nearest $arrival $estimate buffer]
