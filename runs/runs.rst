@@ -41,6 +41,8 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 23a  dcc85c4      routed, first sign-off    +0.103      0.000      -0.234           0                 0      not summed
 24a  dcc85c4      routed, first sign-off    +0.103      0.000      -0.234           0                 0      not summed
 24b  dcc85c4      make signoff, whole run   +0.088      0.000      +0.004           0                 0      94,441 cells, 40.4%
+25a  dcc85c4      routed, first sign-off    +0.264      0.000      -0.185           0                 0      not summed
+25b  dcc85c4      make signoff, whole run   +0.244      0.000      +0.037           0                 0      94,275 cells, 40.3%
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -58,7 +60,7 @@ read; 20a and 20b are the first sign-off run and the whole run of run 20's
 ``make signoff``, and 20c the final run after its second repair round; 21a and
 21b the same two runs of run 21's ``make signoff``; 23a the first sign-off run of
 run 23, whose whole run was cut off; 24a and 24b the two runs of run 24's
-``make signoff``, which repeated run 23):
+``make signoff``, which repeated run 23; 25a and 25b the same for run 25):
 setup at the slow corner, hold the worst of the three corners, and the area as cells
 and macros over the core box.
 
@@ -106,4 +108,6 @@ Record                          Decision
 ``r24_release_candidate.rst``   ``make signoff`` from a clean checkout on run 23's views:
                                 SIGNOFF OPEN with only the mutants, release verdict FAIL on
                                 the mutants; not tagged, core_clk skew margin 0.079 ns
+``r25_strip_buffers.rst``       last clock buffers copied into the product SRAMs' capture
+                                strips; SRAM taps bounded on the early side
 ==============================  ==========================================================

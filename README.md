@@ -34,10 +34,16 @@ and `mutants` failed (24 of 30, 80%, against the release bar of 85%).
 Run 24 holds run 21's figures but one: core_clk's skew at the slow corner is 0.521 ns, within its
 0.6 ns limit but with 0.079 ns to spare, where release 1.1 is to keep at least 0.1 ns (run 21 kept
 0.135 ns). Its latest sinks are `u_prod0`'s read capture flops, fed from a tree net that crosses
-`u_prod1` from the strip above. So commit d0f5faf was not tagged `v1.1`. Commit 49997e5 gives each
-product SRAM's capture strip its own last tree buffers (`flow/clock_strips.tcl`); its first run,
-run 25, had not ended when this README was written, and no figure here comes from it. The committed
-views are run 24's, so a `make signoff` at this commit rebuilds views that differ from them.
+`u_prod1` from the strip above. So commit d0f5faf was not tagged `v1.1`.
+
+Commit 49997e5 gives each product SRAM's capture strip its own last tree buffers
+(`flow/clock_strips.tcl`). Its first run, run 25 (`runs/r25_strip_buffers.rst`), brought the latest
+flop from 2.591 ns to 2.485 ns and met setup (+0.244 ns) and hold (+0.037 ns), but the SRAM tap
+planner hung `u_prod2`'s clock pin on a tap far ahead of its flops, so that pin led them by 0.421 ns,
+became core_clk's earliest sink, and put the skew at 0.616 ns, over its limit. Commit 22bb354 bounds
+the planner on the early side. No run has laid out main as it now stands: the committed views are
+run 24's, the flow's output has changed since, and release 1.1 needs a first run of main and then the
+confirming run from a clean checkout of the commit that holds its views.
 
 ## Releases
 
@@ -163,8 +169,12 @@ Closed:
 Open:
 - The block is not signed off: the mutants, 24 of 30 against 26 (see Sign-off state).
 - Release 1.1 is not tagged: core_clk's skew at the slow corner keeps 0.079 ns of margin in run 24,
-  short of the 0.1 ns that the release is to hold (`runs/r24_release_candidate.rst`). The
-  strip buffers of commit 49997e5 have not yet been laid out to the end.
+  short of the 0.1 ns that the release is to hold (`runs/r24_release_candidate.rst`). The strip
+  buffers (commit 49997e5) and the tap planner's early bound (commit 22bb354) that are to mend it
+  have not been laid out together; run 25 had the first without the second and failed the clock
+  report (`runs/r25_strip_buffers.rst`).
+- The committed views are run 24's, of commit d0f5faf; a `make signoff` of main builds a different
+  layout, so its `rebuilt` check fails until the views of a run of main are committed.
 - Two standard cell gates stand at 201.4 and 201.2 on the strict antenna deck (`sg13g2_mux2_1`
   `_263519_` on a Metal3 run and `_233903_` on a Metal4 run), between the 200 aimed at and the 220
   that may stand; the router's antenna check, which reads the kit's LEF antenna model, passes them.
