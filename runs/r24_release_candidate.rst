@@ -16,8 +16,8 @@ How it ran
 
 A clean clone of commit d0f5faf beside the locked files, with its build folder
 empty, ``make signoff FLOW_CORES=12``, started at 01:12 with nothing else
-running but a CI run (``.ci/run`` in another clone, at nice 19, 01:13 to about
-01:35). No file of the clone was changed while it ran, and no step was run
+running but a CI run (``.ci/run`` in another clone, at nice 19, from 01:13,
+ended by 01:38). No file of the clone was changed while it ran, and no step was run
 again by hand. It ended at 03:33 (2 h 21 min) with exit status 0.
 
 Stage ends (the build logs' times): synthesis 01:14, floorplan 01:15, global
@@ -168,10 +168,10 @@ latest sink. The tree stage's own figures do not show the late branch.
 
 The tree and its buffers' places are those that the tree builder gives the
 same placement as in run 21, and no clock buffer of the branch moved between
-the tree stage and the final database. Run 21's routed database was not at
-hand to compare this branch's wire with; a clean clone of commit 5b69f52 was
-started to rebuild it (``make final``) and had not ended when this record was
-written. The diode step and the direct join are the changes after the tree
+the tree stage and the final database. Run 21's routed database, rebuilt
+from a clean clone of commit 5b69f52, shows the same net at 1,216 um on Metal2
+and Metal3 only, with 0.232 ns of slew at ``clkbuf_leaf_1943`` (run 25's
+record compares the two). The diode step and the direct join are the changes after the tree
 stage, and neither puts a cell on ``clknet_9_0``: ``u_prod0``'s clock pin is
 on ``clknet_9_3``, whose own capture flops (``mem_rdata[18]``) came out
 earlier than in run 21 (2.507 ns against 2.549 ns).

@@ -18,7 +18,7 @@ How it ran
 A clean clone of commit 49997e5, ``make signoff FLOW_CORES=12``, from 03:52,
 beside a clean clone of commit 5b69f52 making run 21's routed database again
 (``make final``, at nice 19, to 05:03). The whole sign-off run ended at about
-05:58, the strict antenna check after it.
+05:58 and the strict antenna check at 06:35.
 
 Run 21's branch, rebuilt
 ------------------------
@@ -103,6 +103,20 @@ Power on the workload                   149.87 mW    149.94 mW
 Static IR drop, VDD                     0.099%       0.098%
 Placed cells                            94,441       94,275
 ======================================  ===========  ===========
+
+The other project checks passed (``make icarus``, ``make views-check``,
+``make scan-flush``), and the strict antenna deck on the final GDS::
+
+   antenna_strict: over 200 ratio 201.9 (Ant.b_Metal4) gate at (1124.10, 1136.56) in l2corr
+   antenna_strict: over 200 ratio 200.9 (Ant.b_Metal4) gate at (1316.90, 1510.28) in l2corr
+   antenna_strict: over 200 ratio 200.5 (Ant.b_Metal2) gate at (67.26, 1792.32) in l2corr
+   antenna_strict: PASS 6 gates over 200, 0 of them over 220, 0 other faults, 28 marks in .../antenna_strict.lyrdb
+
+(one line of each gate's two halves shown): three standard cells,
+``_226073_`` (``sg13g2_a22oi_1``), ``_233903_`` (``sg13g2_mux2_1``, also at
+201.2 in run 24) and ``place31288`` (``sg13g2_buf_1``), and no SRAM input.
+The target ended with make's error status, as its failed ``rebuilt`` and
+clock report require.
 
 Without the ``u_prod2`` pin, core_clk's sinks at the slow corner span 0.43 ns
 (2.055 to 2.485 ns). Setup, hold, insertion, power and IR drop are all better
