@@ -47,6 +47,12 @@ plan_sram_taps eco 0.10 -1e9 1e9
 remove_fillers
 global_route -start_incremental
 
+# Move the clock buffers off the ends of the rails
+# Their nets and any neighbour that the detailed placement shifts count as
+# touched and are routed again (see clock_rails.tcl).
+source $::env(FLOW_DIR)/clock_rails.tcl
+set rail_moved [rail_move_clock_buffers eco]
+
 # Buffer the ports that meet logic directly
 # The chains were stitched after the flow buffered the ports, so the scan ports
 # reach their first and last flops without a buffer. A hold repair's delay
@@ -197,6 +203,7 @@ eco_repair_timing 0.10
 source $::env(FLOW_DIR)/eco_lanes.tcl
 detailed_placement
 check_placement -verbose
+rail_report_moved eco $rail_moved
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
