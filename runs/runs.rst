@@ -118,4 +118,7 @@ Record                          Decision
                                 release 1.1; VDD drop 3% above run 21's
 ``r27_release.rst``             ``make signoff`` from a clean checkout of 93c425f, repeating
                                 run 26: release 1.1, tagged ``v1.1``
+``r28_rail_ends.rst``          the post-route repair moves six clock buffers off the ends of
+                                the VDD rails: VDD drop 0.897 mV against 1.21; views of the
+                                next release
 ==============================  ==========================================================
