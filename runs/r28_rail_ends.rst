@@ -194,7 +194,9 @@ bit-exact) and the strict antenna deck passed::
    antenna_strict: over 200 ratio 201.1 (Ant.b_Metal3) gate at (865.23, 1638.80) in l2corr
    antenna_strict: PASS 2 gates over 200, 0 of them over 220, 0 other faults, 10 marks in .../antenna_strict.lyrdb
 
-The two marks are the two inputs of one ``sg13g2_mux2_1``, as in run 27.
+The two marks, 1.7 um apart, stand where run 27's two stood, at the gate
+that the README names (an input of ``sg13g2_mux2_1`` ``_233217_``); this run
+did not read which cell they fall on.
 
 What it left
 ------------

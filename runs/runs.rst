@@ -121,4 +121,6 @@ Record                          Decision
 ``r28_rail_ends.rst``          the post-route repair moves six clock buffers off the ends of
                                 the VDD rails: VDD drop 0.897 mV against 1.21; views of the
                                 next release
+``r29_release.rst``             ``make signoff`` from a clean checkout of 3a4ad5c, repeating
+                                run 28: release 1.2, tagged ``v1.2``
 ==============================  ==========================================================

@@ -7,9 +7,9 @@ loops from stored products every 5 ms, and answers the CPU over a byte-wide regi
 asynchronous clocks (core_clk, smp_clk, ref_clk, ring_clk), seven kit SRAMs and an L-shaped outline
 that wraps the front end's ADC and synthesizer in its south-east notch.
 
-<img src="runs/r27_layout.png" alt="Routed layout, run 27" width="480">
+<img src="runs/r29_layout.png" alt="Routed layout, run 29" width="480">
 
-Routed layout of run 27: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch, empty, in the south-east.
+Routed layout of run 29: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch, empty, in the south-east.
 
 The specification is `doc/spec.rst`, the ports, registers and ring protocol are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the notes for the chip top are
@@ -18,26 +18,26 @@ testbench in `tb/README.rst`, the unit benches in `tests/unit/README.rst`, and t
 
 ## State of the block
 
-**The block is not signed off. Release 1.1 is tagged `v1.1` on commit 93c425f.** The layout of
-record is run 27 (`runs/r27_release.rst`): `make signoff FLOW_CORES=12` in one piece from a clean
-checkout of commit 93c425f, which holds the views of run 26's layout (`runs/r26_first_run_of_main.rst`),
-made as release 1.1's confirming run. It repeated run 26 exactly, built views equal to the committed
-ones, and ended with exit status 0 in 2 h 28 min. Its whole sign-off run (`build/signoff/full`, with
+**The block is not signed off. Release 1.2 is tagged `v1.2` on commit 3a4ad5c.** The layout of
+record is run 29 (`runs/r29_release.rst`): `make signoff FLOW_CORES=12` in one piece from a clean
+checkout of commit 3a4ad5c, which holds the views of run 28's layout (`runs/r28_rail_ends.rst`),
+made as release 1.2's confirming run. It repeated run 28 exactly, built views equal to the committed
+ones, and ended with exit status 0 in 2 h 35 min. Its whole sign-off run (`build/signoff/full`, with
 `--record`) reads SIGNOFF OPEN: 29 checks passed, `lock` and `rebuilt` among them, and only `mutants`
 open (`frozen`, `levels`, `faults` and `record` do not apply). The project's own checks in the same
 target passed: the four-state Icarus runs, the views' read-back, the clock report, the scan flush and
 the strict antenna deck.
 
-`signoff run --release` on the same build (`build/signoff/release`) reads SIGNOFF FAIL: 30 passed, and `mutants` failed (24 of 30, 80%, against the release bar of 85%), the only item that the release bars find open.
+`signoff run --release` on the same build (`build/signoff/release`) reads SIGNOFF FAIL: 30 passed, and `mutants` failed (24 of 30, 80%, against the release bar of 85%), the only item that the release bars find open; `record` passed 17 of 17.
 
-Run 27 holds run 21's figures but one. Setup (+0.172 ns) and hold (+0.052 ns) are met in both modes
-at every corner; core_clk's skew keeps 0.150 ns of its limit at the slow corner and 0.292 ns at the
-fast one, and insertion at least 0.175 ns; every SRAM clock pin, `u_prod0`'s included, leads its flops
-at both corners; power is 149.92 mW against run 21's 149.88 mW. The static drop on VDD is 1.21 mV
-(0.1005% of the supply), 3% above run 21's 1.17 mV (0.098%), outside the 2% of run 21's that release
-1.1 was to hold, and 30 times below its 3% limit. Its worst point is core_clk's root buffer in every
-run since run 24, and the drop there follows the layers that the router gives the trunk out of the
-root (runs 24 to 26, `runs/r26_first_run_of_main.rst`). No run has fixed those layers.
+Run 29 holds every figure of run 21 that release 1.1 was to hold. Setup (+0.189 ns) and hold
+(+0.053 ns) are met in both modes at every corner; core_clk's skew keeps 0.155 ns of its limit at the
+slow corner and 0.295 ns at the fast one, and insertion at least 0.191 ns; every SRAM clock pin,
+`u_prod0`'s included, leads its flops at both corners; power is 149.94 mW against run 21's
+149.88 mW. The static drop on VDD is 0.897 mV (0.0748% of the supply), 23% below run 21's 1.17 mV,
+where release 1.1 had 1.21 mV: the post-route repair now moves the clock buffers that stood at the
+ends of rails fed from one side, core_clk's root buffer among them, onto their rails' last feeds
+(`runs/r28_rail_ends.rst`).
 
 ## Releases
 
@@ -45,6 +45,7 @@ root (runs 24 to 26, `runs/r26_first_run_of_main.rst`). No run has fixed those l
 |---|---|---|---|
 | 1.0 | `v1.0`, commit e324d7c | run 16 (`runs/r16_stage_fixes.rst`): the frozen RTL of commit 79102a2, repaired after routing and at its ports | whole sign-off run (`build/signoff/full2`): SIGNOFF FAIL, 26 passed, `slack` failed (its pending row was added while the run went on), `mutants`, `crossings` and `electrical` open; `signoff run --release` not run |
 | 1.1 | `v1.1`, commit 93c425f | run 27 (`runs/r27_release.rst`): `make signoff` from a clean checkout of the tagged commit, repeating run 26, whose views the commit holds | whole sign-off run (`build/signoff/full`): SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release` (`build/signoff/release`): SIGNOFF FAIL, 30 passed, `mutants` failed |
+| 1.2 | `v1.2`, commit 3a4ad5c | run 29 (`runs/r29_release.rst`): `make signoff` from a clean checkout of the tagged commit, repeating run 28, whose views the commit holds | whole sign-off run (`build/signoff/full`): SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release` (`build/signoff/release`): SIGNOFF FAIL, 30 passed, `mutants` failed |
 
 Release 1.1 changes the layout, not the RTL or the testbench:
 - every SRAM input on a net over 40 um gets an antenna diode before global routing, so that the strict
@@ -61,15 +62,22 @@ Release 1.1 changes the layout, not the RTL or the testbench:
 - the post-route repair reads a fanout violator whose slack column is blank, and stops on a violator
   line that does not parse.
 
-Release 1.1 misses one figure that it was to hold: the drop on VDD is 3% above run 21's, where 2% was
-allowed (see State of the block).
+Release 1.1 missed one figure that it was to hold: the drop on VDD was 1.21 mV, 3% above run 21's,
+where 2% was allowed. Its worst point was core_clk's root buffer, at the end of a rail of the lower
+arm that runs 59.7 um past its last VDD strap to the notch and is fed from that side alone.
+
+Release 1.2 changes the layout, not the RTL or the testbench:
+- the post-route repair moves each clock buffer that loads the end of a VDD rail more than any clock
+  buffer loads a rail between two feeds onto its rail's last feed (`flow/clock_rails.tcl`); on the
+  routed database it moved six, core_clk's root buffer among them, and the drop on VDD fell to
+  0.897 mV, 23% below run 21's, with every other figure of release 1.1 held.
 
 Release 1.0's tag `v1.0` was not in this repository's checkout; it was set again on commit e324d7c,
 the commit that release 1.0's record names.
 
 ## Targets and results
 
-The figures come from the whole sign-off run of run 27's `make signoff` (`build/signoff/full`), in
+The figures come from the whole sign-off run of run 29's `make signoff` (`build/signoff/full`), in
 both modes at the slow, typical and fast corners, and from the project's own checks in the same run,
 unless a row names another source. Timing is sign-off's: extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainties.
@@ -85,18 +93,18 @@ specification's uncertainties.
 | Mutants, control logic | 14 of 20 | 20 of 20 | sign-off `mutants` |
 | Gate-level runs, synthesized and final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Unit benches | all pass | 4 groups pass | `make unit` (CI) |
-| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 27's `make signoff` | `make icarus` |
-| Setup, both modes, three corners | met | met, worst +0.172 ns (func, slow) | sign-off `slack` |
-| Hold, both modes, three corners | met | met, worst +0.052 ns (func and shift, fast) | sign-off `slack` |
+| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 29's `make signoff` | `make icarus` |
+| Setup, both modes, three corners | met | met, worst +0.189 ns (func, slow) | sign-off `slack` |
+| Hold, both modes, three corners | met | met, worst +0.053 ns (func and shift, fast) | sign-off `slack` |
 | Recovery, removal, clock gating, pulse width | met | met | sign-off `slack` |
 | Slew, capacitance, fanout, port buffers | met | met | sign-off `electrical` |
 | Clock pin slew at typical | 150 ps | 69.0 ps at most | sign-off `clocks` |
 | Port-register arrival | within sign-off's bounds | met | sign-off `clocks` |
-| Insertion delay | at most 2.7 ns | 2.525 ns core_clk, 2.049 ns at most elsewhere (slow); 1.294 ns core_clk, 0.922 ns at most elsewhere (fast); at least 0.175 ns of margin | `make clock-report` |
-| Skew | 0.6 ns on core_clk, 0.8 ns elsewhere | 0.450 ns core_clk, 0.436 ns at most elsewhere (slow); 0.308 and 0.299 ns (fast); at least 0.150 ns of margin | `make clock-report` |
+| Insertion delay | at most 2.7 ns | 2.509 ns core_clk, 2.049 ns at most elsewhere (slow); 1.284 ns core_clk, 0.921 ns at most elsewhere (fast); at least 0.191 ns of margin | `make clock-report` |
+| Skew | 0.6 ns on core_clk, 0.8 ns elsewhere | 0.445 ns core_clk, 0.436 ns at most elsewhere (slow); 0.305 and 0.298 ns (fast); at least 0.155 ns of margin | `make clock-report` |
 | SRAM clock lead | up to 0.3 ns ahead | 0.074 to 0.192 ns ahead on all nine pins, `u_prod0` 0.074 ns (slow); 0.016 to 0.095 ns, `u_prod0` 0.016 ns (fast) | `make clock-report` (flow extraction) |
-| Static IR drop | at most 3% per rail | 0.1005% (1.21 mV) on VDD and 0.070% on VSS, fed at the TopMetal1 crossings; VDD 3% above run 21's 1.17 mV, outside the 2% that release 1.1 was to hold (open) | sign-off `ir` |
-| Power on the workload | reported | 149.9 mW, 76.3 mW of it in the clock network | sign-off `power` |
+| Static IR drop | at most 3% per rail | 0.0748% (0.897 mV) on VDD and 0.071% (0.856 mV) on VSS, fed at the TopMetal1 crossings; VDD 23% below run 21's 1.17 mV and VSS below run 21's 0.072% | sign-off `ir` |
+| Power on the workload | reported | 149.94 mW (run 21: 149.88 mW), 76.3 mW of it in the clock network | sign-off `power` |
 | DRC | clean | clean (main rules; extra rules not run) | sign-off `drc` |
 | LVS | clean | clean, 12 of 12 items | sign-off `lvs` |
 | Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
@@ -105,7 +113,7 @@ specification's uncertainties.
 | Crossings | every crossing listed and safe | 14 of 14 items, scan chain ends included | sign-off `crossings` |
 | Hand-off views | rebuilt equal to the committed ones | LEF and both Liberty models equal (3 of 3) in the whole run; read back in the same target | sign-off `rebuilt`, `make views-check` |
 | Scan chains | at most about 700 flops, none across a domain | 24 chains, longest 595, 13,443 flops flushed bit-exact | `make scan-flush` |
-| Cells | corrected estimate of 76,357 synthesized (run 01) | 72,959 logic cells and 13,443 flops synthesized, 94,368 cells placed | sign-off `size`, `placement` |
+| Cells | corrected estimate of 76,357 synthesized (run 01) | 72,959 logic cells and 13,443 flops synthesized, 94,379 cells placed | sign-off `size`, `placement` |
 | SAMPLES_PER_CYCLE | 3 to 6, nearest the cell estimate | 3 (12 channels) | run 01 |
 | Outline | L in a 1.4:1 box, notch 30% plus 10 um halo, at most 7,025,000 um2 | 3136 x 2240 um (7,024,640 um2), notch 30.0%, halo kept free | `check_floorplan`, sign-off `goals` |
 | Starting utilization | 53% | 52.0% | `make synth` |
@@ -113,7 +121,7 @@ specification's uncertainties.
 
 ## Sign-off state
 
-The whole sign-off run of run 27's `make signoff` (`build/signoff/full`, with `--record`) judged the
+The whole sign-off run of run 29's `make signoff` (`build/signoff/full`, with `--record`) judged the
 repaired database in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF OPEN,
 with 29 checks passed and `mutants` open (`frozen`, `levels`, `faults` and `record` do not apply: the
 configuration freezes nothing, no macro is a hardened block, no fault is listed, and the run wrote the
@@ -135,7 +143,7 @@ Fill and density).
 ## RTL freeze
 
 The RTL was frozen at commit 79102a2. The changes after it each name their finding or failing test:
-F1 to F4 of the second review and W2 (commit 1e73062, see `doc/design_review.rst`). Runs 17 to 27 lay
+F1 to F4 of the second review and W2 (commit 1e73062, see `doc/design_review.rst`). Runs 17 to 29 lay
 them out.
 
 The block is flat, so there is no hierarchy to time across and no partition script. Every timing
@@ -145,7 +153,7 @@ figure here is flat timing of the whole block.
 
 Closed:
 - The full-size RTL of every unit at `SAMPLES_PER_CYCLE` = 3 (12 channels), with the fixes of the
-  second review (F1 to F4) and of W2, laid out in run 27. It passes its twelve bench runs, which cover
+  second review (F1 to F4) and of W2, laid out in run 29. It passes its twelve bench runs, which cover
   every stop order against every restart order, each domain's reset during its own stop, and test mode.
 - The unit benches of `tests/unit`, brought up to the current ports and run by `make unit` in CI.
 - The reference model and its cases, committed with their generator.
@@ -157,30 +165,34 @@ Closed:
   their flops within a window bounded on both sides, estimates scaled per corner as sign-off scales its
   extraction, slew and capacitance margins in every repair before routing, antenna diodes at the SRAM
   inputs before global routing, routing on Metal2 to Metal5 with antenna repair, the GDS, and the
-  scripted post-route repair (`make eco`), which mends only what the sign-off parasitics show.
+  scripted post-route repair (`make eco`), which moves the clock buffers off the ends of the VDD rails
+  and mends only what the sign-off parasitics show.
 - `make signoff` in one piece from a clean checkout at the commit that holds its views, with no round
-  by hand, its status following its whole sign-off run and the project's checks (run 27, 2 h 28 min,
+  by hand, its status following its whole sign-off run and the project's checks (run 29, 2 h 35 min,
   exit status 0), and `signoff run --release` on its build.
 - Setup, hold, recovery and removal in both modes at every corner; slew, capacitance, fanout and port
-  buffers; the crossings, scan chain ends included (run 27).
+  buffers; the crossings, scan chain ends included (run 29).
 - Insertion delay and skew of every clock within their limits with at least 0.15 ns of margin at both
   corners, and every SRAM clock pin, `u_prod0`'s included, ahead of the flops around it at both corners
-  (run 27).
+  (run 29).
+- The static drop, 0.897 mV on VDD and 0.856 mV on VSS, below run 21's on both rails, and power within
+  0.04% of run 21's (run 29).
 - No SRAM input gate over 200 on the strict antenna deck, which `make signoff` runs on the final GDS
-  and which fails on run 21's GDS (run 23's record); none over 220 at all (run 27).
-- The scan flush through all 24 chains, and the four-state Icarus runs (run 27).
-- Release 1.1, tagged `v1.1` on commit 93c425f, with its release verdict recorded (`runs/r27_release.rst`).
-- The hand-off views of run 26, rebuilt equal in run 27, their read-back, the integration notes, the
+  and which fails on run 21's GDS (run 23's record); none over 220 at all (run 29).
+- The scan flush through all 24 chains, and the four-state Icarus runs (run 29).
+- Release 1.2, tagged `v1.2` on commit 3a4ad5c, and release 1.1, tagged `v1.1` on commit 93c425f,
+  each with its release verdict recorded (`runs/r29_release.rst`, `runs/r27_release.rst`).
+- The hand-off views of run 28, rebuilt equal in run 29, their read-back, the integration notes, the
   reset and clock stop sequence, and the recovery and removal excerpt (`runs/recovery_removal.rst`, run 16).
 - The review findings R1 to R11, S1 to S6 and F1 to F4, each with its covering run, and the cell
   estimate corrected to the measured 76,357 synthesized cells (W1).
 
 Open:
 - The block is not signed off: the mutants, 24 of 30 against 26 (see Sign-off state).
-- The static drop on VDD is 1.21 mV in run 27, 3% above run 21's 1.17 mV, where release 1.1 was to
-  stay within 2%. Its worst point is core_clk's root buffer, and the drop there follows the layers that
-  the router gives the trunk out of the root (`runs/r26_first_run_of_main.rst`). No run has held the
-  trunk to fixed layers.
+- The tree stage places its buffers without regard to the rails' feeds, and the post-route repair
+  moves the ones on rail ends afterwards. The rows of the west edge and of the upper arm's east edge
+  also end short of a VDD strap, and the worst VDD point of run 29 lies on the west one; no strap runs
+  along the outline's edges (`runs/r28_rail_ends.rst`).
 - `u_prod0`'s SRAM clock pin leads its flops by 0.016 ns only at the fast corner (0.074 ns at slow):
   its buffered tap was estimated 0.02 ns after its target, within the planner's allowance.
 - One standard cell gate stands at 201.1 on the strict antenna deck (an input of `sg13g2_mux2_1`
@@ -202,7 +214,7 @@ and Liberty are held to the rebuilt ones by sign-off's `rebuilt` check. `make si
 before its whole sign-off run and checks them after it. `doc/integration.rst` says which view serves
 what, and how the top times scan.
 
-The views in `views/` were built from run 26's repaired database, and run 27's `make signoff` built
+The views in `views/` were built from run 28's repaired database, and run 29's `make signoff` built
 them again equal (`rebuilt`) and read them back with `make views-spef views-check` after its whole
 sign-off run.
 
