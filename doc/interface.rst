@@ -222,6 +222,7 @@ action, counts in ``RING_ERRORS`` and sets ``IRQ_STATUS`` bit 19. It is
 forwarded unchanged, except that a malformed fetch can already carry read
 data in those of bytes 5 to 12 that it has, because the slice fills them in
 before the length is known. Malformed packets for other ids are not counted.
+A malformed packet that arrives while the core is in reset is not counted.
 A packet is only matched while the ring side runs, so a packet that starts
 while the ring side drains, is stopped or is in reset is forwarded unchanged
 and not counted.
@@ -234,7 +235,8 @@ that the core holds, and it can be repeated until the next request is taken.
 Statuses
 ~~~~~~~~
 
-The slice chooses the status by the first rule that applies:
+The status of a fetch is decided when its byte 1 arrives. The slice chooses
+the status by the first rule that applies:
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +257,8 @@ The slice chooses the status by the first rule that applies:
        the data.
    * - 0x07
      - ERROR
-     - Fetch when the last request taken was a write, when no read was taken
-       since the ring domain's last reset, or when the core refused the read.
+     - Fetch when the last request taken was a write, or when no read was
+       taken since the ring domain's last reset.
    * - 0x07
      - ERROR
      - Write or read to an address outside the map (a channel number of
@@ -288,10 +290,13 @@ Address map
 ~~~~~~~~~~~
 
 Addresses are 24-bit word addresses of 64-bit words. A channel number c is
-below ``CHANNELS``, which is 12, and an address with a larger c is outside
-the map. Registers keep one bit per channel for 16 channels, and the bits of
-channels 12 to 15 read 0 and ignore writes. Unused bits read as 0 and are
-ignored on a write. All registers are 0 after ``por_n`` except ``ID``.
+below ``CHANNELS``, which is 12, and an address with a larger c is outside the
+map. Registers keep one bit per channel for 16 channels, and the bits of
+channels 12 to 15 read 0 and ignore writes. Unused bits of a register read 0
+and are ignored on a write. A context word reads back as its writer last wrote
+it, so the unused bits of ``CMD_CPU``, ``CFG_CPU`` and ``POS`` hold what you
+wrote, and replay writes 0 in ``REPLAY0`` [35:20]. All registers are 0 after
+``por_n`` except ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -414,9 +419,11 @@ cycle later.
    * - [56]
      - Gap flag
    * - [55:52]
-     - Last applied ``CMD_CPU`` sequence count
+     - The ``CMD_CPU`` sequence count recorded in the state at the channel's
+       last writeback, 0 after a core soft reset until then
    * - [51:48]
-     - Last applied ``CMD_REPLAY`` sequence count
+     - The ``CMD_REPLAY`` sequence count recorded in the state at the
+       channel's last writeback, 0 after a core soft reset until then
    * - [47:0]
      - Position, the first sample of the channel's next block
 
@@ -608,7 +615,10 @@ Epochs
 
 The time base raises an epoch every ``EPOCH_PERIOD`` ref_clk cycles. When
 you write a nonzero period while epochs are off, the first epoch comes one
-period after the write reaches ref_clk. The sample side captures the index of
+period after the write reaches ref_clk. A period written while epochs run
+applies from the last epoch. The next epoch comes when that many ref_clk
+cycles have passed since it, or at once if they already have.
+The sample side captures the index of
 the first sample captured after the epoch reaches smp_clk. Each enabled channel
 that is not held latches a snapshot at the sample whose index equals
 ``EPOCH_INDEX``, with the state before that sample, into ``SNAP0`` and
@@ -620,14 +630,16 @@ recognize by the sequence count in ``SNAP0`` [7:0].
 Enabling a channel
 ------------------
 
-To start a channel you write its 15 context words while it is disabled and
-not busy, then set its bit in ``CHAN_ENABLE``. For each bit that the write
-sets, lowest channel first, the register bridge waits until the channel and
-its replay are not busy, loads its position from ``POS``, clears its gap,
-overrun and hold status, and restarts its product slot, product count and 5 ms
-replay interval. It enables the channel one cycle after the load. The scheduler serves the channel only
-after its position is loaded. The write is served when the last of these
-channels is enabled, and until then further requests get BUSY.
+To start a channel you write its 15 context words while it is disabled and not
+busy, then set its bit in ``CHAN_ENABLE``. For each bit that the write sets,
+lowest channel first, the register bridge waits until the channel and its
+replay are not busy, loads its position from ``POS``, clears its gap, overrun
+and hold status, and restarts its product slot and its count of products
+toward the next replay kick (the 5 ms interval). The state's ``prod_count``
+runs on as you loaded it. It enables the channel one cycle after the load. The
+scheduler serves the channel only after its position is loaded. The write is
+served when the last of these channels is enabled, and until then further
+requests get BUSY.
 
 Bits that the write clears disable their channels at once. A block already
 offered to the channel still runs and is written back, and a replay on the

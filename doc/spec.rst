@@ -257,7 +257,8 @@ magnitude 0 and +3 or -3 for magnitude 1, negative when the sign bit is set.
 #. The C/A chip is G1[10] xor G2[10]. A C/A chip boundary is the first sample
    of a P chip with ``p_in_w`` mod 10 = 0, and a C/A epoch is such a
    boundary at which G1 is all ones. The early and late C/A chips are those
-   that contain the prompt P chip plus 5 and minus 5.
+   that contain the prompt P chip plus 5 and minus 5. Its replica, like the
+   P replica, is +1 for chip 0 and -1 for chip 1.
 #. A W window is 20 P chips. The window sums are 9-bit signed and saturate:
    E1 = sum of I1 times the prompt P replica, SPI and SPQ the same for I2 and
    Q2, and SEL = sum of I2 times (early minus late P replica) / 2.
@@ -299,7 +300,8 @@ channel is dropped. For the others replay reads ``CMD_CPU``, ``CMD_REPLAY``,
 ``REPLAY0`` and ``CFG_CPU``, and stops there without a post when
 ``replay_enable`` is clear. It then reads the 125 products once per pass. A
 replay takes about 2,400 cycles for four passes. A disable cancels the replay
-of that channel without a post.
+without writing ``CMD_REPLAY``. ``REPLAY0`` can already hold the cancelled
+replay's result.
 
 The tables are SIN[i] = round(127 sin(2 pi i / 64)) and COS[i] =
 SIN[(i + 16) mod 64]. Phases are 16 bits (one unit is 2^-16 cycle). Each pass
@@ -321,12 +323,16 @@ runs as follows, starting from phi = 0 and omega from ``REPLAY0``:
 atan2c(y, x) negates both inputs when x is negative, shifts both right by the
 smallest amount that brings them into 16-bit signed range, and runs 12 CORDIC
 vectoring iterations on 20-bit values with ATAN[i] = round(atan(2^-i) / (2 pi)
-65536). It returns 0 for (0, 0).
+65536). It returns 0 for (0, 0). The 16-bit values are sign-extended to 20
+bits, y = 0 counts as positive, and no half turn is added back. The result
+lies in -18177 to 18177, the sum of the ATAN table, and passes a quarter turn
+(16384) only when the scaled x is at most 9, for example atan2c(1, 0) = 18177.
 
 At the end, phi_end = phi + 125 omega (16-bit wrap), d_rate = (omega times
 10486) >>> 12 and ``f_ion`` += d_rate (28-bit wrap). The new ``l2_rate`` is
 ``l2_if`` plus (((``l1_rate`` - ``l1_if``) times 51067) >>> 16) plus
-``f_ion``, with 28-bit wrap. 51067 / 65536 is 60/77 rounded.
+``f_ion``, with 28-bit wrap, where (``l1_rate`` - ``l1_if``) is a signed
+28-bit difference. 51067 / 65536 is 60/77 rounded.
 ``l2_phase_step`` is +phi_end, because phi_end is the residual phase at the
 end of the 125 products and the engine adds the step to its L2 phase. The
 negative sign would double the phase error. ``l2_offset`` is copied from
@@ -576,14 +582,15 @@ bridge owns all of its words. A channel is busy while an engine runs it,
 while a block is offered to it and not yet accepted, and while replay works
 on it. A busy replay does not stop the scheduling of the channel.
 
-When a channel is enabled, the register bridge waits until it is neither
-busy nor replay-busy, reads ``POS``, loads the position and restarts the
-channel's product slot, product count and 5 ms replay interval, and sets
-the enable one cycle later. The scheduler does not serve the channel until
-the position load has arrived. A position load during a block in flight
-makes the scheduler ignore that block's writeback position. When a channel
-is disabled, the block in progress is finished and written back and a
-replay on the channel is cancelled without a post.
+When a channel is enabled, the register bridge waits until it is neither busy
+nor replay-busy, reads ``POS``, loads the position, restarts the channel's
+product slot and its count of products toward the next replay kick (the 5 ms
+interval), and sets the enable one cycle later. The state's ``prod_count``
+runs on as you loaded it. The scheduler does not serve the channel until the
+position load has arrived. A position load during a block in flight makes the
+scheduler ignore that block's writeback position. When a channel is disabled,
+the block in progress is finished and written back and a replay on the channel
+is cancelled without a post.
 
 Sample ring window
 ------------------
@@ -627,48 +634,70 @@ held, its overrun flag is set, and its lost length is reported as the excess
 over 506 of the widened span, in words, saturating at 0xFFFF. It runs again
 only after you realign it by disabling it, writing ``POS`` and enabling it.
 
-.. list-table:: Window derivation at S = 3
+.. list-table:: Window derivation at S = 3 and S = 6
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 12 12 12 12
 
    * - Item
-     - Words
-     - Time
+     - Words, S = 3
+     - Time, S = 3
+     - Words, S = 6
+     - Time, S = 6
    * - Ring
+     - 512
+     - 204.8 us
      - 512
      - 204.8 us
    * - Largest L1 lag at an evaluation (506 less 2 for the widened span)
      - 504
      - 201.6 us
-   * - Block span, unaligned
+     - 504
+     - 201.6 us
+   * - Largest block span (180 or 360 samples)
      - 13
      - 5.2 us
-   * - Smallest lag at which a block can be offered (13 + 2)
+     - 24
+     - 9.6 us
+   * - Smallest lag at which a block can be offered (span + 2)
      - 15
      - 6.0 us
-   * - Longest wait for a dispatch, 13 blocks on two engines (448 cycles)
+     - 26
+     - 10.4 us
+   * - Longest wait for a dispatch, ``CHANNELS`` + 1 blocks on two engines
+       (13 blocks in 448 cycles at S = 3, 17 blocks in 576 cycles at S = 6)
      - 10
      - 3.9 us
-   * - Lag of a tracking channel (15 + 10)
+     - 13
+     - 5.0 us
+   * - Lag of a tracking channel (smallest lag plus the dispatch wait)
      - 15 to 25
      - 6.0 to 10.0 us
-   * - Largest lag at enable under full load (504 - 10)
+     - 26 to 39
+     - 10.4 to 15.6 us
+   * - Largest lag at enable under full load (504 less the dispatch wait)
      - 494
      - 197.6 us
-   * - Longest core stop (504 - 25 - 10 - 1 for the restart)
+     - 491
+     - 196.4 us
+   * - Longest core stop (504 less the largest tracking lag, the dispatch
+       wait and 1 for the restart)
      - 468
      - 187 us
+     - 451
+     - 180 us
 
 A channel that is behind catches up, because it advances 11.25 words per
-block and is served at least once per 10 words of time. A channel therefore
-tracks between 15 and 25 words behind the writer. You can place it anywhere
-from ahead of the writer, where it waits for its samples, to 494 words behind
-``WR_COUNT`` at the moment the enable is executed.
+block (22.5 at S = 6) and is served at least once per 10 words of time (13
+at S = 6). A channel therefore tracks between 15 and 25 words behind the
+writer at S = 3. You can place it anywhere from ahead of the writer, where it
+waits for its samples, to 494 words behind ``WR_COUNT`` (491 at S = 6) at
+the moment the enable is executed.
 
 During a core stop each channel's lag grows by one word per 400 ns. The
 longest stop that loses no sample, counted from ``pm_stop_req[0]`` rising to
-its fall, is 187 us (21,500 core cycles). After a longer stop the channels
-whose lag exceeds the limit are held in overrun with their lost length.
+its fall, is 187 us (21,500 core cycles), and 180 us (20,700 core cycles) at S
+= 6. After a longer stop the channels whose lag exceeds the limit are held in
+overrun with their lost length.
 
 Gaps
 ~~~~
@@ -677,10 +706,11 @@ Each stretch of slots that were not written leaves a gap record {start word
 count, length in words}, pushed toward the core when the stretch ends or
 reaches 65,535 words. The core keeps the last four records and checks one of
 them per evaluation sweep. A channel's gap flag is set when the evaluation
-finds that a block's span reaches a record, and the block still runs. A gap
-that lies wholly before the channel's first block after an enable is not
-flagged. The channel keeps the length of the newest gap that it crossed. A
-channel that crosses a gap older than the last four records is not flagged.
+finds that a block's widened span reaches a record, and the block still runs.
+A gap that lies wholly before the widened span of the channel's first block
+after an enable is not flagged. The channel keeps the length of the newest gap
+that it crossed. A channel that crosses a gap older than the last four records
+is not flagged.
 
 The records cross through a four-entry FIFO, which the core does not read
 while its clock is stopped or it is in reset. A record that finds the FIFO
