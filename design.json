@@ -10,6 +10,7 @@
     "rtl/clock_reset_ctrl.sv",
     "rtl/gray_sync.sv",
     "rtl/toggle_sync.sv",
+    "rtl/event_source.sv",
     "rtl/gap_fifo.sv",
     "rtl/sram_ring.sv",
     "rtl/sram_ctx.sv",
@@ -59,7 +60,8 @@
       "+test=gaps",
       "+test=delay_range",
       "+test=stop_restart_reset",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=events"
     ]
   },
   "spec": "doc/spec.rst",

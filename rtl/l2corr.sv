@@ -68,6 +68,9 @@ module l2corr
   logic [47:0] gap_record;
   logic        gap_full;
   logic        epoch_toggle_ref;
+  logic [7:0]  epoch_step_ref;
+  logic        epoch_ack_ref;
+  logic        epoch_ack_core;
   logic        epoch_toggle_smp;
   logic [47:0] epoch_index_smp;
   logic [7:0]  epoch_seq_smp;
@@ -109,7 +112,10 @@ module l2corr
   logic        core_ready_ring;
   logic        core_out_of_reset_ring;
   logic        ring_error_toggle_ring;
-  logic        ring_error_toggle;
+  logic [15:0] ring_error_count_ring;
+  logic        ring_error_ack;
+  logic        ring_error_valid;
+  logic [15:0] ring_error_count;
 
   // Channel control
   logic [CHANNELS-1:0] chan_enable;
@@ -295,7 +301,9 @@ module l2corr
     .soft_rst_ref (soft_rst_ref),
     .stopped_ref  (stopped_ref),
     .epoch_period (epoch_period_ref),
-    .epoch_toggle (epoch_toggle_ref)
+    .epoch_ack    (epoch_ack_ref),
+    .epoch_toggle (epoch_toggle_ref),
+    .epoch_step   (epoch_step_ref)
   );
 
   toggle_sync #(
@@ -329,9 +337,12 @@ module l2corr
     .gap_record       (gap_record),
     .gap_full         (gap_full),
     .epoch_toggle_ref (epoch_toggle_ref),
+    .epoch_step_ref   (epoch_step_ref),
+    .epoch_ack_ref    (epoch_ack_ref),
     .epoch_toggle     (epoch_toggle_smp),
     .epoch_index      (epoch_index_smp),
-    .epoch_seq        (epoch_seq_smp)
+    .epoch_seq        (epoch_seq_smp),
+    .epoch_ack        (epoch_ack_core)
   );
 
   sram_ring u_ring_l1 (
@@ -399,7 +410,7 @@ module l2corr
     .rst_n      (core_por_rst_n),
     .src_toggle (epoch_toggle_smp),
     .src_data   ({epoch_seq_smp, epoch_index_smp}),
-    .toggle     (),
+    .toggle     (epoch_ack_core),
     .data       ({epoch_seq_core, epoch_index_core}),
     .pulse      (epoch_valid)
   );
@@ -427,7 +438,9 @@ module l2corr
     .drain_done         (ring_drain_done),
     .drain_toggle_sync  (drain_toggle_ring),
     .ring_idle_ack      (ring_idle_ack),
-    .ring_error_toggle  (ring_error_toggle_ring)
+    .ring_error_toggle  (ring_error_toggle_ring),
+    .ring_error_count   (ring_error_count_ring),
+    .ring_error_ack     (ring_error_ack)
   );
 
   toggle_sync #(
@@ -475,11 +488,16 @@ module l2corr
     .q     (drain_toggle_ring)
   );
 
-  sync_cell u_sync_ring_error (
-    .clk   (core_clk_gated),
-    .rst_n (core_por_rst_n),
-    .d     (ring_error_toggle_ring),
-    .q     (ring_error_toggle)
+  toggle_sync #(
+    .WIDTH (16)
+  ) u_ring_error_sync (
+    .clk        (core_clk_gated),
+    .rst_n      (core_por_rst_n),
+    .src_toggle (ring_error_toggle_ring),
+    .src_data   (ring_error_count_ring),
+    .toggle     (ring_error_ack),
+    .data       (ring_error_count),
+    .pulse      (ring_error_valid)
   );
 
   // Correlator engines and ring reader
@@ -836,7 +854,8 @@ module l2corr
     .dump_chan_0         (dump_chan_0),
     .dump_event_1        (dump_event_1),
     .dump_chan_1         (dump_chan_1),
-    .ring_error_toggle   (ring_error_toggle),
+    .ring_error_valid    (ring_error_valid),
+    .ring_error_count    (ring_error_count),
     .eng_busy            (eng_busy),
     .eng_swap_idle       (eng_swap_idle),
     .irq                 (irq),

@@ -69,7 +69,8 @@ module reg_bridge
   input  logic [3:0]          dump_chan_0,
   input  logic                dump_event_1,
   input  logic [3:0]          dump_chan_1,
-  input  logic                ring_error_toggle,
+  input  logic                ring_error_valid,
+  input  logic [15:0]         ring_error_count,
 
   input  logic [1:0]          eng_busy,
   input  logic [1:0]          eng_swap_idle,
@@ -132,7 +133,7 @@ module reg_bridge
   logic [31:0]         gap_last_start;
   logic [15:0]         gap_last_len;
   logic [15:0]         ring_errors;
-  logic                ring_error_seen;
+  logic [16:0]         ring_error_sum;
 
   // Request decode, registered with the request
   logic [3:0]          word;
@@ -160,7 +161,6 @@ module reg_bridge
   logic [3:0]          enable_first;
   logic [19:0]         irq_set;
   logic [19:0]         irq_clear;
-  logic                ring_error_new;
   logic [7:0]          swap_candidate [2];
 
   assign word = taken_addr[3:0];
@@ -311,7 +311,6 @@ module reg_bridge
       served_toggle <= 1'b0;
       rsp_status <= '0;
       rsp_rdata <= '0;
-      ring_error_seen <= 1'b0;
     end else begin
       finish_held <= finish;
       if (finish) begin
@@ -323,7 +322,6 @@ module reg_bridge
         rsp_status <= finish_held_status;
         rsp_rdata <= finish_held_data;
       end
-      ring_error_seen <= ring_error_toggle;
     end
   end
 
@@ -522,7 +520,6 @@ module reg_bridge
   end
 
   // Collect interrupt events
-  assign ring_error_new = (ring_error_toggle != ring_error_seen);
 
   always_comb begin
     irq_set = '0;
@@ -531,7 +528,7 @@ module reg_bridge
     irq_set[16] = epoch_valid;
     irq_set[17] = gap_event;
     irq_set[18] = overrun_event;
-    irq_set[19] = ring_error_new;
+    irq_set[19] = ring_error_valid;
   end
 
   assign irq_clear = (register_write && select[ADDR_IRQ_STATUS]) ? taken_wdata[19:0] : '0;
@@ -547,6 +544,8 @@ module reg_bridge
   end
 
   // Latch gap and ring error status
+  assign ring_error_sum = {1'b0, ring_errors} + {1'b0, ring_error_count};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_last_start <= '0;
@@ -557,8 +556,8 @@ module reg_bridge
         gap_last_start <= gap_start;
         gap_last_len <= gap_len;
       end
-      if (ring_error_new && ring_errors != 16'hFFFF) begin
-        ring_errors <= ring_errors + 16'd1;
+      if (ring_error_valid) begin
+        ring_errors <= ring_error_sum[16] ? 16'hFFFF : ring_error_sum[15:0];
       end
     end
   end

@@ -27,7 +27,9 @@ module ring_slice
   output logic        drain_done,
   input  logic        drain_toggle_sync,
   output logic        ring_idle_ack,
-  output logic        ring_error_toggle
+  output logic        ring_error_toggle,
+  output logic [15:0] ring_error_count,
+  input  logic        ring_error_ack
 );
 
   localparam logic [3:0] OP_WRITE = 4'd1;
@@ -71,6 +73,9 @@ module ring_slice
   logic        issue;
   logic        malformed;
   logic        short_first;
+  logic        ring_error;
+  logic        error_load;
+  logic [15:0] errors_waiting;
   logic [7:0]  status;
   logic        replace;
   logic [7:0]  replace_byte;
@@ -219,7 +224,6 @@ module ring_slice
       req_write         <= 1'b0;
       req_addr          <= '0;
       req_wdata         <= '0;
-      ring_error_toggle <= 1'b0;
       ring_idle_ack     <= 1'b0;
     end else begin
       if (issue) begin
@@ -228,14 +232,37 @@ module ring_slice
         req_addr   <= address;
         req_wdata  <= wdata;
       end
-      if (malformed || short_first) begin
-        ring_error_toggle <= !ring_error_toggle;
-      end
       if (!core_ready_sync && !outstanding) begin
         ring_idle_ack <= drain_toggle_sync;
       end
     end
   end
+
+  // Count malformed packets until the core takes them
+  assign ring_error = malformed || short_first;
+
+  always_ff @(posedge clk_free or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      errors_waiting <= '0;
+    end else if (error_load) begin
+      errors_waiting <= {15'd0, ring_error};
+    end else if (ring_error && errors_waiting != 16'hFFFF) begin
+      errors_waiting <= errors_waiting + 16'd1;
+    end
+  end
+
+  event_source #(
+    .WIDTH (16)
+  ) u_error_source (
+    .clk        (clk_free),
+    .rst_n      (por_rst_n),
+    .pending    (errors_waiting != 16'd0),
+    .next_data  (errors_waiting),
+    .ack_toggle (ring_error_ack),
+    .load       (error_load),
+    .toggle     (ring_error_toggle),
+    .data       (ring_error_count)
+  );
 
   // Stop at the end of the current packet
   always_ff @(posedge clk_gated or negedge rst_n) begin

@@ -92,7 +92,8 @@ module scheduler
   logic [CHANNELS-1:0] held;
   logic [CHANNELS-1:0] ready;
   logic [CHANNELS-1:0] reloaded;
-  logic [CHANNELS-1:0] started;
+  logic [31:0]         enable_first [CHANNELS];
+  logic [35:0]         load_first;
   logic [CHANNELS-1:0] gap_flag;
   logic [CHANNELS-1:0] overrun_flag;
   logic [CHANNELS-1:0] placed;
@@ -128,7 +129,8 @@ module scheduler
   logic [31:0] s2_first;
   logic [31:0] s2_last;
   logic [31:0] s2_spare;
-  logic [31:0] s2_before;
+  logic [31:0] s2_enable_first;
+  logic [31:0] s2_early;
   logic [31:0] s2_after;
 
   logic        s3_valid;
@@ -136,10 +138,9 @@ module scheduler
   logic        s3_fresh;
   logic [3:0]  s3_chan;
   logic [1:0]  s3_slot;
-  logic        s3_started;
+  logic        s3_early;
   logic [31:0] wr_limit;
   logic        s3_short;
-  logic        s3_before;
   logic        s3_after;
   logic [31:0] s3_excess;
   logic        s3_pending;
@@ -283,12 +284,14 @@ module scheduler
       s2_slot <= 2'd0;
       s2_first <= 32'd0;
       s2_last <= 32'd0;
+      s2_enable_first <= 32'd0;
     end else begin
       s2_valid <= s1_valid && !moved(s1_chan);
       s2_chan <= s1_chan;
       s2_slot <= s1_slot;
       s2_first <= s1_first[35:4];
       s2_last <= s1_last[35:4];
+      s2_enable_first <= enable_first[s1_chan];
     end
   end
 
@@ -296,8 +299,8 @@ module scheduler
   // Every difference is taken on unwrapped word counts, so a lag of more than a ring lap stays visible.
   assign wr_limit = wr_count - LAG_LIMIT;
   assign s2_spare = wr_count + ~s2_last;
-  assign s2_before = gap_last[s2_slot] - s2_first;
   assign s2_after = s2_last - gap_first[s2_slot];
+  assign s2_early = gap_last[s2_slot] - s2_enable_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -306,10 +309,9 @@ module scheduler
       s3_fresh <= 1'b0;
       s3_chan <= 4'd0;
       s3_slot <= 2'd0;
-      s3_started <= 1'b0;
+      s3_early <= 1'b0;
       s3_excess <= 32'd0;
       s3_short <= 1'b1;
-      s3_before <= 1'b0;
       s3_after <= 1'b0;
     end else begin
       s3_valid <= s2_valid && !moved(s2_chan);
@@ -317,10 +319,9 @@ module scheduler
       s3_fresh <= quiet_count == 4'd0;
       s3_chan <= s2_chan;
       s3_slot <= s2_slot;
-      s3_started <= started[s2_chan];
+      s3_early <= s2_early[31];
       s3_excess <= wr_limit - s2_first;
       s3_short <= s2_spare[31];
-      s3_before <= s2_before[31];
       s3_after <= s2_after[31];
     end
   end
@@ -350,7 +351,7 @@ module scheduler
       s4_over <= !s3_excess[31] && (s3_excess != 32'd0);
       s4_lost <= (s3_excess[31:16] != 16'd0) ? 16'hFFFF : s3_excess[15:0];
       s4_available <= !s3_short;
-      s4_hit <= s3_pending && !s3_after && !(s3_before && !s3_started);
+      s4_hit <= s3_pending && !s3_after && !s3_early;
       s4_resolved <= s3_pending && !s3_after;
     end
   end
@@ -434,7 +435,6 @@ module scheduler
       held <= '0;
       ready <= '0;
       reloaded <= '0;
-      started <= '0;
       gap_flag <= '0;
       overrun_flag <= '0;
       placed <= '0;
@@ -465,12 +465,10 @@ module scheduler
         ready[pick_next] <= 1'b0;
       end
       if (accept_0) begin
-        started[blk_chan_0] <= 1'b1;
         offered[blk_chan_0] <= 1'b0;
         engine_busy[blk_chan_0] <= 1'b1;
       end
       if (accept_1) begin
-        started[blk_chan_1] <= 1'b1;
         offered[blk_chan_1] <= 1'b0;
         engine_busy[blk_chan_1] <= 1'b1;
       end
@@ -511,13 +509,31 @@ module scheduler
       for (int c = 0; c < CHANNELS; c++) begin
         if (chan_pos_load[c]) begin
           placed[c] <= 1'b1;
-          started[c] <= 1'b0;
           held[c] <= 1'b0;
           ready[c] <= 1'b0;
           gap_flag[c] <= 1'b0;
           overrun_flag[c] <= 1'b0;
           reloaded[c] <= offered[c]
                       || (engine_busy[c] && !(wb_done_0 && (wb_chan_0 == 4'(c))) && !(wb_done_1 && (wb_chan_1 == 4'(c))));
+        end
+      end
+    end
+  end
+
+  // Keep the first word of the widened span at each position load
+  // A gap record that ends before it lies wholly before the channel's first block after the enable,
+  // whether it came before the enable or after it.
+  assign load_first = chan_pos_value[35:0] - 36'(L2_MARGIN);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        enable_first[c] <= 32'd0;
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (chan_pos_load[c]) begin
+          enable_first[c] <= load_first[35:4];
         end
       end
     end

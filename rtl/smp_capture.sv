@@ -24,9 +24,12 @@ module smp_capture (
   input  logic        gap_full,
 
   input  logic        epoch_toggle_ref,
+  input  logic [7:0]  epoch_step_ref,
+  output logic        epoch_ack_ref,
   output logic        epoch_toggle,
   output logic [47:0] epoch_index,
-  output logic [7:0]  epoch_seq
+  output logic [7:0]  epoch_seq,
+  input  logic        epoch_ack
 );
 
   logic [3:0]  in_data;
@@ -55,6 +58,11 @@ module smp_capture (
 
   logic        epoch_seen;
   logic        epoch_last;
+  logic        epoch_new;
+  logic [47:0] latest_index;
+  logic [7:0]  latest_seq;
+  logic        epoch_pending;
+  logic        epoch_load;
 
   // Capture the pins
   always_ff @(posedge clk_gated or negedge rst_n) begin
@@ -161,6 +169,8 @@ module smp_capture (
   end
 
   // Capture the sample index at each epoch
+  // The time base sends the number of epochs since its last word, which is more than one after
+  // smp_clk has been held.
   sync_cell u_sync_epoch (
     .clk   (clk_free),
     .rst_n (por_rst_n),
@@ -168,20 +178,45 @@ module smp_capture (
     .q     (epoch_seen)
   );
 
+  assign epoch_new     = (epoch_seen != epoch_last);
+  assign epoch_ack_ref = epoch_last;
+
   always_ff @(posedge clk_free or negedge por_rst_n) begin
     if (!por_rst_n) begin
       epoch_last   <= 1'b0;
-      epoch_toggle <= 1'b0;
-      epoch_index  <= '0;
-      epoch_seq    <= '0;
+      latest_index <= '0;
+      latest_seq   <= '0;
     end else begin
       epoch_last <= epoch_seen;
-      if (epoch_seen != epoch_last) begin
-        epoch_toggle <= !epoch_toggle;
-        epoch_index  <= sample_index;
-        epoch_seq    <= epoch_seq + 8'd1;
+      if (epoch_new) begin
+        latest_index <= sample_index;
+        latest_seq   <= latest_seq + epoch_step_ref;
       end
     end
   end
+
+  // Pass the latest epoch to the core once it has taken the last one
+  always_ff @(posedge clk_free or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      epoch_pending <= 1'b0;
+    end else if (epoch_new) begin
+      epoch_pending <= 1'b1;
+    end else if (epoch_load) begin
+      epoch_pending <= 1'b0;
+    end
+  end
+
+  event_source #(
+    .WIDTH (56)
+  ) u_epoch_source (
+    .clk        (clk_free),
+    .rst_n      (por_rst_n),
+    .pending    (epoch_pending),
+    .next_data  ({latest_seq, latest_index}),
+    .ack_toggle (epoch_ack),
+    .load       (epoch_load),
+    .toggle     (epoch_toggle),
+    .data       ({epoch_seq, epoch_index})
+  );
 
 endmodule

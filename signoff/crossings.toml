@@ -29,17 +29,22 @@ scheme = "synchroniser"
 from = ["u_smp_capture.wr_gray", "u_gap_fifo.wr_gray", "u_gap_fifo.rd_gray"]
 reason = "Gray-coded pointers that move by one step a clock: the 32-bit sample write count into u_wr_count_sync, and the gap FIFO's 3-bit write and read pointers into u_sync_wr_ptr and u_sync_rd_ptr"
 
-# Event toggles
+# Event handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_smp_capture.epoch_toggle", "u_timebase.epoch_toggle", "u_ring_slice.req_toggle", "u_reg_bridge.served_toggle", "u_reg_bridge.epoch_period_toggle", "u_ring_slice.ring_error_toggle"]
-reason = "Each event crosses as one toggle through the sync_cell of its toggle_sync or its own sync_cell: epoch capture, epoch marker, ring request, response served, epoch period written, ring error"
+from = ["u_timebase.u_epoch_source.toggle", "u_smp_capture.epoch_last", "u_smp_capture.u_epoch_source.toggle", "u_epoch_sync.toggle", "u_ring_slice.u_error_source.toggle", "u_ring_error_sync.toggle", "u_ring_slice.req_toggle", "u_reg_bridge.served_toggle"]
+reason = "Each event stream is a two-phase handshake through a sync_cell each way: a source moves its toggle only once the receiver's toggle has come back, and events that come meanwhile wait in the source's count or latest word, so a receiving clock that stops or is held delays events and loses none. The streams are the epoch count (u_sync_epoch, returned through u_epoch_source.u_sync_ack), the epoch capture (u_epoch_sync), the ring error count (u_ring_error_sync), and the ring request and its served response (u_req_sync, u_rsp_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.epoch_period_toggle"]
+reason = "An EPOCH_PERIOD write crosses as one toggle into ref_clk, which never stops, and two writes are at least one 14-byte ring packet (560 ns, over 14 ref_clk cycles) apart, so the sync_cell of u_period_sync sees every write"
 
 # Held data behind the toggles and the gap FIFO
 [[crossing]]
 scheme = "qualified"
-from = ["u_smp_capture.epoch_index", "u_smp_capture.epoch_seq"]
-reason = "The epoch index and sequence are held on smp_clk from the epoch toggle until the next epoch, and u_epoch_sync captures them when its synchronized toggle moves"
+from = ["u_timebase.u_epoch_source.data", "u_smp_capture.u_epoch_source.data", "u_ring_slice.u_error_source.data"]
+reason = "The epoch count, the epoch index with its sequence count and the ring error count are loaded with their source's toggle and held until the receiver's toggle returns, and u_sync_epoch, u_epoch_sync and u_ring_error_sync capture them when their synchronized toggle moves"
 
 [[crossing]]
 scheme = "qualified"

@@ -137,6 +137,7 @@ module l2corr_tb;
   `include "tb_runs_reset.svh"
   `include "tb_runs_review.svh"
   `include "tb_runs_faults.svh"
+  `include "tb_runs_events.svh"
 
   // Unknown values on control outputs
   // Every output is sampled in the middle of each cycle of the clock that times it, scan_out chain by chain
@@ -232,6 +233,8 @@ module l2corr_tb;
       watchdog_us = 2500.0;
     else if (test_name == "epoch_replay")
       watchdog_us = 5000.0;
+    else if (test_name == "events")
+      watchdog_us = 9000.0;
     else if (test_name == "review")
       watchdog_us = 11000.0;
     else if (test_name.substr(0, 4) == "fault")
@@ -274,6 +277,8 @@ module l2corr_tb;
           run_fault(test_name);
         else if (test_name == "epoch_dump")
           run_epoch_dump();
+        else if (test_name == "events")
+          run_events();
         else
           fail($sformatf("unknown test %s", test_name));
         finish_run();
