@@ -60,8 +60,7 @@
       "+test=gaps",
       "+test=delay_range",
       "+test=stop_restart_reset",
-      "+test=test_mode",
-      "+test=events"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

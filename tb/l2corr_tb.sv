@@ -229,12 +229,12 @@ module l2corr_tb;
       watchdog_us = 9000.0;
     else if (test_name == "stop_restart" || test_name == "stop_restart_reset")
       watchdog_us = 3500.0;
-    else if (test_name == "test_mode" || test_name == "delay_range" || test_name == "epoch_dump" || test_name == "gaps")
+    else if (test_name == "test_mode" || test_name == "delay_range" || test_name == "epoch_dump")
       watchdog_us = 2500.0;
     else if (test_name == "epoch_replay")
       watchdog_us = 5000.0;
-    else if (test_name == "events")
-      watchdog_us = 9000.0;
+    else if (test_name == "gaps" || test_name == "events")
+      watchdog_us = 9500.0;
     else if (test_name == "review")
       watchdog_us = 11000.0;
     else if (test_name.substr(0, 4) == "fault")
@@ -269,9 +269,10 @@ module l2corr_tb;
         end else if (test_name == "review") begin
           run_review();
           run_fault("faults");
-        end else if (test_name == "gaps")
+        end else if (test_name == "gaps") begin
           run_gaps();
-        else if (test_name == "delay_range")
+          run_events();
+        end else if (test_name == "delay_range")
           run_delay_range();
         else if (test_name.substr(0, 4) == "fault")
           run_fault(test_name);
