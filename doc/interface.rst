@@ -223,6 +223,8 @@ forwarded unchanged, except that a malformed fetch can already carry read
 data in those of bytes 5 to 12 that it has, because the slice fills them in
 before the length is known. Malformed packets for other ids are not counted.
 A malformed packet that arrives while the core is in reset is not counted.
+Malformed packets that arrive while the core is stopped are counted when it
+runs again.
 A packet is only matched while the ring side runs, so a packet that starts
 while the ring side drains, is stopped or is in reset is forwarded unchanged
 and not counted.
@@ -619,7 +621,12 @@ period after the write reaches ref_clk. A period written while epochs run
 applies from the last epoch. The next epoch comes when that many ref_clk
 cycles have passed since it, or at once if they already have.
 The sample side captures the index of
-the first sample captured after the epoch reaches smp_clk. Each enabled channel
+the first sample captured after the epoch reaches smp_clk. Epochs that come
+while smp_clk is held, or while the core is stopped, are delivered when the
+clock runs again, and ``EPOCH_INDEX`` then holds the latest index with its
+sequence count advanced by the number of epochs. Epochs held at smp_clk reach
+the sample side in at most two steps a few samples apart, so the index is
+that of a sample a few samples after the restart. Each enabled channel
 that is not held latches a snapshot at the sample whose index equals
 ``EPOCH_INDEX``, with the state before that sample, into ``SNAP0`` and
 ``SNAP1``. All channels are therefore snapshotted at one common sample index.

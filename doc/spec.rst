@@ -401,10 +401,22 @@ Crossings
 A crossing is one of three kinds: a two-flop synchronizer for a level, a
 toggle with held data for an event and its word, or a Gray pointer. The
 sample write pointer crosses as a 32-bit Gray count, gap records cross through
-a four-entry asynchronous FIFO, and the epoch index, ``EPOCH_PERIOD``, ring
-requests and responses cross as a toggle with held data. The pointers and
-toggles of all crossings are reset by ``por_n`` alone. A soft reset of either
-side therefore never creates, repeats or loses a transfer.
+a four-entry asynchronous FIFO, and ``EPOCH_PERIOD``, the epochs, the ring
+error count, ring requests and responses cross as a toggle with held data.
+
+The receiving clock of an event can stop, or be held while its domain is
+stopped, so every event stream except ``EPOCH_PERIOD`` (into ref_clk, which
+never stops) is a two-phase handshake. The source loads its word and moves its
+toggle only when the receiver's toggle has come back, and events that come
+meanwhile wait at the source. The time base counts epochs toward the sample
+side, which adds the count to the epoch's sequence count, the sample side
+keeps its latest epoch for the core, and the ring slice counts malformed
+packets (saturating at 65,535) toward ``RING_ERRORS``. Events that reach a
+stopped domain are therefore delivered, however many, once its clock runs.
+
+The pointers and toggles of all crossings are reset by ``por_n`` alone. A
+soft reset of either side therefore never creates, repeats or loses a
+transfer.
 
 Resets
 ------
