@@ -92,6 +92,7 @@ task automatic run_events();
   logic [63:0] wr_count;
   longint restart_index;
   int failures_before;
+  real epoch_time;
 
   load_case("short");
   power_on();
@@ -100,6 +101,9 @@ task automatic run_events();
   stream_done = 1'b0;
   start_stream(32'h4000_0000);
   #(20000.0);
+
+  // Start epochs, whose first one comes a period later
+  cpu_write(REG_EPOCH_PERIOD, 64'd26000);
 
   // Malformed packets while the core is stopped
   failures_before = failures;
@@ -126,32 +130,7 @@ task automatic run_events();
   if (failures == failures_before)
     note("stopped ring errors: 1 to 5 and 40 packets during a core stop all counted");
 
-  // Two epochs during a core stop
-  cpu_write(REG_EPOCH_PERIOD, 64'd26000);
-  wait_epoch(epoch_before);
-  cpu_write(REG_IRQ_STATUS, 64'hF_FFFF);
-  pm_stop(CORE);
-  #(2050000.0);
-  pm_start(CORE);
-  cpu_read(REG_EPOCH_INDEX, epoch_after);
-  check_epochs("core stop", epoch_before, epoch_after, 2,
-               longint'(epoch_before[47:0]) + longint'(2.0 * EPOCH_SAMPLES) - 8,
-               longint'(epoch_before[47:0]) + longint'(2.0 * EPOCH_SAMPLES) + 8);
-
-  // Two epochs while smp_clk is held behind a sample-side stop
-  wait_epoch(epoch_before);
-  cpu_write(REG_IRQ_STATUS, 64'hF_FFFF);
-  pm_stop(SMP);
-  smp_clock_on = 1'b0;
-  #(2050000.0);
-  restart_index = longint'(captured_index());
-  smp_clock_on = 1'b1;
-  pm_start(SMP);
-  cpu_read(REG_EPOCH_INDEX, epoch_after);
-  check_epochs("smp_clk held", epoch_before, epoch_after, 2, restart_index, restart_index + 64);
-
   // A gap record before a later enable
-  cpu_write(REG_EPOCH_PERIOD, 64'h0);
   for (int c = 0; c < 5; c++)
     write_context(c);
   cpu_read(REG_WR_COUNT, wr_count);
@@ -184,6 +163,34 @@ task automatic run_events();
   check_gap_flag("gap after the enable", 0, 1'b1, 1);
   if (failures == failures_before)
     note("gap after the enable: a record before the channel's first block is not flagged");
+
+  // Two epochs during a core stop
+  // Each stop starts 40 us before an epoch and ends 40 us after the next one, as the first epoch
+  // seen fixes their times.
+  wait_epoch(epoch_before);
+  epoch_time = now_us();
+  cpu_write(REG_IRQ_STATUS, 64'hF_FFFF);
+  #((epoch_time + 960.0 - now_us()) * 1000.0);
+  pm_stop(CORE);
+  #((epoch_time + 2040.0 - now_us()) * 1000.0);
+  pm_start(CORE);
+  cpu_read(REG_EPOCH_INDEX, epoch_after);
+  check_epochs("core stop", epoch_before, epoch_after, 2,
+               longint'(epoch_before[47:0]) + longint'(2.0 * EPOCH_SAMPLES) - 8,
+               longint'(epoch_before[47:0]) + longint'(2.0 * EPOCH_SAMPLES) + 8);
+
+  // Two epochs while smp_clk is held behind a sample-side stop
+  epoch_before = epoch_after;
+  cpu_write(REG_IRQ_STATUS, 64'hF_FFFF);
+  #((epoch_time + 2960.0 - now_us()) * 1000.0);
+  pm_stop(SMP);
+  smp_clock_on = 1'b0;
+  #((epoch_time + 4040.0 - now_us()) * 1000.0);
+  restart_index = longint'(captured_index());
+  smp_clock_on = 1'b1;
+  pm_start(SMP);
+  cpu_read(REG_EPOCH_INDEX, epoch_after);
+  check_epochs("smp_clk held", epoch_before, epoch_after, 2, restart_index, restart_index + 64);
 
   stream_done = 1'b1;
 endtask
