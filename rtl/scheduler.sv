@@ -92,8 +92,7 @@ module scheduler
   logic [CHANNELS-1:0] held;
   logic [CHANNELS-1:0] ready;
   logic [CHANNELS-1:0] reloaded;
-  logic [31:0]         enable_first [CHANNELS];
-  logic [35:0]         load_first;
+  logic [31:0]         enable_word [CHANNELS];
   logic [CHANNELS-1:0] gap_flag;
   logic [CHANNELS-1:0] overrun_flag;
   logic [CHANNELS-1:0] placed;
@@ -122,6 +121,7 @@ module scheduler
   logic [1:0]  s1_slot;
   logic [35:0] s1_first;
   logic [35:0] s1_last;
+  logic [31:0] s1_enable_first;
 
   logic        s2_valid;
   logic [3:0]  s2_chan;
@@ -267,12 +267,14 @@ module scheduler
       s1_slot <= 2'd0;
       s1_first <= 36'd0;
       s1_last <= 36'd0;
+      s1_enable_first <= 32'd0;
     end else begin
       s1_valid <= s0_valid && !moved(s0_chan);
       s1_chan <= s0_chan;
       s1_slot <= s0_slot;
       s1_first <= s0_position - 36'(L2_MARGIN);
       s1_last <= s0_position + 36'(SPAN_LAST);
+      s1_enable_first <= enable_word[s0_chan] - 32'(L2_MARGIN / 16);
     end
   end
 
@@ -291,7 +293,7 @@ module scheduler
       s2_slot <= s1_slot;
       s2_first <= s1_first[35:4];
       s2_last <= s1_last[35:4];
-      s2_enable_first <= enable_first[s1_chan];
+      s2_enable_first <= s1_enable_first;
     end
   end
 
@@ -520,20 +522,19 @@ module scheduler
     end
   end
 
-  // Keep the first word of the widened span at each position load
-  // A gap record that ends before it lies wholly before the channel's first block after the enable,
-  // whether it came before the enable or after it.
-  assign load_first = chan_pos_value[35:0] - 36'(L2_MARGIN);
-
+  // Keep the word of each position load
+  // A gap record that ends before the widened span of this word lies wholly before the channel's first
+  // block after the enable, whether it came before the enable or after it. The span's first word is
+  // taken in the evaluation, because the loaded position comes late from the context SRAM.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        enable_first[c] <= 32'd0;
+        enable_word[c] <= 32'd0;
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (chan_pos_load[c]) begin
-          enable_first[c] <= load_first[35:4];
+          enable_word[c] <= chan_pos_value[35:4];
         end
       end
     end
