@@ -33,6 +33,7 @@ module clock_reset_ctrl (
   output logic       core_rst_north_n,
   output logic       core_rst_west_n,
   output logic       core_rst_smp_n,
+  output logic       core_reset_hold,
   output logic       smp_rst_n,
   output logic       ring_rst_n
 );
@@ -41,6 +42,7 @@ module clock_reset_ctrl (
   logic smp_stop_req;
   logic ring_stop_req;
   logic core_soft_rst;
+  logic core_soft_rst_late;
   logic smp_soft_rst;
   logic ring_soft_rst;
   logic core_echo;
@@ -141,8 +143,24 @@ module clock_reset_ctrl (
     .q     (core_echo)
   );
 
+  // Hold off the loads that a core soft reset keeps
+  // The clear reaches about 12,000 core flops asynchronously, and their outputs reach the kept registers
+  // and SRAM enables one or two cycles later. The synchronized level therefore blocks those loads, and
+  // the raw reset follows it a cycle later, so that every kept load is held off before the clear starts.
+  // A soft reset lasts at least one ref_clk cycle (four core cycles), and after it the cleared flops stay
+  // in reset until their synchronizers release.
+  always_ff @(posedge core_clk or negedge core_por_rst_n) begin
+    if (!core_por_rst_n) begin
+      core_soft_rst_late <= 1'b0;
+    end else begin
+      core_soft_rst_late <= core_soft_rst;
+    end
+  end
+
+  assign core_reset_hold = !test_mode && core_soft_rst;
+
   // Raw domain resets
-  assign core_raw_rst_n = por_n & !core_soft_rst;
+  assign core_raw_rst_n = por_n & !core_soft_rst_late;
   assign smp_raw_rst_n  = por_n & !smp_soft_rst;
   assign ring_raw_rst_n = por_n & !ring_soft_rst;
 

@@ -40,6 +40,7 @@ module l2corr
   logic core_rst_north_n;
   logic core_rst_west_n;
   logic core_rst_smp_n;
+  logic core_reset_hold;
   logic smp_rst_n;
   logic ring_rst_n;
 
@@ -275,6 +276,7 @@ module l2corr
     .core_rst_north_n  (core_rst_north_n),
     .core_rst_west_n   (core_rst_west_n),
     .core_rst_smp_n    (core_rst_smp_n),
+    .core_reset_hold   (core_reset_hold),
     .smp_rst_n         (smp_rst_n),
     .ring_rst_n        (ring_rst_n)
   );
@@ -353,6 +355,7 @@ module l2corr
     .b_clk   (core_clk_gated),
     .b_rst_n (core_rst_smp_n),
     .b_en    (ring_l1_rd_en),
+    .b_hold  (core_reset_hold),
     .b_addr  (ring_l1_rd_addr),
     .b_rdata (ring_l1_rd_data)
   );
@@ -365,6 +368,7 @@ module l2corr
     .b_clk   (core_clk_gated),
     .b_rst_n (core_rst_smp_n),
     .b_en    (ring_l2_rd_en),
+    .b_hold  (core_reset_hold),
     .b_addr  (ring_l2_rd_addr),
     .b_rdata (ring_l2_rd_data)
   );
@@ -400,7 +404,7 @@ module l2corr
     .rd_rst_n  (core_por_rst_n),
     .valid     (gap_valid),
     .data      (gap_data),
-    .pop       (gap_ready)
+    .pop       (gap_ready && !core_reset_hold)
   );
 
   toggle_sync #(
@@ -571,6 +575,7 @@ module l2corr
     .clk            (core_clk_gated),
     .rst_n          (core_rst_north_n),
     .por_rst_n      (core_por_rst_n),
+    .reset_hold     (core_reset_hold),
     .chan_enable    (chan_enable),
     .chan_busy      (chan_busy),
     .replay_busy    (replay_busy),
@@ -662,6 +667,7 @@ module l2corr
     .clk       (core_clk_gated),
     .rst_n     (core_rst_north_n),
     .mem_en    (ctx_mem_en),
+    .mem_hold  (core_reset_hold),
     .mem_we    (ctx_mem_we),
     .mem_addr  (ctx_mem_addr),
     .mem_wdata (ctx_mem_wdata),
@@ -726,6 +732,7 @@ module l2corr
     .clk       (core_clk_gated),
     .rst_n     (core_rst_west_n),
     .mem_en    (prod_mem_en[0]),
+    .mem_hold  (core_reset_hold),
     .mem_we    (prod_mem_we[0]),
     .mem_addr  (prod_mem_addr[0]),
     .mem_wdata (prod_mem_wdata[0]),
@@ -737,6 +744,7 @@ module l2corr
     .clk       (core_clk_gated),
     .rst_n     (core_rst_west_n),
     .mem_en    (prod_mem_en[1]),
+    .mem_hold  (core_reset_hold),
     .mem_we    (prod_mem_we[1]),
     .mem_addr  (prod_mem_addr[1]),
     .mem_wdata (prod_mem_wdata[1]),
@@ -748,6 +756,7 @@ module l2corr
     .clk       (core_clk_gated),
     .rst_n     (core_rst_west_n),
     .mem_en    (prod_mem_en[2]),
+    .mem_hold  (core_reset_hold),
     .mem_we    (prod_mem_we[2]),
     .mem_addr  (prod_mem_addr[2]),
     .mem_wdata (prod_mem_wdata[2]),
@@ -759,6 +768,7 @@ module l2corr
     .clk       (core_clk_gated),
     .rst_n     (core_rst_west_n),
     .mem_en    (prod_mem_en[3]),
+    .mem_hold  (core_reset_hold),
     .mem_we    (prod_mem_we[3]),
     .mem_addr  (prod_mem_addr[3]),
     .mem_wdata (prod_mem_wdata[3]),
@@ -800,6 +810,7 @@ module l2corr
     .clk                 (core_clk_gated),
     .rst_n               (core_rst_west_n),
     .por_rst_n           (core_por_rst_n),
+    .reset_hold          (core_reset_hold),
     .req_toggle          (req_toggle),
     .req_write           (req_write),
     .req_addr            (req_addr),

@@ -6,6 +6,7 @@ module reg_bridge
   input  logic                clk,
   input  logic                rst_n,
   input  logic                por_rst_n,
+  input  logic                reset_hold,
 
   input  logic                req_toggle,
   input  logic                req_write,
@@ -302,7 +303,8 @@ module reg_bridge
 
   // Hold the response through a core soft reset
   // The finished response is registered once before it is loaded, so the wide load enable comes from a
-  // flop. A response already finished is still served if a soft reset falls in between.
+  // flop. A response already finished is still served if a soft reset falls in between. Nothing is
+  // taken while the reset's clear runs through the bridge.
   always_ff @(posedge clk or negedge por_rst_n) begin
     if (!por_rst_n) begin
       finish_held <= 1'b0;
@@ -312,8 +314,8 @@ module reg_bridge
       rsp_status <= '0;
       rsp_rdata <= '0;
     end else begin
-      finish_held <= finish;
-      if (finish) begin
+      finish_held <= finish && !reset_hold;
+      if (finish && !reset_hold) begin
         finish_held_status <= finish_status;
         finish_held_data <= finish_data;
       end
@@ -508,7 +510,7 @@ module reg_bridge
       epoch_index_seen <= '0;
       epoch_seq_seen <= '0;
     end else begin
-      if (register_write && select[ADDR_EPOCH_PERIOD]) begin
+      if (register_write && select[ADDR_EPOCH_PERIOD] && !reset_hold) begin
         epoch_period <= taken_wdata[31:0];
         epoch_period_toggle <= ~epoch_period_toggle;
       end

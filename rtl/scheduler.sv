@@ -6,6 +6,7 @@ module scheduler
   input  logic                clk,
   input  logic                rst_n,
   input  logic                por_rst_n,
+  input  logic                reset_hold,
 
   // channel control
   input  logic [CHANNELS-1:0] chan_enable,
@@ -541,13 +542,14 @@ module scheduler
   end
 
   // Update channel positions
-  // Positions survive a core soft reset, so they are cleared by the power-on reset alone.
+  // Positions survive a core soft reset, so they are cleared by the power-on reset alone, and they load
+  // nothing while the reset's clear runs through the units that feed them.
   always_ff @(posedge clk or negedge por_rst_n) begin
     if (!por_rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         position[c] <= 48'd0;
       end
-    end else begin
+    end else if (!reset_hold) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (chan_pos_load[c]) begin
           position[c] <= chan_pos_value;

@@ -4,6 +4,7 @@ module sram_ctx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        mem_en,
+  input  logic        mem_hold,
   input  logic        mem_we,
   input  logic [7:0]  mem_addr,
   input  logic [63:0] mem_wdata,
@@ -14,7 +15,7 @@ module sram_ctx (
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_mem (
     .A_CLK       (clk),
-    .A_MEN       (mem_en),
+    .A_MEN       (mem_en && !mem_hold),
     .A_WEN       (mem_we),
     .A_REN       (!mem_we),
     .A_ADDR      (mem_addr),

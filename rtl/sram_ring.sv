@@ -9,6 +9,7 @@ module sram_ring (
   input  logic        b_clk,
   input  logic        b_rst_n,
   input  logic        b_en,
+  input  logic        b_hold,
   input  logic [8:0]  b_addr,
   output logic [31:0] b_rdata
 );
@@ -34,9 +35,9 @@ module sram_ring (
     .A_BIST_DIN  ('0),
     .A_BIST_BM   ('0),
     .B_CLK       (b_clk),
-    .B_MEN       (b_en),
+    .B_MEN       (b_en && !b_hold),
     .B_WEN       (1'b0),
-    .B_REN       (b_en),
+    .B_REN       (b_en && !b_hold),
     .B_ADDR      (b_addr),
     .B_DIN       ('0),
     .B_DLY       (1'b1),
