@@ -430,6 +430,15 @@ by ``por_n`` low or by the domain's synchronized soft reset, and it is
 released by a two-flop synchronizer on the gated clock. In ``test_mode`` both
 follow ``por_n`` directly, so scan shift cannot clear a flop.
 
+The core's clear reaches about 12,000 flops, and their outputs reach the state
+that the core reset keeps one or two cycles later. The core reset is therefore
+asserted a cycle after the synchronized soft reset, whose level
+(``core_reset_hold``) holds off every load of that state while it is high: the
+enables of the context, product and ring SRAMs, the bridge's held response and
+``EPOCH_PERIOD``, the channel positions and the gap FIFO pop. A soft reset
+lasts at least one ref_clk cycle, four core cycles, which is longer than the
+clear takes to settle.
+
 The core reset must reach both arms of the L and deassert within one cycle at
 125 C. Its synchronizer therefore sits at the inner corner and drives three
 registered reset stages, each cleared asynchronously by the same raw reset,

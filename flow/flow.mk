@@ -13,7 +13,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 CHECK_ENV = CHECK_ODB=$(PLACED_ODB) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORE_AREA="$$(python3 flow/outline.py core)"
 
 .PHONY: synth floorplan place place-only early check-floorplan place-report ci-place ci-place-db ci-checks flow-clean \
-    cts route final eco eco-ports clock-report layout-picture power-sources signoff antenna-strict antenna-strict-test
+    cts route final eco eco-ports clock-report reset-arcs reset-arcs-test layout-picture power-sources signoff \
+    antenna-strict antenna-strict-test
 
 synth:
 	$(ORFS) synth
@@ -136,20 +137,68 @@ eco-ports:
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
 	    FLOW_VARIANT=$(ECO_PORTS_VARIANT) do-gds
 
-# Clock insertion and skew at both corners, on the final database with its
-# extracted parasitics
+# Sign-off's parasitics of each corner, which views-spef copies
+SIGNOFF_SPEF_DIR ?= build/signoff/full/parasitics
+SIGNOFF_SPEF_SLOW ?= $(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
+SIGNOFF_SPEF_FAST ?= $(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
+
+# Clock insertion and skew at both corners, on the final database with
+# sign-off's parasitics of each corner. Both corners are reported before the
+# target fails.
 CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
-CLOCK_SPEF ?= $(ECO_RESULTS)/6_final.spef
-# Both corners are reported before the target fails.
+CLOCK_SPEF_SLOW ?= $(SIGNOFF_SPEF_SLOW)
+CLOCK_SPEF_FAST ?= $(SIGNOFF_SPEF_FAST)
 clock-report:
 	mkdir -p $(FLOW_WORK)/checks
 	status=0; \
-	for corner in slow fast; do \
-	    CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_SDC=$(CURDIR)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
+	for pair in slow:$(CLOCK_SPEF_SLOW) fast:$(CLOCK_SPEF_FAST); do \
+	    corner=$${pair%%:*}; spef=$${pair#*:}; \
+	    test -s $$spef || { echo "clock_report: FAIL missing $$spef"; status=1; continue; }; \
+	    CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$$spef CHECK_SDC=$(CURDIR)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
 	    CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_WORK)/checks/clocks_$$corner.tsv \
 	    openroad -no_init -threads 1 -exit scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Soft-reset assertion paths into the registers that each reset keeps, at
+# both corners on the final database with sign-off's parasitics
+# (scripts/reset_arcs.tcl). Both corners are reported before the target fails.
+RESET_ODB ?= $(ECO_RESULTS)/6_final.odb
+RESET_SPEF_SLOW ?= $(SIGNOFF_SPEF_SLOW)
+RESET_SPEF_FAST ?= $(SIGNOFF_SPEF_FAST)
+RESET_THREADS ?= 4
+RESET_ENV = CHECK_ODB=$(RESET_ODB) CHECK_SDC=$(CURDIR)/constraints/func.sdc PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME)
+RESET_OPENROAD = openroad -no_init -threads $(RESET_THREADS) -exit scripts/reset_arcs.tcl
+reset-arcs:
+	mkdir -p $(FLOW_WORK)/checks
+	status=0; \
+	for pair in slow:$(RESET_SPEF_SLOW) fast:$(RESET_SPEF_FAST); do \
+	    corner=$${pair%%:*}; \
+	    $(RESET_ENV) CHECK_SPEF=$${pair#*:} RESET_CORNER=$$corner RESET_REPORT=$(FLOW_WORK)/checks/reset_arcs_$$corner.tsv \
+	    $(RESET_OPENROAD) || status=1; \
+	done; \
+	exit $$status
+
+# The reset-arc check on two bad inputs at the slow corner, which it must both
+# fail: the clear arcs left disabled, so that no path is found, and a setup
+# and hold uncertainty of 50 ns on every clock, longer than any period, so
+# that every path fails. Each must fail for its own reason in the report.
+RESET_TEST_DIR ?= $(FLOW_WORK)/checks/reset_arcs_test
+reset-arcs-test:
+	rm -rf $(RESET_TEST_DIR) && mkdir -p $(RESET_TEST_DIR)
+	printf 'set_clock_uncertainty -setup 50.0 [all_clocks]\nset_clock_uncertainty -hold 50.0 [all_clocks]\n' \
+	    > $(RESET_TEST_DIR)/uncertain.sdc
+	$(RESET_ENV) CHECK_SPEF=$(RESET_SPEF_SLOW) RESET_CORNER=slow RESET_ARCS=0 RESET_REPORT=$(RESET_TEST_DIR)/disabled.tsv \
+	    $(RESET_OPENROAD); \
+	    test $$? = 1 || { echo "reset-arcs-test: FAIL, the check did not fail with the arcs disabled"; exit 1; }
+	awk -F'\t' 'NR > 1 { rows++; if ($$5 != 0 || $$12 != "FAIL") bad++ } END { exit !(rows == 3 && !bad) }' \
+	    $(RESET_TEST_DIR)/disabled.tsv || { echo "reset-arcs-test: FAIL, a domain found paths with the arcs disabled"; exit 1; }
+	$(RESET_ENV) CHECK_SPEF=$(RESET_SPEF_SLOW) RESET_CORNER=slow RESET_EXTRA_SDC=$(RESET_TEST_DIR)/uncertain.sdc \
+	    RESET_REPORT=$(RESET_TEST_DIR)/uncertain.tsv $(RESET_OPENROAD); \
+	    test $$? = 1 || { echo "reset-arcs-test: FAIL, the check did not fail under 50 ns of uncertainty"; exit 1; }
+	awk -F'\t' 'NR > 1 { rows++; if ($$5 == 0 || $$12 != "FAIL" || !($$6 < 0 || $$8 < 0 || $$10 < 0)) bad++ } END { exit !(rows == 3 && !bad) }' \
+	    $(RESET_TEST_DIR)/uncertain.tsv || { echo "reset-arcs-test: FAIL, a domain passed under 50 ns of uncertainty"; exit 1; }
+	@echo "reset-arcs-test: PASS, no path without the arcs and every domain failing under 50 ns of uncertainty"
 
 # Layout picture of the final GDS
 LAYOUT_PNG ?= build/flow/layout.png
@@ -192,6 +241,8 @@ signoff: final
 	test "$$(cat build/icarus/make_icarus.status)" = 0 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 10 --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory views-spef views-check || status=1; \
+	$(MAKE) --no-print-directory reset-arcs || status=1; \
+	$(MAKE) --no-print-directory reset-arcs-test || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory antenna-strict || status=1; \

@@ -24,8 +24,12 @@ read_db $::env(CHECK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {![file isfile $::env(CHECK_SPEF)] || [file size $::env(CHECK_SPEF)] == 0} {
+    puts "clock_report: FAIL missing $::env(CHECK_SPEF)"
+    exit 1
+  }
   read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
+  set parasitics "read from $::env(CHECK_SPEF)"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
