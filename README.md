@@ -143,8 +143,19 @@ Fill and density).
 ## RTL freeze
 
 The RTL was frozen at commit 79102a2. The changes after it each name their finding or failing test:
-F1 to F4 of the second review and W2 (commit 1e73062, see `doc/design_review.rst`). Runs 17 to 29 lay
-them out.
+- F1 to F4 of the second review and W2 (commit 1e73062, see `doc/design_review.rst`), laid out in runs
+  17 to 29.
+- Commits cc82d91 and 0f31a07: every event stream whose receiving clock can stop is a two-phase
+  handshake, because a single toggle delivered only the parity of the malformed packets and epochs that
+  met a stopped core or a held smp_clk; and the scheduler judges a gap record against the word loaded at
+  the channel's enable, because channels enabled after a gap were flagged with it. The events part of
+  `+test=gaps` fails 22 checks on the RTL before them.
+- Commit e84704d: the core soft reset holds off every load that it keeps (SRAM enables, the bridge's
+  held response and `EPOCH_PERIOD`, the channel positions, the gap FIFO pop) from the cycle before its
+  clear, because the assertion paths through the clear arcs into that state missed setup by up to
+  5.2 ns once timed (`make reset-arcs`).
+
+Run 30 lays out the RTL with all of them.
 
 The block is flat, so there is no hierarchy to time across and no partition script. Every timing
 figure here is flat timing of the whole block.
