@@ -32,7 +32,7 @@ reason = "Gray-coded pointers that move by one step a clock: the 32-bit sample w
 # Event handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_timebase.u_epoch_source.toggle", "u_smp_capture.epoch_last", "u_smp_capture.u_epoch_source.toggle", "u_epoch_sync.toggle", "u_ring_slice.u_error_source.toggle", "u_ring_error_sync.toggle", "u_ring_slice.req_toggle", "u_reg_bridge.served_toggle"]
+from = ["u_timebase.u_epoch_source.toggle", "u_smp_capture.epoch_ack_ref", "u_smp_capture.u_epoch_source.toggle", "u_epoch_sync.toggle", "u_ring_slice.u_error_source.toggle", "u_ring_error_sync.toggle", "u_ring_slice.req_toggle", "u_reg_bridge.served_toggle"]
 reason = "Each event stream is a two-phase handshake through a sync_cell each way: a source moves its toggle only once the receiver's toggle has come back, and events that come meanwhile wait in the source's count or latest word, so a receiving clock that stops or is held delays events and loses none. The streams are the epoch count (u_sync_epoch, returned through u_epoch_source.u_sync_ack), the epoch capture (u_epoch_sync), the ring error count (u_ring_error_sync), and the ring request and its served response (u_req_sync, u_rsp_sync)"
 
 [[crossing]]
