@@ -137,7 +137,9 @@ module tb_bridge_xcheck;
     .dump_chan_0         (4'd0),
     .dump_event_1        (1'b0),
     .dump_chan_1         (4'd0),
-    .ring_error_toggle   (1'b0),
+    .ring_error_valid    (1'b0),
+    .ring_error_count    (16'd0),
+    .reset_hold          (1'b0),
     .eng_busy            (2'b00),
     .eng_swap_idle       (2'b00),
     .irq                 (irq)

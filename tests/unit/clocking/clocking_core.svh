@@ -7,7 +7,6 @@
   int          executed_reads = 0;
   logic [63:0] executed_data [$];
   int          ring_errors_seen = 0;
-  logic        ring_error_last = 1'b0;
   logic [31:0] wr_count_last = '0;
   int          gaps_seen = 0;
   logic [31:0] gap_starts [$];
@@ -71,10 +70,9 @@
         errors++;
       end
       wr_count_last <= wr_count;
-      if (ring_error_toggle != ring_error_last) begin
-        ring_errors_seen++;
+      if (ring_error_valid) begin
+        ring_errors_seen += ring_error_count;
       end
-      ring_error_last <= ring_error_toggle;
       if (epoch_valid) begin
         epochs_seen++;
         epoch_last_index <= epoch_index_core;

@@ -62,6 +62,9 @@ module clocking_tb;
   logic [47:0] gap_record;
   logic        gap_full;
   logic        epoch_toggle_ref;
+  logic [7:0]  epoch_step_ref;
+  logic        epoch_ack_ref;
+  logic        epoch_ack_core;
   logic        epoch_toggle_smp;
   logic [47:0] epoch_index_smp;
   logic [7:0]  epoch_seq_smp;
@@ -94,7 +97,11 @@ module clocking_tb;
   logic        core_ready_ring;
   logic        core_out_of_reset_ring;
   logic        ring_error_toggle_ring;
-  logic        ring_error_toggle;
+  logic [15:0] ring_error_count_ring;
+  logic        ring_error_ack;
+  logic        ring_error_valid;
+  logic [15:0] ring_error_count;
+  logic        core_reset_hold;
   logic [31:0] ring_l1_rd_data;
   logic [31:0] ring_l2_rd_data;
   logic        ring_rd_en = 1'b0;
@@ -130,6 +137,7 @@ module clocking_tb;
     .core_rst_north_n  (core_rst_north_n),
     .core_rst_west_n   (core_rst_west_n),
     .core_rst_smp_n    (core_rst_smp_n),
+    .core_reset_hold   (core_reset_hold),
     .smp_rst_n         (smp_rst_n),
     .ring_rst_n        (ring_rst_n)
   );
@@ -144,7 +152,9 @@ module clocking_tb;
     .soft_rst_ref (soft_rst_ref),
     .stopped_ref  (stopped_ref),
     .epoch_period (epoch_period_ref),
-    .epoch_toggle (epoch_toggle_ref)
+    .epoch_ack    (epoch_ack_ref),
+    .epoch_toggle (epoch_toggle_ref),
+    .epoch_step   (epoch_step_ref)
   );
 
   toggle_sync #(
@@ -177,9 +187,12 @@ module clocking_tb;
     .gap_record       (gap_record),
     .gap_full         (gap_full),
     .epoch_toggle_ref (epoch_toggle_ref),
+    .epoch_step_ref   (epoch_step_ref),
+    .epoch_ack_ref    (epoch_ack_ref),
     .epoch_toggle     (epoch_toggle_smp),
     .epoch_index      (epoch_index_smp),
-    .epoch_seq        (epoch_seq_smp)
+    .epoch_seq        (epoch_seq_smp),
+    .epoch_ack        (epoch_ack_core)
   );
 
   sram_ring u_ring_l1 (
@@ -190,6 +203,7 @@ module clocking_tb;
     .b_clk   (core_clk_gated),
     .b_rst_n (core_rst_smp_n),
     .b_en    (ring_rd_en),
+    .b_hold  (core_reset_hold),
     .b_addr  (ring_rd_addr),
     .b_rdata (ring_l1_rd_data)
   );
@@ -202,6 +216,7 @@ module clocking_tb;
     .b_clk   (core_clk_gated),
     .b_rst_n (core_rst_smp_n),
     .b_en    (ring_rd_en),
+    .b_hold  (core_reset_hold),
     .b_addr  (ring_rd_addr),
     .b_rdata (ring_l2_rd_data)
   );
@@ -237,7 +252,7 @@ module clocking_tb;
     .rst_n      (core_por_rst_n),
     .src_toggle (epoch_toggle_smp),
     .src_data   ({epoch_seq_smp, epoch_index_smp}),
-    .toggle     (),
+    .toggle     (epoch_ack_core),
     .data       ({epoch_seq_core, epoch_index_core}),
     .pulse      (epoch_valid)
   );
@@ -264,7 +279,9 @@ module clocking_tb;
     .drain_done         (ring_drain_done),
     .drain_toggle_sync  (drain_toggle_ring),
     .ring_idle_ack      (ring_idle_ack),
-    .ring_error_toggle  (ring_error_toggle_ring)
+    .ring_error_toggle  (ring_error_toggle_ring),
+    .ring_error_count   (ring_error_count_ring),
+    .ring_error_ack     (ring_error_ack)
   );
 
   toggle_sync #(
@@ -312,11 +329,16 @@ module clocking_tb;
     .q     (drain_toggle_ring)
   );
 
-  sync_cell u_sync_ring_error (
-    .clk   (core_clk_gated),
-    .rst_n (core_por_rst_n),
-    .d     (ring_error_toggle_ring),
-    .q     (ring_error_toggle)
+  toggle_sync #(
+    .WIDTH (16)
+  ) u_ring_error_sync (
+    .clk        (core_clk_gated),
+    .rst_n      (core_por_rst_n),
+    .src_toggle (ring_error_toggle_ring),
+    .src_data   (ring_error_count_ring),
+    .toggle     (ring_error_ack),
+    .data       (ring_error_count),
+    .pulse      (ring_error_valid)
   );
 
   // Clocks with unrelated phases

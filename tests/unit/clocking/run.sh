@@ -27,6 +27,7 @@ sources=(
   "$root/rtl/clock_reset_ctrl.sv"
   "$root/rtl/timebase.sv"
   "$root/rtl/toggle_sync.sv"
+  "$root/rtl/event_source.sv"
   "$root/rtl/gray_sync.sv"
   "$root/rtl/gap_fifo.sv"
   "$root/rtl/smp_capture.sv"

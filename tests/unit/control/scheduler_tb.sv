@@ -88,6 +88,7 @@ module scheduler_tb;
     .clk(clk),
     .rst_n(rst_n),
     .por_rst_n(por_rst_n),
+    .reset_hold(1'b0),
     .chan_enable(chan_enable),
     .chan_busy(chan_busy),
     .replay_busy(replay_busy),
