@@ -192,5 +192,19 @@ task automatic run_events();
   cpu_read(REG_EPOCH_INDEX, epoch_after);
   check_epochs("smp_clk held", epoch_before, epoch_after, 2, restart_index, restart_index + 64);
 
+  // Power on again with an odd number of ring error handshakes behind
+  // Every toggle of a handshake must restart at 0 on both sides, or the core takes a count that was
+  // never sent.
+  failures_before = failures;
+  power_on();
+  #(5000.0);
+  cpu_read(REG_IRQ_STATUS, irq_status);
+  cpu_read(REG_RING_ERRORS, errors_after);
+  if (irq_status[19] || errors_after[15:0] != 16'd0)
+    fail($sformatf("power-on after ring errors: IRQ_STATUS bit 19 %0d, RING_ERRORS %0d", irq_status[19],
+                   errors_after[15:0]));
+  if (failures == failures_before)
+    note("power-on after ring errors: no ring error taken");
+
   stream_done = 1'b1;
 endtask
