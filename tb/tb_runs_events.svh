@@ -102,6 +102,11 @@ task automatic run_events();
   start_stream(32'h4000_0000);
   #(20000.0);
 
+  // Check that no ring error came with the power-on reset
+  cpu_read(REG_IRQ_STATUS, irq_status);
+  if (irq_status[19])
+    fail("power-on: IRQ_STATUS bit 19 set before any malformed packet");
+
   // Start epochs, whose first one comes a period later
   cpu_write(REG_EPOCH_PERIOD, 64'd26000);
 
