@@ -46,6 +46,8 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 26a  dcc85c4      routed, first sign-off    +0.159      0.000      -0.146           0                 0      not summed
 26b  dcc85c4      make signoff, whole run   +0.172      0.000      +0.052           0                 0      94,368 cells, 40.4%
 27   dcc85c4      make signoff, release     +0.172      0.000      +0.052           0                 0      94,368 cells, 40.4%
+30a  e84704d      routed, first sign-off    +0.361      not noted  -0.038           0                 0      not summed
+30b  e84704d      make signoff, whole run   +0.342      0.000      +0.051           0                 0      96,330 cells
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -123,4 +125,7 @@ Record                          Decision
                                 next release
 ``r29_release.rst``             ``make signoff`` from a clean checkout of 3a4ad5c, repeating
                                 run 28: release 1.2, tagged ``v1.2``
+``r30_events_resets.rst``      event handshakes, the enable word and the core reset's hold
+                                level laid out; reset-arc and clock checks on sign-off's
+                                parasitics; views of release 1.3, whose verdict is not made
 ==============================  ==========================================================

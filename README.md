@@ -7,9 +7,9 @@ loops from stored products every 5 ms, and answers the CPU over a byte-wide regi
 asynchronous clocks (core_clk, smp_clk, ref_clk, ring_clk), seven kit SRAMs and an L-shaped outline
 that wraps the front end's ADC and synthesizer in its south-east notch.
 
-<img src="runs/r29_layout.png" alt="Routed layout, run 29" width="480">
+<img src="runs/r30_layout.png" alt="Routed layout, run 30" width="480">
 
-Routed layout of run 29: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch, empty, in the south-east.
+Routed layout of run 30: the context SRAM and the two ring SRAMs along the north edge, the four product SRAMs along the west edge, and the front end's notch, empty, in the south-east.
 
 The specification is `doc/spec.rst`, the ports, registers and ring protocol are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and the notes for the chip top are
@@ -18,26 +18,24 @@ testbench in `tb/README.rst`, the unit benches in `tests/unit/README.rst`, and t
 
 ## State of the block
 
-**The block is not signed off. Release 1.2 is tagged `v1.2` on commit 3a4ad5c.** The layout of
-record is run 29 (`runs/r29_release.rst`): `make signoff FLOW_CORES=12` in one piece from a clean
-checkout of commit 3a4ad5c, which holds the views of run 28's layout (`runs/r28_rail_ends.rst`),
-made as release 1.2's confirming run. It repeated run 28 exactly, built views equal to the committed
-ones, and ended with exit status 0 in 2 h 35 min. Its whole sign-off run (`build/signoff/full`, with
-`--record`) reads SIGNOFF OPEN: 29 checks passed, `lock` and `rebuilt` among them, and only `mutants`
-open (`frozen`, `levels`, `faults` and `record` do not apply). The project's own checks in the same
-target passed: the four-state Icarus runs, the views' read-back, the clock report, the scan flush and
-the strict antenna deck.
+**The block is not signed off. Release 1.2 is tagged `v1.2` on commit 3a4ad5c; release 1.3 is not yet
+made.** The layout of record is run 30 (`runs/r30_events_resets.rst`), the first `make signoff
+FLOW_CORES=12` of the RTL with the event handshakes, the scheduler's enable word and the core reset's
+hold level (see RTL freeze), on commit dc7eaf4 with the flow stages of e84704d. Its whole sign-off run
+(`build/signoff/full`, with `--record`) reads SIGNOFF FAIL: 28 passed, `rebuilt` failed, because the
+commit still held run 29's Liberty models, as a first run's must, and `mutants` open. Run 30's views are
+committed in 29e8571 and its record in 72fa250. `signoff run --release` on the same build was started
+with those views, passed `rebuilt` (3 of 3), `lock`, `design`, `size`, `structure`, `rtl`, `antenna`
+and `crossings`, and was stopped before its end, so release 1.3 has no verdict and no tag yet.
 
-`signoff run --release` on the same build (`build/signoff/release`) reads SIGNOFF FAIL: 30 passed, and `mutants` failed (24 of 30, 80%, against the release bar of 85%), the only item that the release bars find open; `record` passed 17 of 17.
-
-Run 29 holds every figure of run 21 that release 1.1 was to hold. Setup (+0.189 ns) and hold
-(+0.053 ns) are met in both modes at every corner; core_clk's skew keeps 0.155 ns of its limit at the
-slow corner and 0.295 ns at the fast one, and insertion at least 0.191 ns; every SRAM clock pin,
-`u_prod0`'s included, leads its flops at both corners; power is 149.94 mW against run 21's
-149.88 mW. The static drop on VDD is 0.897 mV (0.0748% of the supply), 23% below run 21's 1.17 mV,
-where release 1.1 had 1.21 mV: the post-route repair now moves the clock buffers that stood at the
-ends of rails fed from one side, core_clk's root buffer among them, onto their rails' last feeds
-(`runs/r28_rail_ends.rst`).
+Run 30 meets every target that release 1.2 met. Setup (+0.342 ns) and hold (+0.051 ns) are met in both
+modes at every corner; insertion and skew, now measured on sign-off's parasitics of each corner, keep
+at least 0.218 ns of insertion margin and 0.251 ns of core_clk skew margin; every SRAM clock pin leads
+its flops at both corners; the static drop is 0.146% on VDD and 0.054% on VSS against 3%. The
+soft-reset assertion paths through the clear arcs are timed by `make reset-arcs` and met at both
+corners. The VDD drop (1.75 mV) is twice release 1.2's 0.897 mV: its worst point is a placement buffer
+at the notch end of a lower-arm rail, which the repair's rail-end step, made for clock buffers, does not
+move.
 
 ## Releases
 
@@ -46,6 +44,7 @@ ends of rails fed from one side, core_clk's root buffer among them, onto their r
 | 1.0 | `v1.0`, commit e324d7c | run 16 (`runs/r16_stage_fixes.rst`): the frozen RTL of commit 79102a2, repaired after routing and at its ports | whole sign-off run (`build/signoff/full2`): SIGNOFF FAIL, 26 passed, `slack` failed (its pending row was added while the run went on), `mutants`, `crossings` and `electrical` open; `signoff run --release` not run |
 | 1.1 | `v1.1`, commit 93c425f | run 27 (`runs/r27_release.rst`): `make signoff` from a clean checkout of the tagged commit, repeating run 26, whose views the commit holds | whole sign-off run (`build/signoff/full`): SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release` (`build/signoff/release`): SIGNOFF FAIL, 30 passed, `mutants` failed |
 | 1.2 | `v1.2`, commit 3a4ad5c | run 29 (`runs/r29_release.rst`): `make signoff` from a clean checkout of the tagged commit, repeating run 28, whose views the commit holds | whole sign-off run (`build/signoff/full`): SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release` (`build/signoff/release`): SIGNOFF FAIL, 30 passed, `mutants` failed |
+| 1.3 (not made) | not tagged; views in 29e8571, record in 72fa250 | run 30 (`runs/r30_events_resets.rst`): first `make signoff` of the RTL of e84704d | whole sign-off run (`build/signoff/full`): SIGNOFF FAIL, 28 passed, `rebuilt` failed (stale views in the run's commit), `mutants` open; `signoff run --release` stopped before its end |
 
 Release 1.1 changes the layout, not the RTL or the testbench:
 - every SRAM input on a net over 40 um gets an antenna diode before global routing, so that the strict
@@ -72,12 +71,20 @@ Release 1.2 changes the layout, not the RTL or the testbench:
   routed database it moved six, core_clk's root buffer among them, and the drop on VDD fell to
   0.897 mV, 23% below run 21's, with every other figure of release 1.1 held.
 
+Release 1.3 is to change the RTL, the testbench and the checks:
+- event streams into a clock that can stop are two-phase handshakes, so malformed packets and epochs
+  that meet a stopped core or a held smp_clk are all delivered;
+- the scheduler judges a gap record against the word loaded at the channel's enable;
+- the core soft reset holds off every load that it keeps from the cycle before its clear, and
+  `make reset-arcs` times the soft-reset assertion paths through the clear arcs at both corners;
+- `make clock-report` measures each corner on sign-off's parasitics of that corner.
+
 Release 1.0's tag `v1.0` was not in this repository's checkout; it was set again on commit e324d7c,
 the commit that release 1.0's record names.
 
 ## Targets and results
 
-The figures come from the whole sign-off run of run 29's `make signoff` (`build/signoff/full`), in
+The figures come from the whole sign-off run of run 30's `make signoff` (`build/signoff/full`), in
 both modes at the slow, typical and fast corners, and from the project's own checks in the same run,
 unless a row names another source. Timing is sign-off's: extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainties.
@@ -88,47 +95,51 @@ specification's uncertainties.
 | Engine load, every channel tracking | at most 76% | 70.44% | bench run `+test=workload` |
 | Longest swap | at most 4 cycles | 2 cycles | bench run `+test=workload` |
 | Context words moved by a swap | 8 each way | at most 8, also in a block with a C/A and the measurement epoch (W2) | engine assertion, `+test=epoch_replay` |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.7% of branches | sign-off `coverage` |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.6% of branches | sign-off `coverage` |
 | Mutants, all modules | 26 of 30 | 24 of 30 (open) | sign-off `mutants` |
 | Mutants, control logic | 14 of 20 | 20 of 20 | sign-off `mutants` |
 | Gate-level runs, synthesized and final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Unit benches | all pass | 4 groups pass | `make unit` (CI) |
-| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 29's `make signoff` | `make icarus` |
-| Setup, both modes, three corners | met | met, worst +0.189 ns (func, slow) | sign-off `slack` |
-| Hold, both modes, three corners | met | met, worst +0.053 ns (func and shift, fast) | sign-off `slack` |
+| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 30's `make signoff`; the gaps run's events part clean by hand | `make icarus` |
+| Setup, both modes, three corners | met | met, worst +0.342 ns (func, slow) | sign-off `slack` |
+| Hold, both modes, three corners | met | met, worst +0.051 ns (func and shift, fast) | sign-off `slack` |
 | Recovery, removal, clock gating, pulse width | met | met | sign-off `slack` |
+| Soft-reset assertion through the clear arcs | setup and hold met | core: 1,342 paths settle 22.40 ns (slow) and 30.12 ns (fast) inside the hold level's four periods, none left under the level; smp and ring: setup +15.47 and +27.27 ns, hold +0.754 and +0.599 ns at worst | `make reset-arcs` |
 | Slew, capacitance, fanout, port buffers | met | met | sign-off `electrical` |
-| Clock pin slew at typical | 150 ps | 69.0 ps at most | sign-off `clocks` |
+| Clock pin slew at typical | 150 ps | 72.2 ps at most | sign-off `clocks` |
 | Port-register arrival | within sign-off's bounds | met | sign-off `clocks` |
-| Insertion delay | at most 2.7 ns | 2.509 ns core_clk, 2.049 ns at most elsewhere (slow); 1.284 ns core_clk, 0.921 ns at most elsewhere (fast); at least 0.191 ns of margin | `make clock-report` |
-| Skew | 0.6 ns on core_clk, 0.8 ns elsewhere | 0.445 ns core_clk, 0.436 ns at most elsewhere (slow); 0.305 and 0.298 ns (fast); at least 0.155 ns of margin | `make clock-report` |
-| SRAM clock lead | up to 0.3 ns ahead | 0.074 to 0.192 ns ahead on all nine pins, `u_prod0` 0.074 ns (slow); 0.016 to 0.095 ns, `u_prod0` 0.016 ns (fast) | `make clock-report` (flow extraction) |
-| Static IR drop | at most 3% per rail | 0.0748% (0.897 mV) on VDD and 0.071% (0.856 mV) on VSS, fed at the TopMetal1 crossings; VDD 23% below run 21's 1.17 mV and VSS below run 21's 0.072% | sign-off `ir` |
-| Power on the workload | reported | 149.94 mW (run 21: 149.88 mW), 76.3 mW of it in the clock network | sign-off `power` |
+| Insertion delay | at most 2.7 ns | 2.482 ns core_clk, 1.861 ns at most elsewhere (slow); 1.145 ns core_clk, 0.833 ns at most elsewhere (fast); at least 0.218 ns of margin | `make clock-report` (sign-off parasitics) |
+| Skew | 0.6 ns on core_clk, 0.8 ns elsewhere | 0.349 ns core_clk, 0.450 ns at most elsewhere (slow); 0.188 and 0.306 ns (fast); at least 0.251 ns of margin | `make clock-report` (sign-off parasitics) |
+| SRAM clock lead | up to 0.3 ns ahead | 0.114 to 0.206 ns ahead on all nine pins, `u_prod0` 0.114 ns (slow); 0.045 to 0.121 ns, `u_prod0` 0.045 ns (fast) | `make clock-report` (sign-off parasitics) |
+| Static IR drop | at most 3% per rail | 0.146% (1.75 mV) on VDD and 0.054% (0.649 mV) on VSS, fed at the TopMetal1 crossings | sign-off `ir` |
+| Power on the workload | reported | 153.37 mW, 76.9 mW of it in the clock network | sign-off `power` |
 | DRC | clean | clean (main rules; extra rules not run) | sign-off `drc` |
 | LVS | clean | clean, 12 of 12 items | sign-off `lvs` |
 | Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
-| Strict antenna deck (IHP antennas), which sign-off's `antenna` does not stand for | no gate over 220; aim: none over 200 | none over 220; one standard cell gate at 201.1 (an input of `sg13g2_mux2_1` `_233217_`, passed by the router's LEF antenna model); no SRAM input over 200 | `make antenna-strict` |
+| Strict antenna deck (IHP antennas), which sign-off's `antenna` does not stand for | no gate over 220; aim: none over 200 | not ended in run 30 (release 1.2: none over 220, one gate at 201.1) | `make antenna-strict` |
 | Equivalence with the synthesized netlist and the RTL | proved | proved (6 of 6 items), RTL proof passes (6 of 6 items) | sign-off `equiv`, `rtl` |
-| Crossings | every crossing listed and safe | 14 of 14 items, scan chain ends included | sign-off `crossings` |
-| Hand-off views | rebuilt equal to the committed ones | LEF and both Liberty models equal (3 of 3) in the whole run; read back in the same target | sign-off `rebuilt`, `make views-check` |
-| Scan chains | at most about 700 flops, none across a domain | 24 chains, longest 595, 13,443 flops flushed bit-exact | `make scan-flush` |
-| Cells | corrected estimate of 76,357 synthesized (run 01) | 72,959 logic cells and 13,443 flops synthesized, 94,379 cells placed | sign-off `size`, `placement` |
+| Crossings | every crossing listed and safe | 15 of 15 items, scan chain ends included | sign-off `crossings` |
+| Hand-off views | rebuilt equal to the committed ones | 1 of 3 in the whole run (the run's commit held run 29's Liberty models); 3 of 3 in the stopped `--release` run after 29e8571; read back in the same target | sign-off `rebuilt`, `make views-check` |
+| Scan chains | at most about 700 flops, none across a domain | 24 chains, longest 619, 14,008 flops flushed bit-exact | `make scan-flush` |
+| Cells | corrected estimate of 76,357 synthesized (run 01) | 74,810 logic cells and 14,008 flops synthesized, 96,330 cells placed | sign-off `size`, `placement` |
 | SAMPLES_PER_CYCLE | 3 to 6, nearest the cell estimate | 3 (12 channels) | run 01 |
 | Outline | L in a 1.4:1 box, notch 30% plus 10 um halo, at most 7,025,000 um2 | 3136 x 2240 um (7,024,640 um2), notch 30.0%, halo kept free | `check_floorplan`, sign-off `goals` |
-| Starting utilization | 53% | 52.0% | `make synth` |
+| Starting utilization | 53% | 53.0% | `make synth` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required (Metal5 straps over the SRAMs only) | `check_floorplan`, sign-off `routing` |
 
 ## Sign-off state
 
-The whole sign-off run of run 29's `make signoff` (`build/signoff/full`, with `--record`) judged the
-repaired database in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF OPEN,
-with 29 checks passed and `mutants` open (`frozen`, `levels`, `faults` and `record` do not apply: the
-configuration freezes nothing, no macro is a hardened block, no fault is listed, and the run wrote the
-record). `signoff run --release` on the same build fails on `mutants` alone. The open item is this.
+The whole sign-off run of run 30's `make signoff` (`build/signoff/full`, with `--record`) judged the
+repaired database in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF FAIL, with
+28 checks passed, `rebuilt` failed and `mutants` open (`frozen`, `levels`, `faults` and `record` do not
+apply: the configuration freezes nothing, no macro is a hardened block, no fault is listed, and the run
+wrote the record). `rebuilt` failed because the run's commit held run 29's Liberty models (340 and 350
+entries differ); run 30's views are committed in 29e8571. The open items are these.
 
-- Mutants: 24 of 30 in the all-modules draw (bar 26, and 85% at release). Each of the six survivors
-  resisted three tests at the ports, listed with what each showed in `tb/README.rst`.
+- Mutants: 24 of 30 in the all-modules draw (bar 26, and 85% at release). Five of the six survivors
+  resisted three tests at the ports, listed with what each showed in `tb/README.rst`; the sixth (the
+  ring error source's toggle without reset) has a new check that the mutant check has not yet run.
+- The release verdict: `signoff run --release` with the committed views was stopped before its end.
 
 Setup, hold, slew, capacitance and fanout, closed in run 20, were open in run 17 (setup -0.097 ns,
 six product SRAM data inputs over slew). Scaling the estimates before routing as sign-off scales its
@@ -164,54 +175,46 @@ figure here is flat timing of the whole block.
 
 Closed:
 - The full-size RTL of every unit at `SAMPLES_PER_CYCLE` = 3 (12 channels), with the fixes of the
-  second review (F1 to F4) and of W2, laid out in run 29. It passes its twelve bench runs, which cover
-  every stop order against every restart order, each domain's reset during its own stop, and test mode.
+  second review (F1 to F4), of W2, and the three changes named under RTL freeze, laid out in run 30. It
+  passes its twelve bench runs, which cover every stop order against every restart order, each domain's
+  reset during its own stop, test mode, and events that meet a stopped or held clock.
+- Events across clock stops: malformed packets and epochs that meet a stopped core or a held smp_clk
+  are all delivered (`+test=gaps`, events part), and a channel enabled after a gap is not flagged with it.
+- The soft-reset assertion paths through the clear arcs into kept state, timed at both corners on
+  sign-off's parasitics by `make reset-arcs`, which fails on its two bad inputs (`make reset-arcs-test`).
 - The unit benches of `tests/unit`, brought up to the current ports and run by `make unit` in CI.
 - The reference model and its cases, committed with their generator.
 - The constraints for `func` and `shift`, every crossing bounded by the shorter of its two periods
   with its reason (W16).
-- The flow from the sources to the GDS: outline, pins, SRAMs with their capture flops at the pins,
-  power grid, scan chains, root clock gates and their free-running control at their pins, clock trees
-  with leaf buffers, last tree buffers in the product SRAMs' capture strips, SRAM clock taps that lead
-  their flops within a window bounded on both sides, estimates scaled per corner as sign-off scales its
-  extraction, slew and capacitance margins in every repair before routing, antenna diodes at the SRAM
-  inputs before global routing, routing on Metal2 to Metal5 with antenna repair, the GDS, and the
-  scripted post-route repair (`make eco`), which moves the clock buffers off the ends of the VDD rails
-  and mends only what the sign-off parasitics show.
-- `make signoff` in one piece from a clean checkout at the commit that holds its views, with no round
-  by hand, its status following its whole sign-off run and the project's checks (run 29, 2 h 35 min,
-  exit status 0), and `signoff run --release` on its build.
+- The flow from the sources to the GDS and the scripted post-route repair (`make eco`), which moves the
+  clock buffers off the ends of the VDD rails (six in run 30) and mends only what the sign-off
+  parasitics show.
 - Setup, hold, recovery and removal in both modes at every corner; slew, capacitance, fanout and port
-  buffers; the crossings, scan chain ends included (run 29).
-- Insertion delay and skew of every clock within their limits with at least 0.15 ns of margin at both
-  corners, and every SRAM clock pin, `u_prod0`'s included, ahead of the flops around it at both corners
-  (run 29).
-- The static drop, 0.897 mV on VDD and 0.856 mV on VSS, below run 21's on both rails, and power within
-  0.04% of run 21's (run 29).
-- No SRAM input gate over 200 on the strict antenna deck, which `make signoff` runs on the final GDS
-  and which fails on run 21's GDS (run 23's record); none over 220 at all (run 29).
-- The scan flush through all 24 chains, and the four-state Icarus runs (run 29).
+  buffers; the crossings, scan chain ends included (run 30).
+- Insertion delay and skew of every clock within their limits on sign-off's parasitics at both corners,
+  and every SRAM clock pin ahead of the flops around it at both corners (run 30).
+- The static drop, 0.146% on VDD and 0.054% on VSS, against 3% (run 30).
 - Release 1.2, tagged `v1.2` on commit 3a4ad5c, and release 1.1, tagged `v1.1` on commit 93c425f,
   each with its release verdict recorded (`runs/r29_release.rst`, `runs/r27_release.rst`).
-- The hand-off views of run 28, rebuilt equal in run 29, their read-back, the integration notes, the
-  reset and clock stop sequence, and the recovery and removal excerpt (`runs/recovery_removal.rst`, run 16).
 - The review findings R1 to R11, S1 to S6 and F1 to F4, each with its covering run, and the cell
   estimate corrected to the measured 76,357 synthesized cells (W1).
 
 Open:
-- The block is not signed off: the mutants, 24 of 30 against 26 (see Sign-off state).
-- The tree stage places its buffers without regard to the rails' feeds, and the post-route repair
-  moves the ones on rail ends afterwards. The rows of the west edge and of the upper arm's east edge
-  also end short of a VDD strap, and the worst VDD point of run 29 lies on the west one; no strap runs
-  along the outline's edges (`runs/r28_rail_ends.rst`).
-- `u_prod0`'s SRAM clock pin leads its flops by 0.016 ns only at the fast corner (0.074 ns at slow):
-  its buffered tap was estimated 0.02 ns after its target, within the planner's allowance.
-- One standard cell gate stands at 201.1 on the strict antenna deck (an input of `sg13g2_mux2_1`
-  `_233217_` on a Metal3 run), between the 200 aimed at and the 220 that may stand; the router's antenna
-  check, which reads the kit's LEF antenna model, passes it.
+- The block is not signed off: the mutants, 24 of 30 against 26 (see Sign-off state). One survivor of
+  run 30's draw, the ring error source's toggle without reset, has a power-on check since dc7eaf4 and
+  72fa250 that the mutant check has not yet run.
+- Release 1.3 is not made: `signoff run --release` on run 30's build with its views was stopped before
+  its end, and there is no tag. Run 30 was not repeated from a clean checkout of the views' commit.
+- Run 30's VDD drop (1.75 mV) is twice release 1.2's: its worst point is a placement buffer
+  (`place32111`) at the notch end of a lower-arm rail. The repair's rail-end step moves clock buffers
+  only. The rows of the west edge and of the upper arm's east edge also end short of a VDD strap; no
+  strap runs along the outline's edges (`runs/r28_rail_ends.rst`).
+- `u_prod0`'s SRAM clock pin leads its flops by 0.045 ns only at the fast corner.
 - The power grid has Metal5 straps over the SRAMs only; the cell area is fed from the TopMetal1 straps.
 - The kit's extra DRC rules were not run to an end (see Sign-off state), and its density rules fail
   without the top's fill.
+- The strict antenna deck on run 30's GDS had not ended when the work landed, so run 30 has no strict
+  antenna figure and its `make signoff` no exit status; release 1.2's figure was one gate at 201.1.
 
 ## Hand-off views
 
@@ -225,9 +228,9 @@ and Liberty are held to the rebuilt ones by sign-off's `rebuilt` check. `make si
 before its whole sign-off run and checks them after it. `doc/integration.rst` says which view serves
 what, and how the top times scan.
 
-The views in `views/` were built from run 28's repaired database, and run 29's `make signoff` built
-them again equal (`rebuilt`) and read them back with `make views-spef views-check` after its whole
-sign-off run.
+The views in `views/` were built from run 30's repaired database (commit 29e8571); run 30's
+`make signoff` read them back with `make views-spef views-check` after its whole sign-off run. No
+later run has rebuilt them from a clean checkout.
 
 ## Using the repository
 
@@ -253,7 +256,9 @@ taken from `$PDK_ROOT/ihp-sg13g2`, and nothing of the kit is copied into the rep
 | `make cts`, `make route`, `make final` | clock trees, routing, and the final database with its GDS |
 | `make eco` | the post-route repair with the sign-off parasitics, in the flow variant `eco` (`ECO_VARIANT`) |
 | `make eco-ports` | the port buffer repair of a repaired database, in the flow variant `eco_ports` (used in run 16) |
-| `make clock-report` | insertion delay and skew of every clock at both corners (`CLOCK_ODB`, `CLOCK_SPEF`) |
+| `make clock-report` | insertion delay and skew of every clock at both corners, on sign-off's parasitics of each corner (`CLOCK_ODB`, `CLOCK_SPEF_SLOW`, `CLOCK_SPEF_FAST`) |
+| `make reset-arcs` | the soft-reset assertion paths through the clear arcs into the state that each reset keeps, at both corners on sign-off's parasitics |
+| `make reset-arcs-test` | the reset-arc check on two bad inputs, which it must both fail |
 | `make scan-flush` | a pattern through every scan chain of a database (`SCAN_DATABASE`) |
 | `make layout-picture` | the picture of the final GDS |
 | `make views`, `make views-spef`, `make views-check` | the hand-off views in `build/views`, and their read-back |
