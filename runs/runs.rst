@@ -46,6 +46,8 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 26a  dcc85c4      routed, first sign-off    +0.159      0.000      -0.146           0                 0      not summed
 26b  dcc85c4      make signoff, whole run   +0.172      0.000      +0.052           0                 0      94,368 cells, 40.4%
 27   dcc85c4      make signoff, release     +0.172      0.000      +0.052           0                 0      94,368 cells, 40.4%
+28   dcc85c4      make signoff, whole run   +0.189      0.000      +0.053           0                 0      94,379 cells
+29   dcc85c4      make signoff, release     +0.189      0.000      +0.053           0                 0      94,379 cells
 30a  e84704d      routed, first sign-off    +0.361      not noted  -0.038           0                 0      not summed
 30b  e84704d      make signoff, whole run   +0.342      0.000      +0.051           0                 0      96,330 cells
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================

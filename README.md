@@ -255,7 +255,7 @@ taken from `$PDK_ROOT/ihp-sg13g2`, and nothing of the kit is copied into the rep
 | `make antenna-strict-test` | the strict antenna check on a bad and a good input (CI) |
 | `make cts`, `make route`, `make final` | clock trees, routing, and the final database with its GDS |
 | `make eco` | the post-route repair with the sign-off parasitics, in the flow variant `eco` (`ECO_VARIANT`) |
-| `make eco-ports` | the port buffer repair of a repaired database, in the flow variant `eco_ports` (used in run 16) |
+| `make eco-ports` | the port buffer repair of a repaired database, in the flow variant `eco_ports`; not part of `make signoff`: it ran in run 16 and runs at commit e324d7c (tag `v1.0`) |
 | `make clock-report` | insertion delay and skew of every clock at both corners, on sign-off's parasitics of each corner (`CLOCK_ODB`, `CLOCK_SPEF_SLOW`, `CLOCK_SPEF_FAST`) |
 | `make reset-arcs` | the soft-reset assertion paths through the clear arcs into the state that each reset keeps, at both corners on sign-off's parasitics |
 | `make reset-arcs-test` | the reset-arc check on two bad inputs, which it must both fail |
