@@ -50,6 +50,7 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 29   dcc85c4      make signoff, release     +0.189      0.000      +0.053           0                 0      94,379 cells
 30a  e84704d      routed, first sign-off    +0.361      not noted  -0.038           0                 0      not summed
 30b  e84704d      make signoff, whole run   +0.342      0.000      +0.051           0                 0      96,330 cells
+31   e84704d      make signoff, release     +0.342      0.000      +0.051           0                 0      96,330 cells
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -122,12 +123,14 @@ Record                          Decision
                                 release 1.1; VDD drop 3% above run 21's
 ``r27_release.rst``             ``make signoff`` from a clean checkout of 93c425f, repeating
                                 run 26: release 1.1, tagged ``v1.1``
-``r28_rail_ends.rst``          the post-route repair moves six clock buffers off the ends of
+``r28_rail_ends.rst``           the post-route repair moves six clock buffers off the ends of
                                 the VDD rails: VDD drop 0.897 mV against 1.21; views of the
                                 next release
 ``r29_release.rst``             ``make signoff`` from a clean checkout of 3a4ad5c, repeating
                                 run 28: release 1.2, tagged ``v1.2``
-``r30_events_resets.rst``      event handshakes, the enable word and the core reset's hold
+``r30_events_resets.rst``       event handshakes, the enable word and the core reset's hold
                                 level laid out; reset-arc and clock checks on sign-off's
-                                parasitics; views of release 1.3, whose verdict is not made
+                                parasitics; views of release 1.3
+``r31_release.rst``             ``make signoff`` of 9f18975 on run 30's databases, repeating
+                                run 30's sign-off with its views: release 1.3, tagged ``v1.3``
 ==============================  ==========================================================

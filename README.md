@@ -18,21 +18,20 @@ testbench in `tb/README.rst`, the unit benches in `tests/unit/README.rst`, and t
 
 ## State of the block
 
-**The block is not signed off. Release 1.2 is tagged `v1.2` on commit 3a4ad5c; release 1.3 is not yet
-made.** The layout of record is run 30 (`runs/r30_events_resets.rst`), the first `make signoff
-FLOW_CORES=12` of the RTL with the event handshakes, the scheduler's enable word and the core reset's
-hold level (see RTL freeze), on commit dc7eaf4 with the flow stages of e84704d. Its whole sign-off run
-(`build/signoff/full`, with `--record`) reads SIGNOFF FAIL: 28 passed, `rebuilt` failed, because the
-commit still held run 29's Liberty models, as a first run's must, and `mutants` open. Run 30's views are
-committed in 29e8571 and its record in 72fa250. `signoff run --release` on the same build was started
-with those views, passed `rebuilt` (3 of 3), `lock`, `design`, `size`, `structure`, `rtl`, `antenna`
-and `crossings`, and was stopped before its end, so release 1.3 has no verdict and no tag yet.
+**The block is not signed off. Release 1.3 is tagged `v1.3` on commit ff80c58.** The
+layout of record is run 30 (`runs/r30_events_resets.rst`), the first `make signoff FLOW_CORES=12` of the
+RTL with the event handshakes, the scheduler's enable word and the core reset's hold level (see RTL
+freeze). Its views are committed in 29e8571. Run 31 (`runs/r31_release.rst`) is `make signoff
+FLOW_CORES=12` of commit 9f18975 on run 30's databases, whose flow stages that commit leaves unchanged:
+its repair, views and sign-off ran again in full and gave run 30's figures, with views equal to the
+committed ones. Its whole sign-off run (`build/signoff/full`, with `--record`) reads SIGNOFF OPEN: 29
+passed, `mutants` open (25 of 30). `signoff run --release` on the same build reads SIGNOFF FAIL, 30 passed, `mutants` failed.
 
-Run 30 meets every target that release 1.2 met. Setup (+0.342 ns) and hold (+0.051 ns) are met in both
+Run 30's layout meets every target that release 1.2 met. Setup (+0.342 ns) and hold (+0.051 ns) are met in both
 modes at every corner; insertion and skew, now measured on sign-off's parasitics of each corner, keep
 at least 0.218 ns of insertion margin and 0.251 ns of core_clk skew margin; every SRAM clock pin leads
-its flops at both corners; the static drop is 0.146% on VDD and 0.054% on VSS against 3%. The
-soft-reset assertion paths through the clear arcs are timed by `make reset-arcs` and met at both
+its flops at both corners; the static drop is 0.146% on VDD and 0.054% on VSS against 3%; the strict antenna deck finds no
+gate over 200. The soft-reset assertion paths through the clear arcs are timed by `make reset-arcs` and met at both
 corners. The VDD drop (1.75 mV) is twice release 1.2's 0.897 mV: its worst point is a placement buffer
 at the notch end of a lower-arm rail, which the repair's rail-end step, made for clock buffers, does not
 move.
@@ -44,7 +43,7 @@ move.
 | 1.0 | `v1.0`, commit e324d7c | run 16 (`runs/r16_stage_fixes.rst`): the frozen RTL of commit 79102a2, repaired after routing and at its ports | whole sign-off run (`build/signoff/full2`): SIGNOFF FAIL, 26 passed, `slack` failed (its pending row was added while the run went on), `mutants`, `crossings` and `electrical` open; `signoff run --release` not run |
 | 1.1 | `v1.1`, commit 93c425f | run 27 (`runs/r27_release.rst`): `make signoff` from a clean checkout of the tagged commit, repeating run 26, whose views the commit holds | whole sign-off run (`build/signoff/full`): SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release` (`build/signoff/release`): SIGNOFF FAIL, 30 passed, `mutants` failed |
 | 1.2 | `v1.2`, commit 3a4ad5c | run 29 (`runs/r29_release.rst`): `make signoff` from a clean checkout of the tagged commit, repeating run 28, whose views the commit holds | whole sign-off run (`build/signoff/full`): SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release` (`build/signoff/release`): SIGNOFF FAIL, 30 passed, `mutants` failed |
-| 1.3 (not made) | not tagged; views in 29e8571, record in 72fa250 | run 30 (`runs/r30_events_resets.rst`): first `make signoff` of the RTL of e84704d | whole sign-off run (`build/signoff/full`): SIGNOFF FAIL, 28 passed, `rebuilt` failed (stale views in the run's commit), `mutants` open; `signoff run --release` stopped before its end |
+| 1.3 | `v1.3`, commit ff80c58 | run 31 (`runs/r31_release.rst`): `make signoff` of commit 9f18975 on run 30's databases (`runs/r30_events_resets.rst`), whose views the commit holds | whole sign-off run (`build/signoff/full`): SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release` (`build/signoff/release`): SIGNOFF FAIL, 30 passed, `mutants` failed |
 
 Release 1.1 changes the layout, not the RTL or the testbench:
 - every SRAM input on a net over 40 um gets an antenna diode before global routing, so that the strict
@@ -71,7 +70,7 @@ Release 1.2 changes the layout, not the RTL or the testbench:
   routed database it moved six, core_clk's root buffer among them, and the drop on VDD fell to
   0.897 mV, 23% below run 21's, with every other figure of release 1.1 held.
 
-Release 1.3 is to change the RTL, the testbench and the checks:
+Release 1.3 changes the RTL, the testbench and the checks:
 - event streams into a clock that can stop are two-phase handshakes, so malformed packets and epochs
   that meet a stopped core or a held smp_clk are all delivered;
 - the scheduler judges a gap record against the word loaded at the channel's enable;
@@ -84,9 +83,9 @@ the commit that release 1.0's record names.
 
 ## Targets and results
 
-The figures come from the whole sign-off run of run 30's `make signoff` (`build/signoff/full`), in
-both modes at the slow, typical and fast corners, and from the project's own checks in the same run,
-unless a row names another source. Timing is sign-off's: extracted parasitics, propagated clocks, 5% derates and the
+The figures come from the whole sign-off run of run 31's `make signoff` (`build/signoff/full`) on run
+30's layout, in both modes at the slow, typical and fast corners, and from the project's own checks in
+the same run, unless a row names another source. Every figure of run 31 equals run 30's but the mutants. Timing is sign-off's: extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainties.
 
 | Target | Limit | Measured | Source |
@@ -96,11 +95,11 @@ specification's uncertainties.
 | Longest swap | at most 4 cycles | 2 cycles | bench run `+test=workload` |
 | Context words moved by a swap | 8 each way | at most 8, also in a block with a C/A and the measurement epoch (W2) | engine assertion, `+test=epoch_replay` |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.6% of branches | sign-off `coverage` |
-| Mutants, all modules | 26 of 30 | 24 of 30 (open) | sign-off `mutants` |
+| Mutants, all modules | 26 of 30 | 25 of 30 (open) | sign-off `mutants` |
 | Mutants, control logic | 14 of 20 | 20 of 20 | sign-off `mutants` |
 | Gate-level runs, synthesized and final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Unit benches | all pass | 4 groups pass | `make unit` (CI) |
-| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 30's `make signoff`; the gaps run's events part clean by hand | `make icarus` |
+| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 31's `make signoff`; the gaps run's events part clean by hand | `make icarus` |
 | Setup, both modes, three corners | met | met, worst +0.342 ns (func, slow) | sign-off `slack` |
 | Hold, both modes, three corners | met | met, worst +0.051 ns (func and shift, fast) | sign-off `slack` |
 | Recovery, removal, clock gating, pulse width | met | met | sign-off `slack` |
@@ -116,10 +115,10 @@ specification's uncertainties.
 | DRC | clean | clean (main rules; extra rules not run) | sign-off `drc` |
 | LVS | clean | clean, 12 of 12 items | sign-off `lvs` |
 | Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
-| Strict antenna deck (IHP antennas), which sign-off's `antenna` does not stand for | no gate over 220; aim: none over 200 | not ended in run 30 (release 1.2: none over 220, one gate at 201.1) | `make antenna-strict` |
+| Strict antenna deck (IHP antennas), which sign-off's `antenna` does not stand for | no gate over 220; aim: none over 200 | none over 200 on a copy of run 30's GDS, which run 31's GDS repeats but for its date stamps (release 1.2: one gate at 201.1) | `make antenna-strict` |
 | Equivalence with the synthesized netlist and the RTL | proved | proved (6 of 6 items), RTL proof passes (6 of 6 items) | sign-off `equiv`, `rtl` |
 | Crossings | every crossing listed and safe | 15 of 15 items, scan chain ends included | sign-off `crossings` |
-| Hand-off views | rebuilt equal to the committed ones | 1 of 3 in the whole run (the run's commit held run 29's Liberty models); 3 of 3 in the stopped `--release` run after 29e8571; read back in the same target | sign-off `rebuilt`, `make views-check` |
+| Hand-off views | rebuilt equal to the committed ones | 3 of 3; read back in the same target | sign-off `rebuilt`, `make views-check` |
 | Scan chains | at most about 700 flops, none across a domain | 24 chains, longest 619, 14,008 flops flushed bit-exact | `make scan-flush` |
 | Cells | corrected estimate of 76,357 synthesized (run 01) | 74,810 logic cells and 14,008 flops synthesized, 96,330 cells placed | sign-off `size`, `placement` |
 | SAMPLES_PER_CYCLE | 3 to 6, nearest the cell estimate | 3 (12 channels) | run 01 |
@@ -129,17 +128,16 @@ specification's uncertainties.
 
 ## Sign-off state
 
-The whole sign-off run of run 30's `make signoff` (`build/signoff/full`, with `--record`) judged the
-repaired database in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF FAIL, with
-28 checks passed, `rebuilt` failed and `mutants` open (`frozen`, `levels`, `faults` and `record` do not
-apply: the configuration freezes nothing, no macro is a hardened block, no fault is listed, and the run
-wrote the record). `rebuilt` failed because the run's commit held run 29's Liberty models (340 and 350
-entries differ); run 30's views are committed in 29e8571. The open items are these.
+The whole sign-off run of run 31's `make signoff` (`build/signoff/full`, with `--record`) judged run
+30's repaired database in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF OPEN,
+with 29 checks passed and `mutants` open (`frozen`, `levels`, `faults` and `record` do not apply: the
+configuration freezes nothing, no macro is a hardened block, no fault is listed, and the run wrote the
+record). `signoff run --release` on the same build reads SIGNOFF FAIL, 30 passed, `mutants` failed. The open item is this.
 
-- Mutants: 24 of 30 in the all-modules draw (bar 26, and 85% at release). Five of the six survivors
-  resisted three tests at the ports, listed with what each showed in `tb/README.rst`; the sixth (the
-  ring error source's toggle without reset) has a new check that the mutant check has not yet run.
-- The release verdict: `signoff run --release` with the committed views was stopped before its end.
+- Mutants: 25 of 30 in the all-modules draw (bar 26, and 85% at release). The five survivors resisted
+  three tests at the ports each, listed with what each showed in `tb/README.rst`, and are argued there
+  to reach no port, without proof. The ring error source's toggle without reset, alive in run 30's
+  draw, is caught by the events part's power-on check.
 
 Setup, hold, slew, capacitance and fanout, closed in run 20, were open in run 17 (setup -0.097 ns,
 six product SRAM data inputs over slew). Scaling the estimates before routing as sign-off scales its
@@ -175,7 +173,8 @@ figure here is flat timing of the whole block.
 
 Closed:
 - The full-size RTL of every unit at `SAMPLES_PER_CYCLE` = 3 (12 channels), with the fixes of the
-  second review (F1 to F4), of W2, and the three changes named under RTL freeze, laid out in run 30. It
+  second review (F1 to F4), of W2, and the three changes named under RTL freeze, laid out in run 30
+  and judged again by the whole sign-off run of run 31. It
   passes its twelve bench runs, which cover every stop order against every restart order, each domain's
   reset during its own stop, test mode, and events that meet a stopped or held clock.
 - Events across clock stops: malformed packets and epochs that meet a stopped core or a held smp_clk
@@ -193,18 +192,18 @@ Closed:
   buffers; the crossings, scan chain ends included (run 30).
 - Insertion delay and skew of every clock within their limits on sign-off's parasitics at both corners,
   and every SRAM clock pin ahead of the flops around it at both corners (run 30).
-- The static drop, 0.146% on VDD and 0.054% on VSS, against 3% (run 30).
-- Release 1.2, tagged `v1.2` on commit 3a4ad5c, and release 1.1, tagged `v1.1` on commit 93c425f,
-  each with its release verdict recorded (`runs/r29_release.rst`, `runs/r27_release.rst`).
+- The static drop, 0.146% on VDD and 0.054% on VSS, against 3% (runs 30 and 31).
+- The strict antenna deck: no gate over 200 on run 30's GDS.
+- Release 1.3, tagged `v1.3` on commit ff80c58, release 1.2, tagged `v1.2` on commit 3a4ad5c, and release 1.1, tagged
+  `v1.1` on commit 93c425f, each with its release verdict recorded (`runs/r31_release.rst`,
+  `runs/r29_release.rst`, `runs/r27_release.rst`).
 - The review findings R1 to R11, S1 to S6 and F1 to F4, each with its covering run, and the cell
   estimate corrected to the measured 76,357 synthesized cells (W1).
 
 Open:
-- The block is not signed off: the mutants, 24 of 30 against 26 (see Sign-off state). One survivor of
-  run 30's draw, the ring error source's toggle without reset, has a power-on check since dc7eaf4 and
-  72fa250 that the mutant check has not yet run.
-- Release 1.3 is not made: `signoff run --release` on run 30's build with its views was stopped before
-  its end, and there is no tag. Run 30 was not repeated from a clean checkout of the views' commit.
+- The block is not signed off: the mutants, 25 of 30 against 26 (see Sign-off state).
+- Run 31 repeated run 30 on its databases, not from a clean checkout: its flow stages up to the final
+  database are run 30's, whose inputs the later commits leave unchanged.
 - Run 30's VDD drop (1.75 mV) is twice release 1.2's: its worst point is a placement buffer
   (`place32111`) at the notch end of a lower-arm rail. The repair's rail-end step moves clock buffers
   only. The rows of the west edge and of the upper arm's east edge also end short of a VDD strap; no
@@ -213,8 +212,9 @@ Open:
 - The power grid has Metal5 straps over the SRAMs only; the cell area is fed from the TopMetal1 straps.
 - The kit's extra DRC rules were not run to an end (see Sign-off state), and its density rules fail
   without the top's fill.
-- The strict antenna deck on run 30's GDS had not ended when the work landed, so run 30 has no strict
-  antenna figure and its `make signoff` no exit status; release 1.2's figure was one gate at 201.1.
+- Run 31's `make signoff` has no exit status: its last step, the strict antenna deck on its own GDS,
+  had not ended when the work landed. The deck's figure (no gate over 200) comes from the same script
+  on a copy of run 30's GDS, which run 31's repeats but for its date stamps.
 
 ## Hand-off views
 
@@ -228,9 +228,9 @@ and Liberty are held to the rebuilt ones by sign-off's `rebuilt` check. `make si
 before its whole sign-off run and checks them after it. `doc/integration.rst` says which view serves
 what, and how the top times scan.
 
-The views in `views/` were built from run 30's repaired database (commit 29e8571); run 30's
-`make signoff` read them back with `make views-spef views-check` after its whole sign-off run. No
-later run has rebuilt them from a clean checkout.
+The views in `views/` were built from run 30's repaired database (commit 29e8571). Run 31's `make
+signoff` built them again, equal byte for byte, and read them back with `make views-spef views-check`
+after its whole sign-off run. No run has rebuilt them from a clean checkout.
 
 ## Using the repository
 
