@@ -79,7 +79,8 @@ Release 1.3 changes the RTL, the testbench and the checks:
 - `make clock-report` measures each corner on sign-off's parasitics of that corner.
 
 Release 1.0's tag `v1.0` was not in this repository's checkout; it was set again on commit e324d7c,
-the commit that release 1.0's record names.
+the commit that release 1.0's record names. When release 1.3 was tagged, the checkout held no tags;
+`v1.0`, `v1.1` and `v1.2` were set again on the commits that the table names.
 
 ## Targets and results
 
