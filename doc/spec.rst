@@ -114,9 +114,10 @@ and ignore writes.
 Blocks
 ~~~~~~
 
-A block is always 60 advancing cycles, that is 60 S = 180 samples. It starts
-at the channel's position and spans 12 ring words when the position is word
-aligned, else 13. A C/A period (40,000 samples) and the shortest epoch period
+A block is always 60 advancing cycles, that is 60 S samples (180 at S = 3).
+It starts at the channel's position P and spans ring words P >> 4 to
+(P + 60 S - 1) >> 4, which at S = 3 is 12 words, or 13 when P mod 16 is 13 or
+more. A C/A period (40,000 samples) and the shortest epoch period
 (1 ms) are far longer than a block, so a block latches at most one dump and
 one snapshot.
 
