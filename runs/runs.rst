@@ -51,6 +51,7 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 30a  e84704d      routed, first sign-off    +0.361      not noted  -0.038           0                 0      not summed
 30b  e84704d      make signoff, whole run   +0.342      0.000      +0.051           0                 0      96,330 cells
 31   e84704d      make signoff, release     +0.342      0.000      +0.051           0                 0      96,330 cells
+32   e84704d      make signoff, release     +0.342      0.000      +0.051           0                 0      96,330 cells
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -133,4 +134,6 @@ Record                          Decision
                                 parasitics; views of release 1.3
 ``r31_release.rst``             ``make signoff`` of 9f18975 on run 30's databases, repeating
                                 run 30's sign-off with its views: release 1.3, tagged ``v1.3``
+``r32_release.rst``             ``make signoff`` from a clean checkout of ccdf5e8, repeating
+                                run 30: release 1.4, tagged ``v1.4``
 ==============================  ==========================================================
