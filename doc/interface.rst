@@ -222,9 +222,10 @@ action, counts in ``RING_ERRORS`` and sets ``IRQ_STATUS`` bit 19. It is
 forwarded unchanged, except that a malformed fetch can already carry read
 data in those of bytes 5 to 12 that it has, because the slice fills them in
 before the length is known. Malformed packets for other ids are not counted.
-A malformed packet that arrives while the core is in reset is not counted.
-Malformed packets that arrive while the core is stopped are counted when it
-runs again.
+A malformed packet that arrives while the core is in reset and its clock runs
+is not counted. Malformed packets that arrive while the core is stopped, in
+reset or not, are counted when it restarts, unless ``pm_soft_rst[0]`` is still
+high then, in which case none of them is counted.
 A packet is only matched while the ring side runs, so a packet that starts
 while the ring side drains, is stopped or is in reset is forwarded unchanged
 and not counted.
