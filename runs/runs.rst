@@ -52,6 +52,7 @@ Run  RTL          Stage reached             WNS (ns)    TNS (ns)   Hold (ns)    
 30b  e84704d      make signoff, whole run   +0.342      0.000      +0.051           0                 0      96,330 cells
 31   e84704d      make signoff, release     +0.342      0.000      +0.051           0                 0      96,330 cells
 32   e84704d      make signoff, release     +0.342      0.000      +0.051           0                 0      96,330 cells
+33   e84704d      make signoff, release     +0.342      0.000      +0.051           0                 0      96,330 cells
 ===  ===========  ========================  ==========  =========  ===============  ================  =====  ======================
 
 .. [1] Timing repair before placement, without wires, stopped after 20 minutes.
@@ -136,4 +137,6 @@ Record                          Decision
                                 run 30's sign-off with its views: release 1.3, tagged ``v1.3``
 ``r32_release.rst``             ``make signoff`` from a clean checkout of ccdf5e8, repeating
                                 run 30: release 1.4, tagged ``v1.4``
+``r33_release.rst``             ``make signoff`` from a clean checkout of a81acd7, repeating
+                                run 30: release 1.5, tagged ``v1.5``
 ==============================  ==========================================================

@@ -18,13 +18,13 @@ testbench in `tb/README.rst`, the unit benches in `tests/unit/README.rst`, and t
 
 ## State of the block
 
-**The block is not signed off. Release 1.4 is tagged `v1.4` on commit ccdf5e8.** The
+**The block is not signed off. Release 1.5 is tagged `v1.5` on commit a81acd7.** The
 layout of record is run 30 (`runs/r30_events_resets.rst`), the first `make signoff FLOW_CORES=12` of the
 RTL with the event handshakes, the scheduler's enable word and the core reset's hold level (see RTL
-freeze). Its views are committed in 29e8571. Run 32 (`runs/r32_release.rst`) is `make signoff
-FLOW_CORES=12` from a clean checkout of commit ccdf5e8, which changes only the specification after
+freeze). Its views are committed in 29e8571. Run 33 (`runs/r33_release.rst`) is `make signoff
+FLOW_CORES=12` from a clean checkout of commit a81acd7, which changes only the specifications after
 release 1.3: it laid out run 30's layout again, with the same repair, the same figures, the same layout
-picture and views equal to the committed ones. Its whole sign-off run (`build/signoff/full`, with
+picture and views equal to the committed ones, as run 32 did for release 1.4. Its whole sign-off run (`build/signoff/full`, with
 `--record`) reads SIGNOFF OPEN: 29 passed, `mutants` open (25 of 30). `signoff run --release` on the
 same build reads SIGNOFF FAIL, 30 passed, `mutants` failed.
 
@@ -46,6 +46,7 @@ move.
 | 1.2 | `v1.2`, commit 3a4ad5c | run 29 (`runs/r29_release.rst`): `make signoff` from a clean checkout of the tagged commit, repeating run 28, whose views the commit holds | whole sign-off run (`build/signoff/full`): SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release` (`build/signoff/release`): SIGNOFF FAIL, 30 passed, `mutants` failed |
 | 1.3 | `v1.3`, commit ff80c58 | run 31 (`runs/r31_release.rst`): `make signoff` of commit 9f18975 on run 30's databases (`runs/r30_events_resets.rst`), whose views the commit holds | whole sign-off run (`build/signoff/full`): SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release` (`build/signoff/release`): SIGNOFF FAIL, 30 passed, `mutants` failed |
 | 1.4 | `v1.4`, commit ccdf5e8 | run 32 (`runs/r32_release.rst`): `make signoff` from a clean checkout of the tagged commit, repeating run 30, whose views the commit holds | whole sign-off run (`build/signoff/full`): SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release` (`build/signoff/release`): SIGNOFF FAIL, 30 passed, `mutants` failed |
+| 1.5 | `v1.5`, commit a81acd7 | run 33 (`runs/r33_release.rst`): `make signoff` from a clean checkout of the tagged commit, repeating run 30, whose views the commit holds | whole sign-off run (`build/signoff/full`): SIGNOFF OPEN, 29 passed, `mutants` open; `signoff run --release` (`build/signoff/release`): SIGNOFF FAIL, 30 passed, `mutants` failed |
 
 Release 1.1 changes the layout, not the RTL or the testbench:
 - every SRAM input on a net over 40 um gets an antenna diode before global routing, so that the strict
@@ -84,16 +85,21 @@ Release 1.4 changes the specification alone: its Blocks section gives a block as
 ring words P >> 4 to (P + 60 S - 1) >> 4, as its Sample ring window section and the scheduler do. The
 RTL, the testbench, the constraints, the flow and the views are release 1.3's.
 
+Release 1.5 changes the interface specification alone: its Packets section now says which malformed
+packets are counted when a core soft reset meets a core stop (*L2 correlator interface*, Packets). The RTL,
+the testbench, the constraints, the flow and the views are release 1.3's.
+
 Release 1.0's tag `v1.0` was not in this repository's checkout; it was set again on commit e324d7c,
 the commit that release 1.0's record names. When release 1.3 was tagged, the checkout held no tags;
 `v1.0`, `v1.1` and `v1.2` were set again on the commits that the table names. When release 1.4 was
-tagged, the checkout again held no tags, and `v1.0` to `v1.3` were set again in the same way.
+tagged, the checkout again held no tags, and `v1.0` to `v1.3` were set again in the same way; when
+release 1.5 was tagged, `v1.0` to `v1.4` were set again.
 
 ## Targets and results
 
-The figures come from the whole sign-off run of run 32's `make signoff` (`build/signoff/full`), from a
-clean checkout of commit ccdf5e8, on run 30's layout, in both modes at the slow, typical and fast corners, and from the project's own checks in
-the same run, unless a row names another source. Every figure of run 32 equals run 31's, and run 31's equal run 30's but the mutants. Timing is sign-off's: extracted parasitics, propagated clocks, 5% derates and the
+The figures come from the whole sign-off run of run 33's `make signoff` (`build/signoff/full`), from a
+clean checkout of commit a81acd7, on run 30's layout, in both modes at the slow, typical and fast corners, and from the project's own checks in
+the same run, unless a row names another source. Every figure of run 33 equals run 32's and run 31's, and run 31's equal run 30's but the mutants. Timing is sign-off's: extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainties.
 
 | Target | Limit | Measured | Source |
@@ -107,7 +113,7 @@ specification's uncertainties.
 | Mutants, control logic | 14 of 20 | 20 of 20 | sign-off `mutants` |
 | Gate-level runs, synthesized and final netlist | all pass | 24 of 24 | sign-off `gatesim` |
 | Unit benches | all pass | 4 groups pass | `make unit` (CI) |
-| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 32's `make signoff`; the gaps run's events part clean by hand | `make icarus` |
+| Four-state runs, no unknown control output | clean | workload, stop_restart and stop_restart_reset clean in run 33's `make signoff`; the gaps run's events part clean by hand | `make icarus` |
 | Setup, both modes, three corners | met | met, worst +0.342 ns (func, slow) | sign-off `slack` |
 | Hold, both modes, three corners | met | met, worst +0.051 ns (func and shift, fast) | sign-off `slack` |
 | Recovery, removal, clock gating, pulse width | met | met | sign-off `slack` |
@@ -123,7 +129,7 @@ specification's uncertainties.
 | DRC | clean | clean (main rules; extra rules not run) | sign-off `drc` |
 | LVS | clean | clean, 12 of 12 items | sign-off `lvs` |
 | Routing, antennas | clean | clean | sign-off `routing`, `antenna` |
-| Strict antenna deck (IHP antennas), which sign-off's `antenna` does not stand for | no gate over 220; aim: none over 200 | none over 200 on run 32's GDS (release 1.2: one gate at 201.1) | `make antenna-strict` |
+| Strict antenna deck (IHP antennas), which sign-off's `antenna` does not stand for | no gate over 220; aim: none over 200 | none over 200 on run 33's GDS (release 1.2: one gate at 201.1) | `make antenna-strict` |
 | Equivalence with the synthesized netlist and the RTL | proved | proved (6 of 6 items), RTL proof passes (6 of 6 items) | sign-off `equiv`, `rtl` |
 | Crossings | every crossing listed and safe | 15 of 15 items, scan chain ends included | sign-off `crossings` |
 | Hand-off views | rebuilt equal to the committed ones | 3 of 3; read back in the same target | sign-off `rebuilt`, `make views-check` |
@@ -136,8 +142,8 @@ specification's uncertainties.
 
 ## Sign-off state
 
-The whole sign-off run of run 32's `make signoff` (`build/signoff/full`, with `--record`) judged the
-repaired database of run 32, which repeats run 30's, in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF OPEN,
+The whole sign-off run of run 33's `make signoff` (`build/signoff/full`, with `--record`) judged the
+repaired database of run 33, which repeats run 30's, in both modes at the slow, typical and fast corners. Its verdict is SIGNOFF OPEN,
 with 29 checks passed and `mutants` open (`frozen`, `levels`, `faults` and `record` do not apply: the
 configuration freezes nothing, no macro is a hardened block, no fault is listed, and the run wrote the
 record). `signoff run --release` on the same build reads SIGNOFF FAIL, 30 passed, `mutants` failed. The open item is this.
@@ -172,7 +178,7 @@ The RTL was frozen at commit 79102a2. The changes after it each name their findi
   clear, because the assertion paths through the clear arcs into that state missed setup by up to
   5.2 ns once timed (`make reset-arcs`).
 
-Run 30 lays out the RTL with all of them, and run 32 lays it out again from a clean checkout.
+Run 30 lays out the RTL with all of them, and runs 32 and 33 lay it out again from clean checkouts.
 
 The block is flat, so there is no hierarchy to time across and no partition script. Every timing
 figure here is flat timing of the whole block.
@@ -182,7 +188,7 @@ figure here is flat timing of the whole block.
 Closed:
 - The full-size RTL of every unit at `SAMPLES_PER_CYCLE` = 3 (12 channels), with the fixes of the
   second review (F1 to F4), of W2, and the three changes named under RTL freeze, laid out in run 30
-  and again from a clean checkout in run 32. It
+  and again from clean checkouts in runs 32 and 33. It
   passes its twelve bench runs, which cover every stop order against every restart order, each domain's
   reset during its own stop, test mode, and events that meet a stopped or held clock.
 - Events across clock stops: malformed packets and epochs that meet a stopped core or a held smp_clk
@@ -200,10 +206,10 @@ Closed:
   buffers; the crossings, scan chain ends included (run 30).
 - Insertion delay and skew of every clock within their limits on sign-off's parasitics at both corners,
   and every SRAM clock pin ahead of the flops around it at both corners (run 30).
-- The static drop, 0.146% on VDD and 0.054% on VSS, against 3% (runs 30 to 32).
-- The strict antenna deck: no gate over 200 on run 32's GDS.
-- Release 1.4, tagged `v1.4` on commit ccdf5e8, release 1.3, tagged `v1.3` on commit ff80c58, release 1.2, tagged `v1.2` on commit 3a4ad5c, and release 1.1, tagged
-  `v1.1` on commit 93c425f, each with its release verdict recorded (`runs/r32_release.rst`, `runs/r31_release.rst`,
+- The static drop, 0.146% on VDD and 0.054% on VSS, against 3% (runs 30 to 33).
+- The strict antenna deck: no gate over 200 on run 33's GDS.
+- Release 1.5, tagged `v1.5` on commit a81acd7, release 1.4, tagged `v1.4` on commit ccdf5e8, release 1.3, tagged `v1.3` on commit ff80c58, release 1.2, tagged `v1.2` on commit 3a4ad5c, and release 1.1, tagged
+  `v1.1` on commit 93c425f, each with its release verdict recorded (`runs/r33_release.rst`, `runs/r32_release.rst`, `runs/r31_release.rst`,
   `runs/r29_release.rst`, `runs/r27_release.rst`).
 - The review findings R1 to R11, S1 to S6 and F1 to F4, each with its covering run, and the cell
   estimate corrected to the measured 76,357 synthesized cells (W1).
@@ -231,8 +237,8 @@ and Liberty are held to the rebuilt ones by sign-off's `rebuilt` check. `make si
 before its whole sign-off run and checks them after it. `doc/integration.rst` says which view serves
 what, and how the top times scan.
 
-The views in `views/` were built from run 30's repaired database (commit 29e8571). Run 32's `make
-signoff`, from a clean checkout of commit ccdf5e8, built them again, equal byte for byte, and read them
+The views in `views/` were built from run 30's repaired database (commit 29e8571). Run 33's `make
+signoff`, from a clean checkout of commit a81acd7, built them again, equal byte for byte, and read them
 back with `make views-spef views-check` after its whole sign-off run.
 
 ## Using the repository
